@@ -1,0 +1,28 @@
+# Poolet-RXE build
+# The tools' own commands live in tools/tools.mk; this file names stages and checks only.
+
+SHELL := /bin/bash
+ROOT := $(abspath .)
+BUILD := build
+CONFIG := signoff/poolet_rxe.toml
+
+-include tools/tools.mk
+-include flow/flow.mk
+-include model/model.mk
+-include tb/tb.mk
+-include tests/unit/unit.mk
+
+.PHONY: ci lock signoff-early signoff-quick signoff
+
+lock:
+	signoff lock
+
+# what CI runs at every landing
+ci:
+	bash scripts/ci.sh
+
+signoff-quick:
+	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/quick
+
+signoff:
+	signoff run $(CONFIG) --out $(BUILD)/signoff/full
