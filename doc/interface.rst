@@ -1,0 +1,420 @@
+====================
+Poolet-RXE interface
+====================
+
+This is the engine as seen from its ports and registers. A testbench built from it and from the rules and
+sizes in *Poolet-RXE specification* needs nothing from the RTL. The top module is
+``poolet_rxe #(parameter int TILES_IN_FLIGHT = 68)``, with the parameter in the range 16 to 80.
+
+Every input goes straight into a flop at its edge and every output comes straight from a flop. Every output
+is 0 in reset.
+
+Ports
+=====
+
+===================  ===  =====  =====  =====  ==========================================================
+Port                 Dir  Width  Clock  Edge   Meaning
+===================  ===  =====  =====  =====  ==========================================================
+``core_clk``         in   1             west   1.475 GHz, period 677.9 ps
+``core_rst_n``       in   1      async  west   core domain reset, active low
+``fab_in_valid``     in   1      core   west   the fabric offers a transfer
+``fab_in_ready``     out  1      core   west   the engine takes the transfer at an edge where valid and
+                                               ready are both high
+``fab_in_cmd``       in   64     core   west   command word
+``fab_in_data``      in   512    core   west   sector, byte b in bits 8b+7 to 8b
+``fab_out_valid``    out  1      core   west   the engine offers a transfer
+``fab_out_ready``    in   1      core   west   the fabric takes it
+``fab_out_cmd``      out  64     core   west   command word
+``fab_out_data``     out  512    core   west   sector
+``fab_snoop_valid``  in   1      core   west   a local write to a tile, never stalled
+``fab_snoop_tile``   in   32     core   west   its tile address
+``link_clk``         in   1             east   1.6 GHz, period 625 ps, asynchronous to ``core_clk``
+``link_rst_n``       in   1      async  east   link domain reset, active low
+``d2d_tx_valid``     out  1      link   east   one beat to the adapter
+``d2d_tx_header``    out  64     link   east   header word
+``d2d_tx_payload``   out  512    link   east   sector
+``d2d_tx_credit``    in   1      link   east   the adapter grants one beat for each cycle it is high
+``d2d_rx_valid``     in   1      link   east   one beat from the adapter, always taken
+``d2d_rx_header``    in   64     link   east   header word
+``d2d_rx_payload``   in   512    link   east   sector
+``d2d_rx_credit``    out  1      link   east   one pulse for each beat taken, one cycle after it is
+                                               registered
+``ring_clk``         in   1             north  250 MHz
+``ring_rst_n``       in   1      async  north  ring domain reset, active low
+``cfg_in_valid``     in   1      ring   north  ring word in
+``cfg_in_data``      in   16     ring   north
+                                        |
+``cfg_out_valid``    out  1      ring   north  ring word out
+``cfg_out_data``     out  16     ring   north
+                                        |
+``scan_clk``         in   1             south  100 MHz, from the test controller
+``dft_test_mode``    in   1      scan   south  test mode
+``dft_scan_en``      in   1      scan   south  shift when high in test mode
+``dft_trigger``      in   1      scan   south  one capture for each rising edge
+``dft_scan_in``      in   32     scan   south  scan chain inputs, connected by the flow
+``dft_scan_out``     out  32     scan   south  scan chain outputs, 0 in the RTL and connected by the flow
+===================  ===  =====  =====  =====  ==========================================================
+
+Clocks and resets
+=================
+
+The three functional clocks are asynchronous to each other. Each reset port is asserted asynchronously. A
+domain leaves reset on the second rising edge of its clock after its reset port rises, through a two-flop
+bridge. The first cycle after a reset is the cycle that ends on the third rising edge, and it is the first
+in which the domain takes a transfer. The clocks must run while a reset is asserted, and a reset port should
+rise away from its clock's edge, or the release may come one cycle later. Outputs reach 0 on the first
+rising edge of their clock after the reset port falls. In test mode the bridges are bypassed and each reset
+port drives its domain directly.
+
+West edge
+=========
+
+A transfer is one cycle in which valid and ready are both high. ``fab_in_ready`` comes from a register and
+may fall in any cycle. The fabric may change or withdraw an offer that has not been taken. Once
+``fab_out_valid`` is high, the engine holds it and the word and sector stable until the fabric takes them.
+
+Command word
+------------
+
+=====  ==================================================================
+Bits   Field
+=====  ==================================================================
+63     command valid: the command field carries a command
+62     sector valid: the data field carries a sector
+61:60  opcode: 00 TILE, 01 RESEND (``fab_out_`` only), 10 and 11 reserved
+59:42  zero
+41:38  clear-color index
+37:35  sector count, 0 to 4 (0 is a clear tile, metadata only)
+34:32  compression mode
+31:0   tile address
+=====  ==================================================================
+
+A transfer with neither valid bit set carries nothing. The fabric must not send a sector count of 5 to 7, a
+reserved opcode or a RESEND on ``fab_in_``.
+
+Sector ownership
+----------------
+
+A sector belongs to the oldest command, counting the one in the same transfer, that still lacks sectors. A
+command normally rides with its first sector. A command without a sector of its own (a clear tile, a RESEND,
+or a tile whose sectors come later) may ride in any transfer. A sector that no command lacks is dropped. The
+same rule holds on the link, with TILE headers as commands.
+
+For example, tiles A (two sectors), B (clear) and C (one sector) can go in three transfers:
+
+========  =======  ======
+Transfer  Command  Sector
+========  =======  ======
+1         A        A0
+2         B        A1
+3         C        C0
+========  =======  ======
+
+They can also go as A with A0, C with A1, then B with C0, since each sector goes to the oldest command that
+still lacks one.
+
+Outgoing tiles and snoops
+-------------------------
+
+``fab_in_`` carries TILE commands and their sectors. While the engine is running, ``fab_in_ready`` stays high
+unless the command queue, the outgoing tile buffer or the outgoing header queue is full, or a rule of the
+coherence pipeline holds the queue. Outgoing tiles leave on the link in the order their commands were taken.
+
+A snoop names a tile that the fabric has written locally. It is taken in every cycle in which
+``fab_snoop_valid`` is high. A snoop registered in the same cycle as a command for its tile, or later, applies
+to that command. A snoop registered earlier does not.
+
+Arriving tiles and RESEND
+-------------------------
+
+``fab_out_`` carries arriving tiles as TILE commands, with the tile fields as the partner sent them, and
+RESEND commands. A RESEND has the tile address alone, bits 41:32 zero, and no sectors. It asks the fabric to
+send the tile again, because a local write may have missed the copy the partner holds. The engine starts a
+TILE command only once all of that tile's sectors are in the arriving buffer, so a tile is never cut short.
+Arriving tiles go out in the order their headers arrived. RESEND commands go out in the order their outgoing
+tiles were acknowledged, and their order against arriving tiles is free.
+
+East edge
+=========
+
+Adapter credits
+---------------
+
+The engine launches a beat (``d2d_tx_valid`` high) only when it holds an adapter credit. It counts one
+credit for each cycle ``d2d_tx_credit`` is high and spends one for each beat. The count is 0 when the link
+domain leaves reset, and grants made while it is in reset are lost. A grant and a beat in one cycle both
+count.
+
+Every beat on ``d2d_rx_`` is taken once the link domain is out of reset, whatever the session state, and gives
+one ``d2d_rx_credit`` pulse exactly one cycle after the beat is registered. Beats presented while the link
+domain is in reset are not taken and give no credit.
+
+Header word
+-----------
+
+=====  =======================================================================
+Bits   Field
+=====  =======================================================================
+63:62  kind: 00 NONE, 01 TILE, 10 SYNC, 11 reserved
+61     sector valid: the payload carries a sector
+60:58  zero
+57     heard (SYNC only)
+56:54  sector credits returned, 0 to 7
+53:51  acknowledgements returned, 0 to 7
+50     fresh (TILE)
+49:42  version (TILE)
+41:0   TILE: the tile fields, as bits 41:0 of the command word. SYNC: bits 7:0
+       the sender's arriving sector slots (128), bits 15:8 the sender's
+       ``TILES_IN_FLIGHT``, the rest zero
+=====  =======================================================================
+
+A TILE beat carries a tile header and may carry a sector. A NONE beat carries no header, and may carry a
+sector of an earlier tile and returns. A SYNC beat carries no sector and no returns. A beat of the reserved
+kind is dropped, and its adapter credit is still returned.
+
+Link session
+------------
+
+Both engines run the same session on the link. Returns and TILE beats flow only in UP. The state can be read
+in ``LINK_STATUS``.
+
+======  ===================================  ==================================================
+State   Sends                                Leaves
+======  ===================================  ==================================================
+QUIET   SYNC(heard 0) every 32 link cycles,  for LISTEN after at least 256 link cycles in QUIET
+        when it has an adapter credit        with the core side ready. After UP, the core side
+                                             must also have gone not ready in between
+LISTEN  SYNC(0) every 32 link cycles         for HEARD on SYNC(0). On SYNC(1) it sends one
+                                             SYNC(1) ahead of anything else and goes to UP
+HEARD   SYNC(1) every 32 link cycles         for UP on SYNC(1). SYNC(0) is ignored
+UP      TILE and NONE beats                  for QUIET on SYNC(0). SYNC(1) is ignored
+======  ===================================  ==================================================
+
+The session also goes to QUIET on a link reset, whenever the core side is not ready, and when
+``LINK_CTRL.enable`` is 0, and it counts each entry in ``LINK_RESTARTS``. In QUIET every received beat is
+dropped, and outgoing tiles are discarded as they reach the link side. Beats other than SYNC received outside
+UP are dropped. Every dropped beat still gets its ``d2d_rx_credit``.
+
+Credits and acknowledgements
+----------------------------
+
+On entering UP the engine takes its end-to-end credits from the partner's last SYNC. It then sends a sector
+only with a sector credit, and has at most min(``TILES_IN_FLIGHT``, the partner's advertised tile count,
+``OUT_TILE_LIMIT``) outgoing tiles unacknowledged.
+
+The engine returns one sector credit for each arriving slot its core side has read, whether the sector went
+out on ``fab_out_`` or was drained. It returns one acknowledgement for each arriving tile, in arrival order,
+once the fabric has taken its last sector (or, for a clear tile, its command) and its metadata is written, or
+once it has been drained. Returns go in the count fields of TILE and NONE beats, up to 7 of each in a beat.
+When there is nothing else to send, the engine sends a NONE beat for them.
+
+Each acknowledgement received retires the oldest unacknowledged outgoing tile, and each sector credit
+received allows one more sector.
+
+Versions and drops
+==================
+
+Outgoing headers
+    An outgoing TILE header carries the cached version of its tile plus one, modulo 256, with ``fresh`` clear.
+    On a miss it carries version 0 with ``fresh`` set. A miss is a tile with no valid entry in the metadata
+    cache, which is empty after a restart. The cache is direct mapped over 1,024 entries, so another tile
+    that maps to the same entry evicts it. Every outgoing tile writes its version into the cache.
+
+Arriving headers
+    A TILE header is newer when ``fresh`` is set, or when (version - reference) mod 256 lies in 1 to 127. The
+    reference is the youngest copy of the same tile still in the arriving table, or else the cached entry. A
+    tile with neither reference is newer. A newer tile goes out on ``fab_out_`` and its version and fields are
+    written into the cache, unless a snoop hit it. A tile that is not newer is drained with no ``fab_out_``
+    transfer, acknowledged and counted in ``STALE_DROPS``.
+
+Ownership errors
+    An arriving TILE for a tile that has an outgoing copy still unacknowledged, counting the acknowledgements
+    of its own beat and all earlier beats, is drained, acknowledged and counted in ``OWNERSHIP_ERRORS``.
+
+RESEND
+    A snoop that applies to an outgoing tile marks it stale, and when that tile is acknowledged the engine
+    sends a RESEND for it on ``fab_out_`` and counts it in ``RESENDS``. A snoop that hits an arriving tile
+    cancels its metadata write, and its cache entry is invalidated instead.
+
+Registers
+=========
+
+The registers are reached over the register ring on ``cfg_``. A frame is two valid words, the header and the
+data word, which is the next valid word after the header.
+
+=====  =============================================================
+Bits   Header word
+=====  =============================================================
+15:14  op: 01 read, 10 write, 11 response, 00 idle word (ignored and
+       forwarded)
+13     error, in responses
+12:8   node id
+7:0    register address
+=====  =============================================================
+
+The node forwards every word it does not take from ``cfg_in_`` to ``cfg_out_`` one ring cycle after it is
+registered. It takes read and write frames with its own id (parameter ``RING_NODE_ID``, default 0), runs the
+access, and sends a response frame with the same node id and address in the first cycle in which no word or
+only an idle word is passing. The response data word is the read data, or 0 for a write. Only one access
+may be outstanding on the ring. An access to a register whose domain is in reset, one that gets no answer
+within 64 ring cycles, and one to an address in 0x04 to 0x0F or above 0x2F get a response with error set and
+data 0. A write that gets an error response has no effect.
+
+====  ====================  ======  ======  ========  ==================================================
+Addr  Name                  Domain  Access  Reset     Meaning
+====  ====================  ======  ======  ========  ==================================================
+0x00  ``ID``                ring    RO      0x5258 |
+0x01  ``CORE_CTRL``         core    RW      0x0001    bit 0 west_enable: 0 holds ``fab_in_ready`` low
+                                                      from the next tile boundary
+0x02  ``OUT_TILE_LIMIT``    core    RW      68        at most this many unacknowledged outgoing tiles
+                                                      (``TILES_IN_FLIGHT`` at reset)
+0x03  ``LINK_CTRL``         link    RW      0x0001    bit 0 enable: 0 holds the session in QUIET
+0x10  ``CORE_STATUS``       core    RO                bit 0 running, bit 1 restarting, bit 2 ``link_up``
+                                                      seen
+0x11  ``OUT_LIVE``          core    RO                live outgoing tiles
+0x12  ``ARR_LIVE``          core    RO                live arriving tiles
+0x13  ``OWNERSHIP_ERRORS``  core    RC      0         arriving tiles dropped as ownership errors
+0x14  ``STALE_DROPS``       core    RC      0         arriving tiles dropped by the version check
+0x15  ``RESENDS``           core    RC      0         RESEND commands sent
+0x16  ``BANK_CONFLICTS``    core    RC      0         cycles in which a lookup waited for a metadata
+                                                      bank
+0x17  ``SNOOP_HITS``        core    RC      0         snoops that marked a tile in flight or a pending
+                                                      command
+0x20  ``LINK_STATUS``       link    RO                bits 1:0 session state (0 QUIET, 1 LISTEN, 2
+                                                      HEARD, 3 UP), bits 15:8 sector credits held
+0x21  ``LINK_RESTARTS``     link    RC      0         entries into QUIET
+====  ====================  ======  ======  ========  ==================================================
+
+RC counters saturate at 0xFFFF and a write of any value clears them. Writes to RO registers are ignored. A
+register keeps its value through a reset of any other domain.
+
+Reset of one domain alone
+=========================
+
+Core reset alone
+    ``fab_in_ready`` and ``fab_out_valid`` fall, no transfer or snoop is taken, and ring accesses to core
+    registers get error responses. The link side stays up but its session goes to QUIET and sends SYNC(0),
+    so the partner leaves UP too. It keeps taking beats, returns their ``d2d_rx_credit`` and drops them.
+    After the core leaves reset it clears its tables, sweeps the metadata cache for 256 core cycles and reports
+    ready, and the sessions come up through LISTEN and HEARD. ``fab_in_ready`` stays low until then, so a
+    transfer offered in the first cycle after the reset is not taken. Core registers are back at their reset
+    values.
+
+Link reset alone
+    ``d2d_tx_valid`` and ``d2d_rx_credit`` fall, and beats and grants are not taken. On the west edge the
+    engine keeps taking transfers, and drops them, only while an accepted command still lacks sectors, then
+    holds ``fab_in_ready`` low. A tile already started on ``fab_out_`` is finished, and nothing new starts.
+    Tiles in flight both ways are lost and no RESEND is sent for them. A beat in the first cycle after the
+    reset is taken, credited and dropped, because the session is in QUIET. The partner leaves UP when it
+    receives our SYNC(0), and the two sessions come up again once both cores have restarted.
+
+Ring reset alone
+    ``cfg_out_valid`` falls and words on ``cfg_in_`` are not taken or forwarded until the node leaves reset.
+    An access in progress gets no response, and whether its write took effect is free. A frame in the first
+    cycle after the reset is taken. Traffic on the west and east edges goes on, with the configuration it
+    had.
+
+A restart for any other reason (``LINK_CTRL.enable`` cleared, or a SYNC(0) received in UP) runs as for a link
+reset alone, without the reset of the link registers.
+
+Where requests meet
+===================
+
+Each row is a place where two requests can meet on one tile, bank, slot, credit or register. Cycles are
+those in which the port registers the request. Where an internal event cannot be seen at the ports, the row
+gives the outcome on each side of a window between two port events and says where the order is free.
+
++--------------------------------+----------------------------------------------------------------------------------+
+| Case                           | Outcome                                                                          |
++================================+==================================================================================+
+| Snoop in the same cycle as an  | The snoop applies. The tile is stale, and a RESEND follows its acknowledgement.  |
+| outgoing command for its tile  |                                                                                  |
++--------------------------------+----------------------------------------------------------------------------------+
+| Snoop one cycle before an      | The snoop does not apply to that command.                                        |
+| outgoing command for its tile  |                                                                                  |
++--------------------------------+----------------------------------------------------------------------------------+
+| Snoop while the command is     | The snoop applies, and the tile gets its entry already stale.                    |
+| still queued or waiting under  |                                                                                  |
+| rule 2                         |                                                                                  |
++--------------------------------+----------------------------------------------------------------------------------+
+| Snoop and retirement of the    | A snoop registered before the beat that acknowledges the tile applies. From that |
+| same outgoing tile             | beat on the order is free: a RESEND may follow or not. The engine treats a snoop |
+|                                | and a retirement in one cycle as snoop first.                                    |
++--------------------------------+----------------------------------------------------------------------------------+
+| Snoop and an arriving tile     | A snoop registered before the tile's header beat does not apply. One registered  |
+|                                | from the tile's first transfer on ``fab_out_`` to the transfer of its last       |
+|                                | sector applies, and the tile's cache entry is invalidated. Between the header    |
+|                                | beat and the first transfer, and after the last transfer, the order is free. An  |
+|                                | invalidated entry shows as a miss (version 0, ``fresh``) on the next outgoing    |
+|                                | copy.                                                                            |
++--------------------------------+----------------------------------------------------------------------------------+
+| Snoop and retirement of the    | Snoop first: the cache entry is invalidated.                                     |
+| same arriving tile             |                                                                                  |
++--------------------------------+----------------------------------------------------------------------------------+
+| Outgoing command for a tile    | The command waits until the arriving tile retires and then reads its metadata,   |
+| with a live arriving entry     | so its header carries the arriving version plus one. Commands behind it wait     |
+|                                | too. This holds for a command taken from the tile's first ``fab_out_`` transfer  |
+|                                | on.                                                                              |
++--------------------------------+----------------------------------------------------------------------------------+
+| Outgoing command for a tile    | A command taken before the partner's header beat goes out, and the arriving copy |
+| that is arriving but not yet   | is then an ownership error unless its beat or an earlier one acknowledges our    |
+| delivered                      | copy. A command taken between that beat and the tile's first ``fab_out_``        |
+|                                | transfer meets either outcome, and the order is free.                            |
++--------------------------------+----------------------------------------------------------------------------------+
+| Outgoing command after the     | The header carries the arriving version plus one, whether or not the arriving    |
+| arriving tile is delivered     | entry has retired, because every lookup sees the write buffer.                   |
++--------------------------------+----------------------------------------------------------------------------------+
+| Same tile sent again 1, 2 or 3 | The versions are consecutive. Each lookup sees the previous write-back.          |
+| cycles later                   |                                                                                  |
++--------------------------------+----------------------------------------------------------------------------------+
+| Arriving tile and our outgoing | If our copy is acknowledged in the same beat or an earlier one, the arriving     |
+| copy of it                     | tile is checked as usual. Otherwise it is an ownership error.                    |
++--------------------------------+----------------------------------------------------------------------------------+
+| Two arriving copies of one     | The second is checked against the first while the first is in the arriving       |
+| tile                           | table, otherwise against the cache. Where a snoop has cancelled the first copy's |
+|                                | metadata write the two give different outcomes, and the order is free from the   |
+|                                | first copy's last ``fab_out_`` transfer until the second copy is delivered or    |
+|                                | drained.                                                                         |
++--------------------------------+----------------------------------------------------------------------------------+
+| Lookup and write-back on one   | The order is free. The lookup sees the write through the write buffer, so the    |
+| metadata bank                  | outcome is the same either way.                                                  |
++--------------------------------+----------------------------------------------------------------------------------+
+| Outgoing and arriving lookups  | One waits a cycle, which one is free, and ``BANK_CONFLICTS`` counts it.          |
+| on one bank                    |                                                                                  |
++--------------------------------+----------------------------------------------------------------------------------+
+| Grant on ``d2d_tx_credit`` and | Both count, and the credit count is unchanged.                                   |
+| a beat in one cycle            |                                                                                  |
++--------------------------------+----------------------------------------------------------------------------------+
+| Sector credit returned and     | Both count.                                                                      |
+| used in one cycle              |                                                                                  |
++--------------------------------+----------------------------------------------------------------------------------+
+| Beat in the first cycle after  | Taken, credited one cycle later and dropped, because the session is in QUIET.    |
+| the link domain leaves reset   |                                                                                  |
++--------------------------------+----------------------------------------------------------------------------------+
+| Transfer in the first cycle    | Not taken, because ``fab_in_ready`` is low until the restart ends.               |
+| after the core domain leaves   |                                                                                  |
+| reset                          |                                                                                  |
++--------------------------------+----------------------------------------------------------------------------------+
+| Ring access to a domain in     | Error response with data 0, and a write has no effect.                           |
+| reset                          |                                                                                  |
++--------------------------------+----------------------------------------------------------------------------------+
+| Ring access while its domain   | Either the access is done or it gets an error response. The order is free.       |
+| enters or leaves reset         |                                                                                  |
++--------------------------------+----------------------------------------------------------------------------------+
+| Ring write to an RC counter in | The order is free, so the counter ends at 0 or 1.                                |
+| the cycle it counts            |                                                                                  |
++--------------------------------+----------------------------------------------------------------------------------+
+| Ring read of a counter in the  | The old or the new value. The order is free.                                     |
+| cycle it counts                |                                                                                  |
++--------------------------------+----------------------------------------------------------------------------------+
+| ``OUT_TILE_LIMIT`` written     | No new outgoing tile is looked up until the live count falls below the limit. No |
+| below the live count           | tile is cancelled.                                                               |
++--------------------------------+----------------------------------------------------------------------------------+
+| ``CORE_CTRL.west_enable``      | The tile in progress is taken in full, and ``fab_in_ready`` falls at the next    |
+| cleared in mid-tile            | tile boundary.                                                                   |
++--------------------------------+----------------------------------------------------------------------------------+
+| SYNC(0) received in UP         | The session goes to QUIET and both core sides restart. Tiles in flight are       |
+|                                | dropped.                                                                         |
++--------------------------------+----------------------------------------------------------------------------------+
+| Slot read and slot write       | Never on one slot. A slot is read only after its write pointer has crossed.      |
++--------------------------------+----------------------------------------------------------------------------------+

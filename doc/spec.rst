@@ -1,0 +1,525 @@
+=========================
+Poolet-RXE specification
+=========================
+
+Poolet-RXE moves boundary tiles between the two dies of a split-frame GPU. Each die renders half of every
+frame and carries four engines, one per die-to-die link. Tiles cross in delta color compression form and are
+never decompressed. Outgoing tiles come from the L2 fabric on the west edge and leave as link beats on the
+east edge, and arriving tiles take the reverse path. On the way the engine keeps a metadata entry for each
+boundary tile and a table of the tiles in flight, so that metadata, payload sectors and pending local writes
+never disagree.
+
+The block is one level, ``poolet_rxe``, timed and signed off flat in ASAP7. Its ports, encodings and registers
+are given in *Poolet-RXE interface*. Figures that rest on the kit's typical-only SRAM views are estimates and
+are marked so.
+
+Clocks and domains
+==================
+
+=============  =========  ==========  ======  ===============  ============================
+Clock          Frequency  Period      Enters  Reset            Source
+=============  =========  ==========  ======  ===============  ============================
+``core_clk``   1.475 GHz  677.9 ps    west    ``core_rst_n``   GPU core PLL
+``link_clk``   1.6 GHz    625 ps      east    ``link_rst_n``   die-to-die adapter
+``ring_clk``   250 MHz    4 ns        north   ``ring_rst_n``   register ring
+``scan_clk``   100 MHz    10 ns       south   none             test controller
+=============  =========  ==========  ======  ===============  ============================
+
+The three functional clocks are asynchronous to each other. Most of the design runs on ``core_clk``. The
+flit packer and unpacker and the link session run on ``link_clk``, and the ring node on ``ring_clk``. The
+tile buffers and header queues are written in one fast domain and read in the other.
+
+Normal operation
+================
+
+A tile is named by its 32-bit tile address and carries 0 to 4 compressed sectors of 64 bytes. A tile with no
+sectors is a clear tile and travels as metadata alone. Every west transfer and every link beat has a 64-bit
+command (or header) word and a 512-bit sector, and each is marked valid on its own inside the word. A tile's
+command normally rides with its first sector. A command without a sector of its own rides in the command
+field of any later transfer, so clear tiles cost no sector slot. The sector ownership rule decides which tile
+a sector belongs to: the oldest command, counting the one in the same transfer, that still lacks sectors.
+
+Outgoing path
+-------------
+
+1. ``rxe_fabric_in`` registers the transfer at the west edge, decodes the command, writes the sector into the
+   outgoing tile buffer and passes the command to the coherence pipeline.
+2. ``rxe_coherence`` queues the command, searches the arriving table for the same tile (rule 2), reads the
+   tile's metadata entry and builds the header with the next version (rule 1). It allocates an outgoing
+   tracker entry and writes the metadata back through the write buffer.
+3. The header enters the outgoing header queue. The queue's write pointer and the tile buffer's write pointer
+   cross to the link domain as Gray counts.
+4. ``rxe_flit_pack`` pops the header, reads the sector slots from the buffer and launches beats on
+   ``d2d_tx_``, one per adapter credit and one partner sector credit per sector.
+
+Arriving path
+-------------
+
+1. ``rxe_flit_unpack`` registers every beat at the east edge and returns its adapter credit on
+   ``d2d_rx_credit`` one cycle later. A TILE header enters the arriving header queue with its acknowledgement
+   stamp, and a sector is written into the arriving tile buffer. Returned credits and acknowledgements are
+   taken from the header's count fields.
+2. On the core side the header waits until its stamp is met, is searched against both tracker tables, and
+   has its version checked (rules 3 and 6). It then allocates an arriving entry.
+3. ``rxe_fabric_out`` starts the tile on ``fab_out_`` only once all of its sectors are in the buffer, so a
+   tile is never cut short on the west edge. A tile that is stale or in ownership error is drained, that is,
+   its slots are read and dropped.
+4. When the fabric has taken the last sector, the metadata is written (or invalidated, rule 5), the entry
+   retires and its acknowledgement goes back to the partner.
+
+Metadata
+--------
+
+The metadata cache holds 1,024 entries in four banks of ``fakeram_256x64``, direct mapped. Bank and row come
+from a fold of the 32-bit tile address to 10 bits, chosen so that boundary columns (strides of 240, 480 and
+1,920 tiles) and powers of two spread over all four banks. The entry stores the full address, so an alias
+reads as a miss. An entry holds the valid bit, the tile address, compression mode, sector count, clear-color
+index and an 8-bit version.
+
+Write-backs wait in a small write buffer for a free bank cycle, and every lookup is bypassed from the write
+buffer by bank and row, so a lookup always sees the latest write. An outgoing and an arriving lookup on one
+bank in one cycle are a bank conflict, and one of them waits a cycle. After every reset the cache is swept in
+256 cycles, all four banks at once.
+
+Pending-write tracker
+---------------------
+
+``rxe_tracker`` holds two tables of ``TILES_IN_FLIGHT`` entries, one outgoing and one arriving. An entry holds
+the tile address, its version and a stale flag. Both tables allocate and retire in order, so acknowledgements
+are plain counts. Three searches run every core cycle:
+
+* the outgoing key against the arriving table (rule 2),
+* the arriving key against both tables (rules 3 and 6),
+* the snoop key against both tables and against every accepted command that has no entry yet (rules 4 and 5).
+
+Each search compares its key with every entry and registers one match bit per entry in the same cycle. The
+match bits are reduced in the next cycle. Each search also compares with entries allocated in the same and
+the previous cycle, which are not yet in the registered match bits. Every key register is replicated, one
+copy for each group of 16 or 17 entries, because one copy cannot drive 136 comparators in a cycle.
+
+Coherence rules
+---------------
+
+1. An outgoing tile reads its metadata entry. Its header carries the old version plus one, or version zero
+   with ``fresh`` set on a miss. The entry is written back with the command's metadata and that version.
+2. An outgoing command whose tile has a live arriving entry waits until that entry retires. Its lookup is then
+   replayed, so it reads the metadata that the arriving tile wrote.
+3. An arriving tile allocates an arriving entry when its header reaches the core side, and its version is
+   checked then. A tile that is neither ``fresh`` nor newer than the cached version is drained without any
+   ``fab_out_`` transfer and acknowledged. A newer tile is delivered on ``fab_out_``, and its metadata is
+   written once the fabric has taken its last sector. The entry then retires and is acknowledged.
+4. A snoop that hits an outgoing entry marks it stale. When a stale entry retires, the engine sends a
+   ``RESEND`` command for the tile on ``fab_out_``.
+5. A snoop that hits an arriving entry cancels that tile's metadata write, and the cached entry is
+   invalidated when the arriving entry retires.
+6. An arriving tile whose address hits a live outgoing entry is an ownership error. It is drained without any
+   ``fab_out_`` transfer, acknowledged and counted, so sectors and metadata are delivered together or not at
+   all.
+
+The following rules complete them.
+
+7. A snoop also compares with every accepted command that has no tracker entry yet (input stage, command
+   queue, lookup pipeline and a rule 2 wait). A hit sets the stale flag that the entry gets when it is
+   allocated. A snoop registered in the same cycle as a command applies to it, and one registered earlier
+   does not.
+8. An arriving tile that hits live arriving entries of the same tile is checked against the youngest of them
+   instead of the cached entry, because their metadata is not written yet.
+9. Versions compare in serial-number arithmetic on 8 bits: a version is newer when (new - old) mod 256 lies in
+   1 to 127. A ``fresh`` tile is always newer.
+10. The arriving header queue stores with each TILE header the cumulative count, modulo 256, of
+    acknowledgements received up to and including its beat. The core side does not search that header until
+    it has retired that many outgoing entries. Without this, a tile that the partner took, updated and sent
+    back could overtake its own acknowledgement and be dropped as an ownership error.
+11. A count that crosses between the clocks (acknowledgements received, arrivals retired, buffer and queue
+    pointers) crosses as a Gray counter that steps by at most one per source cycle toward a pending total kept
+    in the source domain. A header that returns several acknowledgements at once therefore never changes more
+    than one bit of a crossing bus on one edge.
+
+These rules are a protocol of the block, so they are model-checked before the tracker and metadata RTL is
+written. *Protocol models* gives what the two models cover, what they leave out and what they found.
+
+Flow control
+------------
+
+There are two layers. The adapter grants beats by pulses on ``d2d_tx_credit``, and the engine returns
+``d2d_rx_credit`` for every beat it registers, which it always can, because every beat is taken.
+
+End to end, the sender holds two kinds of credit for the partner's arriving side:
+
+* sector credits, one per free arriving sector slot (128 at session start),
+* tile credits, at most min(own ``TILES_IN_FLIGHT``, the partner's advertised tile count, ``OUT_TILE_LIMIT``)
+  outgoing tiles unacknowledged.
+
+A sector slot is freed when the core side reads it, delivered or drained, and a tile credit comes back when
+the arriving entry retires. Both return in the 3-bit count fields of any beat going the other way. When there
+is nothing else to send, a header-only NONE beat carries them. The link runs 8.5% faster than the core
+(1.6 / 1.475 = 1.085), so at one sector per core cycle about 7.8% of link cycles are free for NONE and SYNC
+beats.
+
+Link session
+------------
+
+The link session (``rxe_link_session``, link domain) makes both engines agree on when credits start. Each
+engine repeats SYNC beats until it has heard the partner and the partner has heard it, and only then goes to
+UP, where tiles and returns flow. A SYNC advertises the sender's arriving slots and its ``TILES_IN_FLIGHT``,
+and the credits start from that advertisement. A SYNC with the heard bit clear received in UP means that the
+partner has restarted, so the engine drops to QUIET and restarts its own core side. After entering QUIET an
+engine waits 256 link cycles (160 ns) before it listens. That is longer than any beat's one-way flight, so
+every beat sent before its restart is gone by then. The states and beats are given in *Poolet-RXE
+interface*, section Link session. The session state crosses to the core as the synchronized level
+``link_up``, and the core's readiness crosses to the link as ``core_ready``.
+
+Resets and restart
+==================
+
+Each reset port is asserted asynchronously and released through a two-flop reset bridge in its own domain, so
+a domain leaves reset on the second rising edge of its clock after its port rises. Every other flop has a
+synchronous reset from its bridge, or none where its value does not matter after reset (data pipelines and
+SRAM data). Logic that faces a port is reset only by that port's own domain, because the neighbour on that
+port keeps running. No port takes a transfer while the logic behind it is in reset.
+
+Core restart
+------------
+
+The core side restarts after a core reset and whenever ``link_up`` falls.
+
+1. ``rxe_fabric_in`` keeps taking transfers, and drops them, only while an accepted command still lacks
+   sectors. ``fab_in_ready`` goes low at the first tile boundary where none does.
+2. ``rxe_fabric_out`` finishes the tile it has started and starts nothing new. Queued ``RESEND`` commands are
+   dropped.
+3. Once ``link_up`` is low, both tracker tables, the command queue and the delivery and resend queues are
+   cleared. The arriving header queue and tile buffer are drained by moving their read pointers to their write
+   pointers.
+4. The metadata cache is swept in 256 cycles with ``fab_in_ready`` low.
+5. ``core_ready`` rises. When ``link_up`` rises, ``fab_in_ready`` may rise.
+
+A core reset alone starts at step 3, because the west logic is reset with it. Tiles that were in flight when
+a restart began are dropped without ``RESEND``, in both directions.
+
+Reset of one domain alone
+-------------------------
+
+Core reset alone
+    The core side, the core-facing half of every crossing and the west ports are reset. ``core_ready`` falls,
+    so the session goes to QUIET and sends SYNC(0), and the partner's session drops to QUIET and restarts its
+    own core side. The link side keeps taking beats from the adapter, drops them and returns their
+    ``d2d_rx_credit``. After the release the core runs steps 3 to 5, and the two sessions come up again
+    through LISTEN and HEARD.
+
+Link reset alone
+    The link side and the link-facing half of every crossing are reset. ``link_up`` falls in the core, which
+    restarts from step 1. The west edge finishes the transfer sequence in progress, so the fabric never sees
+    a tile cut short. Beats and adapter credits that arrive while the link domain is in reset are not taken.
+
+Ring reset alone
+    Only the ring node is reset. Configuration lives in the fast domains, so traffic goes on with the
+    configuration it had. Ring words that arrive while the node is in reset are lost.
+
+Two engines need not leave reset together. The one that comes up first stays in LISTEN and repeats SYNC(0)
+until the other one answers, and neither takes credits or tiles from before the other's restart.
+
+Test modes and clock controllers
+================================
+
+============  =================  ===============  ===============================================================
+Mode          ``dft_test_mode``  ``dft_scan_en``  Clocks seen by flops and SRAMs
+============  =================  ===============  ===============================================================
+func          0                  0                core, link and ring domains on their own clocks
+shift         1                  1                every flop and SRAM on ``scan_clk``
+capture       1                  0                core and link get two full-rate pulses per ``dft_trigger``
+                                                  edge, ring flops capture on ``scan_clk``
+============  =================  ===============  ===============================================================
+
+Each fast clock passes through its own controller, ``rxe_occ``, placed at the clock's entry. The controller
+has a glitch-free mux between the functional clock and ``scan_clk``, built from two of the kit's integrated
+clock gates with interlocked enables, and a gate that opens for exactly two functional cycles after each
+rising edge of ``dft_trigger``. The trigger is synchronized into the functional clock by two flops. The gate
+never opens while ``dft_scan_en`` is high. ``ring_clk`` has only a test mux that selects ``scan_clk`` in test
+mode. In test mode each reset bridge passes its reset port straight through, so the tester controls resets.
+
+The two controllers pulse with no fixed alignment, so core-to-link and link-to-core paths are not captured at
+speed. In capture they keep the bounded crossing constraint of functional mode, with that reason written
+beside it.
+
+The flow stitches 32 scan chains by location onto ``dft_scan_in`` and ``dft_scan_out``. A chain does not end
+on the first flop of a synchronizer, and a lockup latch is placed where a chain passes from one clock tree to
+another.
+
+Memories
+========
+
+=======================  ==========================  =====  ==============  =======================
+Use                      Macro                       Count  Size (um)       Clocks
+=======================  ==========================  =====  ==============  =======================
+metadata cache           ``fakeram_256x64``          4      16.72 x 42.0    core
+outgoing tile buffer     ``fakeregfile_128x64``      8      8.36 x 33.6     write core, read link
+arriving tile buffer     ``fakeregfile_128x64``      8      8.36 x 33.6     write link, read core
+=======================  ==========================  =====  ==============  =======================
+
+Each macro sits behind a wrapper, ``rxe_sram_sp_256x64`` or ``rxe_sram_2c_128x64``. Sector slot k of a tile
+buffer is address k of its eight SRAMs, and SRAM j holds bytes 8j to 8j+7 of every sector. The write mask
+pins are tied high. A slot is read only after its write pointer has crossed, so the write and read clocks
+never meet on one address.
+
+The kit gives both macros a typical-only timing view: 218 ps clock-to-output and 50 ps setup and hold. We
+budget them at 240 ps, and the constraints derate the two-clock macro by 10%. Every figure that rests on these
+views is an estimate. The kit's simulation models do not fit (the single-port one ORs writes, and the
+two-clock one has other ports), so the project has its own.
+
+Floorplan
+=========
+
+The outline is a rectangle whose west and east edges are 1.5 times the north and south edges. The plan is
+145 um wide and 217.5 um tall (31,540 um2). It holds about 12,400 um2 of cells and 7,300 um2 of macros
+(4 x 702 plus 16 x 281), so utilization starts at 62.5%, against the 63% that sets the outline. The outline
+is frozen from the frozen netlist's placed area at RTL freeze.
+
+The die is split into two lanes. The outgoing lane runs west to east in the north half, and the arriving lane
+runs east to west in the south half.
+
+=============  ========  =====================================================================================
+Band           Width     Contents
+=============  ========  =====================================================================================
+west           15 um     ``fab_in_`` registers in the north half, ``fab_out_`` in the south half, the core
+                         clock controller at the middle of the edge
+centre-west    70 um     tracker and metadata pipeline between the lanes, two metadata SRAMs on each side with
+                         their pin edges facing the tracker
+centre-east    45 um     buffer column: sixteen 128x64 SRAMs in four rows of four, outgoing in the two north
+                         rows and arriving in the two south rows
+east           15 um     packer in the north half by ``d2d_tx_``, unpacker in the south half by ``d2d_rx_``,
+                         the link clock controller at the middle of the edge
+=============  ========  =====================================================================================
+
+The ring node sits near the ``cfg_`` pins on the north edge, and the scan ports are on the south edge.
+
+In the buffer column each row is two mirrored pairs. A pair stands back to back, so its pins face outward:
+the west pair's west pins face the centre-west logic, the east pair's east pins face the east band, and the
+inner pins face a channel of at least 10 um between the pairs. A row is then 4 x 8.36 + 10 = 43.4 um wide.
+Four rows of 33.6 um with 2 to 3 um of M4 channel between them take about 141 um of height. Only M6 crosses the
+macros east to west, so M6 straps over the column are kept sparse. The column is checked by global routing
+before the outline is frozen.
+
+Pins and layers
+---------------
+
+=====  =======================================  =====  ======
+Edge   Ports                                    Pins   Layers
+=====  =======================================  =====  ======
+west   ``fab_*``, ``core_clk``, ``core_rst_n``  1,191  M4, M6
+east   ``d2d_*``, ``link_clk``, ``link_rst_n``  1,158  M4, M6
+north  ``cfg_*``, ``ring_clk``, ``ring_rst_n``  36     M5, M7
+south  ``dft_*``, ``scan_clk``                  68     M5, M7
+=====  =======================================  =====  ======
+
+The west edge offers 4,531 M4 tracks and 3,398 M6 tracks over its 217.5 um, so 1,191 pins on the two layers
+take about one track in six. West and east pin order follows the SRAM that each byte lane feeds, so the
+512-bit buses do not cross one another.
+
+Signals route on M1 to M7. The supply grid has rails on M1 and M2, straps on M5 and M6 (over the SRAMs too,
+whose supply pins are M4 bars), and the main grid on M8 and M9, which carry no signals. The block's supply
+pins are on M9.
+
+Timing budget
+=============
+
+All figures are at SS (0.63 V, 100 C), in ps. An RVT scan flop has 80 to 110 ps clock-to-output and about
+35 ps setup, LVT 60 to 85 ps and SLVT 48 to 70 ps. The table takes a typical load on the launching flop.
+
+========================  =========  =========  =========  =========
+Item                      Core, RVT  Core, LVT  Link, RVT  Link, LVT
+========================  =========  =========  =========  =========
+period                    677.9      677.9      625        625
+flop clock-to-output      95         60         95         60
+flop setup                35         30         35         30
+setup uncertainty         20         20         20         20
+OCV on the unshared tree  15         15         15         15
+5% OCV on the rest        24         26         22         24
+left for logic and wire   489        527        438        476
+========================  =========  =========  =========  =========
+
+The paths that decide the design:
+
+* Tracker search. A 32-bit compare and a reduction to one match bit per entry, registered in the same cycle,
+  behind a replicated key register.
+* Metadata read. The SRAM's 240 ps clock-to-output goes straight into a register, leaving about 370 ps of
+  wire and setup margin. Compare, bypass and version increment take the next cycle.
+* Buffer column. West input registers to the SRAM write pins (50 ps setup) and SRAM read data to the
+  packer's payload register, each crossing up to 90 um. The read side leaves about 300 ps for the wire at the
+  link period.
+* Hold into the SRAM pins at every corner (below).
+
+The tracker and metadata cones are mapped in LVT first. SLVT is used only where a path needs it, against the
+35% limit.
+
+Crossings
+---------
+
+Payload crosses inside the tile buffer SRAMs. Pointers and counts cross as Gray counters through two-flop
+synchronizers, and header queues are flop arrays with Gray pointers. Configuration registers live in the
+domain that uses them, and the ring node reaches them through a four-phase request and acknowledge handshake.
+Every crossing is constrained by ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``. A Gray
+bus is bounded at 500 ps, below the faster period less skew (625 - 60 = 565 ps), so that of two successive
+steps, launched at least one source period apart, the first has landed before the second can. Only one bit
+of the bus can then be in flight at a sampling edge. Rule 11 keeps every Gray count to one step per source
+cycle, which the bound relies on. No clock groups and no false paths are set between functional clocks.
+
+Sizes and margins
+=================
+
+Round trip and loop cover
+-------------------------
+
+The round trip is measured with one credit circulating alone, on single-sector tiles. It runs from the cycle
+our fabric accepts the sector whose slot frees the credit to the cycle it accepts the sector that used the
+credit next. It therefore includes our own pipelines in both directions and the partner's. The requirement is
+one sector per core cycle for a loop of up to 85 ns, that is 85 / 0.6779 = 125.4 core cycles.
+
+A sector credit circulates in exactly the loop. 128 sector slots therefore cover 128 cycles, or 86.8 ns,
+which leaves 2.6 cycles (1.8 ns) of margin over 85 ns. That margin is why no stage can be added to either
+path: one more core stage on each side would eat most of it.
+
+A tile credit is held longer than a sector credit by the time E from the tile's first delivered sector to the
+retirement of its arriving entry:
+
+* its later sectors on ``fab_out_``, one cycle for a two-sector tile,
+* after the last sector is taken, the delivery-done pulse, the metadata write into the write buffer and the
+  retirement, three cycles as planned.
+
+So E = 4 cycles, and with the 85 ns loop a tile credit comes back every 129.4 cycles. At an average of two
+sectors a tile, one sector per cycle needs half a tile per cycle, so T tile credits carry 2T / 129.4 sectors
+per cycle. With 64 that is 0.989, which is why the first plan's 64 entries fell short.
+
+We size the tile table so that it is never the tighter of the two credits: it must cover the same 128-cycle
+loop as the sector slots, plus E. That gives ``TILES_IN_FLIGHT`` >= (128 + 4) / 2 = 66, the floor. At 66 the
+tile credits cover 86.8 ns, the same as the slots. The plan sets 68, which leaves four cycles in case E grows
+when the RTL settles. ``TILES_IN_FLIGHT`` is chosen within 66 to 80 to come nearest 82,000 placed cells. If the
+design is over 82,000 at the floor, the planned size is corrected and the tables stay at the floor. The chosen
+value is settled at RTL freeze.
+
+Header bit budget
+-----------------
+
+The link header is exactly 64 bits: kind 2, sector valid 1, unused 3, heard 1, sector credits 3,
+acknowledgements 3, fresh 1, version 8 and the 42 tile field bits (address 32, mode 3, sector count 3,
+clear-color index 4). The fabric command word uses the same 42 tile field bits, with command valid, sector
+valid and a 2-bit opcode, and 18 bits unused.
+
+* An 8-bit version is enough because newer means a difference of 1 to 127. One sender has at most 80
+  unacknowledged copies of a tile, the top of the parameter range, so live versions of one tile never span
+  half the circle.
+* The 8-bit acknowledgement stamp compares with the retired count modulo 256 for the same reason: the two
+  never differ by more than 80.
+* Three bits of returns per beat carry up to 7 credits and 7 acknowledgements. Sector credits come back at
+  most one per core cycle, 0.92 per link cycle, so one beat in eight is enough to keep up. Returns that pile
+  up during a transmit stall wait in a pending total and go out at 7 a beat.
+
+Header queue depths
+-------------------
+
+The outgoing header queue has 64 entries. It holds the headers of a full outgoing tile buffer at the average
+of two sectors a tile. It only fills when the link side cannot send, so its depth costs no throughput, and a
+full queue holds ``fab_in_ready`` low, which is ordinary backpressure.
+
+The arriving header queue has 128 entries. It cannot stall the link, because every beat is taken, so it must
+hold every tile that the partner may have unacknowledged. A header leaves the queue when its arriving entry
+is allocated, and the partner counts it as unacknowledged until our acknowledgement reaches it, so the
+queue never holds more than the partner's tile credit, min(partner's ``TILES_IN_FLIGHT``, our advertised
+count, its ``OUT_TILE_LIMIT``). That is at most 80, the top of the range. Gray pointers need a depth that is a
+power of two, so the queue has 128 entries, the same as the sector slots.
+
+Latency budget per stage
+------------------------
+
+The requirement is at most 6 core plus 8 link cycles (9.07 ns) from the edge that accepts a transfer on
+``fab_in_`` to the edge that launches its beat on ``d2d_tx_``, and at most 7 link plus 7 core cycles (9.12 ns)
+from the edge that registers a beat on ``d2d_rx_`` to the edge that launches it on ``fab_out_``. The first
+sector of a tile is measured, on single-sector tiles without contention. Cycle assignments inside the core
+pipeline are given in the core pipeline document.
+
+West to east:
+
+========  ======  ================================================================
+Cycle     Clock   At the closing edge
+========  ======  ================================================================
+1         core    input registers take the transfer
+2         core    sector written into the buffer, command in the queue or its bypass
+3         core    tracker match bits registered, metadata bank read
+4         core    SRAM read data registered
+5         core    header written into the outgoing queue, write pointer stepped
+1 and 2   link    the two synchronizer flops of the queue pointer
+3         link    header popped, slot address presented
+4         link    slot read in the SRAM
+5         link    read data and header into the beat registers, beat launched
+========  ======  ================================================================
+
+That is 5 core plus 5 link cycles (6.51 ns), and up to one more link cycle of phase at the crossing (7.14 ns),
+against 9.07 ns.
+
+East to west:
+
+========  ======  ================================================================
+Cycle     Clock   At the closing edge
+========  ======  ================================================================
+1         link    input registers take the beat
+2         link    sector written into the buffer, header into the arriving queue
+3         link    write pointers stepped
+1 and 2   core    the two synchronizer flops
+3         core    header taken from the queue head, stamp met
+4         core    tracker match bits registered, metadata bank read
+5         core    SRAM read data registered
+6         core    version checked, tile queued for delivery, first slot read
+7         core    read data into the ``fab_out_`` registers, transfer launched
+========  ======  ================================================================
+
+That is 3 link plus 7 core cycles (6.62 ns), and up to one more core cycle of phase (7.30 ns), against
+9.12 ns.
+
+Hold buffers at the SRAM pins
+-----------------------------
+
+The macros have typical-only views with 50 ps hold, which the fast corner does not shorten, and the
+constraints add 10% on the two-clock macro. A flop at FF launches in about 35 ps. With 8 ps hold uncertainty
+and some 20 ps of skew between a flop and the SRAM clock pin it feeds, each SRAM input needs about 45 to 60 ps
+of added delay, that is one to four hold cells (HB1xp67 gives about 13 ps at FF, HB4xp67 about 35 to 45 ps).
+There are 1,576 SRAM inputs to fix: 4 x 74 on the metadata macros and 16 x 80 on the tile buffers (the write
+masks are tied). So we expect 3,000 to 8,000 hold cells, on top of the logic. This is an estimate until the
+first clock tree.
+
+Insertion delay and skew
+------------------------
+
+Insertion delay must stay within 380 ps from the clock port, through its controller, to every flop and SRAM
+pin, in ``func`` and ``capture``. We give 110 ps to the controller (its mux and gate) and 250 ps to the tree,
+which leaves 20 ps. The controller's and tree's cells are SLVT or LVT, and the trunk runs on wide M7. Skew must
+stay within 60 ps in each domain. SRAM clock pins are on the same tree as the flops of their domain, so the
+buffer column sits on both fast trees.
+
+IR drop
+-------
+
+The limit is 3% static drop on each rail, 21 mV at the typical 0.7 V. For IR analysis the SRAMs count 5 mW for
+each 256x64 and 4 mW for each 128x64, 84 mW in all, and 64 mW of that is in the buffer column. The standard
+cells' share comes from the workload run's activity. We plan with up to 80 mW for them, so the block draws
+about 0.23 A. The buffer column is the worst spot, because it has the highest power density and its M6
+straps are sparse, so it takes M5 straps at full density and M8 and M9 over it. This is an estimate until the
+sign-off's IR analysis runs.
+
+Cell count
+----------
+
+==============================================  ========
+Unit                                            Estimate
+==============================================  ========
+``rxe_tracker`` (2 x 68) and ``rxe_coherence``  32,000
+``rxe_header_queue`` (x2)                       15,000
+``rxe_fabric_in``, ``rxe_fabric_out``           6,000
+``rxe_flit_pack``, ``rxe_flit_unpack``          5,000
+``rxe_meta_cache``                              4,000
+``rxe_reg_ring``                                3,000
+``rxe_tile_buffer`` (x2)                        1,500
+clock controllers, synchronizers, bridges       500
+==============================================  ========
+
+Synthesis is expected near 65,000 cells, and about 82,000 as placed with clock tree, repair and hold cells.
+These are planned figures. The counts after synthesis and placement are settled at RTL freeze, together
+with ``TILES_IN_FLIGHT`` and the outline.
