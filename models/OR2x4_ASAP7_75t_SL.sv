@@ -1,0 +1,10 @@
+// Simulation model of the kit's two-input OR, from its Liberty pins
+module OR2x4_ASAP7_75t_SL (
+  input  logic A,
+  input  logic B,
+  output logic Y
+);
+
+  assign Y = A | B;
+
+endmodule
