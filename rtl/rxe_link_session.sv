@@ -116,9 +116,11 @@ module rxe_link_session (
 
   // SYNC schedule
   // One SYNC goes out on entering QUIET, LISTEN or HEARD and every 32 cycles
-  // while there. LISTEN to UP owes the partner one SYNC with heard set.
+  // while there. Going UP from LISTEN or HEARD owes the partner one SYNC with
+  // heard set, because the partner may have gone UP on ours before its own
+  // periodic SYNC(1) left, and would otherwise leave us waiting in HEARD.
   assign sync_due = (state_next != SESSION_UP) & ((state_next != state) | (sync_time == 5'd31));
-  assign sync_owed_up = (state == SESSION_LISTEN) & (state_next == SESSION_UP);
+  assign sync_owed_up = ((state == SESSION_LISTEN) | (state == SESSION_HEARD)) & (state_next == SESSION_UP);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -128,7 +130,7 @@ module rxe_link_session (
       sync_time <= sync_time + 5'd1;
       if (sync_due | sync_owed_up) begin
         sync_request <= 1'b1;
-      end else if (sync_sent | (state_next == SESSION_UP & state == SESSION_HEARD)) begin
+      end else if (sync_sent) begin
         sync_request <= 1'b0;
       end
     end
