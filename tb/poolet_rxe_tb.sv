@@ -1,0 +1,2244 @@
+// Poolet-RXE top-level testbench
+module poolet_rxe_tb;
+  timeunit 1ns;
+  timeprecision 1fs;
+
+  import rxe_pkg::*;
+  import rxe_reference_pkg::*;
+  import rxe_partner_pkg::*;
+
+  localparam int TILES = 68;
+  localparam realtime LATENCY_OUT_LIMIT_NS = 6 * 0.6779 + 8 * 0.625;
+  localparam realtime LATENCY_IN_LIMIT_NS = 7 * 0.625 + 7 * 0.6779;
+  realtime loop_target_ns = 85.0;
+
+  // Partner delay for a loop of 85 ns; the workload run measures the loop and corrects it
+  localparam int PARTNER_DELAY_CYCLES = 117;
+  localparam int ADAPTER_LATENCY_CYCLES = 4;
+
+  // ------------------------------------------------------------------ clocks and resets
+
+  realtime core_period_ns = 0.6779;
+  realtime link_period_ns = 0.625;
+  realtime ring_period_ns = 4.0;
+  realtime scan_period_ns = 10.0;
+  realtime core_phase_ns = 0.141421356;
+  realtime link_phase_ns = 0.0313;
+
+  logic core_clk = 1'b0;
+  logic link_clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic scan_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic link_rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+
+  // ------------------------------------------------------------------ ports
+
+  logic fab_in_valid = 1'b0;
+  logic fab_in_ready;
+  logic [63:0] fab_in_cmd = '0;
+  logic [511:0] fab_in_data = '0;
+  logic fab_out_valid;
+  logic fab_out_ready = 1'b0;
+  logic [63:0] fab_out_cmd;
+  logic [511:0] fab_out_data;
+  logic fab_snoop_valid = 1'b0;
+  logic [31:0] fab_snoop_tile = '0;
+  logic d2d_tx_valid;
+  logic [63:0] d2d_tx_header;
+  logic [511:0] d2d_tx_payload;
+  logic d2d_tx_credit = 1'b0;
+  logic d2d_rx_valid = 1'b0;
+  logic [63:0] d2d_rx_header = '0;
+  logic [511:0] d2d_rx_payload = '0;
+  logic d2d_rx_credit;
+  logic cfg_in_valid = 1'b0;
+  logic [15:0] cfg_in_data = '0;
+  logic cfg_out_valid;
+  logic [15:0] cfg_out_data;
+  logic dft_test_mode = 1'b0;
+  logic dft_scan_en = 1'b0;
+  logic dft_trigger = 1'b0;
+  logic [31:0] dft_scan_in = '0;
+  logic [31:0] dft_scan_out;
+
+  poolet_rxe dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .fab_in_valid(fab_in_valid),
+    .fab_in_ready(fab_in_ready),
+    .fab_in_cmd(fab_in_cmd),
+    .fab_in_data(fab_in_data),
+    .fab_out_valid(fab_out_valid),
+    .fab_out_ready(fab_out_ready),
+    .fab_out_cmd(fab_out_cmd),
+    .fab_out_data(fab_out_data),
+    .fab_snoop_valid(fab_snoop_valid),
+    .fab_snoop_tile(fab_snoop_tile),
+    .link_clk(link_clk),
+    .link_rst_n(link_rst_n),
+    .d2d_tx_valid(d2d_tx_valid),
+    .d2d_tx_header(d2d_tx_header),
+    .d2d_tx_payload(d2d_tx_payload),
+    .d2d_tx_credit(d2d_tx_credit),
+    .d2d_rx_valid(d2d_rx_valid),
+    .d2d_rx_header(d2d_rx_header),
+    .d2d_rx_payload(d2d_rx_payload),
+    .d2d_rx_credit(d2d_rx_credit),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .cfg_in_valid(cfg_in_valid),
+    .cfg_in_data(cfg_in_data),
+    .cfg_out_valid(cfg_out_valid),
+    .cfg_out_data(cfg_out_data),
+    .scan_clk(scan_clk),
+    .dft_test_mode(dft_test_mode),
+    .dft_scan_en(dft_scan_en),
+    .dft_trigger(dft_trigger),
+    .dft_scan_in(dft_scan_in),
+    .dft_scan_out(dft_scan_out)
+  );
+
+  // ------------------------------------------------------------------ bench state
+
+  string test_name = "workload";
+  bit verbose = 1'b0;
+  rxe_tile capture_tiles[$];
+  int seed = 1;
+  int errors = 0;
+  bit finished = 1'b0;
+  realtime watchdog_ns = 30000.0;
+
+  rxe_random random;
+  bit [63:0] random_seed = 64'd1;
+  rxe_engine_model engine;
+  rxe_partner_engine partner;
+
+  realtime core_edge_ns = 0.0;
+  realtime link_edge_ns = 0.0;
+  realtime ring_edge_ns = 0.0;
+  longint core_cycles = 0;
+  longint link_cycles = 0;
+  longint ring_cycles = 0;
+
+  // cycles since each reset port rose, and since it fell
+  int core_since_release = 0;
+  int link_since_release = 0;
+  int ring_since_release = 0;
+  int core_since_assert = 0;
+  int link_since_assert = 0;
+  int ring_since_assert = 0;
+
+  // restart bookkeeping
+  bit restart_expected = 1'b0;
+  bit restart_saw_ready_low = 1'b0;
+  int restart_partner_mark = 0;
+  bit arrivals_reopened = 1'b0;
+  int unexpected_restarts = 0;
+  int partner_restarts_seen = 0;
+  bit partner_held = 1'b0;
+
+  // west fabric
+  rxe_tile fabric_queue[$];
+  rxe_tile west_lacking[$];
+  bit offer_valid = 1'b0;
+  rxe_tile offer_command = null;
+  bit offer_sector = 1'b0;
+  logic seen_in_ready = 1'b0;
+  int in_valid_percent = 100;
+  bit west_hold = 1'b0;
+  bit early_fabric = 1'b0;
+  bit pack_ahead = 1'b0;
+  int west_gap = 0;
+  rxe_tile snoop_with_command = null;
+  rxe_tile snoop_before_command = null;
+  bit snoop_early = 1'b0;
+  logic [31:0] snoop_queue[$];
+  bit snoop_driven = 1'b0;
+  logic [31:0] snoop_driven_tile = '0;
+  int random_snoop_percent = 0;
+  rxe_tile recent_outgoing[$];
+  int sectors_in = 0;
+  int in_idle_cycles = 0;
+  int rx_pool_empty_cycles = 0;
+  int tx_credit_empty_cycles = 0;
+  int in_stall_cycles = 0;
+  int in_empty_cycles = 0;
+  int out_idle_cycles = 0;
+  int out_stall_cycles = 0;
+  int out_empty_cycles = 0;
+  int sectors_out = 0;
+  longint in_ready_low_since_release = 0;
+  bit check_sweep = 1'b0;
+
+  // fab_out receiver
+  logic seen_out_valid = 1'b0;
+  logic [63:0] seen_out_cmd = '0;
+  logic [511:0] seen_out_data = '0;
+  bit drove_out_ready = 1'b0;
+  int out_ready_percent = 100;
+  bit out_ready_hold = 1'b0;
+  int out_ready_budget = -1;
+  rxe_sector_owner out_owner;
+  rxe_tile out_expected[int unsigned];
+  int unsigned out_uid = 0;
+  realtime out_offer_since_ns = 0.0;
+  bit out_offer_new = 1'b1;
+  int fab_out_tiles = 0;
+  int fab_out_resends = 0;
+  realtime last_out_sector_ns = 0.0;
+
+  // adapter toward the partner, and the partner's pipeline
+  rxe_beat_pipe to_partner;
+  int partner_delay = PARTNER_DELAY_CYCLES;
+  int tx_depth = 16;
+  int tx_grant_percent = 100;
+  bit tx_grant_hold = 1'b0;
+  int tx_held_credits = 0;
+  int tx_grants_d1 = 0;
+  bit drove_tx_credit = 1'b0;
+  longint tx_beat_cycles[$];
+  rxe_sector_owner tx_owner;
+  rxe_tile tx_expected[int unsigned];
+  int unsigned tx_uid = 0;
+  int syncs_seen = 0;
+  int beats_seen = 0;
+
+  // port counts of the current session, for the end-to-end credit checks
+  int session_tiles_sent = 0;
+  int session_acks_back = 0;
+  int session_sectors_sent = 0;
+  int session_credits_back = 0;
+  int out_tile_limit = TILES;
+
+  // adapter toward the engine
+  bit link_model_on = 1'b1;
+  int rx_depth = 4;
+  int rx_pool = 0;
+  bit rx_drove = 1'b0;
+  bit rx_taken_d1 = 1'b0;
+  bit rx_first_beat = 1'b0;
+  int rx_reserved_beats = 0;
+
+  // latency
+  bit measure_latency = 1'b0;
+  realtime latency_out_max_ns = 0.0;
+  realtime latency_in_max_ns = 0.0;
+  int latency_out_samples = 0;
+  int latency_in_samples = 0;
+  rxe_tile rx_registering = null;
+
+  // loop measurement
+  bit loop_measure = 1'b0;
+  realtime loop_sum_ns = 0.0;
+  int loop_samples = 0;
+  realtime loop_last_ns = 0.0;
+
+  // ring
+  logic [15:0] ring_tx_words[$];
+  bit ring_tx_valid[$];
+  logic [15:0] ring_rx_words[$];
+  longint ring_rx_cycles[$];
+  longint ring_tx_cycles[$];
+
+  // ------------------------------------------------------------------ reporting
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 200) $display("BENCH FAIL %0.3f ns %s", $realtime, text);
+  endfunction
+
+  function automatic void note(string text);
+    $display("BENCH %0.3f ns %s", $realtime, text);
+  endfunction
+
+  function automatic void collect_model_failures();
+    while (engine.failures.size() > 0) fail(engine.failures.pop_front());
+    while (partner.failures.size() > 0) fail({"partner: ", partner.failures.pop_front()});
+  endfunction
+
+  task automatic finish_run();
+    if (finished) return;
+    finished = 1'b1;
+    collect_model_failures();
+    $display("BENCH END test=%s seed=%0d failures=%0d", test_name, seed, errors);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // ------------------------------------------------------------------ clock generators
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    #(core_phase_ns);
+    forever begin
+      core_clk = 1'b1;
+      #(core_period_ns / 2.0);
+      core_clk = 1'b0;
+      #(core_period_ns / 2.0);
+    end
+  end
+
+  initial begin
+    #(link_phase_ns);
+    forever begin
+      link_clk = 1'b1;
+      #(link_period_ns / 2.0);
+      link_clk = 1'b0;
+      #(link_period_ns / 2.0);
+    end
+  end
+
+  initial begin
+    #(0.371);
+    forever begin
+      ring_clk = 1'b1;
+      #(ring_period_ns / 2.0);
+      ring_clk = 1'b0;
+      #(ring_period_ns / 2.0);
+    end
+  end
+
+  initial begin
+    #(1.23);
+    forever begin
+      scan_clk = 1'b1;
+      #(scan_period_ns / 2.0);
+      scan_clk = 1'b0;
+      #(scan_period_ns / 2.0);
+    end
+  end
+
+  // reset age counters, on the port's own clock
+  always @(posedge core_clk) begin
+    if (core_rst_n) core_since_release = core_since_release + 1;
+    else core_since_assert = core_since_assert + 1;
+  end
+
+  always @(posedge link_clk) begin
+    if (link_rst_n) link_since_release = link_since_release + 1;
+    else link_since_assert = link_since_assert + 1;
+  end
+
+  always @(posedge ring_clk) begin
+    if (ring_rst_n) ring_since_release = ring_since_release + 1;
+    else ring_since_assert = ring_since_assert + 1;
+  end
+
+  // Outputs fall on the first edge after a reset port falls. The ports start low, with no edge, and the
+  // clock controllers need a few edges before they pass the clock, so the first reset gets four.
+  bit core_fell = 1'b0;
+  bit link_fell = 1'b0;
+  bit ring_fell = 1'b0;
+
+  function automatic int settle_edges(bit fell);
+    return fell ? 1 : 4;
+  endfunction
+
+  always @(negedge core_rst_n) begin
+    core_fell = 1'b1;
+    core_since_assert = 0;
+    core_since_release = 0;
+  end
+
+  always @(negedge link_rst_n) begin
+    link_fell = 1'b1;
+    link_since_assert = 0;
+    link_since_release = 0;
+  end
+
+  always @(negedge ring_rst_n) begin
+    ring_fell = 1'b1;
+    ring_since_assert = 0;
+    ring_since_release = 0;
+  end
+
+  // a domain takes transfers from the third rising edge after its reset port rises
+  function automatic bit core_running();
+    return core_rst_n && core_since_release >= 2;
+  endfunction
+
+  function automatic bit link_running();
+    return link_rst_n && link_since_release >= 2;
+  endfunction
+
+  function automatic bit ring_running();
+    return ring_rst_n && ring_since_release >= 2;
+  endfunction
+
+  // ------------------------------------------------------------------ west fabric
+
+  function automatic void fabric_reset();
+    west_lacking.delete();
+    offer_valid = 1'b0;
+    offer_command = null;
+    offer_sector = 1'b0;
+    snoop_with_command = null;
+    out_owner.clear();
+    out_expected.delete();
+    seen_out_valid = 1'b0;
+    out_offer_new = 1'b1;
+  endfunction
+
+  // the next transfer on fab_in: a sector of the oldest command still lacking one, and a command that
+  // rides with its first sector, or alone when it has none
+  task automatic build_offer();
+    rxe_tile tile;
+    rxe_tile owner;
+    logic [511:0] data;
+    bit command;
+    bit sector;
+    bit pause;
+    tile_fields_t fields;
+    fields = '0;
+    command = 1'b0;
+    sector = 1'b0;
+    pause = 1'b0;
+    data = random.sector();
+    if (west_lacking.size() > 0) begin
+      owner = west_lacking[0];
+      data = owner.data[owner.received];
+      sector = 1'b1;
+    end
+    tile = null;
+    if (!west_hold && fabric_queue.size() > 0) tile = fabric_queue[0];
+    if (tile != null) begin
+      if (tile == snoop_before_command) begin
+        snoop_early = 1'b1;
+        snoop_before_command = null;
+        pause = 1'b1;
+      end else if (tile.gap > 0) begin
+        if (!sector) begin
+          west_gap = tile.gap - 1;
+          tile.gap = 0;
+        end
+        pause = 1'b1;
+      end
+    end
+    if (tile != null && !pause) begin
+      if (tile.sectors() == 0) command = 1'b1;
+      else if (!sector) begin
+        command = 1'b1;
+        data = tile.data[0];
+        sector = 1'b1;
+      end else if (pack_ahead && west_lacking.size() < 4) command = 1'b1;
+      else if (early_fabric && west_lacking.size() < 2 && random.chance(30)) command = 1'b1;
+    end
+    if (pause && sector) pause = 1'b0;
+    offer_command = null;
+    if (command) begin
+      offer_command = tile;
+      fields = tile.fields;
+    end
+    offer_sector = sector;
+    offer_valid = command || sector;
+    fab_in_cmd <= make_command(command, sector, OP_TILE, fields);
+    fab_in_data <= data;
+  endtask
+
+  function automatic void west_accepted();
+    rxe_tile tile;
+    rxe_tile owner;
+    if (offer_command != null) begin
+      tile = fabric_queue.pop_front();
+      if (tile != offer_command) fail("bench: fabric queue out of step");
+      tile.received = 0;
+      engine.outgoing_command(tile, core_edge_ns);
+      recent_outgoing.push_back(tile);
+      if (recent_outgoing.size() > 16) void'(recent_outgoing.pop_front());
+      if (tile.sectors() > 0) west_lacking.push_back(tile);
+    end
+    if (offer_sector) begin
+      owner = west_lacking[0];
+      owner.received++;
+      if (owner.received == owner.sectors()) void'(west_lacking.pop_front());
+      sectors_in++;
+    end
+  endfunction
+
+  function automatic void fab_out_transfer();
+    tile_fields_t fields;
+    rxe_tile tile;
+    rxe_tile expected;
+    rxe_tile owner;
+    rxe_tile complete;
+    logic [1:0] opcode;
+    if (seen_out_cmd[C_COMMAND_VALID]) begin
+      opcode = seen_out_cmd[C_OPCODE_LSB +: 2];
+      if (seen_out_cmd[59:42] != '0) fail($sformatf("fab_out command bits 59:42 not zero: %016h", seen_out_cmd));
+      if (opcode == OP_RESEND) begin
+        if (seen_out_cmd[41:32] != '0) fail($sformatf("fab_out RESEND with fields: %016h", seen_out_cmd));
+        fab_out_resends++;
+        engine.resend_command(seen_out_cmd[31:0]);
+      end else if (opcode == OP_TILE) begin
+        fields = seen_out_cmd[TILE_FIELD_BITS-1:0];
+        tile = new(out_uid++, fields);
+        if (tile.sectors() > MAX_SECTORS) fail($sformatf("fab_out sector count %0d", tile.sectors()));
+        expected = engine.delivery_command(tile.fields, core_edge_ns);
+        fab_out_tiles++;
+        if (measure_latency && expected != null) if (expected.registered_ns != 0.0) begin
+          if (out_offer_since_ns - expected.registered_ns > latency_in_max_ns)
+            latency_in_max_ns = out_offer_since_ns - expected.registered_ns;
+          latency_in_samples++;
+          if (out_offer_since_ns - expected.registered_ns > LATENCY_IN_LIMIT_NS)
+            fail($sformatf("arriving latency %0.3f ns over %0.3f ns for %s",
+                           out_offer_since_ns - expected.registered_ns, LATENCY_IN_LIMIT_NS,
+                           fields_text(tile.fields)));
+        end
+        if (expected != null) begin
+          out_expected[tile.uid] = expected;
+          out_owner.command(tile);
+          if (tile.sectors() == 0) begin
+            engine.delivery_complete(expected, tile, core_edge_ns);
+            out_expected.delete(tile.uid);
+          end
+        end
+      end else fail($sformatf("fab_out reserved opcode: %016h", seen_out_cmd));
+    end
+    if (seen_out_cmd[C_SECTOR_VALID]) begin
+      complete = out_owner.sector(seen_out_data, owner);
+      sectors_out++;
+      if (loop_measure) begin
+        if (loop_last_ns != 0.0) begin
+          loop_sum_ns += core_edge_ns - loop_last_ns;
+          loop_samples++;
+        end
+        loop_last_ns = core_edge_ns;
+      end
+      if (owner == null) fail("fab_out sector with no tile lacking sectors");
+      if (complete != null) begin
+        if (out_expected.exists(complete.uid)) begin
+          engine.delivery_complete(out_expected[complete.uid], complete, core_edge_ns);
+          out_expected.delete(complete.uid);
+        end
+      end
+    end
+  endfunction
+
+  task automatic core_cycle();
+    bit transfer;
+    bit accepted;
+    logic [31:0] snoop_tile;
+    core_cycles++;
+
+    // reset: outputs fall and the fabric starts over
+    if (!core_rst_n) begin
+      if (core_since_assert >= settle_edges(core_fell) && (fab_in_ready !== 1'b0 || fab_out_valid !== 1'b0))
+        fail($sformatf("core reset: fab_in_ready %b fab_out_valid %b", fab_in_ready, fab_out_valid));
+      fabric_reset();
+      seen_in_ready = 1'b0;
+      fab_in_valid <= 1'b0;
+      fab_snoop_valid <= 1'b0;
+      snoop_driven = 1'b0;
+      drove_out_ready = 1'b0;
+      fab_out_ready <= 1'b0;
+      return;
+    end
+    if (core_since_release < 1) return;
+    if ($isunknown(fab_in_ready) || $isunknown(fab_out_valid))
+      fail($sformatf("core outputs unknown: fab_in_ready %b fab_out_valid %b", fab_in_ready, fab_out_valid));
+
+    // what happened at this edge: commands first, then the snoop
+    accepted = offer_valid && seen_in_ready;
+    if (!offer_valid) in_idle_cycles++;
+    else if (!seen_in_ready) in_stall_cycles++;
+    else if (!offer_sector) in_empty_cycles++;
+    if (!seen_out_valid) out_idle_cycles++;
+    else if (!drove_out_ready) out_stall_cycles++;
+    else if (!seen_out_cmd[C_SECTOR_VALID]) out_empty_cycles++;
+    if (accepted) begin
+      west_accepted();
+      offer_valid = 1'b0;
+    end
+    if (snoop_driven) begin
+      engine.snoop(snoop_driven_tile, core_edge_ns);
+      if (verbose) note($sformatf("snoop %08h", snoop_driven_tile));
+    end
+    if (seen_out_valid && drove_out_ready) begin
+      fab_out_transfer();
+      out_offer_new = 1'b1;
+    end else if (seen_out_valid && !drove_out_ready) begin
+      if (fab_out_valid !== 1'b1 || fab_out_cmd !== seen_out_cmd || fab_out_data !== seen_out_data)
+        fail("fab_out offer changed before the fabric took it");
+    end
+
+    // what the engine shows now
+    if (fab_out_valid && out_offer_new) begin
+      out_offer_since_ns = core_edge_ns;
+      out_offer_new = 1'b0;
+    end
+    seen_out_valid = fab_out_valid;
+    seen_out_cmd = fab_out_cmd;
+    seen_out_data = fab_out_data;
+    seen_in_ready = fab_in_ready;
+    if (check_sweep && fab_in_ready && core_since_release < 258)
+      fail($sformatf("fab_in_ready high %0d cycles after the core reset, inside the sweep", core_since_release));
+    if (restart_expected && !fab_in_ready) restart_saw_ready_low = 1'b1;
+
+    // next offer on fab_in: an offer not taken stays, unless the fabric is told to hold
+    if (offer_valid && west_hold && offer_command != null) offer_valid = 1'b0;
+    if (!offer_valid) begin
+      if (west_gap > 0) west_gap--;
+      else if (in_valid_percent >= 100 || random.chance(in_valid_percent)) build_offer();
+    end
+    fab_in_valid <= offer_valid;
+
+    // snoops
+    snoop_driven = 1'b0;
+    if (snoop_early) begin
+      snoop_early = 1'b0;
+      snoop_driven = 1'b1;
+      snoop_driven_tile = fabric_queue[0].fields.tile;
+    end else if (snoop_with_command != null && offer_command == snoop_with_command && seen_in_ready) begin
+      snoop_driven = 1'b1;
+      snoop_driven_tile = snoop_with_command.fields.tile;
+      snoop_with_command = null;
+    end else if (snoop_queue.size() > 0) begin
+      snoop_driven = 1'b1;
+      snoop_driven_tile = snoop_queue.pop_front();
+    end else if (random_snoop_percent > 0 && recent_outgoing.size() > 0 && random.chance(random_snoop_percent)) begin
+      snoop_driven = 1'b1;
+      snoop_driven_tile = recent_outgoing[random.below(recent_outgoing.size())].fields.tile;
+    end
+    fab_snoop_valid <= snoop_driven;
+    fab_snoop_tile <= snoop_driven ? snoop_driven_tile : random.next64()[31:0];
+
+    // ready for fab_out
+    transfer = !out_ready_hold && (out_ready_percent >= 100 || random.chance(out_ready_percent));
+    if (out_ready_budget == 0) transfer = 1'b0;
+    if (transfer && out_ready_budget > 0 && seen_out_valid) out_ready_budget--;
+    drove_out_ready = transfer;
+    fab_out_ready <= transfer;
+  endtask
+
+  always @(posedge core_clk) begin
+    core_edge_ns = $realtime;
+    #(0.1);
+    if (!finished && link_model_on) core_cycle();
+  end
+
+  // ------------------------------------------------------------------ east: adapter, partner and monitors
+
+  function automatic void link_model_reset();
+    tx_held_credits = 0;
+    tx_grants_d1 = 0;
+    drove_tx_credit = 1'b0;
+    tx_beat_cycles.delete();
+    rx_pool = rx_depth;
+    rx_drove = 1'b0;
+    rx_taken_d1 = 1'b0;
+    tx_owner.clear();
+    tx_expected.delete();
+  endfunction
+
+  function automatic void session_counts_reset();
+    session_tiles_sent = 0;
+    session_acks_back = 0;
+    session_sectors_sent = 0;
+    session_credits_back = 0;
+  endfunction
+
+  function automatic void tx_beat(logic [63:0] header, logic [511:0] payload);
+    tile_fields_t fields;
+    logic [1:0] kind;
+    rxe_tile tile;
+    rxe_tile expected;
+    rxe_tile owner;
+    rxe_tile complete;
+    int limit;
+    kind = header[H_KIND_LSB +: 2];
+    beats_seen++;
+    if (tx_held_credits <= 0) fail("d2d_tx beat without an adapter credit");
+    tx_held_credits--;
+    tx_beat_cycles.push_back(link_cycles);
+    if (header[60:58] != 3'b000) fail($sformatf("d2d_tx header bits 60:58 set: %016h", header));
+    if (kind == KIND_SYNC) begin
+      syncs_seen++;
+      if (header[H_SECTOR_VALID] || header[56:51] != '0)
+        fail($sformatf("d2d_tx SYNC with a sector or returns: %016h", header));
+      if (header[7:0] != 8'(SLOTS) || header[15:8] != 8'(TILES) || header[41:16] != '0)
+        fail($sformatf("d2d_tx SYNC advertises %0d slots and %0d tiles", header[7:0], header[15:8]));
+      session_counts_reset();
+      tx_owner.clear();
+      tx_expected.delete();
+    end else if (kind == 2'b11) begin
+      fail($sformatf("d2d_tx reserved header kind: %016h", header));
+    end else begin
+      if (kind == KIND_TILE) begin
+        fields = header[TILE_FIELD_BITS-1:0];
+        tile = new(tx_uid++, fields);
+        if (tile.sectors() > MAX_SECTORS) fail($sformatf("d2d_tx sector count %0d", tile.sectors()));
+        expected = engine.outgoing_header(header, link_edge_ns);
+        session_tiles_sent++;
+        limit = out_tile_limit < partner.advertised_tiles ? out_tile_limit : partner.advertised_tiles;
+        if (limit > TILES) limit = TILES;
+        if (session_tiles_sent - session_acks_back > limit)
+          fail($sformatf("engine has %0d tiles unacknowledged, limit %0d", session_tiles_sent - session_acks_back,
+                         limit));
+        if (expected != null) begin
+          if (measure_latency) begin
+            if (link_edge_ns - expected.accepted_ns > latency_out_max_ns)
+              latency_out_max_ns = link_edge_ns - expected.accepted_ns;
+            latency_out_samples++;
+            if (link_edge_ns - expected.accepted_ns > LATENCY_OUT_LIMIT_NS)
+              fail($sformatf("outgoing latency %0.3f ns over %0.3f ns for %s", link_edge_ns - expected.accepted_ns,
+                             LATENCY_OUT_LIMIT_NS, fields_text(tile.fields)));
+          end
+          tx_expected[tile.uid] = expected;
+          tx_owner.command(tile);
+          if (tile.sectors() == 0) tx_expected.delete(tile.uid);
+        end
+      end
+      if (header[H_SECTOR_VALID]) begin
+        session_sectors_sent++;
+        if (session_sectors_sent - session_credits_back > partner.advertised_slots)
+          fail($sformatf("engine has %0d sectors outstanding, partner advertised %0d",
+                         session_sectors_sent - session_credits_back, partner.advertised_slots));
+        complete = tx_owner.sector(payload, owner);
+        if (owner == null) fail("d2d_tx sector with no tile lacking sectors");
+        if (complete != null) if (tx_expected.exists(complete.uid)) begin
+          engine.outgoing_complete(tx_expected[complete.uid], complete);
+          tx_expected.delete(complete.uid);
+        end
+      end
+    end
+    to_partner.push(header, payload, link_cycles + ADAPTER_LATENCY_CYCLES + partner_delay);
+  endfunction
+
+  function automatic void rx_beat_driven(logic [63:0] header, rxe_tile started);
+    int acks;
+    acks = int'(header[H_ACKS_LSB +: 3]);
+    session_acks_back += acks;
+    session_credits_back += int'(header[H_CREDITS_LSB +: 3]);
+    if (acks > 0) engine.acknowledged(acks, $realtime);
+    if (started != null) begin
+      engine.arriving_header(started, $realtime);
+      started.registered_ns = link_edge_ns + link_period_ns;
+      if (verbose)
+        note($sformatf("model: %s version %0d fresh %0d %s%s", fields_text(started.fields), started.version,
+                       started.fresh, started.deliver ? "delivered" : "drained", started.optional ? ", optional" : ""));
+    end
+  endfunction
+
+  task automatic link_cycle();
+    rxe_beat beat;
+    logic [63:0] header;
+    logic [511:0] payload;
+    rxe_tile started;
+    bit grant;
+    int occupancy;
+    link_cycles++;
+
+    if (!link_rst_n) begin
+      if (link_since_assert >= settle_edges(link_fell) && (d2d_tx_valid !== 1'b0 || d2d_rx_credit !== 1'b0))
+        fail($sformatf("link reset: d2d_tx_valid %b d2d_rx_credit %b", d2d_tx_valid, d2d_rx_credit));
+      link_model_reset();
+      d2d_tx_credit <= 1'b0;
+      d2d_rx_valid <= 1'b0;
+      partner.step();
+      while ((beat = to_partner.pop_due(link_cycles)) != null) if (!partner_held) partner.receive(beat.header, beat.payload);
+      return;
+    end
+    if (link_since_release < 1) begin
+      partner.step();
+      return;
+    end
+    if ($isunknown(d2d_tx_valid) || $isunknown(d2d_rx_credit))
+      fail($sformatf("link outputs unknown: d2d_tx_valid %b d2d_rx_credit %b", d2d_tx_valid, d2d_rx_credit));
+
+    // a grant registered at the previous edge may be spent by a beat launched at this one
+    tx_held_credits += tx_grants_d1;
+    tx_grants_d1 = drove_tx_credit ? 1 : 0;
+
+    // the engine's beat and credit
+    if (tx_held_credits == 0) tx_credit_empty_cycles++;
+    if (d2d_tx_valid) tx_beat(d2d_tx_header, d2d_tx_payload);
+    if (d2d_rx_credit !== rx_taken_d1)
+      fail($sformatf("d2d_rx_credit %b, expected %b", d2d_rx_credit, rx_taken_d1));
+    if (d2d_rx_credit) rx_pool++;
+    rx_taken_d1 = rx_drove && link_running();
+
+    // partner side
+    partner.step();
+    while ((beat = to_partner.pop_due(link_cycles)) != null) if (!partner_held) partner.receive(beat.header, beat.payload);
+    reopen_arrivals();
+    if (partner.restarts != partner_restarts_seen) begin
+      partner_restarts_seen = partner.restarts;
+      if (!restart_expected) begin
+        unexpected_restarts++;
+        fail("partner session dropped from UP without a restart in progress");
+      end
+    end
+
+    // grants toward the engine
+    while (tx_beat_cycles.size() > 0 && tx_beat_cycles[0] + ADAPTER_LATENCY_CYCLES <= link_cycles)
+      void'(tx_beat_cycles.pop_front());
+    occupancy = tx_held_credits + tx_grants_d1 + tx_beat_cycles.size();
+    grant = link_running() && !tx_grant_hold && occupancy < tx_depth &&
+            (tx_grant_percent >= 100 || random.chance(tx_grant_percent));
+    drove_tx_credit = grant;
+    d2d_tx_credit <= grant;
+
+    // the partner's next beat
+    rx_drove = 1'b0;
+    if (rx_first_beat && link_running()) begin
+      rx_first_beat = 1'b0;
+      rx_drove = 1'b1;
+      rx_pool--;
+      d2d_rx_valid <= 1'b1;
+      d2d_rx_header <= make_header(KIND_NONE, 1'b0, 1'b0, 0, 0, 1'b0, 8'd0, '0);
+      d2d_rx_payload <= random.sector();
+    end else if (rx_reserved_beats > 0 && partner.tx_lacking.size() > 0 && rx_pool > 0 && link_running()) begin
+      rx_reserved_beats--;
+      rx_drove = 1'b1;
+      rx_pool--;
+      header = make_header(2'b11, 1'b1, 1'b0, 7, 7, 1'b0, 8'd0, '0);
+      header[41:0] = random.next64()[41:0];
+      d2d_rx_valid <= 1'b1;
+      d2d_rx_header <= header;
+      d2d_rx_payload <= random.sector();
+    end else if (link_running() && rx_pool == 0 && (partner.tx_lacking.size() > 0 || partner.tx_queue.size() > 0)) begin
+      rx_pool_empty_cycles++;
+      d2d_rx_valid <= 1'b0;
+    end else if (link_running() && rx_pool > 0 && !partner_held &&
+                 partner.transmit(header, payload, started)) begin
+      rx_drove = 1'b1;
+      rx_pool--;
+      d2d_rx_valid <= 1'b1;
+      d2d_rx_header <= header;
+      d2d_rx_payload <= header[H_SECTOR_VALID] ? payload : random.sector();
+      rx_beat_driven(header, started);
+    end else begin
+      d2d_rx_valid <= 1'b0;
+      d2d_rx_header <= random.next64();
+      d2d_rx_payload <= random.sector();
+    end
+  endtask
+
+  always @(posedge link_clk) begin
+    link_edge_ns = $realtime;
+    #(0.1);
+    if (!finished && link_model_on) link_cycle();
+  end
+
+  // ------------------------------------------------------------------ north: ring master
+
+  task automatic ring_cycle();
+    ring_cycles++;
+    if (!ring_rst_n) begin
+      if (ring_since_assert >= settle_edges(ring_fell) && cfg_out_valid !== 1'b0)
+        fail($sformatf("ring reset: cfg_out_valid %b", cfg_out_valid));
+      cfg_in_valid <= 1'b0;
+      return;
+    end
+    if (ring_since_release < 1) return;
+    if ($isunknown(cfg_out_valid)) fail("cfg_out_valid unknown");
+    if (cfg_out_valid) begin
+      ring_rx_words.push_back(cfg_out_data);
+      ring_rx_cycles.push_back(ring_cycles);
+    end
+    if (ring_tx_words.size() > 0 && ring_running()) begin
+      cfg_in_valid <= ring_tx_valid.pop_front();
+      cfg_in_data <= ring_tx_words.pop_front();
+      ring_tx_cycles.push_back(ring_cycles);
+    end else begin
+      cfg_in_valid <= 1'b0;
+      cfg_in_data <= random.next64()[15:0];
+    end
+  endtask
+
+  always @(posedge ring_clk) begin
+    ring_edge_ns = $realtime;
+    #(0.5);
+    if (!finished) ring_cycle();
+  end
+
+  function automatic logic [15:0] ring_header(logic [1:0] op, bit error, int node, logic [7:0] address);
+    logic [15:0] word;
+    word = '0;
+    word[R_OP_LSB +: 2] = op;
+    word[R_ERROR] = error;
+    word[R_NODE_LSB +: 5] = 5'(node);
+    word[R_ADDR_LSB +: 8] = address;
+    return word;
+  endfunction
+
+  // one access to our node; returns the response data and error bit
+  task automatic ring_access(bit write, logic [7:0] address, logic [15:0] data, output logic [15:0] read_data,
+                             output bit error, input int gap = 0);
+    logic [15:0] word;
+    int waited;
+    ring_rx_words.delete();
+    ring_rx_cycles.delete();
+    ring_tx_words.push_back(ring_header(write ? RING_WRITE : RING_READ, 1'b0, 0, address));
+    ring_tx_valid.push_back(1'b1);
+    for (int i = 0; i < gap; i++) begin
+      ring_tx_words.push_back(16'h0000);
+      ring_tx_valid.push_back(1'b0);
+    end
+    ring_tx_words.push_back(data);
+    ring_tx_valid.push_back(1'b1);
+    waited = 0;
+    read_data = '0;
+    error = 1'b1;
+    forever begin
+      @(posedge ring_clk);
+      #(1.0);
+      waited++;
+      while (ring_rx_words.size() >= 1 && ring_rx_words[0][R_OP_LSB +: 2] == 2'b00) begin
+        void'(ring_rx_words.pop_front());
+        void'(ring_rx_cycles.pop_front());
+      end
+      if (ring_rx_words.size() >= 2) begin
+        word = ring_rx_words.pop_front();
+        void'(ring_rx_cycles.pop_front());
+        read_data = ring_rx_words.pop_front();
+        void'(ring_rx_cycles.pop_front());
+        error = word[R_ERROR];
+        if (word[R_OP_LSB +: 2] != RING_RESPONSE || word[R_NODE_LSB +: 5] != 5'd0 || word[R_ADDR_LSB +: 8] != address)
+          fail($sformatf("ring response header %04h for an access to %02h", word, address));
+        if (write && !error && read_data != 16'h0000)
+          fail($sformatf("ring write response data %04h, expected 0", read_data));
+        if (error && read_data != 16'h0000) fail($sformatf("ring error response data %04h, expected 0", read_data));
+        return;
+      end
+      if (waited > 200) begin
+        fail($sformatf("no ring response to an access to %02h", address));
+        return;
+      end
+    end
+  endtask
+
+  task automatic ring_read(logic [7:0] address, output logic [15:0] data);
+    bit error;
+    ring_access(1'b0, address, 16'h0000, data, error);
+    if (error) fail($sformatf("ring read of %02h got an error response", address));
+  endtask
+
+  task automatic ring_write(logic [7:0] address, logic [15:0] data);
+    logic [15:0] response;
+    bit error;
+    ring_access(1'b1, address, data, response, error);
+    if (error) fail($sformatf("ring write of %02h got an error response", address));
+  endtask
+
+  task automatic ring_expect(logic [7:0] address, logic [15:0] expected, string name);
+    logic [15:0] data;
+    ring_read(address, data);
+    if (data !== expected) fail($sformatf("%s reads %04h, expected %04h", name, data, expected));
+  endtask
+
+  task automatic ring_expect_range(logic [7:0] address, rxe_count_range range, string name);
+    logic [15:0] data;
+    ring_read(address, data);
+    note($sformatf("%s reads %0d, model %0d to %0d", name, data, range.low, range.high));
+    if (!range.holds(int'(data)))
+      fail($sformatf("%s reads %0d, expected %0d to %0d", name, data, range.low, range.high));
+  endtask
+
+  // ------------------------------------------------------------------ traffic
+
+  int unsigned tile_uid = 1;
+
+  // Boundary columns: strides of 240, 480 and 1,920 tiles, and powers of two. Outgoing and arriving tiles
+  // keep to different halves of the metadata rows, so that an arriving write never evicts an outgoing
+  // tile's entry at a moment the ports cannot show.
+  function automatic logic [31:0] boundary_tile(bit arriving);
+    int unsigned stride;
+    logic [31:0] base;
+    logic [31:0] tile;
+    case (random.below(5))
+      0: stride = 240;
+      1: stride = 480;
+      2: stride = 1920;
+      3: stride = 256;
+      default: stride = 1024;
+    endcase
+    base = arriving ? 32'h0010_00ef : 32'h0000_0000;
+    do tile = base + stride * random.below(512);
+    while (meta_index(tile)[7] != arriving);
+    return tile;
+  endfunction
+
+  function automatic rxe_tile make_tile(logic [31:0] address, int sectors);
+    rxe_tile tile;
+    tile_fields_t fields;
+    fields = make_fields(address, sectors, int'(random.below(8)), int'(random.below(16)));
+    tile = new(tile_uid++, fields);
+    for (int k = 0; k < MAX_SECTORS; k++) tile.data[k] = random.sector();
+    return tile;
+  endfunction
+
+  function automatic rxe_tile random_tile(bit arriving);
+    return make_tile(boundary_tile(arriving), int'(random.below(5)));
+  endfunction
+
+  // keeps both sides busy while fill_on is set
+  bit fill_outgoing = 1'b0;
+  bit fill_arriving = 1'b0;
+  int fill_depth = 48;
+
+  always @(posedge core_clk) begin
+    #(0.05);
+    if (fill_outgoing) while (fabric_queue.size() < fill_depth) fabric_queue.push_back(random_tile(1'b0));
+    if (fill_arriving) while (partner.tx_queue.size() < fill_depth) partner.queue_tile(random_tile(1'b1));
+  end
+
+  function automatic void send_out(rxe_tile tile);
+    if (verbose) note($sformatf("queue out %s", fields_text(tile.fields)));
+    fabric_queue.push_back(tile);
+  endfunction
+
+  function automatic void send_in(rxe_tile tile);
+    if (verbose) note($sformatf("queue in %s", fields_text(tile.fields)));
+    partner.queue_tile(tile);
+  endfunction
+
+  // The test thread wakes a little after the edge, once every process of the edge has run, so that the
+  // order of processes at one time step never changes the stimulus.
+  task automatic wait_core(int cycles);
+    repeat (cycles) @(posedge core_clk);
+    #(0.13);
+  endtask
+
+  task automatic wait_link(int cycles);
+    repeat (cycles) @(posedge link_clk);
+    #(0.14);
+  endtask
+
+  // waits until every expected transfer has happened and all credits are home
+  task automatic wait_quiet(realtime timeout_ns, string where);
+    realtime start_ns;
+    start_ns = $realtime;
+    forever begin
+      wait_core(16);
+      collect_model_failures();
+      if (fabric_queue.size() == 0 && west_lacking.size() == 0 && engine.required_pending() == 0 &&
+          engine.outgoing_live.size() == 0 && partner.quiet() && partner.sectors_outstanding == 0 &&
+          to_partner.beats.size() == 0 && out_owner.idle())
+        break;
+      if ($realtime - start_ns > timeout_ns) begin
+        fail($sformatf("%s: not quiet after %0.0f ns:%s; fabric queue %0d, lacking %0d, engine live %0d; partner unacked %0d, sectors out %0d, owed %0d/%0d, tx queue %0d",
+                       where, timeout_ns, engine.pending_text(), fabric_queue.size(), west_lacking.size(),
+                       engine.outgoing_live.size(), partner.tx_unacked.size(), partner.sectors_outstanding,
+                       partner.credits_owed, partner.acks_owed, partner.tx_queue.size()));
+        engine.resends.delete();
+        break;
+      end
+    end
+    wait_link(48);
+  endtask
+
+  task automatic wait_up(realtime timeout_ns, string where);
+    realtime start_ns;
+    start_ns = $realtime;
+    while (!(partner.is_up() && seen_in_ready && core_running() && link_running())) begin
+      wait_core(4);
+      if ($realtime - start_ns > timeout_ns) begin
+        fail($sformatf("%s: link session not up after %0.0f ns (partner state %0d, fab_in_ready %b)", where,
+                       timeout_ns, partner.state, seen_in_ready));
+        return;
+      end
+    end
+  endtask
+
+  // A restart of either side: everything in flight may be lost. The partner's tiles count again from the
+  // cycle its session comes back up, and ours once fab_in_ready has been low and is high again.
+  task automatic restart_begin();
+    note("restart begins");
+    restart_expected = 1'b1;
+    restart_saw_ready_low = 1'b0;
+    restart_partner_mark = partner.restarts;
+    arrivals_reopened = 1'b0;
+    engine.restart_begin();
+    west_hold = 1'b1;
+  endtask
+
+  function automatic void reopen_arrivals();
+    if (restart_expected && !arrivals_reopened && partner.restarts > restart_partner_mark && partner.is_up()) begin
+      arrivals_reopened = 1'b1;
+      note("partner session up again");
+      if (!out_owner.idle()) fail("a tile on fab_out was cut short by the restart");
+      engine.restart_end();
+    end
+  endfunction
+
+  task automatic restart_end(realtime timeout_ns, string where);
+    realtime start_ns;
+    start_ns = $realtime;
+    while (!(arrivals_reopened && restart_saw_ready_low && seen_in_ready && west_lacking.size() == 0)) begin
+      wait_core(4);
+      if ($realtime - start_ns > timeout_ns) begin
+        fail($sformatf("%s: no recovery after %0.0f ns (partner state %0d, restarts %0d, fab_in_ready %b, ready low seen %b)",
+                       where, timeout_ns, partner.state, partner.restarts - restart_partner_mark, seen_in_ready,
+                       restart_saw_ready_low));
+        break;
+      end
+    end
+    note("restart ends");
+    restart_expected = 1'b0;
+    west_hold = 1'b0;
+  endtask
+
+  task automatic check_idle_registers(string where);
+    logic [15:0] data;
+    ring_expect(REG_OUT_LIVE, 16'd0, {where, ": OUT_LIVE"});
+    ring_expect(REG_ARR_LIVE, 16'd0, {where, ": ARR_LIVE"});
+    ring_read(REG_LINK_STATUS, data);
+    if (data[1:0] != 2'd3 || data[15:8] != 8'(partner.advertised_slots))
+      fail($sformatf("%s: LINK_STATUS %04h, expected state UP and %0d sector credits", where, data,
+                     partner.advertised_slots));
+  endtask
+
+  // ------------------------------------------------------------------ start-up
+
+  task automatic release_resets();
+    core_rst_n = 1'b0;
+    link_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    wait_core(24);
+    @(posedge core_clk);
+    #(0.3);
+    core_rst_n = 1'b1;
+    @(posedge link_clk);
+    #(0.3);
+    link_rst_n = 1'b1;
+    @(posedge ring_clk);
+    #(1.9);
+    ring_rst_n = 1'b1;
+  endtask
+
+  task automatic start_up(string where);
+    release_resets();
+    wait_up(3000.0, where);
+    engine.clear_counters();
+  endtask
+
+  // ------------------------------------------------------------------ workload
+
+  task automatic measure_loop(int tiles, output realtime mean_ns);
+    int delivered;
+    partner.credit_cap = 1;
+    loop_measure = 1'b1;
+    loop_sum_ns = 0.0;
+    loop_samples = 0;
+    loop_last_ns = 0.0;
+    delivered = engine.delivered_tiles;
+    for (int i = 0; i < tiles; i++) send_in(make_tile(32'h0020_0000 + 32'(i) * 32'd240 + 32'd239, 1));
+    wait_quiet(tiles * 200.0 + 2000.0, "loop measurement");
+    loop_measure = 1'b0;
+    partner.credit_cap = 0;
+    mean_ns = loop_samples > 0 ? loop_sum_ns / loop_samples : 0.0;
+  endtask
+
+  task automatic test_workload();
+    realtime loop_ns;
+    int correction;
+    int in_start;
+    int out_start;
+    longint cycle_start;
+    longint window;
+    int outgoing_rate;
+    int arriving_rate;
+
+    // set the partner's delay so that one credit circulating alone takes 85 ns
+    measure_loop(12, loop_ns);
+    correction = int'($ceil((loop_target_ns - loop_ns) / link_period_ns));
+    partner_delay = partner_delay + correction;
+    if (partner_delay < 0) partner_delay = 0;
+    measure_loop(12, loop_ns);
+    while (loop_ns < loop_target_ns && loop_samples > 0) begin
+      partner_delay++;
+      measure_loop(8, loop_ns);
+    end
+    $display("FIGURE loop_ns %0.2f", loop_ns);
+    $display("FIGURE partner_delay_cycles %0d", partner_delay);
+    if (loop_ns < loop_target_ns || loop_ns > loop_target_ns + 2.0)
+      fail($sformatf("loop of %0.2f ns, not set to %0.1f ns", loop_ns, loop_target_ns));
+
+    // sustained traffic both ways, with local writes to tiles in flight; commands run ahead of their sectors
+    // in spare command fields, as a fabric must send them to fill every sector slot
+    pack_ahead = 1'b1;
+    partner.pack_ahead = 1'b1;
+    fill_outgoing = 1'b1;
+    fill_arriving = 1'b1;
+    random_snoop_percent = 1;
+    #(2000.0);
+    in_start = sectors_in;
+    out_start = sectors_out;
+    cycle_start = core_cycles;
+    partner.blocked_sector_credit = 0;
+    partner.blocked_tile_credit = 0;
+    rx_pool_empty_cycles = 0;
+    tx_credit_empty_cycles = 0;
+    in_idle_cycles = 0;
+    in_stall_cycles = 0;
+    in_empty_cycles = 0;
+    out_idle_cycles = 0;
+    out_stall_cycles = 0;
+    out_empty_cycles = 0;
+    #(6000.0);
+    window = core_cycles - cycle_start;
+    note($sformatf("partner: %0d link cycles without a sector credit, %0d without a tile credit, %0d without an adapter credit",
+                   partner.blocked_sector_credit, partner.blocked_tile_credit, rx_pool_empty_cycles));
+    note($sformatf("engine: %0d link cycles without an adapter credit", tx_credit_empty_cycles));
+    note($sformatf("fab_in: %0d cycles with no offer, %0d not ready, %0d with no sector; fab_out: %0d with no offer, %0d with no sector",
+                   in_idle_cycles, in_stall_cycles, in_empty_cycles, out_idle_cycles, out_empty_cycles));
+    outgoing_rate = int'(real'(sectors_in - in_start) * 1000.0 / real'(window) + 0.5);
+    arriving_rate = int'(real'(sectors_out - out_start) * 1000.0 / real'(window) + 0.5);
+    fill_outgoing = 1'b0;
+    fill_arriving = 1'b0;
+    random_snoop_percent = 0;
+    $display("FIGURE outgoing_sectors_per_kcycle %0d", outgoing_rate);
+    $display("FIGURE arriving_sectors_per_kcycle %0d", arriving_rate);
+    $display("FIGURE window_core_cycles %0d", window);
+    if (outgoing_rate < 1000) fail($sformatf("outgoing throughput %0d sectors per 1,000 cycles", outgoing_rate));
+    if (arriving_rate < 1000) fail($sformatf("arriving throughput %0d sectors per 1,000 cycles", arriving_rate));
+    wait_quiet(4000.0, "workload drain");
+    check_idle_registers("workload");
+    ring_expect(REG_OWNERSHIP_ERRORS, 16'd0, "OWNERSHIP_ERRORS");
+    ring_expect(REG_STALE_DROPS, 16'd0, "STALE_DROPS");
+    ring_expect_range(REG_RESENDS, engine.resend_count, "RESENDS");
+    ring_expect_range(REG_SNOOP_HITS, engine.snoop_hits, "SNOOP_HITS");
+  endtask
+
+  // ------------------------------------------------------------------ latency
+
+  task automatic wait_count(bit delivered, int count_before, string where);
+    realtime start_ns;
+    start_ns = $realtime;
+    while ((delivered ? engine.delivered_tiles : engine.sent_tiles) == count_before) begin
+      wait_core(1);
+      if ($realtime - start_ns > 2000.0) begin
+        fail($sformatf("%s: nothing after 2 us", where));
+        return;
+      end
+    end
+  endtask
+
+  task automatic test_latency();
+    int count_before;
+    measure_latency = 1'b1;
+    for (int i = 0; i < 24; i++) begin
+      count_before = engine.sent_tiles;
+      send_out(make_tile(32'h0000_1000 + 32'(i) * 32'd480, 1));
+      wait_count(1'b0, count_before, "latency: outgoing tile");
+      wait_core(40 + int'(random.below(37)));
+      count_before = engine.delivered_tiles;
+      send_in(make_tile(32'h0010_1000 + 32'(i) * 32'd480 + 32'd239, 1));
+      wait_count(1'b1, count_before, "latency: arriving tile");
+      wait_core(40 + int'(random.below(37)));
+    end
+    measure_latency = 1'b0;
+    $display("FIGURE latency_out_ns %0.3f", latency_out_max_ns);
+    $display("FIGURE latency_in_ns %0.3f", latency_in_max_ns);
+    if (latency_out_samples != 24 || latency_in_samples != 24)
+      fail($sformatf("latency samples %0d out, %0d in, expected 24 each", latency_out_samples, latency_in_samples));
+    wait_quiet(2000.0, "latency");
+  endtask
+
+  // ------------------------------------------------------------------ same tile
+
+  task automatic wait_started(rxe_tile tile, string where);
+    realtime start_ns;
+    start_ns = $realtime;
+    while (tile.started_ns == 0.0) begin
+      wait_core(1);
+      if ($realtime - start_ns > 3000.0) begin
+        fail($sformatf("%s: %s never started on fab_out", where, fields_text(tile.fields)));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_accepted(rxe_tile tile, string where);
+    realtime start_ns;
+    start_ns = $realtime;
+    while (tile.accepted_ns == 0.0) begin
+      wait_core(1);
+      if ($realtime - start_ns > 3000.0) begin
+        fail($sformatf("%s: %s never taken on fab_in", where, fields_text(tile.fields)));
+        return;
+      end
+    end
+  endtask
+
+  task automatic test_same_tile();
+    logic [15:0] data;
+    rxe_tile tile;
+    rxe_tile arriving;
+    rxe_tile first;
+    rxe_tile behind;
+    logic [31:0] address;
+
+    // the same tile again 1, 2 and 3 cycles apart: consecutive versions (protocol model counterexample R1,
+    // write-back bypass)
+    for (int gap = 0; gap < 3; gap++) begin
+      address = 32'h0000_2000 + 32'(gap) * 32'd256;
+      for (int i = 0; i < 4; i++) begin
+        tile = make_tile(address, 1);
+        tile.gap = gap;
+        send_out(tile);
+      end
+      for (int i = 0; i < 3; i++) send_out(make_tile(address, 2));
+      for (int i = 0; i < 3; i++) send_out(make_tile(address, 0));
+      wait_quiet(3000.0, $sformatf("same tile %0d cycles apart", gap + 1));
+    end
+    for (int i = 0; i < 12; i++) begin
+      tile = make_tile(32'h0000_2f00, int'(random.below(5)));
+      tile.gap = int'(random.below(4));
+      send_out(tile);
+    end
+    wait_quiet(3000.0, "same tile, mixed");
+
+    // the same tile again while arriving tiles keep its metadata bank busy, so lookups wait for the bank
+    // (R1 with a bank conflict)
+    address = 32'h0000_2e80;
+    ring_write(REG_BANK_CONFLICTS, 16'h0000);
+    for (int i = 0, found = 0; found < 40; i++) begin
+      logic [31:0] other;
+      other = 32'h0010_0000 + 32'(i) * 32'd240 + 32'd239;
+      if (meta_index(other)[9:8] == meta_index(address)[9:8] && meta_index(other) != meta_index(address)) begin
+        send_in(make_tile(other, 1));
+        found++;
+      end
+    end
+    wait_link(30);
+    for (int i = 0; i < 9; i++) begin
+      tile = make_tile(address, 1 + i % 2);
+      tile.gap = i % 3;
+      send_out(tile);
+    end
+    wait_quiet(3000.0, "same tile with bank conflicts");
+    ring_read(REG_BANK_CONFLICTS, data);
+    note($sformatf("BANK_CONFLICTS reads %0d after the same tile with arriving tiles on its bank", data));
+    if (data == 16'd0) fail("same tile with bank conflicts: no lookup waited for its bank");
+
+    // rule 2: our command waits for a live arriving copy and replays its lookup (R1, replay), and so does the
+    // command behind it; a snoop on that second command while it waits marks it stale (S1)
+    address = 32'h0000_3100;
+    arriving = make_tile(address, 3);
+    out_ready_budget = 1;
+    send_in(arriving);
+    wait_started(arriving, "rule 2");
+    first = make_tile(address, 1);
+    behind = make_tile(32'h0000_3140, 1);
+    send_out(first);
+    send_out(behind);
+    wait_accepted(behind, "rule 2");
+    wait_core(40);
+    if (first.header_ns != 0.0) fail("rule 2: outgoing header sent while the arriving copy was live");
+    snoop_queue.push_back(behind.fields.tile);
+    wait_core(20);
+    out_ready_budget = -1;
+    wait_quiet(3000.0, "rule 2");
+    if (first.header_ns != 0.0 && first.header_ns < arriving.done_ns)
+      fail("rule 2: outgoing header launched before the arriving copy was delivered");
+    if (first.version != arriving.version + 8'd1 || first.fresh)
+      fail($sformatf("rule 2: outgoing version %0d after arriving version %0d", first.version, arriving.version));
+    if (partner.ownership_errors != 0)
+      fail("rule 2: the partner saw our copy before our acknowledgement of its copy");
+
+    // a snoop in the same cycle as the command (S1)
+    tile = make_tile(32'h0000_3200, 2);
+    snoop_with_command = tile;
+    send_out(tile);
+    wait_quiet(3000.0, "snoop with the command");
+    if (tile.stale != 2) fail("snoop with the command did not reach the model");
+
+    // A local write marks T stale, and T goes again before the first copy is acknowledged; the partner then
+    // updates T and returns it. The second copy answers the write, so no RESEND may follow and bring old
+    // data over the partner's update (a fault the protocol models found).
+    address = 32'h0000_3280;
+    tile = make_tile(address, 1);
+    send_out(tile);
+    wait_accepted(tile, "stale copy sent again");
+    snoop_queue.push_back(address);
+    wait_core(4);
+    first = make_tile(address, 2);
+    send_out(first);
+    wait_quiet(3000.0, "stale copy sent again");
+    arriving = make_tile(address, 1);
+    send_in(arriving);
+    wait_quiet(3000.0, "stale copy sent again, returned");
+    if (arriving.version != first.version + 8'd1 || arriving.started_ns == 0.0)
+      fail($sformatf("stale copy sent again: the partner's update (version %0d) was not delivered", arriving.version));
+
+    // a snoop one cycle before the command does not apply to it
+    tile = make_tile(32'h0000_3240, 1);
+    snoop_before_command = tile;
+    send_out(tile);
+    wait_quiet(3000.0, "snoop before the command");
+    if (tile.stale != 0) fail("bench: the snoop before the command was taken as applying");
+
+    // a snoop on an arriving tile during its delivery cancels the metadata write
+    address = 32'h0000_3300;
+    arriving = make_tile(address, 4);
+    out_ready_budget = 2;
+    send_in(arriving);
+    wait_started(arriving, "snoop on arriving");
+    wait_core(10);
+    snoop_queue.push_back(address);
+    wait_core(10);
+    out_ready_budget = -1;
+    wait_quiet(3000.0, "snoop on arriving");
+    tile = make_tile(address, 1);
+    send_out(tile);
+    wait_quiet(3000.0, "after snoop on arriving");
+    if (!(tile.fresh && tile.version == 8'd0)) fail("snoop on arriving: next outgoing copy not fresh");
+
+    ring_expect_range(REG_RESENDS, engine.resend_count, "RESENDS");
+    ring_expect_range(REG_SNOOP_HITS, engine.snoop_hits, "SNOOP_HITS");
+    ring_expect(REG_OWNERSHIP_ERRORS, 16'd0, "OWNERSHIP_ERRORS");
+    ring_expect(REG_STALE_DROPS, 16'd0, "STALE_DROPS");
+  endtask
+
+  // ------------------------------------------------------------------ ownership and versions
+
+  function automatic rxe_tile forced_tile(logic [31:0] address, int sectors, int version, bit fresh);
+    rxe_tile tile;
+    tile = make_tile(address, sectors);
+    tile.forced = 1'b1;
+    tile.version = 8'(version);
+    tile.fresh = fresh;
+    return tile;
+  endfunction
+
+  logic [63:0] watch_header = '0;
+  bit watch_armed = 1'b0;
+
+  always @(posedge link_clk) begin
+    #(0.2);
+    if (watch_armed && d2d_rx_valid) begin
+      watch_header = d2d_rx_header;
+      watch_armed = 1'b0;
+    end
+  end
+
+  task automatic test_ownership();
+    rxe_tile ours;
+    rxe_tile theirs;
+    rxe_tile tile;
+    logic [31:0] address;
+    int count_before;
+
+    // both sides send one tile at once: each drops the other's copy (R7)
+    address = 32'h0000_4000;
+    ours = make_tile(address, 1);
+    send_out(ours);
+    wait_accepted(ours, "ownership");
+    theirs = make_tile(address, 1);
+    send_in(theirs);
+    wait_quiet(3000.0, "ownership");
+    // the partner drops our copy too, unless our acknowledgement of its copy overtook our header
+    if (partner.ownership_errors > 1) fail($sformatf("partner counted %0d ownership errors", partner.ownership_errors));
+    note($sformatf("both sides sent one tile at once: the partner counted %0d ownership errors",
+                   partner.ownership_errors));
+    ring_expect(REG_OWNERSHIP_ERRORS, 16'd1, "OWNERSHIP_ERRORS");
+
+    // stale versions are drained
+    address = 32'h0010_4100;
+    send_in(forced_tile(address, 2, 5, 1'b0));
+    wait_quiet(3000.0, "stale: first copy");
+    send_in(forced_tile(address, 1, 5, 1'b0));
+    send_in(forced_tile(address, 3, 4, 1'b0));
+    send_in(forced_tile(address, 0, 133, 1'b0));
+    wait_quiet(3000.0, "stale copies");
+    send_in(forced_tile(address, 1, 6, 1'b0));
+    wait_quiet(3000.0, "stale: newer copy");
+    ring_expect(REG_STALE_DROPS, 16'd3, "STALE_DROPS");
+
+    // two arriving copies: the second is checked against the first, not the cache (S5)
+    address = 32'h0010_4200;
+    send_in(forced_tile(address, 1, 5, 1'b0));
+    wait_quiet(3000.0, "two copies: cached");
+    out_ready_hold = 1'b1;
+    send_in(forced_tile(address, 2, 0, 1'b1));
+    send_in(forced_tile(address, 2, 1, 1'b0));
+    wait_link(200);
+    out_ready_hold = 1'b0;
+    wait_quiet(3000.0, "two copies");
+    tile = make_tile(address, 1);
+    send_out(tile);
+    wait_quiet(3000.0, "two copies: next outgoing");
+    if (tile.version != 8'd2 || tile.fresh) fail($sformatf("two copies: next outgoing version %0d", tile.version));
+
+    // a returned tile whose acknowledgement rides in the same beat, after a stall that collects six (S2)
+    address = 32'h0000_4300;
+    partner.tx_stall = 1'b1;
+    count_before = partner.tiles_received;
+    for (int i = 0; i < 5; i++) send_out(make_tile(32'h0000_4400 + 32'(i) * 32'd1920, 1));
+    send_out(make_tile(address, 1));
+    for (int i = 0; i < 4000 && partner.acks_owed < 6; i++) wait_link(1);
+    theirs = make_tile(address, 1);
+    send_in(theirs);
+    watch_armed = 1'b1;
+    partner.tx_stall = 1'b0;
+    wait_quiet(3000.0, "acknowledgement in the same beat");
+    if (watch_header[H_KIND_LSB +: 2] != KIND_TILE || watch_header[31:0] != address ||
+        watch_header[H_ACKS_LSB +: 3] != 3'd6)
+      fail($sformatf("bench: the returned tile's beat was %016h", watch_header));
+    if (theirs.started_ns == 0.0) fail("returned tile with its acknowledgement in the same beat was not delivered");
+    ring_expect(REG_OWNERSHIP_ERRORS, 16'd1, "OWNERSHIP_ERRORS");
+
+    // after six acknowledgements in one header nothing is left live, and a late snoop sends nothing
+    ring_expect(REG_OUT_LIVE, 16'd0, "OUT_LIVE");
+    snoop_queue.push_back(32'h0000_4400);
+    tile = make_tile(32'h0000_4500, 1);
+    snoop_with_command = tile;
+    send_out(tile);
+    wait_quiet(3000.0, "snoop after six acknowledgements");
+
+    // counters over the ring, and clear on write
+    ring_expect_range(REG_RESENDS, engine.resend_count, "RESENDS");
+    ring_expect_range(REG_SNOOP_HITS, engine.snoop_hits, "SNOOP_HITS");
+    ring_write(REG_OWNERSHIP_ERRORS, 16'h1234);
+    ring_write(REG_STALE_DROPS, 16'h0001);
+    ring_write(REG_RESENDS, 16'hffff);
+    ring_write(REG_SNOOP_HITS, 16'h0000);
+    ring_expect(REG_OWNERSHIP_ERRORS, 16'd0, "OWNERSHIP_ERRORS after clear");
+    ring_expect(REG_STALE_DROPS, 16'd0, "STALE_DROPS after clear");
+    ring_expect(REG_RESENDS, 16'd0, "RESENDS after clear");
+    ring_expect(REG_SNOOP_HITS, 16'd0, "SNOOP_HITS after clear");
+  endtask
+
+  // ------------------------------------------------------------------ resets
+
+  bit probe_core_first_cycle = 1'b0;
+
+  always @(posedge core_clk) begin
+    #(0.15);
+    if (probe_core_first_cycle && core_rst_n && core_since_release == 2) begin
+      probe_core_first_cycle = 1'b0;
+      fab_in_valid <= 1'b1;
+      fab_in_cmd <= make_command(1'b1, 1'b1, OP_TILE, make_fields(32'h0000_5555, 1, 0, 0));
+      fab_snoop_valid <= 1'b1;
+      fab_snoop_tile <= 32'h0000_5555;
+      @(posedge core_clk);
+      #(0.05);
+      if (fab_in_ready !== 1'b0) fail("fab_in_ready high in the first cycle after the core reset");
+    end
+  end
+
+  function automatic bit mid_tile(int owed);
+    if (west_lacking.size() == 0 || !seen_in_ready) return 1'b0;
+    return west_lacking[0].sectors() - west_lacking[0].received >= owed;
+  endfunction
+
+  task automatic traffic(realtime duration_ns);
+    fill_outgoing = 1'b1;
+    fill_arriving = 1'b1;
+    #(duration_ns);
+    fill_outgoing = 1'b0;
+    fill_arriving = 1'b0;
+  endtask
+
+  task automatic test_resets();
+    logic [15:0] data;
+    bit error;
+    rxe_tile half;
+
+    // ring reset alone, with a frame in the first cycle after it; traffic goes on
+    ring_write(REG_OUT_TILE_LIMIT, 16'd40);
+    out_tile_limit = 40;
+    fill_outgoing = 1'b1;
+    fill_arriving = 1'b1;
+    #(600.0);
+    @(posedge ring_clk);
+    #(1.3);
+    ring_rst_n = 1'b0;
+    repeat (6) @(posedge ring_clk);
+    #(1.7);
+    ring_rst_n = 1'b1;
+    ring_access(1'b0, REG_ID, 16'h0000, data, error);
+    if (error || data != ID_VALUE) fail($sformatf("first frame after the ring reset: ID %04h error %0d", data, error));
+    ring_expect(REG_OUT_TILE_LIMIT, 16'd40, "OUT_TILE_LIMIT after a ring reset");
+    #(600.0);
+    fill_outgoing = 1'b0;
+    fill_arriving = 1'b0;
+    wait_quiet(4000.0, "ring reset");
+    ring_write(REG_OUT_TILE_LIMIT, 16'(TILES));
+    out_tile_limit = TILES;
+
+    // core reset alone in mid-traffic
+    fill_outgoing = 1'b1;
+    fill_arriving = 1'b1;
+    #(700.0);
+    restart_begin();
+    @(posedge core_clk);
+    #(0.25);
+    core_rst_n = 1'b0;
+    repeat (20) @(posedge core_clk);
+    #(0.3);
+    check_sweep = 1'b1;
+    probe_core_first_cycle = 1'b1;
+    core_rst_n = 1'b1;
+    restart_end(6000.0, "core reset");
+    check_sweep = 1'b0;
+    #(1000.0);
+    fill_outgoing = 1'b0;
+    fill_arriving = 1'b0;
+    wait_quiet(4000.0, "core reset");
+    ring_expect(REG_OUT_TILE_LIMIT, 16'(TILES), "OUT_TILE_LIMIT after a core reset");
+    check_idle_registers("core reset");
+
+    // link reset alone in mid-traffic; the adapter grants a single credit in the first cycle after it
+    fill_outgoing = 1'b1;
+    fill_arriving = 1'b1;
+    #(700.0);
+    restart_begin();
+    @(posedge link_clk);
+    #(0.2);
+    link_rst_n = 1'b0;
+    repeat (30) @(posedge link_clk);
+    #(0.25);
+    tx_depth = 1;
+    rx_first_beat = 1'b1;
+    link_rst_n = 1'b1;
+    wait_link(600);
+    tx_depth = 16;
+    restart_end(6000.0, "link reset");
+    #(1000.0);
+    fill_outgoing = 1'b0;
+    fill_arriving = 1'b0;
+    wait_quiet(4000.0, "link reset");
+    check_idle_registers("link reset");
+
+    // a link reset in mid-tile, with three sectors of the tile still to come and the outgoing buffer nearly
+    // full: the engine must take them in full before it holds fab_in_ready low
+    tx_grant_percent = 20;
+    fill_outgoing = 1'b1;
+    fill_arriving = 1'b1;
+    #(300.0);
+    for (int i = 0; i < 4000 && !mid_tile(3); i++) wait_core(1);
+    if (!mid_tile(3)) note("no tile in mid-transfer found; link reset taken anyway");
+    restart_begin();
+    #(0.05);
+    link_rst_n = 1'b0;
+    tx_grant_percent = 100;
+    repeat (20) @(posedge link_clk);
+    #(0.25);
+    link_rst_n = 1'b1;
+    restart_end(6000.0, "link reset in mid-tile");
+    #(500.0);
+    fill_outgoing = 1'b0;
+    fill_arriving = 1'b0;
+    wait_quiet(4000.0, "link reset in mid-tile");
+    check_idle_registers("link reset in mid-tile");
+
+    // a tile half received when the link resets: it never comes out, and nothing stays live
+    half = make_tile(32'h0010_6000, 2);
+    partner.stop_after_beats = 1;
+    send_in(half);
+    wait_link(60);
+    restart_begin();
+    link_rst_n = 1'b0;
+    repeat (20) @(posedge link_clk);
+    #(0.25);
+    link_rst_n = 1'b1;
+    partner.stop_after_beats = -1;
+    partner.tx_stall = 1'b0;
+    restart_end(6000.0, "half tile");
+    if (half.started_ns != 0.0) fail("a tile half received before the link reset went out on fab_out");
+    check_idle_registers("half tile");
+    traffic(800.0);
+    wait_quiet(4000.0, "after the half tile");
+  endtask
+
+  // ------------------------------------------------------------------ session
+
+  task automatic test_session();
+    logic [15:0] data;
+    int syncs;
+
+    // our engine comes up 1 us before the partner (S3)
+    partner_held = 1'b1;
+    release_resets();
+    wait_core(300);
+    syncs = syncs_seen;
+    #(1000.0);
+    if (syncs_seen - syncs < 40 || syncs_seen - syncs > 60)
+      fail($sformatf("%0d SYNC beats in 1 us while the partner was silent, expected one every 32 cycles",
+                     syncs_seen - syncs));
+    partner.restart();
+    partner_restarts_seen = partner.restarts;
+    partner_held = 1'b0;
+    wait_up(3000.0, "partner released 1 us later");
+    engine.clear_counters();
+    traffic(1500.0);
+    wait_quiet(4000.0, "partner released 1 us later");
+    check_idle_registers("partner released 1 us later");
+
+    // both engines reset in mid-traffic, and ours released 1 us after the partner
+    fill_outgoing = 1'b1;
+    fill_arriving = 1'b1;
+    #(500.0);
+    restart_begin();
+    core_rst_n = 1'b0;
+    link_rst_n = 1'b0;
+    partner.restart();
+    partner_restarts_seen = partner.restarts;
+    #(1000.0);
+    @(posedge core_clk);
+    #(0.3);
+    core_rst_n = 1'b1;
+    @(posedge link_clk);
+    #(0.3);
+    link_rst_n = 1'b1;
+    restart_end(6000.0, "engine released 1 us after the partner");
+    #(1000.0);
+    fill_outgoing = 1'b0;
+    fill_arriving = 1'b0;
+    wait_quiet(4000.0, "engine released 1 us after the partner");
+    check_idle_registers("engine released 1 us after the partner");
+
+    // LINK_CTRL.enable off and on
+    ring_write(REG_LINK_RESTARTS, 16'd0);
+    fill_outgoing = 1'b1;
+    fill_arriving = 1'b1;
+    #(500.0);
+    restart_begin();
+    ring_write(REG_LINK_CTRL, 16'd0);
+    #(800.0);
+    ring_read(REG_LINK_STATUS, data);
+    if (data[1:0] != 2'd0) fail($sformatf("LINK_STATUS %04h with the link disabled, expected QUIET", data));
+    ring_expect(REG_LINK_CTRL, 16'd0, "LINK_CTRL");
+    ring_read(REG_CORE_STATUS, data);
+    if (data[0]) fail($sformatf("CORE_STATUS %04h shows the core running with the link disabled", data));
+    if (partner.is_up()) fail("partner still up with our link disabled");
+    ring_write(REG_LINK_CTRL, 16'd1);
+    restart_end(6000.0, "link enable");
+    #(800.0);
+    fill_outgoing = 1'b0;
+    fill_arriving = 1'b0;
+    wait_quiet(4000.0, "link enable");
+    ring_expect(REG_LINK_RESTARTS, 16'd1, "LINK_RESTARTS after disable and enable");
+    check_idle_registers("link enable");
+
+    // The partner holds its SYNC(0) until it hears ours, then sends SYNC(0) and SYNC(1) back to back, so our
+    // engine gets SYNC(1) while in HEARD and must answer it (a fault the protocol models found)
+    restart_begin();
+    partner.sync_race = 1'b1;
+    ring_write(REG_LINK_CTRL, 16'd0);
+    #(400.0);
+    ring_write(REG_LINK_CTRL, 16'd1);
+    restart_end(6000.0, "SYNC(1) received in HEARD");
+    if (partner.sync_race) fail("bench: the SYNC race was not set up");
+    traffic(500.0);
+    wait_quiet(4000.0, "SYNC(1) received in HEARD");
+    check_idle_registers("SYNC(1) received in HEARD");
+  endtask
+
+  // ------------------------------------------------------------------ backpressure
+
+  task automatic test_backpressure();
+    // adapter credits short and then withheld
+    tx_grant_percent = 30;
+    traffic(800.0);
+    tx_grant_percent = 100;
+    fill_outgoing = 1'b1;
+    tx_grant_hold = 1'b1;
+    #(300.0);
+    tx_grant_hold = 1'b0;
+    #(300.0);
+    fill_outgoing = 1'b0;
+    wait_quiet(4000.0, "adapter credits");
+
+    // end-to-end credits: the partner advertised few slots and tiles, and holds its returns for a while
+    fill_outgoing = 1'b1;
+    #(300.0);
+    partner.tx_stall = 1'b1;
+    #(400.0);
+    partner.tx_stall = 1'b0;
+    #(300.0);
+    fill_outgoing = 1'b0;
+    wait_quiet(4000.0, "end-to-end credits");
+
+    // a low OUT_TILE_LIMIT
+    ring_write(REG_OUT_TILE_LIMIT, 16'd3);
+    out_tile_limit = 3;
+    traffic(600.0);
+    wait_quiet(4000.0, "OUT_TILE_LIMIT 3");
+    ring_write(REG_OUT_TILE_LIMIT, 16'(TILES));
+    out_tile_limit = TILES;
+
+    // fab_out_ready and fab_in_valid with gaps, commands ahead of their sectors, d2d_rx with gaps
+    out_ready_percent = 40;
+    in_valid_percent = 50;
+    early_fabric = 1'b1;
+    partner.early_commands = 1'b1;
+    partner.send_percent = 60;
+    random_snoop_percent = 2;
+    rx_reserved_beats = 4;
+    traffic(1200.0);
+    if (rx_reserved_beats != 0) fail("bench: reserved beats were not all sent");
+    out_ready_hold = 1'b1;
+    fill_arriving = 1'b1;
+    #(400.0);
+    out_ready_hold = 1'b0;
+    fill_arriving = 1'b0;
+    random_snoop_percent = 0;
+    wait_quiet(6000.0, "gaps");
+    out_ready_percent = 100;
+    in_valid_percent = 100;
+    partner.send_percent = 100;
+    check_idle_registers("backpressure");
+    ring_expect_range(REG_RESENDS, engine.resend_count, "RESENDS");
+  endtask
+
+  // ------------------------------------------------------------------ ring
+
+  // frames for other nodes pass unchanged, one ring cycle after they are registered
+  task automatic ring_forwarding();
+    logic [15:0] words[$];
+    logic [15:0] response[$];
+    longint driven[$];
+    int forwarded;
+
+    // frames for other nodes, and idle words, pass unchanged one cycle after they are registered
+    ring_rx_words.delete();
+    ring_rx_cycles.delete();
+    ring_tx_cycles.delete();
+    for (int node = 1; node < 32; node += 3) begin
+      words.push_back(ring_header(2'(1 + node % 3), node % 2, node, 8'(node * 7)));
+      words.push_back(16'(node * 16'h0911));
+    end
+    words.push_back(16'h0000);
+    words.push_back(16'h3fff);
+    foreach (words[i]) begin
+      ring_tx_words.push_back(words[i]);
+      ring_tx_valid.push_back(1'b1);
+    end
+    repeat (words.size() + 8) @(posedge ring_clk);
+    #(1.0);
+    if (ring_rx_words.size() != words.size())
+      fail($sformatf("ring forwarded %0d words of %0d", ring_rx_words.size(), words.size()));
+    foreach (ring_rx_words[i]) begin
+      if (i < words.size() && i < ring_tx_cycles.size()) begin
+        if (ring_rx_words[i] != words[i])
+          fail($sformatf("ring word %0d forwarded as %04h, sent %04h", i, ring_rx_words[i], words[i]));
+        if (ring_rx_cycles[i] != ring_tx_cycles[i] + 2)
+          fail($sformatf("ring word %0d forwarded after %0d cycles", i, ring_rx_cycles[i] - ring_tx_cycles[i] - 1));
+      end
+    end
+
+    // a read of our own followed by a burst for another node: the burst passes on time, and the response
+    // goes out in the gap after it
+    ring_rx_words.delete();
+    ring_rx_cycles.delete();
+    ring_tx_cycles.delete();
+    words.delete();
+    words.push_back(ring_header(RING_READ, 1'b0, 0, REG_ID));
+    words.push_back(16'h0000);
+    for (int i = 0; i < 10; i++) words.push_back(i % 2 == 0 ? ring_header(RING_WRITE, 1'b0, 9, 8'(i)) : 16'(i));
+    foreach (words[i]) begin
+      ring_tx_words.push_back(words[i]);
+      ring_tx_valid.push_back(1'b1);
+    end
+    repeat (words.size() + 40) @(posedge ring_clk);
+    #(1.0);
+    forwarded = 2;
+    foreach (ring_rx_words[i]) begin
+      if (forwarded < words.size() && ring_rx_cycles[i] == ring_tx_cycles[forwarded] + 2) begin
+        if (ring_rx_words[i] != words[forwarded])
+          fail($sformatf("ring word forwarded as %04h during a response, sent %04h", ring_rx_words[i], words[forwarded]));
+        forwarded++;
+      end else response.push_back(ring_rx_words[i]);
+    end
+    if (forwarded != words.size()) fail($sformatf("ring forwarded %0d of 10 words around a response", forwarded - 2));
+    if (response.size() != 2 || response[0] != ring_header(RING_RESPONSE, 1'b0, 0, REG_ID) || response[1] != ID_VALUE)
+      fail($sformatf("ring response around forwarded words: %0d words, %04h %04h", response.size(),
+                     response.size() > 0 ? response[0] : 16'h0, response.size() > 1 ? response[1] : 16'h0));
+  endtask
+
+  task automatic test_ring();
+    logic [15:0] data;
+    bit error;
+    rxe_tile tile;
+
+    // reset values
+    ring_expect(REG_ID, ID_VALUE, "ID");
+    ring_expect(REG_CORE_CTRL, 16'h0001, "CORE_CTRL");
+    ring_expect(REG_OUT_TILE_LIMIT, 16'(TILES), "OUT_TILE_LIMIT");
+    ring_expect(REG_LINK_CTRL, 16'h0001, "LINK_CTRL");
+    ring_expect(REG_CORE_STATUS, 16'h0005, "CORE_STATUS");
+    ring_expect(REG_OUT_LIVE, 16'd0, "OUT_LIVE");
+    ring_expect(REG_ARR_LIVE, 16'd0, "ARR_LIVE");
+    ring_expect(REG_OWNERSHIP_ERRORS, 16'd0, "OWNERSHIP_ERRORS");
+    ring_expect(REG_STALE_DROPS, 16'd0, "STALE_DROPS");
+    ring_expect(REG_RESENDS, 16'd0, "RESENDS");
+    ring_expect(REG_BANK_CONFLICTS, 16'd0, "BANK_CONFLICTS");
+    ring_expect(REG_SNOOP_HITS, 16'd0, "SNOOP_HITS");
+    ring_expect(REG_LINK_STATUS, 16'h8003, "LINK_STATUS");
+    ring_read(REG_LINK_RESTARTS, data);
+    if (data > 16'd1) fail($sformatf("LINK_RESTARTS %0d after one reset", data));
+
+    // writes to read-only registers are ignored
+    ring_write(REG_ID, 16'h1234);
+    ring_write(REG_CORE_STATUS, 16'hffff);
+    ring_write(REG_OUT_LIVE, 16'h0007);
+    ring_write(REG_LINK_STATUS, 16'h0000);
+    ring_expect(REG_ID, ID_VALUE, "ID after a write");
+    ring_expect(REG_CORE_STATUS, 16'h0005, "CORE_STATUS after a write");
+    ring_expect(REG_OUT_LIVE, 16'd0, "OUT_LIVE after a write");
+    ring_expect(REG_LINK_STATUS, 16'h8003, "LINK_STATUS after a write");
+
+    // addresses with no register
+    ring_access(1'b0, 8'h04, 16'h0, data, error);
+    if (!error) fail("read of 0x04 did not get an error response");
+    ring_access(1'b0, 8'h0f, 16'h0, data, error);
+    if (!error) fail("read of 0x0F did not get an error response");
+    ring_access(1'b1, 8'h30, 16'h5a5a, data, error);
+    if (!error) fail("write of 0x30 did not get an error response");
+    ring_access(1'b0, 8'hff, 16'h0, data, error, 3);
+    if (!error) fail("read of 0xFF did not get an error response");
+
+    // read and write back, with traffic
+    ring_write(REG_OUT_TILE_LIMIT, 16'd5);
+    ring_expect(REG_OUT_TILE_LIMIT, 16'd5, "OUT_TILE_LIMIT");
+    out_tile_limit = 5;
+    traffic(500.0);
+    wait_quiet(4000.0, "OUT_TILE_LIMIT 5");
+    ring_write(REG_OUT_TILE_LIMIT, 16'(TILES));
+    out_tile_limit = TILES;
+    ring_write(REG_LINK_CTRL, 16'h0001);
+    ring_expect(REG_LINK_CTRL, 16'h0001, "LINK_CTRL");
+
+    // west_enable off holds fab_in_ready low from the next tile boundary
+    fill_outgoing = 1'b1;
+    #(200.0);
+    ring_write(REG_CORE_CTRL, 16'h0000);
+    wait_core(60);
+    if (seen_in_ready || west_lacking.size() != 0) fail("fab_in_ready still high with west_enable off");
+    ring_expect(REG_CORE_CTRL, 16'h0000, "CORE_CTRL");
+    wait_core(100);
+    if (seen_in_ready) fail("fab_in_ready rose with west_enable off");
+    ring_write(REG_CORE_CTRL, 16'h0001);
+    #(300.0);
+    fill_outgoing = 1'b0;
+    wait_quiet(4000.0, "west_enable");
+
+    // counters count and clear
+    tile = make_tile(32'h0000_7000, 1);
+    snoop_with_command = tile;
+    send_out(tile);
+    wait_quiet(3000.0, "RESEND for the counters");
+    ring_expect(REG_RESENDS, 16'd1, "RESENDS");
+    ring_expect(REG_SNOOP_HITS, 16'd1, "SNOOP_HITS");
+    ring_write(REG_RESENDS, 16'h0000);
+    ring_write(REG_SNOOP_HITS, 16'h0000);
+    ring_write(REG_BANK_CONFLICTS, 16'h0000);
+    ring_write(REG_OWNERSHIP_ERRORS, 16'h00ff);
+    ring_write(REG_STALE_DROPS, 16'h8000);
+    ring_write(REG_LINK_RESTARTS, 16'h0001);
+    ring_expect(REG_OWNERSHIP_ERRORS, 16'd0, "OWNERSHIP_ERRORS after clear");
+    ring_expect(REG_STALE_DROPS, 16'd0, "STALE_DROPS after clear");
+    ring_expect(REG_LINK_RESTARTS, 16'd0, "LINK_RESTARTS after clear");
+    ring_expect(REG_RESENDS, 16'd0, "RESENDS after clear");
+    ring_expect(REG_SNOOP_HITS, 16'd0, "SNOOP_HITS after clear");
+    ring_expect(REG_BANK_CONFLICTS, 16'd0, "BANK_CONFLICTS after clear");
+
+    // frames for other nodes
+    ring_forwarding();
+
+    // accesses to a domain in reset get an error response, and a write there has no effect
+    restart_begin();
+    core_rst_n = 1'b0;
+    wait_core(30);
+    ring_access(1'b0, REG_CORE_CTRL, 16'h0, data, error);
+    if (!error) fail("read of CORE_CTRL with the core in reset did not get an error response");
+    ring_access(1'b1, REG_OUT_TILE_LIMIT, 16'd7, data, error);
+    if (!error) fail("write of OUT_TILE_LIMIT with the core in reset did not get an error response");
+    ring_expect(REG_ID, ID_VALUE, "ID with the core in reset");
+    ring_expect(REG_LINK_CTRL, 16'h0001, "LINK_CTRL with the core in reset");
+    #(0.3);
+    core_rst_n = 1'b1;
+    restart_end(6000.0, "core reset under the ring");
+    ring_expect(REG_OUT_TILE_LIMIT, 16'(TILES), "OUT_TILE_LIMIT after an erroneous write");
+
+    restart_begin();
+    link_rst_n = 1'b0;
+    wait_link(30);
+    ring_access(1'b0, REG_LINK_STATUS, 16'h0, data, error);
+    if (!error) fail("read of LINK_STATUS with the link in reset did not get an error response");
+    ring_access(1'b1, REG_LINK_CTRL, 16'h0, data, error);
+    if (!error) fail("write of LINK_CTRL with the link in reset did not get an error response");
+    ring_expect(REG_CORE_CTRL, 16'h0001, "CORE_CTRL with the link in reset");
+    #(0.3);
+    link_rst_n = 1'b1;
+    restart_end(6000.0, "link reset under the ring");
+    ring_expect(REG_LINK_CTRL, 16'h0001, "LINK_CTRL after an erroneous write");
+    traffic(500.0);
+    wait_quiet(4000.0, "ring");
+    check_idle_registers("ring");
+  endtask
+
+  // ------------------------------------------------------------------ capture and shift
+
+  realtime last_scan_edge_ns = -1.0;
+  bit watch_shift = 1'b0;
+  int shift_changes = 0;
+
+  always @(posedge scan_clk) last_scan_edge_ns = $realtime;
+
+  always @(d2d_rx_credit or fab_out_valid or fab_out_data or d2d_tx_valid or fab_in_ready) begin
+    if (watch_shift) begin
+      shift_changes++;
+      if ($realtime != last_scan_edge_ns)
+        fail($sformatf("an output changed at %0.3f ns in shift, away from a scan_clk edge", $realtime));
+    end
+  end
+
+  // cycles of link_clk from one trigger to the rise of d2d_rx_credit
+  task automatic trigger_and_watch(bit rx_value, output int rise_after, output int fall_after);
+    logic previous;
+    rise_after = -1;
+    fall_after = -1;
+    d2d_rx_valid = rx_value;
+    @(posedge scan_clk);
+    #(1.0);
+    dft_trigger = 1'b1;
+    previous = d2d_rx_credit;
+    for (int cycle = 1; cycle <= 48; cycle++) begin
+      @(posedge link_clk);
+      #(0.1);
+      if (d2d_rx_credit !== previous) begin
+        if (d2d_rx_credit === 1'b1 && rise_after < 0) begin
+          rise_after = cycle;
+          d2d_rx_valid = 1'b0;
+        end else if (d2d_rx_credit === 1'b0 && fall_after < 0) fall_after = cycle;
+        else fail($sformatf("d2d_rx_credit changed again %0d link cycles after a trigger", cycle));
+        previous = d2d_rx_credit;
+      end
+    end
+    @(posedge scan_clk);
+    #(1.0);
+    dft_trigger = 1'b0;
+    repeat (2) @(posedge scan_clk);
+  endtask
+
+  function automatic int sector_index(rxe_tile tile, logic [511:0] data);
+    for (int k = 0; k < MAX_SECTORS; k++) if (data === tile.data[k]) return k;
+    return -1;
+  endfunction
+
+  function automatic int stream_index(rxe_tile first, rxe_tile second);
+    if (!fab_out_valid) return -1;
+    if (sector_index(first, fab_out_data) >= 0) return sector_index(first, fab_out_data);
+    if (sector_index(second, fab_out_data) >= 0) return 4 + sector_index(second, fab_out_data);
+    return -1;
+  endfunction
+
+  task automatic test_capture();
+    int first_rise;
+    int first_fall;
+    rxe_tile first;
+    rxe_tile second;
+    int rise;
+    int fall;
+    int lead;
+    int reference_index;
+    int index;
+
+    // two four-sector tiles wait on fab_out
+    out_ready_hold = 1'b1;
+    first = make_tile(32'h0010_8000, 4);
+    second = make_tile(32'h0010_8100, 4);
+    send_in(first);
+    send_in(second);
+    capture_tiles.push_back(first);
+    capture_tiles.push_back(second);
+    wait_link(400);
+    link_model_on = 1'b0;
+    @(posedge core_clk);
+    #(0.1);
+    fab_in_valid = 1'b0;
+    fab_snoop_valid = 1'b0;
+    fab_out_ready = 1'b0;
+    d2d_tx_credit = 1'b0;
+    d2d_rx_valid = 1'b0;
+    if (!(fab_out_valid && fab_out_cmd[C_COMMAND_VALID] && fab_out_cmd[31:0] == first.fields.tile &&
+          sector_index(first, fab_out_data) == 0))
+      fail("capture set-up: the first tile is not waiting on fab_out");
+
+    // functional reference: two edges with fab_out_ready high
+    fab_out_ready = 1'b1;
+    @(posedge core_clk);
+    @(posedge core_clk);
+    #(0.1);
+    fab_out_ready = 1'b0;
+    reference_index = fab_out_valid ? sector_index(first, fab_out_data) : -1;
+    $display("BENCH fab_out moved %0d sectors in two functional edges", reference_index);
+    fab_out_ready = 1'b1;
+    while (!(fab_out_valid && fab_out_cmd[C_COMMAND_VALID] && fab_out_cmd[31:0] == second.fields.tile)) begin
+      @(posedge core_clk);
+      #(0.1);
+      fab_out_ready = !(fab_out_valid && fab_out_cmd[C_COMMAND_VALID] && fab_out_cmd[31:0] == second.fields.tile);
+      end
+    fab_out_ready = 1'b0;
+    repeat (4) @(posedge core_clk);
+    #(0.1);
+
+    // capture mode: the clocks stop until a trigger
+    d2d_rx_valid = 1'b0;
+    repeat (4) @(posedge link_clk);
+    @(posedge scan_clk);
+    #(1.0);
+    dft_test_mode = 1'b1;
+    dft_scan_en = 1'b0;
+    repeat (3) @(posedge scan_clk);
+    #(1.0);
+
+    // core: exactly two transfers per trigger, counted along the sectors of the two tiles
+    for (int i = 0; i < 2; i++) begin
+      index = stream_index(first, second);
+      fab_out_ready = 1'b1;
+      trigger_and_watch(1'b1, rise, fall);
+      fab_out_ready = 1'b0;
+      if (i == 0) begin
+        first_rise = rise;
+        first_fall = fall;
+      end
+      if (stream_index(first, second) != index + reference_index)
+        fail($sformatf("capture: fab_out moved from sector %0d to %0d on a trigger, %0d sectors in two functional edges",
+                       index, stream_index(first, second), reference_index));
+    end
+    rise = first_rise;
+    fall = first_fall;
+
+    // link: the credit rises on the second pulse, and the next trigger's first pulse keeps it
+    if (rise < 0) fail("capture: no d2d_rx_credit after a trigger, so fewer than two link pulses");
+    if (fall >= 0) fail("capture: d2d_rx_credit fell again within the trigger, so more than three link pulses");
+    lead = rise - 1;
+    for (int i = 0; i < 3; i++) begin
+      trigger_and_watch(1'b0, rise, fall);
+      if (rise >= 0) fail("capture: d2d_rx_credit rose on a trigger with no beat");
+      if (fall != lead + 1)
+        fail($sformatf("capture: d2d_rx_credit fell %0d link cycles after the trigger, expected %0d; the trigger before gave %s",
+                       fall, lead + 1, fall == lead ? "three pulses" : "a wrong count"));
+      trigger_and_watch(1'b1, rise, fall);
+      if (rise != lead + 1) fail($sformatf("capture: d2d_rx_credit rose %0d link cycles after the trigger, expected %0d",
+                                           rise, lead + 1));
+      if (fall >= 0) fail("capture: d2d_rx_credit fell within the trigger");
+    end
+    $display("FIGURE capture_trigger_to_pulse_link_cycles %0d", lead);
+
+    // shift: no functional pulses, whatever the trigger does
+    dft_scan_en = 1'b1;
+    repeat (2) @(posedge scan_clk);
+    #(1.0);
+    watch_shift = 1'b1;
+    for (int i = 0; i < 8; i++) begin
+      d2d_rx_valid = i % 2;
+      dft_scan_in = random.next64()[31:0];
+      #(3.3);
+      dft_trigger = !dft_trigger;
+      repeat (2) @(posedge scan_clk);
+      #(2.1);
+    end
+    watch_shift = 1'b0;
+    dft_trigger = 1'b0;
+    dft_scan_en = 1'b0;
+    d2d_rx_valid = 1'b0;
+    repeat (3) @(posedge scan_clk);
+    $display("FIGURE shift_output_changes %0d", shift_changes);
+
+    // capture again after shifting
+    trigger_and_watch(1'b1, rise, fall);
+    trigger_and_watch(1'b0, rise, fall);
+    trigger_and_watch(1'b1, rise, fall);
+    if (rise != lead + 1 || fall >= 0) fail("capture after shift: credit pulse pattern changed");
+  endtask
+
+  // ------------------------------------------------------------------ main
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    verbose = $test$plusargs("verbose");
+    void'($value$plusargs("loop_ns=%f", loop_target_ns));
+    random_seed = 64'(seed) * 64'd2654435761 + 64'd17;
+    random = new(random_seed);
+    engine = new();
+    partner = new(random);
+    to_partner = new();
+    out_owner = new();
+    tx_owner = new();
+    core_phase_ns = 0.141421356 + 0.0173205 * (seed % 17);
+    rx_pool = rx_depth;
+    case (test_name)
+      "workload": watchdog_ns = 40000.0;
+      "session": watchdog_ns = 30000.0;
+      default: watchdog_ns = 25000.0;
+    endcase
+    if (test_name == "backpressure") begin
+      partner.advertised_slots = 24;
+      partner.advertised_tiles = 10;
+    end
+    $display("BENCH test=%s seed=%0d core period %0.4f ns", test_name, seed, core_period_ns);
+
+    if (test_name != "session") start_up(test_name);
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "same_tile": test_same_tile();
+      "ownership": test_ownership();
+      "resets": test_resets();
+      "session": test_session();
+      "backpressure": test_backpressure();
+      "ring": test_ring();
+      "capture": test_capture();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    if (test_name != "capture") begin
+      if (partner.dropped_beats > 0 && unexpected_restarts == 0 && test_name inside {"workload", "latency", "same_tile", "ownership", "backpressure"})
+        fail($sformatf("partner dropped %0d beats outside UP", partner.dropped_beats));
+      if (engine.sent_tiles == 0 && test_name != "ring") fail("no tile went out");
+      $display("BENCH tiles out %0d, tiles delivered %0d, RESENDs %0d, sectors in %0d, sectors out %0d",
+               engine.sent_tiles, engine.delivered_tiles, fab_out_resends, sectors_in, sectors_out);
+    end
+    finish_run();
+  end
+
+  initial begin
+    #(100.0);
+    #(watchdog_ns);
+    fail($sformatf("watchdog: test %s still running after %0.0f ns", test_name, watchdog_ns));
+    finish_run();
+  end
+
+  // progress trace
+  always @(fab_out_valid or fab_out_data or fab_out_cmd or d2d_rx_credit) if (verbose && capture_tiles.size() == 2)
+    note($sformatf("capture: fab_out_valid %b cmd %016h sector %0d/%0d d2d_rx_credit %b core edge %0.3f link edge %0.3f",
+                   fab_out_valid, fab_out_cmd, sector_index(capture_tiles[0], fab_out_data),
+                   sector_index(capture_tiles[1], fab_out_data), d2d_rx_credit, core_edge_ns, link_edge_ns));
+  always @(posedge dft_trigger) if (verbose) note("trigger");
+  session_t partner_state_seen = SESSION_QUIET;
+
+  always @(posedge link_clk) begin
+    if (verbose && partner != null) begin
+      if (partner.state != partner_state_seen) begin
+        note($sformatf("partner session %0d -> %0d", partner_state_seen, partner.state));
+        partner_state_seen = partner.state;
+      end
+      if (d2d_tx_valid) note($sformatf("d2d_tx %016h", d2d_tx_header));
+      if (d2d_rx_valid) note($sformatf("d2d_rx %016h", d2d_rx_header));
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (verbose) begin
+      if (fab_in_valid && fab_in_ready) note($sformatf("fab_in %016h", fab_in_cmd));
+      if (fab_in_valid && !fab_in_ready) note($sformatf("fab_in offered, not ready %016h", fab_in_cmd));
+      if (fab_out_valid && fab_out_ready) note($sformatf("fab_out %016h", fab_out_cmd));
+    end
+  end
+
+  // model failures surface as they happen
+  always @(posedge core_clk) begin
+    if (engine != null) if (engine.failures.size() > 0 || partner.failures.size() > 0) collect_model_failures();
+  end
+
+endmodule

@@ -1,0 +1,462 @@
+// Partner engine on the other die, and the die-to-die adapter between the two
+package rxe_partner_pkg;
+  import rxe_pkg::*;
+  import rxe_reference_pkg::*;
+
+  class rxe_beat;
+    logic [63:0] header;
+    logic [511:0] payload;
+    longint due;
+
+    function new(logic [63:0] beat_header, logic [511:0] beat_payload, longint due_cycle);
+      header = beat_header;
+      payload = beat_payload;
+      due = due_cycle;
+    endfunction
+  endclass
+
+  // Fixed-latency pipe, in link cycles
+  class rxe_beat_pipe;
+    rxe_beat beats[$];
+
+    function void push(logic [63:0] header, logic [511:0] payload, longint due);
+      rxe_beat beat;
+      beat = new(header, payload, due);
+      beats.push_back(beat);
+    endfunction
+
+    function rxe_beat pop_due(longint now);
+      if (beats.size() == 0) return null;
+      if (beats[0].due <= now) return beats.pop_front();
+      return null;
+    endfunction
+  endclass
+
+  class rxe_return;
+    longint due;
+    int credits;
+    int acks;
+  endclass
+
+  // The other die's engine, built alike, seen through its link session and headers
+  class rxe_partner_engine;
+    // sizes and knobs
+    int advertised_slots;
+    int advertised_tiles;
+    int tiles_in_flight;
+    int restart_cycles;
+    bit tx_stall;
+    int stop_after_beats;
+    int credit_cap;
+    int send_percent;
+    bit early_commands;
+    bit pack_ahead;
+    rxe_random random;
+
+    // link session
+    session_t state;
+    longint cycle;
+    int quiet_cycles;
+    int sync_timer;
+    bit heard_pending;
+    bit sync_race;
+    bit race_listen_sync;
+    int core_restart_timer;
+    int restarts;
+    int dropped_beats;
+
+    // what we may send to the engine
+    int engine_slots;
+    int engine_tiles;
+    int sector_credits;
+    int sectors_outstanding;
+    int out_tile_limit;
+    rxe_tile tx_queue[$];
+    rxe_tile tx_lacking[$];
+    rxe_tile tx_unacked[$];
+    int tiles_sent;
+    int sectors_sent;
+    int blocked_sector_credit;
+    int blocked_tile_credit;
+
+    // what the engine sends us
+    rxe_sector_owner rx_owner;
+    rxe_tile rx_live[$];
+    rxe_return scheduled[$];
+    int credits_owed;
+    int acks_owed;
+    int slots_used;
+    int tiles_unacked;
+    int tiles_received;
+    int sectors_received;
+    int ownership_errors;
+    int stale_drops;
+    rxe_metadata_model cache;
+    string failures[$];
+
+    // acknowledgements that delivered tiles return, and in-order retirement
+    int ack_delay;
+
+    function new(rxe_random generator);
+      random = generator;
+      advertised_slots = SLOTS;
+      advertised_tiles = 68;
+      tiles_in_flight = 68;
+      restart_cycles = 300;
+      tx_stall = 1'b0;
+      stop_after_beats = -1;
+      credit_cap = 0;
+      send_percent = 100;
+      early_commands = 1'b0;
+      pack_ahead = 1'b0;
+      ack_delay = 3;
+      sync_race = 1'b0;
+      cycle = 0;
+      restarts = 0;
+      dropped_beats = 0;
+      ownership_errors = 0;
+      stale_drops = 0;
+      tiles_sent = 0;
+      sectors_sent = 0;
+      blocked_sector_credit = 0;
+      blocked_tile_credit = 0;
+      tiles_received = 0;
+      sectors_received = 0;
+      out_tile_limit = 68;
+      rx_owner = new();
+      cache = new();
+      reset_session();
+    endfunction
+
+    function void fail(string text);
+      failures.push_back(text);
+    endfunction
+
+    function void reset_session();
+      state = SESSION_QUIET;
+      quiet_cycles = 0;
+      sync_timer = 0;
+      heard_pending = 1'b0;
+      race_listen_sync = 1'b0;
+      core_restart_timer = restart_cycles;
+      engine_slots = 0;
+      engine_tiles = 0;
+      sector_credits = 0;
+      sectors_outstanding = 0;
+      tx_lacking.delete();
+      tx_unacked.delete();
+      rx_owner.clear();
+      rx_live.delete();
+      scheduled.delete();
+      credits_owed = 0;
+      acks_owed = 0;
+      slots_used = 0;
+      tiles_unacked = 0;
+      cache.clear();
+    endfunction
+
+    // the partner's own reset, or its session leaving UP
+    function void restart();
+      restarts++;
+      reset_session();
+    endfunction
+
+    function bit is_up();
+      return state == SESSION_UP;
+    endfunction
+
+    function int tile_limit();
+      int limit;
+      limit = tiles_in_flight;
+      if (engine_tiles < limit) limit = engine_tiles;
+      if (out_tile_limit < limit) limit = out_tile_limit;
+      return limit;
+    endfunction
+
+    function void enter_up();
+      state = SESSION_UP;
+      sector_credits = engine_slots;
+      sectors_outstanding = 0;
+    endfunction
+
+    // one link cycle passes
+    function void step();
+      rxe_return due_return;
+      cycle++;
+      if (core_restart_timer > 0) core_restart_timer--;
+      if (state == SESSION_QUIET) begin
+        quiet_cycles++;
+        if (quiet_cycles >= 256 && core_restart_timer == 0) state = SESSION_LISTEN;
+      end
+      if (sync_timer > 0) sync_timer--;
+      while (scheduled.size() > 0) begin
+        if (scheduled[0].due > cycle) break;
+        due_return = scheduled.pop_front();
+        credits_owed += due_return.credits;
+        acks_owed += due_return.acks;
+      end
+    endfunction
+
+    // a beat from the engine, after the adapter and the partner's own pipeline
+    function void receive(logic [63:0] header, logic [511:0] payload);
+      tile_fields_t fields;
+      logic [1:0] kind;
+      int credits;
+      int acks;
+      rxe_tile tile;
+      rxe_tile owner;
+      rxe_tile complete;
+      kind = header[H_KIND_LSB +: 2];
+      if (kind == KIND_SYNC) begin
+        engine_slots = int'(header[S_SLOTS_LSB +: 8]);
+        engine_tiles = int'(header[S_TILES_LSB +: 8]);
+        case (state)
+          SESSION_LISTEN: begin
+            if (header[H_HEARD]) begin
+              heard_pending = 1'b1;
+              enter_up();
+            end else begin
+              state = SESSION_HEARD;
+              sync_timer = 0;
+              if (sync_race) begin
+                sync_race = 1'b0;
+                race_listen_sync = 1'b1;
+              end
+            end
+          end
+          SESSION_HEARD: if (header[H_HEARD]) begin
+            heard_pending = 1'b1;
+            enter_up();
+          end
+          SESSION_UP: if (!header[H_HEARD]) restart();
+          default: ;
+        endcase
+        return;
+      end
+      if (state != SESSION_UP) begin
+        dropped_beats++;
+        return;
+      end
+      if (kind == 2'b11) fail("reserved header kind from the engine");
+
+      // returns
+      credits = int'(header[H_CREDITS_LSB +: 3]);
+      acks = int'(header[H_ACKS_LSB +: 3]);
+      if (credits > sectors_outstanding)
+        fail($sformatf("engine returned %0d sector credits with %0d outstanding", credits, sectors_outstanding));
+      else begin
+        sectors_outstanding -= credits;
+        sector_credits += credits;
+      end
+      if (acks > tx_unacked.size())
+        fail($sformatf("engine returned %0d acknowledgements with %0d tiles unacknowledged", acks,
+                       tx_unacked.size()));
+      else for (int i = 0; i < acks; i++) void'(tx_unacked.pop_front());
+
+      // a tile and its sectors
+      if (kind == KIND_TILE) begin
+        fields = header[TILE_FIELD_BITS-1:0];
+        tile = new(0, fields);
+        tile.version = header[H_VERSION_LSB +: 8];
+        tile.fresh = header[H_FRESH];
+        arrive(tile);
+        rx_owner.command(tile);
+        tiles_received++;
+        tiles_unacked++;
+        if (tiles_unacked > tile_limit() && tile_limit() > 0)
+          fail($sformatf("engine has %0d tiles unacknowledged, limit %0d", tiles_unacked, tile_limit()));
+        if (tile.sectors() == 0) finish_tile(tile);
+      end
+      if (header[H_SECTOR_VALID]) begin
+        complete = rx_owner.sector(payload, owner);
+        if (owner == null) fail("engine sent a sector with no command lacking sectors");
+        else begin
+          sectors_received++;
+          slots_used++;
+          if (slots_used > advertised_slots)
+            fail($sformatf("engine overran the partner's %0d arriving slots", advertised_slots));
+        end
+        if (complete != null) finish_tile(complete);
+      end
+    endfunction
+
+    // rules 3, 6 and 8 as the partner applies them
+    function void arrive(rxe_tile tile);
+      logic [7:0] reference_version;
+      bit reference_valid;
+      bit owned;
+      owned = 1'b0;
+      foreach (tx_unacked[i]) if (tx_unacked[i].fields.tile == tile.fields.tile) owned = 1'b1;
+      reference_valid = cache.lookup(tile.fields.tile, reference_version);
+      for (int i = rx_live.size() - 1; i >= 0; i--)
+        if (rx_live[i].fields.tile == tile.fields.tile) begin
+          reference_valid = 1'b1;
+          reference_version = rx_live[i].version;
+          break;
+        end
+      if (owned) begin
+        tile.deliver = 1'b0;
+        ownership_errors++;
+      end else if (!tile.fresh && reference_valid && !version_newer(tile.version, reference_version)) begin
+        tile.deliver = 1'b0;
+        stale_drops++;
+      end
+      rx_live.push_back(tile);
+    endfunction
+
+    function void finish_tile(rxe_tile tile);
+      rxe_return slot_return;
+      slot_return = new();
+      slot_return.due = cycle + ack_delay;
+      slot_return.credits = tile.sectors();
+      slot_return.acks = 1;
+      scheduled.push_back(slot_return);
+      slots_used -= tile.sectors();
+      tiles_unacked--;
+      if (tile.deliver) cache.write(tile.fields, tile.version);
+      foreach (rx_live[i]) if (rx_live[i] == tile) begin
+        rx_live.delete(i);
+        break;
+      end
+    endfunction
+
+    // a tile of the partner's fabric, queued for the engine
+    function void queue_tile(rxe_tile tile);
+      tx_queue.push_back(tile);
+    endfunction
+
+    function bit tx_idle();
+      return tx_queue.size() == 0 && tx_lacking.size() == 0;
+    endfunction
+
+    function bit can_send_sector();
+      if (sector_credits <= 0) return 1'b0;
+      if (credit_cap > 0 && sectors_outstanding >= credit_cap) return 1'b0;
+      return 1'b1;
+    endfunction
+
+    function void assign_version(rxe_tile tile);
+      logic [7:0] cached;
+      if (tile.forced) begin
+        cache.write(tile.fields, tile.version);
+        return;
+      end
+      if (cache.lookup(tile.fields.tile, cached)) begin
+        tile.version = cached + 8'd1;
+        tile.fresh = 1'b0;
+      end else begin
+        tile.version = 8'd0;
+        tile.fresh = 1'b1;
+      end
+      cache.write(tile.fields, tile.version);
+    endfunction
+
+    // the next beat toward the engine, when the adapter has a credit for it; 0 when there is none
+    function bit transmit(output logic [63:0] header, output logic [511:0] payload, output rxe_tile started);
+      bit sector_valid;
+      bit header_tile;
+      int credits;
+      int acks;
+      rxe_tile tile;
+      rxe_tile owner;
+      header = '0;
+      payload = '0;
+      started = null;
+      if (tx_stall) return 1'b0;
+
+      // session beats
+      if (state != SESSION_UP || heard_pending) begin
+        if (heard_pending) begin
+          heard_pending = 1'b0;
+          header = make_header(KIND_SYNC, 1'b0, 1'b1, 0, 0, 1'b0, 8'd0,
+                               42'(advertised_slots) | (42'(advertised_tiles) << S_TILES_LSB));
+          sync_timer = 32;
+          return 1'b1;
+        end
+        if (race_listen_sync) begin
+          race_listen_sync = 1'b0;
+          header = make_header(KIND_SYNC, 1'b0, 1'b0, 0, 0, 1'b0, 8'd0,
+                               42'(advertised_slots) | (42'(advertised_tiles) << S_TILES_LSB));
+          return 1'b1;
+        end
+        if (sync_race && state == SESSION_LISTEN) return 1'b0;
+        if (sync_timer == 0) begin
+          header = make_header(KIND_SYNC, 1'b0, state == SESSION_HEARD, 0, 0, 1'b0, 8'd0,
+                               42'(advertised_slots) | (42'(advertised_tiles) << S_TILES_LSB));
+          sync_timer = 32;
+          return 1'b1;
+        end
+        return 1'b0;
+      end
+
+      if (send_percent < 100 && !random.chance(send_percent)) return 1'b0;
+
+      // a sector of the oldest started tile
+      sector_valid = 1'b0;
+      if (tx_lacking.size() > 0 && can_send_sector()) begin
+        owner = tx_lacking[0];
+        payload = owner.data[owner.received];
+        owner.received++;
+        if (owner.received == owner.sectors()) void'(tx_lacking.pop_front());
+        sector_valid = 1'b1;
+      end
+
+      // a new tile's header: with its first sector, or alone when it has none
+      header_tile = 1'b0;
+      if (tx_queue.size() > 0 && tx_unacked.size() < tile_limit()) begin
+        tile = tx_queue[0];
+        if (tile.sectors() == 0) header_tile = 1'b1;
+        else if (!sector_valid && tx_lacking.size() == 0 && can_send_sector()) begin
+          header_tile = 1'b1;
+          payload = tile.data[0];
+          tile.received = 1;
+          sector_valid = 1'b1;
+          if (tile.sectors() > 1) tx_lacking.push_back(tile);
+        end else if ((pack_ahead && tx_lacking.size() < 4) ||
+                     (early_commands && tx_lacking.size() < 2 && random.chance(30))) begin
+          header_tile = 1'b1;
+          tile.received = 0;
+          tx_lacking.push_back(tile);
+        end
+      end
+
+      if (sector_valid) begin
+        sector_credits--;
+        sectors_outstanding++;
+        sectors_sent++;
+      end
+      if (!sector_valid && (tx_lacking.size() > 0 || tx_queue.size() > 0)) begin
+        if (!can_send_sector()) blocked_sector_credit++;
+        else if (tx_unacked.size() >= tile_limit()) blocked_tile_credit++;
+      end
+      if (!header_tile && !sector_valid && credits_owed == 0 && acks_owed == 0) return 1'b0;
+
+      if (stop_after_beats > 0) begin
+        stop_after_beats--;
+        if (stop_after_beats == 0) tx_stall = 1'b1;
+      end
+      credits = credits_owed > 7 ? 7 : credits_owed;
+      acks = acks_owed > 7 ? 7 : acks_owed;
+      credits_owed -= credits;
+      acks_owed -= acks;
+      if (header_tile) begin
+        tile = tx_queue.pop_front();
+        assign_version(tile);
+        tx_unacked.push_back(tile);
+        tiles_sent++;
+        started = tile;
+        header = make_header(KIND_TILE, sector_valid, 1'b0, credits, acks, tile.fresh, tile.version,
+                             tile.fields);
+      end else begin
+        header = make_header(KIND_NONE, sector_valid, 1'b0, credits, acks, 1'b0, 8'd0, '0);
+      end
+      return 1'b1;
+    endfunction
+
+    function bit quiet();
+      return tx_idle() && tx_unacked.size() == 0 && credits_owed == 0 && acks_owed == 0 &&
+             scheduled.size() == 0 && rx_owner.idle();
+    endfunction
+  endclass
+
+endpackage
