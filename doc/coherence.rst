@@ -744,7 +744,7 @@ flops (C1, C2), so the header can issue at C3 = A1. The decision is in the
 skid at A3 = C5 and in the delivery queue at C6, and the fabric output side
 needs two more edges for the sector read and its output register, which
 launches ``fab_out`` at C8. With three link cycles before the crossing that is
-about 7.3 ns against the 8.12 ns allowed. The latency run of the top-level
+about 7.3 ns against the 9.12 ns allowed. The latency run of the top-level
 testbench, with every unit in place, measured 6.51 ns west to east and
 6.71 ns east to west.
 

@@ -4,13 +4,20 @@ Poolet-RXE design review
 
 The plan was read against the requirements by reviewers who had no part in it. They worked concrete cases
 through it and kept only faults they could show. Findings R1 to R14 come from the review of the first plan
-and S1 to S6 from a second review of the revised plan. Each is fixed in *Poolet-RXE specification*. Tests
-are testbench runs named by their ``+test=`` argument. The models are those of *Protocol models*. The status
-column is updated as runs land.
+and S1 to S6 from a second review of the revised plan. M1 and M2 are faults that the message model found in
+the revised plan before the RTL was written. Each is fixed in *Poolet-RXE specification*.
+
+Tests are testbench runs named by their ``+test=`` argument. The models are those of *Protocol models*, and
+a fix-off run is the model run with that one fix switched off, which must report the fault. The status gives
+the last result of each. In the last runs every bench run passes except workload, which misses its
+throughput, and ``make model`` passes all 15 of its runs, each fix-off run with its counterexample. The unit
+benches of the coherence pipeline, the clock controller, the ring node and the count crossing pass. The
+layout figures come from the first full pass of the flow, which is still running, and are not sign-off
+figures.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 34 8 29 18 6
+   :widths: 5 28 7 22 16 22
 
    * - ID
      - Failing case
@@ -26,7 +33,8 @@ column is updated as runs land.
      - Write-backs go through a write buffer and every lookup is bypassed from it by bank and row. A lookup
        is replayed after a rule 2 wait.
      - pipeline model and same_tile (same tile 1, 2 and 3 cycles apart, and behind a live arriving entry)
-     - planned
+     - Passes. The fix-off model runs without replay and without bypass show their counterexamples, and same_tile
+       passes.
    * - R2
      - A clear tile took a whole transfer and beat. Sector counts 0 to 4 with a mean of 2 gave 909 sectors
        per 1,000 core cycles, and alternating 0 and 4 gave 800.
@@ -34,14 +42,15 @@ column is updated as runs land.
      - Command and sector are marked valid apart, and a command without a sector rides in a spare command
        field.
      - workload (clear tiles in the mix, throughput figures)
-     - planned
+     - Open. The workload run gives 969 outgoing and 954 arriving sectors per 1,000 core cycles.
    * - R3
      - Row-major boundary columns of 240 tiles never change the low address bits, so every boundary tile
        fell into one single-port metadata bank and each direction ran at half rate.
      - serious
      - Bank and row come from an XOR fold of the tile address, and the entry holds the full address.
      - workload (strides of 240 and powers of two, BANK_CONFLICTS read back)
-     - planned
+     - Open. The workload run misses its throughput (R2). same_tile reads BANK_CONFLICTS back, and the
+       workload run does not.
    * - R4
      - 64 tracker entries did not cover the loop, because a tile credit is held past its first sector for
        its second sector and the metadata write. Throughput came to 989. Setting the partner's delay to 85
@@ -50,7 +59,7 @@ column is updated as runs land.
      - The loop is measured with one credit alone and set to 85 ns in the testbench. TILES_IN_FLIGHT has a
        floor of 66, and 68 is planned.
      - workload (loop figure and throughput figures)
-     - planned
+     - Open. The workload run measures the loop at 85.48 ns, and throughput is as in R2.
    * - R5
      - Gray pointers bounded at one destination period could be read wrong. Bit 0 on a 660 ps path and bit
        1 on a 30 ps path, launched one link cycle apart, landed 5 ps apart, and the core read a pointer
@@ -58,7 +67,7 @@ column is updated as runs land.
      - serious
      - Gray buses are bounded at 500 ps, below the faster period less skew.
      - sign-off constraint and crossing checks, one named bound for each Gray bus
-     - planned
+     - Open. The bounds are in the func and capture constraints. Sign-off has not run on them in full.
    * - R6
      - A reset of one side broke its neighbour's protocol. A link reset cleared the west sequencer in
        mid-tile, so the next sector was decoded as a command, and a core reset dropped beats from the
@@ -68,7 +77,7 @@ column is updated as runs land.
        progress, returns adapter credits for dropped beats, and fab_out starts a tile only when all its
        sectors are buffered.
      - resets (each reset alone in mid-traffic, an access in the first cycle after it)
-     - planned
+     - Passes (resets).
    * - R7
      - An ownership error or a stale version delivered payload without metadata. With both engines sending
        one tile at the same version, each took the other's sectors and skipped the metadata write.
@@ -76,7 +85,7 @@ column is updated as runs land.
      - The version is checked when the header reaches the core side. A stale tile or an ownership error is
        drained with no fab_out transfer and acknowledged.
      - message model and ownership (both sides send one tile at once, stale version)
-     - planned
+     - Passes. The fix-off model run without the drain shows its counterexample, and ownership passes.
    * - R8
      - A ring reset pushed defaults into the data path. The configuration toggle fell on reset and the fast
        side took the edge as an update in mid-traffic.
@@ -84,7 +93,7 @@ column is updated as runs land.
      - Configuration lives in the fast domains, the ring node reaches it by handshake, and a ring reset
        resets only the node.
      - resets (ring reset in mid-traffic) and ring (access right after it)
-     - planned
+     - Passes (resets and ring).
    * - R9
      - The centre-west band had about 2,900 um2 for 7,900 um2 of placed logic, the metadata SRAM pins could
        not face a tracker to their south, and the outline ratio was 1.48.
@@ -92,7 +101,8 @@ column is updated as runs land.
      - West and east bands of about 15 um, centre-west of about 70 um with the metadata SRAMs flanking the
        tracker and facing it, outline 145 x 217.5 um.
      - trial placement with its utilization map and floorplan check script
-     - planned
+     - Open. The first full layout pass is running. Its outline is 164.97 x 247.32 um, from 25,052 um2 of cells
+       and macros at 63%, and placement reaches 67%.
    * - R10
      - Choosing the size parameter by cell count alone gave up throughput. About 470 cells a tile and 3,000
        to 8,000 hold cells could push it to 53 to 61 and throughput to 846 to 973.
@@ -100,7 +110,7 @@ column is updated as runs land.
      - The parameter has a floor from the loop. If the design is over 82,000 cells at the floor, the
        planned size is corrected.
      - first synthesis cell count and workload (throughput figures)
-     - planned
+     - Open. The first full synthesis at 68 gives 110,397 cells, above the plan. Throughput is as in R2.
    * - R11
      - The logic budgets left out the flop overhead at SS. The metadata read path came to about 643 ps in
        RVT against 608 ps available.
@@ -108,7 +118,8 @@ column is updated as runs land.
      - Budgets re-derived from the kit's SS data. The SRAM output is registered before the compare, and the
        tracker and metadata cones start in LVT.
      - placed timing at SS after first synthesis and SLVT share script
-     - planned
+     - Open. After the clock tree of the first full pass, setup slack at SS is 4.2 ps on core and 19.3 ps on
+       link, before routing, with 7.1% SLVT.
    * - R12
      - 380 ps of insertion delay was out of reach with an LVT controller (129 to 155 ps) and a plain tree
        (260 to 300 ps).
@@ -116,7 +127,8 @@ column is updated as runs land.
      - 110 ps for the controller and 250 ps for the tree, with SLVT or LVT clock cells and the trunk on
        wide M7.
      - skew and insertion script after the first clock tree, in func and capture
-     - planned
+     - Open. The tree builder of the first full pass reports 258 to 271 ps of latency on core and 251 to 259 ps
+       on link, and 50.5 and 43.5 ps of skew by the timer, in func. The script and capture mode have not run.
    * - R13
      - About 290 nets cross each row of the buffer column on M6, some 65% of its free tracks before clock
        trunks.
@@ -124,7 +136,8 @@ column is updated as runs land.
      - M4 channels of 2 to 3 um between rows and sparse M6 straps over the column, checked by global
        routing before the outline is frozen.
      - global route congestion map of the first full pass
-     - planned
+     - Open. Global routing of the first full pass ends with 130 tracks of overflow on 123 gcell edges, and M6 at
+       50% use.
    * - R14
      - The first plan did not say what a snoop does in the same cycle as an outgoing command for the same
        tile, so the copy could leave without being marked stale.
@@ -132,7 +145,7 @@ column is updated as runs land.
      - Every search also compares with allocations of the same and the previous cycle, and a snoop in the
        same cycle as a command applies to it.
      - same_tile (snoop in the same cycle as the command)
-     - planned
+     - Passes (same_tile).
    * - S1
      - A tile accepted but not yet in the tracker (behind a rule 2 wait, a full table or a bank conflict)
        missed a snoop, left with its stale flag clear, and no RESEND followed.
@@ -140,7 +153,7 @@ column is updated as runs land.
      - Snoops also compare with every accepted command that has no entry yet, and the hit is carried into
        the entry.
      - pipeline model and same_tile (snoop on a command queued behind a rule 2 wait)
-     - planned
+     - Passes. The fix-off pipeline run without the queue snoop shows its counterexample, and same_tile passes.
    * - S2
      - A returned tile overtook its own acknowledgement. The header and the acknowledgement crossed
        separately, the header was searched first, hit the live outgoing entry and was dropped as an
@@ -149,7 +162,7 @@ column is updated as runs land.
      - Each arriving header carries the count of acknowledgements received up to its beat, and is not
        searched until that many outgoing entries have retired.
      - message model and ownership (returned tile with its acknowledgement in the same beat)
-     - planned
+     - Passes. The fix-off model run without the stamp shows its counterexample, and ownership passes.
    * - S3
      - End-to-end credits were lost unless both dies left reset nearly together. The engine released first
        advertised once into a partner that was still in reset, and resetting either side again never
@@ -158,7 +171,7 @@ column is updated as runs land.
      - A link session with SYNC beats and a heard bit. Neither engine takes tiles or credits until both
        have heard each other, and a restart of either one takes both through QUIET.
      - message model and session (one engine reset 1 us after the other, LINK_CTRL.enable off and on)
-     - planned
+     - Passes. The fix-off model run without the session shows its counterexample, and session passes.
    * - S4
      - A header that returned two acknowledgements moved the crossing Gray counter by two bits on one edge.
        The core could read the count as going back, which it took as 255 new acknowledgements.
@@ -167,7 +180,7 @@ column is updated as runs land.
        by at most one per source cycle.
      - ownership (several acknowledgements in one header after a stall) and backpressure and count crossing
        unit test
-     - planned
+     - Passes (ownership, backpressure and the count crossing unit bench).
    * - S5
      - The version check used the cache while an earlier copy of the same tile was still arriving with its
        metadata unwritten, so a newer copy was taken as stale and drained.
@@ -175,7 +188,8 @@ column is updated as runs land.
      - An arriving tile that hits live arriving entries of its tile is checked against the youngest of
        them.
      - message and pipeline models and ownership (two arriving copies of one tile)
-     - planned
+     - Passes. Both fix-off model runs without the youngest reference show their counterexamples, and ownership
+       passes.
    * - S6
      - A link reset alone left dead entries in the core's tracker. A tile whose second sector was lost
        could never start on fab_out, in-order retirement blocked behind it, and new acknowledgements
@@ -184,4 +198,23 @@ column is updated as runs land.
      - Every restart clears both tracker tables, pending commands and core-side sequencing once the west
        edge is at a tile boundary, and before credits are advertised.
      - resets (tile half received when the link resets)
-     - planned
+     - Passes (resets).
+   * - M1
+     - A RESEND brought old data back. A local write marked copy C1 of tile T stale, and the fabric sent T
+       again as C2 before C1 was acknowledged. The partner took both, updated T and sent it back. C1 then
+       retired stale, the RESEND made the fabric send its older copy of T, and the partner's update was
+       lost.
+     - serious
+     - Rule 12. An accepted command clears the stale flags of older entries and queued commands for its
+       tile and drops the RESENDs for it that the fabric has not taken.
+     - message model and same_tile (stale copy sent again, then the partner's update returned)
+     - Open. The fix-off model run shows the counterexample and same_tile passes. The RTL drops the RESENDs
+       held in the coherence pipeline, but not yet those queued in ``rxe_fabric_out``, and the pipeline
+       model does not include the rule.
+   * - M2
+     - The link session could stop in HEARD. Engine B went UP on A's SYNC(1) before its own periodic
+       SYNC(1) left, and in UP it sent no more SYNC beats, so A waited in HEARD for ever and no tile moved.
+     - serious
+     - An engine that goes UP from LISTEN or HEARD on SYNC(1) sends one SYNC(1) ahead of anything else.
+     - message model and session (the partner answers SYNC(0) at once with SYNC(0) and SYNC(1))
+     - Passes. The fix-off model run shows the counterexample, and session passes.

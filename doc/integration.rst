@@ -40,7 +40,9 @@ clear ``LINK_CTRL.enable`` first and set it again afterwards.
 
 A restart of either engine of a link, for a reset, for ``LINK_CTRL.enable`` or for a partner restart, drops
 the tiles in flight in both directions without a RESEND. The restart shows in ``LINK_RESTARTS`` and in
-``CORE_STATUS``, and the boundary tiles of the frame in progress have to be exchanged again by the fabric.
+``CORE_STATUS``. Once ``fab_in_ready`` rises again, the GPU must send again every boundary tile that it wrote
+last, on both dies. The engine cannot do this itself, because the tiles in flight are gone, and without it
+the two dies can keep different data for a tile for good.
 
 Die-to-die adapter
 ==================
@@ -64,16 +66,22 @@ engines of a link are built alike, or each advertises its sizes in its SYNC beat
 and its ``TILES_IN_FLIGHT``), and each sender then keeps within the smaller of its own and the partner's
 sizes. Arriving sector slots are fixed at 128 in this design.
 
-Full throughput needs the round trip, as the specification defines it, to stay within 85 ns. About 13 ns of
-it are inside this engine (the arriving path and the return of a credit through the outgoing side), so the
-adapter, the flight between the dies in both directions and the partner engine together get about 72 ns.
-That figure is an estimate until the latency run measures the engine's own share.
+Full throughput needs the round trip, as the specification defines it, to stay within 85 ns. In the
+testbench's workload run the loop measured 85.48 ns with 121 link cycles (75.6 ns) of delay added between our
+transmit edge and the partner model, so about 10 ns of it lie in this engine and the testbench's partner
+model. The adapter, the flight between the dies in both directions and the partner engine together therefore
+get about 75 ns. Throughput at that loop is still below one sector per core cycle (see *Poolet-RXE
+specification*, section Round trip and loop cover), so this share may change.
 
 L2 fabric
 =========
 
-* The fabric must complete every tile whose command it has sent. A restart waits for the tile in progress on
-  ``fab_in_`` to finish.
+* The fabric must complete every tile whose command it has sent. A restart, or clearing
+  ``CORE_CTRL.west_enable``, closes ``fab_in_`` only at a tile boundary where no accepted command still lacks
+  sectors. A fabric that keeps sending the next command ahead of the last sectors of the tile before it must
+  let one such boundary through, or the restart never proceeds.
+* ``fab_out_ready`` is not registered at the port. It drives the load enable of the ``fab_out_`` registers
+  within the cycle, so the fabric must meet its 300 ps input budget like any other west input.
 * A RESEND on ``fab_out_`` asks the fabric to send that tile again from its local copy.
 * The fabric must keep taking transfers on ``fab_out_``. Arriving tiles, their acknowledgements and a restart
   all wait for it.
@@ -85,25 +93,33 @@ Register ring
 =============
 
 The node answers to ``RING_NODE_ID`` (default 0), which must be unique on its ring. Only one access may be
-outstanding on the ring at a time. The ring master must expect an error response when the target domain is
-in reset, when the target does not answer within 64 ring cycles, and for an unmapped address.
+outstanding on the ring at a time. A request that reaches the node while it is still busy passes on
+unchanged, so the master sees its own request come back instead of a response. The ring master must expect
+an error response when the target domain is in reset, when the target does not answer within 64 ring
+cycles, and for an unmapped address.
 
 Scan and test
 =============
 
 The flow stitches 32 scan chains between ``dft_scan_in[31:0]`` and ``dft_scan_out[31:0]``. In test mode
 (``dft_test_mode`` high) each reset port drives its domain directly, and ``scan_clk`` clocks every flop and
-SRAM while ``dft_scan_en`` is high. For an at-speed capture the test controller runs this sequence:
+SRAM while ``dft_scan_en`` is high. Each clock controller is a glitch-free mux whose two sides hand over
+through synchronizers, one in each clock, so the test controller must keep to these rules:
 
-1. Hold ``dft_test_mode`` high for the whole test, and keep ``core_clk`` and ``link_clk`` running at speed.
-2. Shift with ``dft_scan_en`` high and ``scan_clk`` at up to 100 MHz.
-3. After the last shift edge, lower ``dft_scan_en`` and give one ``scan_clk`` pulse. The ring flops capture
-   on it, and it closes the scan side of both clock controllers.
-4. Stop ``scan_clk`` low and wait at least 10 ns, so that both controllers have seen the scan side closed.
-5. Raise ``dft_trigger`` for at least 10 ns. Each controller gives exactly two pulses at full rate on its
-   domain, a few cycles after the edge. ``dft_trigger`` then stays low for at least 10 ns before the next
-   capture.
-6. Wait at least 10 ns after the trigger falls, raise ``dft_scan_en`` and shift out.
+* ``dft_test_mode`` changes only while ``scan_clk`` is low.
+* ``scan_clk`` keeps running in capture. Ring flops capture on it.
+* ``dft_trigger`` rises at least one ``scan_clk`` cycle after ``dft_scan_en`` falls.
+* ``dft_scan_en`` rises at least one ``scan_clk`` cycle after ``dft_trigger`` rises.
+* ``core_clk`` and ``link_clk`` run at speed for the whole test.
+
+An at-speed capture then runs as follows:
+
+1. Shift with ``dft_scan_en`` high and ``scan_clk`` at up to 100 MHz.
+2. Lower ``dft_scan_en`` and wait at least one ``scan_clk`` cycle.
+3. Raise ``dft_trigger``. Each controller gives exactly two pulses at full rate on its domain, a few cycles
+   of its clock after the edge (about four link cycles in the testbench's capture run).
+4. Wait at least one ``scan_clk`` cycle, raise ``dft_scan_en`` and shift out. ``dft_trigger`` must be low
+   again before the next capture.
 
 A controller gives no pulse while ``dft_scan_en`` is high. The two controllers pulse with no fixed alignment,
 so paths between the core and link domains, and between the ring and either fast domain, are not captured

@@ -6,8 +6,8 @@ This is the engine as seen from its ports and registers. A testbench built from 
 sizes in *Poolet-RXE specification* needs nothing from the RTL. The top module is
 ``poolet_rxe #(parameter int TILES_IN_FLIGHT = 68)``, with the parameter in the range 16 to 80.
 
-Every input goes straight into a flop at its edge and every output comes straight from a flop. Every output
-is 0 in reset.
+Every input goes straight into a flop at its edge, except ``fab_out_ready`` (section West edge), and every
+output comes straight from a flop. Every output is 0 in reset, the data buses too.
 
 Ports
 =====
@@ -23,7 +23,7 @@ Port                 Dir  Width  Clock  Edge   Meaning
 ``fab_in_cmd``       in   64     core   west   command word
 ``fab_in_data``      in   512    core   west   sector, byte b in bits 8b+7 to 8b
 ``fab_out_valid``    out  1      core   west   the engine offers a transfer
-``fab_out_ready``    in   1      core   west   the fabric takes it
+``fab_out_ready``    in   1      core   west   the fabric takes it, not registered at the port
 ``fab_out_cmd``      out  64     core   west   command word
 ``fab_out_data``     out  512    core   west   sector
 ``fab_snoop_valid``  in   1      core   west   a local write to a tile, never stalled
@@ -73,6 +73,10 @@ A transfer is one cycle in which valid and ready are both high. ``fab_in_ready``
 may fall in any cycle. The fabric may change or withdraw an offer that has not been taken. Once
 ``fab_out_valid`` is high, the engine holds it and the word and sector stable until the fabric takes them.
 
+``fab_out_ready`` is the one input that is not registered at its port. It drives the load enable of the
+``fab_out_`` registers directly, because with ready seen a cycle late the fabric would take the same transfer
+twice. It has the same 300 ps input budget as the other west inputs.
+
 Command word
 ------------
 
@@ -90,15 +94,15 @@ Bits   Field
 =====  ==================================================================
 
 A transfer with neither valid bit set carries nothing. The fabric must not send a sector count of 5 to 7, a
-reserved opcode or a RESEND on ``fab_in_``.
+reserved opcode or a RESEND on ``fab_in_``. Such a command is dropped and not counted.
 
 Sector ownership
 ----------------
 
 A sector belongs to the oldest command, counting the one in the same transfer, that still lacks sectors. A
 command normally rides with its first sector. A command without a sector of its own (a clear tile, a RESEND,
-or a tile whose sectors come later) may ride in any transfer. A sector that no command lacks is dropped. The
-same rule holds on the link, with TILE headers as commands.
+or a tile whose sectors come later) may ride in any transfer. A sector that no command lacks is dropped and
+not counted. The same rule holds on the link, with TILE headers as commands.
 
 For example, tiles A (two sectors), B (clear) and C (one sector) can go in three transfers:
 
@@ -120,6 +124,11 @@ Outgoing tiles and snoops
 unless the command queue, the outgoing tile buffer or the outgoing header queue is full, or a rule of the
 coherence pipeline holds the queue. Outgoing tiles leave on the link in the order their commands were taken.
 
+The west edge closes for a restart or when ``CORE_CTRL.west_enable`` is cleared. It closes only at a tile
+boundary, where no accepted command still lacks sectors, and until then it keeps taking transfers. A fabric
+that always sends the next command ahead of the last sectors of the tile before it never reaches such a
+boundary, so it must let one through for the edge to close.
+
 A snoop names a tile that the fabric has written locally. It is taken in every cycle in which
 ``fab_snoop_valid`` is high. A snoop registered in the same cycle as a command for its tile, or later, applies
 to that command. A snoop registered earlier does not.
@@ -132,7 +141,8 @@ RESEND commands. A RESEND has the tile address alone, bits 41:32 zero, and no se
 send the tile again, because a local write may have missed the copy the partner holds. The engine starts a
 TILE command only once all of that tile's sectors are in the arriving buffer, so a tile is never cut short.
 Arriving tiles go out in the order their headers arrived. RESEND commands go out in the order their outgoing
-tiles were acknowledged, and their order against arriving tiles is free.
+tiles were acknowledged, and their order against arriving tiles is free. No new tile or RESEND starts while
+the session is not UP, and a tile already started is finished.
 
 East edge
 =========
@@ -170,7 +180,7 @@ Bits   Field
 
 A TILE beat carries a tile header and may carry a sector. A NONE beat carries no header, and may carry a
 sector of an earlier tile and returns. A SYNC beat carries no sector and no returns. A beat of the reserved
-kind is dropped, and its adapter credit is still returned.
+kind is dropped and not counted, and its adapter credit is still returned.
 
 Link session
 ------------
@@ -186,7 +196,8 @@ QUIET   SYNC(heard 0) every 32 link cycles,  for LISTEN after at least 256 link 
                                              must also have gone not ready in between
 LISTEN  SYNC(0) every 32 link cycles         for HEARD on SYNC(0). On SYNC(1) it sends one
                                              SYNC(1) ahead of anything else and goes to UP
-HEARD   SYNC(1) every 32 link cycles         for UP on SYNC(1). SYNC(0) is ignored
+HEARD   SYNC(1) every 32 link cycles         for UP on SYNC(1), sending one SYNC(1) ahead of
+                                             anything else. SYNC(0) is ignored
 UP      TILE and NONE beats                  for QUIET on SYNC(0). SYNC(1) is ignored
 ======  ===================================  ==================================================
 
@@ -223,18 +234,41 @@ Outgoing headers
 Arriving headers
     A TILE header is newer when ``fresh`` is set, or when (version - reference) mod 256 lies in 1 to 127. The
     reference is the youngest copy of the same tile still in the arriving table, or else the cached entry. A
-    tile with neither reference is newer. A newer tile goes out on ``fab_out_`` and its version and fields are
-    written into the cache, unless a snoop hit it. A tile that is not newer is drained with no ``fab_out_``
-    transfer, acknowledged and counted in ``STALE_DROPS``.
+    delivered copy gives its own version, a drained copy gives the reference it was itself checked against,
+    and a copy that a snoop hit gives none. A tile with no reference, a cache miss included, is newer. A newer
+    tile goes out on ``fab_out_`` and its version and fields are written into the cache, unless a snoop hit
+    it. A tile that is not newer is drained with no ``fab_out_`` transfer, acknowledged and counted in
+    ``STALE_DROPS``.
 
 Ownership errors
     An arriving TILE for a tile that has an outgoing copy still unacknowledged, counting the acknowledgements
-    of its own beat and all earlier beats, is drained, acknowledged and counted in ``OWNERSHIP_ERRORS``.
+    of its own beat and all earlier beats, is drained, acknowledged and counted in ``OWNERSHIP_ERRORS``. An
+    outgoing copy counts from the cycle after its command is taken on ``fab_in_``, when the command enters
+    the command queue, even if its header has not left yet.
 
 RESEND
     A snoop that applies to an outgoing tile marks it stale, and when that tile is acknowledged the engine
     sends a RESEND for it on ``fab_out_`` and counts it in ``RESENDS``. A snoop that hits an arriving tile
     cancels its metadata write, and its cache entry is invalidated instead.
+
+Superseded copies
+    A command taken for a tile supersedes the older copies of that tile. Older outgoing copies are no longer
+    stale, and a RESEND for the tile that the fabric has not yet taken on ``fab_out_`` is dropped. A snoop
+    that applies to the new command marks it stale, and its own acknowledgement gives the one RESEND needed.
+
+Metadata index
+--------------
+
+The cache is direct mapped over 1,024 entries, four banks of 256 rows, indexed by a fold of the tile address
+a[31:0]:
+
+* bank bit 0 is the XOR of every a[i] with i mod 3 equal to 0 or 2,
+* bank bit 1 is the XOR of every a[i] with i mod 3 equal to 1 or 2,
+* row is a[9:2] XOR a[17:10] XOR a[25:18] XOR a[31:26], the last with two leading zeros.
+
+Two tiles with the same bank and row share an entry. The entry holds the full address, so each evicts the
+other, and the next outgoing copy of the evicted tile carries version 0 with ``fresh`` set. For example,
+tiles 0x0000_0000 and 0x0000_0405 both fold to bank 0, row 0.
 
 Registers
 =========
@@ -252,13 +286,20 @@ Bits   Header word
 7:0    register address
 =====  =============================================================
 
-The node forwards every word it does not take from ``cfg_in_`` to ``cfg_out_`` one ring cycle after it is
-registered. It takes read and write frames with its own id (parameter ``RING_NODE_ID``, default 0), runs the
-access, and sends a response frame with the same node id and address in the first cycle in which no word or
-only an idle word is passing. The response data word is the read data, or 0 for a write. Only one access
-may be outstanding on the ring. An access to a register whose domain is in reset, one that gets no answer
-within 64 ring cycles, and one to an address in 0x04 to 0x0F or above 0x2F get a response with error set and
-data 0. A write that gets an error response has no effect.
+The node registers ``cfg_in_`` at its port and launches ``cfg_out_`` from a register, so a word it forwards
+leaves on the edge after it is registered, one ring cycle later. It takes read and write frames with its own
+id (parameter ``RING_NODE_ID``, default 0), runs the access, and sends a response frame with the same node
+id and address. The response header replaces only an empty slot or an idle word, so it leaves in the first
+cycle in which no word or only an idle word is passing, and the data word follows in the next cycle. The
+response data word is the read data, or 0 for a write. A read or write frame for this node that arrives
+while the node is still busy with an access is not taken and passes on unchanged. Only one access may be
+outstanding on the ring.
+
+The mapped ranges are 0x00 to 0x03, the core registers 0x10 to 0x1F and the link registers 0x20 to 0x2F. An
+address in a mapped range that the table does not list reads as 0 and ignores writes. An access to a
+register whose domain is in reset, one that gets no answer within 64 ring cycles, and one to an address
+outside the mapped ranges get a response with error set and data 0. A write that gets an error response
+has no effect.
 
 ====  ====================  ======  ======  ========  ==================================================
 Addr  Name                  Domain  Access  Reset     Meaning
@@ -343,13 +384,12 @@ gives the outcome on each side of a window between two port events and says wher
 +--------------------------------+----------------------------------------------------------------------------------+
 | Snoop and an arriving tile     | A snoop registered before the tile's header beat does not apply. One registered  |
 |                                | from the tile's first transfer on ``fab_out_`` to the transfer of its last       |
-|                                | sector applies, and the tile's cache entry is invalidated. Between the header    |
-|                                | beat and the first transfer, and after the last transfer, the order is free. An  |
-|                                | invalidated entry shows as a miss (version 0, ``fresh``) on the next outgoing    |
-|                                | copy.                                                                            |
-+--------------------------------+----------------------------------------------------------------------------------+
-| Snoop and retirement of the    | Snoop first: the cache entry is invalidated.                                     |
-| same arriving tile             |                                                                                  |
+|                                | sector (a clear tile: its command), in that same cycle included, applies, and    |
+|                                | the tile's cache entry is invalidated. Between the header beat and the first     |
+|                                | transfer the order is free. After the last transfer the snoop does not apply     |
+|                                | when no completion of an earlier tile is still pending, and otherwise the order  |
+|                                | is free. An invalidated entry shows as a miss (version 0, ``fresh``) on the next |
+|                                | outgoing copy.                                                                   |
 +--------------------------------+----------------------------------------------------------------------------------+
 | Outgoing command for a tile    | The command waits until the arriving tile retires and then reads its metadata,   |
 | with a live arriving entry     | so its header carries the arriving version plus one. Commands behind it wait     |
@@ -358,8 +398,9 @@ gives the outcome on each side of a window between two port events and says wher
 +--------------------------------+----------------------------------------------------------------------------------+
 | Outgoing command for a tile    | A command taken before the partner's header beat goes out, and the arriving copy |
 | that is arriving but not yet   | is then an ownership error unless its beat or an earlier one acknowledges our    |
-| delivered                      | copy. A command taken between that beat and the tile's first ``fab_out_``        |
-|                                | transfer meets either outcome, and the order is free.                            |
+| delivered                      | copy. This holds while the command is still queued and its header has not left.  |
+|                                | A command taken between that beat and the tile's first ``fab_out_`` transfer     |
+|                                | meets either outcome, and the order is free.                                     |
 +--------------------------------+----------------------------------------------------------------------------------+
 | Outgoing command after the     | The header carries the arriving version plus one, whether or not the arriving    |
 | arriving tile is delivered     | entry has retired, because every lookup sees the write buffer.                   |
@@ -378,6 +419,14 @@ gives the outcome on each side of a window between two port events and says wher
 +--------------------------------+----------------------------------------------------------------------------------+
 | Lookup and write-back on one   | The order is free. The lookup sees the write through the write buffer, so the    |
 | metadata bank                  | outcome is the same either way.                                                  |
++--------------------------------+----------------------------------------------------------------------------------+
+| Arriving write and outgoing    | Two tiles that fold to one index (section Metadata index): the outgoing          |
+| write-back on one cache index  | write-back wins, and the next outgoing copy of the arriving tile misses. The     |
+|                                | writes are internal, so around their edge the order is free.                     |
++--------------------------------+----------------------------------------------------------------------------------+
+| Command for a tile with a      | A RESEND that the fabric took on ``fab_out_`` before the command is answered by  |
+| RESEND still pending           | it. One still held in the engine when the command is taken is dropped. Around    |
+|                                | that cycle the order is free.                                                    |
 +--------------------------------+----------------------------------------------------------------------------------+
 | Outgoing and arriving lookups  | One waits a cycle, which one is free, and ``BANK_CONFLICTS`` counts it.          |
 | on one bank                    |                                                                                  |

@@ -63,7 +63,8 @@ Arriving path
    has its version checked (rules 3 and 6). It then allocates an arriving entry.
 3. ``rxe_fabric_out`` starts the tile on ``fab_out_`` only once all of its sectors are in the buffer, so a
    tile is never cut short on the west edge. A tile that is stale or in ownership error is drained, that is,
-   its slots are read and dropped.
+   its slots are read and dropped. Sectors are read one per cycle into the ``fab_out_`` register or a
+   two-entry skid behind it.
 4. When the fabric has taken the last sector, the metadata is written (or invalidated, rule 5), the entry
    retires and its acknowledgement goes back to the partner.
 
@@ -72,25 +73,29 @@ Metadata
 
 The metadata cache holds 1,024 entries in four banks of ``fakeram_256x64``, direct mapped. Bank and row come
 from a fold of the 32-bit tile address to 10 bits, chosen so that boundary columns (strides of 240, 480 and
-1,920 tiles) and powers of two spread over all four banks. The entry stores the full address, so an alias
-reads as a miss. An entry holds the valid bit, the tile address, compression mode, sector count, clear-color
+1,920 tiles) and powers of two spread over all four banks. A testbench needs the fold to predict misses, so
+its formula is given in *Poolet-RXE interface*. The entry stores the full address, so an alias reads as a
+miss. An entry holds the valid bit, the tile address, compression mode, sector count, clear-color
 index and an 8-bit version.
 
 Write-backs wait in a small write buffer for a free bank cycle, and every lookup is bypassed from the write
-buffer by bank and row, so a lookup always sees the latest write. An outgoing and an arriving lookup on one
-bank in one cycle are a bank conflict, and one of them waits a cycle. After every reset the cache is swept in
-256 cycles, all four banks at once.
+buffer by bank and row, so a lookup always sees the latest write. When an arriving write and an outgoing
+write-back reach one index at the same edge, the outgoing write-back wins. An outgoing and an arriving lookup
+on one bank in one cycle are a bank conflict, and one of them waits a cycle. After every reset the cache is
+swept in 256 cycles, all four banks at once.
 
 Pending-write tracker
 ---------------------
 
 ``rxe_tracker`` holds two tables of ``TILES_IN_FLIGHT`` entries, one outgoing and one arriving. An entry holds
 the tile address, its version and a stale flag. Both tables allocate and retire in order, so acknowledgements
-are plain counts. Three searches run every core cycle:
+are plain counts. Four searches run every core cycle:
 
 * the outgoing key against the arriving table (rule 2),
-* the arriving key against both tables (rules 3 and 6),
-* the snoop key against both tables and against every accepted command that has no entry yet (rules 4 and 5).
+* the arriving key against both tables and the command queue (rules 3 and 6),
+* the snoop key against both tables and against every accepted command that has no entry yet (rules 4 and 5),
+* the key of a newly accepted command against the outgoing table, the older queued commands and the RESENDs
+  not yet handed to ``rxe_fabric_out`` (rule 12).
 
 Each search compares its key with every entry and registers one match bit per entry in the same cycle. The
 match bits are reduced in the next cycle. Each search also compares with entries allocated in the same and
@@ -111,10 +116,14 @@ Coherence rules
 4. A snoop that hits an outgoing entry marks it stale. When a stale entry retires, the engine sends a
    ``RESEND`` command for the tile on ``fab_out_``.
 5. A snoop that hits an arriving entry cancels that tile's metadata write, and the cached entry is
-   invalidated when the arriving entry retires.
+   invalidated when the arriving entry retires. A snoop registered at the edge that registers the tile's
+   ``deliver_done``, or at any later edge, such as the retirement edge, no longer applies.
 6. An arriving tile whose address hits a live outgoing entry is an ownership error. It is drained without any
    ``fab_out_`` transfer, acknowledged and counted, so sectors and metadata are delivered together or not at
-   all.
+   all. An outgoing command counts as owned from the cycle it enters the command queue, so an arriving tile
+   that meets it there is drained as an ownership error too, and the command goes ahead. Otherwise the tile
+   would be delivered, the command would wait under rule 2 and then write back metadata that describes the
+   sectors it captured before the delivery.
 
 The following rules complete them.
 
@@ -123,7 +132,9 @@ The following rules complete them.
    allocated. A snoop registered in the same cycle as a command applies to it, and one registered earlier
    does not.
 8. An arriving tile that hits live arriving entries of the same tile is checked against the youngest of them
-   instead of the cached entry, because their metadata is not written yet.
+   instead of the cached entry, because their metadata is not written yet. The reference of an entry is what
+   the cache will hold after it retires: a delivered entry gives its own version, a drained entry keeps the
+   version it was checked against, because it writes nothing, and a stale entry gives none.
 9. Versions compare in serial-number arithmetic on 8 bits: a version is newer when (new - old) mod 256 lies in
    1 to 127. A ``fresh`` tile is always newer.
 10. The arriving header queue stores with each TILE header the cumulative count, modulo 256, of
@@ -134,9 +145,46 @@ The following rules complete them.
     pointers) crosses as a Gray counter that steps by at most one per source cycle toward a pending total kept
     in the source domain. A header that returns several acknowledgements at once therefore never changes more
     than one bit of a crossing bus on one edge.
+12. A command accepted for a tile carries the newest data of that tile, so it supersedes every older copy.
+    When it enters the command queue, the stale flags of older live outgoing entries and older queued commands
+    for its tile are cleared, and every RESEND for the tile that the fabric has not yet taken is dropped. A
+    RESEND that the fabric has already taken is answered by that same command. Without this rule a RESEND from
+    an older copy can reach the fabric after the partner has updated the tile from the newer copy, and the
+    fabric then sends old data over the partner's update. A snoop compared after the clear marks the copies
+    again, and where a clear and a snoop meet one entry in a cycle the clear wins, because the snoop also
+    marks the new command.
+
+An arriving entry advances the count of retired arrivals (``arrivals_retired``, which gives the
+acknowledgements) at its retirement edge, one edge before its metadata write enters the write buffer. This
+shortens the tile-credit loop, and no lookup misses the write, because every lookup merges the write buffer
+one cycle after its read.
 
 These rules are a protocol of the block, so they are model-checked before the tracker and metadata RTL is
-written. *Protocol models* gives what the two models cover, what they leave out and what they found.
+written. *Protocol models* gives what the two models cover, what they leave out and what they found. Rule 12
+and the answer to SYNC(1) in HEARD (section Link session) come from faults that the message model found.
+
+Decisions taken with the models
+-------------------------------
+
+The models needed some behaviour that the rules above leave open. These decisions are part of the
+specification.
+
+D1
+    The reference of the youngest live arriving entry is what the cache will hold after it retires (rule 8).
+D2
+    A metadata miss accepts any arriving version, since there is nothing to compare it with.
+D3
+    After a restart the tiles in flight are dropped without a RESEND. The GPU must send again every boundary
+    tile that it wrote last, once ``fab_in_ready`` rises (see *Poolet-RXE integration notes*). Without that
+    the dies can disagree for good.
+D4
+    A die writes a tile only when it holds the newest data and no copy of that tile is on its way to it.
+    Under this ownership rule 6 never fires. With one write that breaks it, sectors and metadata still stay
+    together, but the two dies may keep different data for that tile.
+D5
+    The stale bit that removes an arriving entry's reference is set two edges after its snoop key is loaded,
+    so a check in between can still use that reference. Under D4 either outcome is safe, and the pipeline
+    model accepts both.
 
 Flow control
 ------------
@@ -165,9 +213,21 @@ UP, where tiles and returns flow. A SYNC advertises the sender's arriving slots 
 and the credits start from that advertisement. A SYNC with the heard bit clear received in UP means that the
 partner has restarted, so the engine drops to QUIET and restarts its own core side. After entering QUIET an
 engine waits 256 link cycles (160 ns) before it listens. That is longer than any beat's one-way flight, so
-every beat sent before its restart is gone by then. The states and beats are given in *Poolet-RXE
-interface*, section Link session. The session state crosses to the core as the synchronized level
-``link_up``, and the core's readiness crosses to the link as ``core_ready``.
+every beat sent before its restart is gone by then. After a session has been UP, the engine also waits to
+see ``core_ready`` low, that is, for its core side to restart, before it leaves QUIET.
+
+An engine that goes UP from LISTEN or HEARD on a SYNC with heard set sends one SYNC(1) ahead of anything
+else. The partner may have gone UP on our SYNC(0) before its own periodic SYNC(1) left, and without this
+answer our engine would wait in HEARD for ever while the partner, in UP, sends no more SYNC beats. The states
+and beats are given in *Poolet-RXE interface*, section Link session.
+
+The session state crosses to the core as the synchronized level ``link_up``, and the core's readiness crosses
+to the link as ``core_ready``. ``link_up`` is held high for at least four link cycles, longer than three core
+cycles, so the core always sees a session that rose and restarts after it. Each side starts nothing new
+while the other side's synchronized level is low: ``rxe_fabric_out`` starts no tile or RESEND and the
+arriving header queue offers no header without ``link_up``, and the packer sends no TILE or NONE beat
+without ``core_ready``. A reset of one side restarts the crossed counts, and the level falls before the
+invalid counts can reach this logic.
 
 Resets and restart
 ==================
@@ -175,8 +235,9 @@ Resets and restart
 Each reset port is asserted asynchronously and released through a two-flop reset bridge in its own domain, so
 a domain leaves reset on the second rising edge of its clock after its port rises. Every other flop has a
 synchronous reset from its bridge, or none where its value does not matter after reset (data pipelines and
-SRAM data). Logic that faces a port is reset only by that port's own domain, because the neighbour on that
-port keeps running. No port takes a transfer while the logic behind it is in reset.
+SRAM data). The output data registers (``fab_out_data`` and ``d2d_tx_payload``) are reset to 0 all the same,
+so that every output is 0 in reset. Logic that faces a port is reset only by that port's own domain, because
+the neighbour on that port keeps running. No port takes a transfer while the logic behind it is in reset.
 
 Core restart
 ------------
@@ -184,7 +245,10 @@ Core restart
 The core side restarts after a core reset and whenever ``link_up`` falls.
 
 1. ``rxe_fabric_in`` keeps taking transfers, and drops them, only while an accepted command still lacks
-   sectors. ``fab_in_ready`` goes low at the first tile boundary where none does.
+   sectors. ``fab_in_ready`` goes low at the first tile boundary where none does. Clearing
+   ``CORE_CTRL.west_enable`` closes the west edge the same way. A fabric that always sends the next command
+   ahead of the last sectors of the tile before it never reaches such a boundary, so it must let one through
+   (see *Poolet-RXE integration notes*).
 2. ``rxe_fabric_out`` finishes the tile it has started and starts nothing new. Queued ``RESEND`` commands are
    dropped.
 3. Once ``link_up`` is low, both tracker tables, the command queue and the delivery and resend queues are
@@ -194,7 +258,7 @@ The core side restarts after a core reset and whenever ``link_up`` falls.
 5. ``core_ready`` rises. When ``link_up`` rises, ``fab_in_ready`` may rise.
 
 A core reset alone starts at step 3, because the west logic is reset with it. Tiles that were in flight when
-a restart began are dropped without ``RESEND``, in both directions.
+a restart began are dropped without ``RESEND``, in both directions (decision D3).
 
 Reset of one domain alone
 -------------------------
@@ -231,11 +295,18 @@ capture       1                  0                core and link get two full-rat
 ============  =================  ===============  ===============================================================
 
 Each fast clock passes through its own controller, ``rxe_occ``, placed at the clock's entry. The controller
-has a glitch-free mux between the functional clock and ``scan_clk``, built from two of the kit's integrated
-clock gates with interlocked enables, and a gate that opens for exactly two functional cycles after each
-rising edge of ``dft_trigger``. The trigger is synchronized into the functional clock by two flops. The gate
-never opens while ``dft_scan_en`` is high. ``ring_clk`` has only a test mux that selects ``scan_clk`` in test
-mode. In test mode each reset bridge passes its reset port straight through, so the tester controls resets.
+is a glitch-free mux between the functional clock and ``scan_clk``. Each side has one of the kit's integrated
+clock gates, and the two gate outputs meet in one OR cell, so the clock path holds one gate and one OR, about
+31 ps at SS. A side's gate opens only while its own request is high and the other side has been seen off
+through a synchronizer in this side's clock. In capture the functional side's request is high for exactly
+two functional cycles after each rising edge of ``dft_trigger``, which is synchronized into the functional
+clock by two flops, so the same gate that selects the clock also cuts the two pulses. No pulse starts while
+``dft_scan_en`` is high. ``ring_clk`` has the same mux, selected by ``dft_test_mode`` alone. In test mode
+each reset bridge passes its reset port straight through, so the tester controls resets.
+
+Because each side waits to see the other side off in its own clock, ``scan_clk`` must keep running in
+capture. The rules that this sets for the tester are given in *Poolet-RXE integration notes*, section Scan
+and test.
 
 The two controllers pulse with no fixed alignment, so core-to-link and link-to-core paths are not captured at
 speed. In capture they keep the bounded crossing constraint of functional mode, with that reason written
@@ -346,6 +417,10 @@ The paths that decide the design:
 * Buffer column. West input registers to the SRAM write pins (50 ps setup) and SRAM read data to the
   packer's payload register, each crossing up to 90 um. The read side leaves about 300 ps for the wire at the
   link period.
+* ``fab_out_ready``. It drives the load enable of the ``fab_out_`` registers and the skid pointers directly,
+  and is the only input that is not registered at its port. A ready registered one cycle late would let the
+  fabric take the same transfer twice. Its 300 ps input budget leaves about 330 ps, before OCV, to fan out to
+  some 580 enables.
 * Hold into the SRAM pins at every corner (below).
 
 The tracker and metadata cones are mapped in LVT first. SLVT is used only where a path needs it, against the
@@ -362,6 +437,16 @@ bus is bounded at 500 ps, below the faster period less skew (625 - 60 = 565 ps),
 steps, launched at least one source period apart, the first has landed before the second can. Only one bit
 of the bus can then be in flight at a sampling edge. Rule 11 keeps every Gray count to one step per source
 cycle, which the bound relies on. No clock groups and no false paths are set between functional clocks.
+
+The header queues and tile buffers step the Gray register of their write count on the same edge that writes
+the entry or slot. The reader reads the entry only after the new count has passed both synchronizer flops,
+so the entry is stable well before it is read.
+
+A reset of the source domain alone sends a count crossing's destination back to 0, while the destination
+keeps its own counts. Its users allow for this. The tile buffers show no room and nothing to read while the
+two counts disagree by more than the buffer holds, the packer and ``rxe_fabric_out`` stop on the synchronized
+``core_ready`` or ``link_up`` before the invalid count reaches them, and the restart drain lines the counts
+up again.
 
 Sizes and margins
 =================
@@ -395,6 +480,11 @@ tile credits cover 86.8 ns, the same as the slots. The plan sets 68, which leave
 when the RTL settles. ``TILES_IN_FLIGHT`` is chosen within 66 to 80 to come nearest 82,000 placed cells. If the
 design is over 82,000 at the floor, the planned size is corrected and the tables stay at the floor. The chosen
 value is settled at RTL freeze.
+
+Throughput is still open. The workload run of the testbench (``+test=workload``, seed 1) sets the partner's
+delay for a measured loop of 85.48 ns and counts 969 outgoing and 954 arriving sectors per 1,000 core cycles
+over its steady window, against 1,000 in each direction. In that run the partner model spent 444 link cycles
+without a sector credit and 586 without a tile credit, and ``fab_in_ready`` was low in 281 core cycles.
 
 Header bit budget
 -----------------
@@ -430,11 +520,15 @@ power of two, so the queue has 128 entries, the same as the sector slots.
 Latency budget per stage
 ------------------------
 
-The requirement is at most 6 core plus 8 link cycles (9.07 ns) from the edge that accepts a transfer on
-``fab_in_`` to the edge that launches its beat on ``d2d_tx_``, and at most 7 link plus 7 core cycles (9.12 ns)
-from the edge that registers a beat on ``d2d_rx_`` to the edge that launches it on ``fab_out_``. The first
-sector of a tile is measured, on single-sector tiles without contention. Cycle assignments inside the core
-pipeline are given in the core pipeline document.
+The requirement is at most 6 core plus 8 link cycles (6 x 0.6779 + 8 x 0.625 = 9.067 ns) from the edge that
+accepts a transfer on ``fab_in_`` to the edge that launches its beat on ``d2d_tx_``, and at most 7 link plus 7
+core cycles (7 x 0.625 + 7 x 0.6779 = 9.120 ns) from the edge that registers a beat on ``d2d_rx_`` to the edge
+that launches it on ``fab_out_``. The first sector of a tile is measured, on single-sector tiles without
+contention. The tables below are the plan. The core cycles as built are given edge by edge in *Core coherence
+pipeline*, section Latency.
+
+The latency run of the testbench (``+test=latency``, seed 2) measured at most 6.51 ns west to east and
+6.71 ns east to west over 24 tiles each way, against 9.067 ns and 9.120 ns.
 
 West to east:
 
@@ -453,7 +547,7 @@ Cycle     Clock   At the closing edge
 ========  ======  ================================================================
 
 That is 5 core plus 5 link cycles (6.51 ns), and up to one more link cycle of phase at the crossing (7.14 ns),
-against 9.07 ns.
+against 9.067 ns.
 
 East to west:
 
@@ -472,7 +566,7 @@ Cycle     Clock   At the closing edge
 ========  ======  ================================================================
 
 That is 3 link plus 7 core cycles (6.62 ns), and up to one more core cycle of phase (7.30 ns), against
-9.12 ns.
+9.120 ns.
 
 Hold buffers at the SRAM pins
 -----------------------------
