@@ -1,0 +1,75 @@
+# Clock trees
+
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/scan.tcl
+source $::env(FLOW_DIR)/report.tcl
+read_design $results/3_place.odb
+set block [ord::get_db_block]
+
+# SRAM clock pins leave the tree builder, which would put them on a macro tree of their own clocked well ahead of
+# the flops. They are hung on the nearest leaf of their own domain's register tree afterwards.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] ni {clk wclk rclk} || [$iterm getNet] eq "NULL"} continue
+        lappend sram_clocks [list $iterm [net_root [$iterm getNet]]]
+        $iterm disconnect
+    }
+}
+
+# Tree wires are estimated on M5, which the trunk uses, not at the platform's average clock wire
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
+    -sink_clustering_size 24 -sink_clustering_max_diameter 40 {*}$cts_options
+
+# Each SRAM clock pin joins the leaf net of the nearest register on the same root. The tree builder may copy a
+# root gate, so roots are told apart by the nets that feed them.
+proc root_key {cell_name} {
+    set cell [$::block findInst $cell_name]
+    set nets {}
+    foreach iterm [$cell getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [[$iterm getNet] getName] }
+    }
+    return [lsort $nets]
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} continue
+    set root [clock_root $inst]
+    if {$root eq ""} continue
+    dict lappend leaves [root_key $root] [list {*}[$inst getLocation] [[$inst findITerm CLK] getNet]]
+}
+foreach entry $sram_clocks {
+    lassign $entry iterm root
+    set pin_box [$iterm getBBox]
+    set sram_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set sram_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set best ""
+    foreach leaf [dict get $leaves [root_key $root]] {
+        lassign $leaf x y net
+        set distance [expr {abs($x - $sram_x) + abs($y - $sram_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    $iterm connect $best
+}
+
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+
+estimate_parasitics -placement
+repair_clock_nets
+repair_timing -setup
+repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_clock_skew
+report_stage 4_cts
+save_stage 4_cts

@@ -1,0 +1,30 @@
+# Detailed route
+
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/report.tcl
+read_design $results/5_1_global_route.odb
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+read_guides $results/5_1_global_route.guide
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+    -output_drc $results/reports/5_2_route_drc.rpt -droute_end_iter 64 -verbose 1
+route_checks
+
+# Write the database before extraction, which drops the router's patches
+save_stage 5_route
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/5_route.spef
+read_spef $results/5_route.spef
+report_stage 5_route
+
+# A marker left by the router fails the stage, after the database is saved for a look
+set channel [open $results/reports/5_2_route_drc.rpt]
+set markers [regexp -all {violation type} [read $channel]]
+close $channel
+if {$markers} {
+    error "detailed routing left $markers violations"
+}

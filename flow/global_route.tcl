@@ -1,0 +1,28 @@
+# Global route
+
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/report.tcl
+read_design $results/4_cts.odb
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+
+# Routing uses M2 to M7; M8 and M9 carry the grid alone
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_report_file $results/reports/5_1_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+detailed_placement
+check_placement
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $results/reports/5_1_congestion_after.rpt
+
+estimate_parasitics -global_routing
+report_stage 5_1_global_route
+write_guides $results/5_1_global_route.guide
+save_stage 5_1_global_route
