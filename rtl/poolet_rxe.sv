@@ -492,6 +492,8 @@ module poolet_rxe #(
     .fab_out_busy(fab_out_busy),
     .restart_drain(restart_drain),
     .link_up(link_up_sync),
+    .command_push(out_cmd_push),
+    .command_tile(out_cmd_fields.tile),
     .buffer_written(arriving_written),
     .buffer_read(arriving_read),
     .buffer_skip(arriving_skip),

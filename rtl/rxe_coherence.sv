@@ -56,7 +56,7 @@ module rxe_coherence #(
   import rxe_pkg::*;
 
   localparam int QUEUE = 8;
-  localparam int QUEUE_ROOM = 4;
+  localparam int QUEUE_ROOM = 3;
   localparam int SKID = 4;
   localparam int ENTRY_BITS = 51;
   localparam logic [7:0] TABLE_SIZE = 8'(TILES_IN_FLIGHT);
@@ -165,6 +165,8 @@ module rxe_coherence #(
   logic         commit;
   logic         flush;
   logic [7:0]   in_flight;
+  logic [7:0]   acks_waiting;
+  logic [7:0]   retiring;
 
   // outgoing decision
   logic         out_hit;
@@ -212,6 +214,7 @@ module rxe_coherence #(
 
   // retirement
   logic [7:0]   out_retired;
+  logic [7:0]   retired_count;
   logic         out_retire;
   logic [6:0]   done_pending;
   logic         arr_retire;
@@ -349,13 +352,19 @@ module rxe_coherence #(
   assign candidate_index = queue_index[3'(issued)];
   assign in_flight = 8'(out_live) + 8'(issued) + 8'd1;
 
+  // Acknowledgements already crossed retire one per cycle, so up to three of
+  // them free their entries before a command issued now reaches commit. The
+  // commit check still guards the limit if the RESEND skid holds one back.
+  assign acks_waiting = acks_received - out_retired;
+  assign retiring = (acks_waiting > 8'd3) ? 8'd3 : acks_waiting;
+
   assign commit = l3_valid && !l3_rule_two && ohq_room && (8'(out_live) < tile_limit) && running;
   assign flush = l3_valid && !commit;
   assign issue_ready = running
                        && (4'(issued) < queue_count)
                        && !waiting
                        && ohq_room
-                       && (in_flight <= tile_limit);
+                       && (in_flight <= tile_limit + retiring);
   assign out_request = issue_ready && !flush;
 
   assign queue_count_next = queue_count
@@ -417,7 +426,7 @@ module rxe_coherence #(
       end
       if (flush && l3_rule_two) begin
         waiting <= 1'b1;
-      end else if (waiting && arrivals_retired != wait_count) begin
+      end else if (waiting && retired_count != wait_count) begin
         waiting <= 1'b0;
       end
     end
@@ -447,7 +456,7 @@ module rxe_coherence #(
     l1_index <= candidate_index;
     l2_fields <= l1_fields;
     l2_index <= l1_index;
-    l2_count <= arrivals_retired;
+    l2_count <= retired_count;
     l3_header <= out_decided;
     l3_entry <= make_entry(l2_fields, out_decided.version);
     l3_index <= l2_index;
@@ -639,14 +648,18 @@ module rxe_coherence #(
   assign arr_write_entry = {tracker_arr_retired_version, tracker_arr_retired_fields, !tracker_arr_retired_stale};
 
   // The count advances at R1, one edge before the write enters the buffer.
-  // Nothing that it releases can read the cache before R2.
+  // Nothing that it releases can read the cache before R2. The link side
+  // gets the count of the coming edge, so that its Gray register steps at R1
+  // and the acknowledgement leaves a core cycle sooner.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      arrivals_retired <= '0;
+      retired_count <= '0;
     end else if (arr_retire) begin
-      arrivals_retired <= arrivals_retired + 8'd1;
+      retired_count <= retired_count + 8'd1;
     end
   end
+
+  assign arrivals_retired = retired_count + 8'(arr_retire);
 
   // tables of tiles in flight
   rxe_tracker #(

@@ -24,6 +24,9 @@ module rxe_fabric_out (
   output logic                  fab_out_busy,
   input  logic                  restart_drain,
   input  logic                  link_up,
+  // commands accepted on fab_in
+  input  logic                  command_push,
+  input  logic [31:0]           command_tile,
   // arriving tile buffer, read side
   input  logic [7:0]            buffer_written,
   output logic                  buffer_read,
@@ -38,6 +41,8 @@ module rxe_fabric_out (
   localparam int PROGRESS = 4;
   localparam logic [2:0] ATTACH_LIMIT = 3'd4;
   localparam logic [4:0] DONE_LIMIT = 5'd8;
+  localparam int RESENDS = 4;
+  localparam logic [2:0] RESEND_ROOM = 3'(RESENDS - 2);
 
   // queues
   logic                     delivery_valid;
@@ -49,6 +54,14 @@ module rxe_fabric_out (
   logic                     resend_valid;
   logic [31:0]              resend_head;
   logic                     resend_pop;
+  logic [31:0]              resend_tiles [RESENDS];
+  logic [RESENDS-1:0]       resend_dropped;
+  logic [1:0]               resend_write;
+  logic [1:0]               resend_read;
+  logic [2:0]               resend_used;
+  logic [2:0]               resend_used_pushed;
+  logic                     resend_head_dropped;
+  logic                     resend_skip;
 
   // tiles in progress
   logic [2:0]  progress_left [PROGRESS];
@@ -96,6 +109,9 @@ module rxe_fabric_out (
   tile_fields_t landing_fields;
   logic [31:0]  landing_resend_tile;
   logic [63:0]  landing_command;
+  logic         landing_dropped;
+  logic         landing_superseded;
+  logic [1:0]   skid_superseded;
   logic [2:0]   landing_done;
   logic [1:0]   skid_count;
   logic         skid_read;
@@ -111,9 +127,9 @@ module rxe_fabric_out (
 
   // completions
   logic [2:0]   done_seen;
+  logic         drain_seen;
   logic [4:0]   done_pending;
   logic [4:0]   done_total;
-  logic         done_next;
 
   rxe_fifo #(
     .DEPTH(8),
@@ -131,21 +147,41 @@ module rxe_fabric_out (
     .pop(delivery_pop)
   );
 
-  rxe_fifo #(
-    .DEPTH(4),
-    .WIDTH(32),
-    .MARGIN(2)
-  ) u_resend_queue (
-    .clk(clk),
-    .rst_n(rst_n),
-    .clear(restart_drain),
-    .push(resend_push),
-    .push_data(resend_tile),
-    .room(resend_room),
-    .head_valid(resend_valid),
-    .head_data(resend_head),
-    .pop(resend_pop)
-  );
+  // RESEND queue
+  // A command accepted on fab_in for a tile answers every RESEND for that
+  // tile not yet offered on fab_out, so such entries are marked and later
+  // popped without a transfer. The push of the same cycle is compared too,
+  // because the coherence side compares only from the next cycle on.
+  assign resend_used_pushed = resend_used + 3'(resend_push);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || restart_drain) begin
+      resend_write <= '0;
+      resend_read <= '0;
+      resend_used <= '0;
+      resend_room <= 1'b0;
+    end else begin
+      resend_write <= resend_write + 2'(resend_push);
+      resend_read <= resend_read + 2'(resend_pop);
+      resend_used <= resend_used_pushed - 3'(resend_pop);
+      resend_room <= resend_pop ? (resend_used_pushed <= RESEND_ROOM + 3'd1) : (resend_used_pushed <= RESEND_ROOM);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < RESENDS; entry++) begin
+      if (resend_push && resend_write == 2'(entry)) begin
+        resend_tiles[entry] <= resend_tile;
+        resend_dropped[entry] <= command_push && resend_tile == command_tile;
+      end else if (command_push && resend_tiles[entry] == command_tile) begin
+        resend_dropped[entry] <= 1'b1;
+      end
+    end
+  end
+
+  assign resend_valid = resend_used != 3'd0;
+  assign resend_head = resend_tiles[resend_read];
+  assign resend_head_dropped = resend_dropped[resend_read];
 
   assign head_drain = delivery_head[DELIVERY_BITS-1];
   assign head_fields = tile_fields_t'(delivery_head[TILE_FIELD_BITS-1:0]);
@@ -180,7 +216,7 @@ module rxe_fabric_out (
 
   assign tile_ok = can_issue & head_tile
                  & ((head_sectors == 3'd0) ? clear_room : (head_buffered & (progress_count != 3'(PROGRESS))));
-  assign resend_ok = can_issue & resend_valid & ~restart_drain & link_up;
+  assign resend_ok = can_issue & resend_valid & ~resend_head_dropped & ~restart_drain & link_up;
   assign send_tile = tile_ok & ~(resend_ok & resend_turn);
   assign send_resend = resend_ok & ~send_tile;
   assign send_sectored = send_tile & (head_sectors != 3'd0);
@@ -202,7 +238,8 @@ module rxe_fabric_out (
                     & head_buffered & (done_pending < DONE_LIMIT);
 
   assign delivery_pop = send_tile | drain_tile;
-  assign resend_pop = send_resend;
+  assign resend_skip = resend_valid & resend_head_dropped;
+  assign resend_pop = send_resend | resend_skip;
 
   assign single_done = send_sectored & progress_empty & (head_sectors == 3'd1);
   assign clear_done = send_clear & clear_to_item;
@@ -283,8 +320,26 @@ module rxe_fabric_out (
   end
 
   always_ff @(posedge clk) begin
+    landing_dropped <= command_push && resend_head == command_tile;
+  end
+
+  always_ff @(posedge clk) begin
     landing_fields <= head_fields;
     landing_resend_tile <= resend_head;
+  end
+
+  // A RESEND in the landing register or the skid that a command of this
+  // cycle answers leaves its transfer empty of a command. One already in the
+  // fab_out register stays, because an offer is never withdrawn.
+  assign landing_superseded = command_push && landing_resend_tile == command_tile;
+
+  always_comb begin
+    for (int entry = 0; entry < 2; entry++) begin
+      skid_superseded[entry] = command_push
+                               && skid_command[entry][C_COMMAND_VALID]
+                               && skid_command[entry][C_OPCODE_LSB +: 2] == OP_RESEND
+                               && skid_command[entry][F_TILE_LSB +: TILE_BITS] == command_tile;
+    end
   end
 
   always_comb begin
@@ -294,7 +349,7 @@ module rxe_fabric_out (
       landing_command[C_COMMAND_VALID] = 1'b1;
       landing_command[C_OPCODE_LSB +: 2] = OP_TILE;
       landing_command[TILE_FIELD_BITS-1:0] = landing_fields;
-    end else if (landing_resend) begin
+    end else if (landing_resend && !landing_dropped && !landing_superseded) begin
       landing_command[C_COMMAND_VALID] = 1'b1;
       landing_command[C_OPCODE_LSB +: 2] = OP_RESEND;
       landing_command[F_TILE_LSB +: TILE_BITS] = landing_resend_tile;
@@ -321,7 +376,7 @@ module rxe_fabric_out (
       out_done <= '0;
     end else if (out_move) begin
       fab_out_valid <= from_skid | landing_valid;
-      fab_out_cmd <= from_skid ? skid_command[skid_read] : landing_command;
+      fab_out_cmd <= from_skid ? skid_command_kept(skid_read) : landing_command;
       out_done <= from_skid ? skid_done[skid_read] : landing_done;
     end
   end
@@ -345,33 +400,53 @@ module rxe_fabric_out (
     end
   end
 
+  function automatic logic [63:0] skid_command_kept(input logic entry);
+    logic [63:0] word;
+    word = skid_command[entry];
+    if (skid_superseded[entry]) begin
+      word = '0;
+      word[C_SECTOR_VALID] = skid_command[entry][C_SECTOR_VALID];
+    end
+    return word;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < 2; entry++) begin
+      if (landing_valid && skid_write == 1'(entry)) begin
+        skid_command[entry] <= landing_command;
+      end else begin
+        skid_command[entry] <= skid_command_kept(1'(entry));
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (landing_valid) begin
-      skid_command[skid_write] <= landing_command;
       skid_data[skid_write] <= buffer_data;
       skid_done[skid_write] <= landing_done;
     end
   end
 
   // completions, one pulse per tile in delivery order
-  // Completions taken by the fabric are registered before they are added,
-  // to keep fab_out_ready off the adder.
-  assign done_total = done_pending + 5'(done_seen) + 5'(drain_tile);
-  assign done_next = done_total != 5'd0;
+  // Completions taken by the fabric and drains are registered before they
+  // are added, to keep fab_out_ready and the issue decision off the adder.
+  // The pulse is formed from those registers, a cycle ahead of the count.
+  assign done_total = done_pending + 5'(done_seen) + 5'(drain_seen);
+  assign deliver_done = done_total != 5'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       done_seen <= '0;
+      drain_seen <= 1'b0;
       done_pending <= '0;
-      deliver_done <= 1'b0;
     end else begin
       done_seen <= accepted ? out_done : 3'd0;
-      done_pending <= done_total - 5'(done_next);
-      deliver_done <= done_next;
+      drain_seen <= drain_tile;
+      done_pending <= done_total - 5'(deliver_done);
     end
   end
 
   assign fab_out_busy = ~progress_empty | landing_valid | (skid_count != 2'd0) | fab_out_valid
-                      | (done_seen != 3'd0) | (done_pending != 5'd0);
+                      | (done_seen != 3'd0) | drain_seen | (done_pending != 5'd0);
 
 endmodule

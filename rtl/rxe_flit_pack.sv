@@ -59,6 +59,8 @@ module rxe_flit_pack #(
   logic         read_last;
   logic [7:0]   ack_backlog;
   logic [7:0]   credit_backlog;
+  logic [7:0]   ack_waiting;
+  logic [7:0]   credit_waiting;
   logic [2:0]   acks_now;
   logic [2:0]   credits_now;
   logic [2:0]   acks_sent;
@@ -122,8 +124,8 @@ module rxe_flit_pack #(
   // The filled count leaves out the read of the last edge.
   assign sector_ready = (sectors_filled > 8'd1) | ((sectors_filled == 8'd1) & ~read_last);
   assign take_sector = traffic_ok & sector_owed & sector_ready & (sector_credits != 8'd0);
-  assign acks_now = (ack_backlog > RETURN_MAX) ? 3'd7 : ack_backlog[2:0];
-  assign credits_now = (credit_backlog > RETURN_MAX) ? 3'd7 : credit_backlog[2:0];
+  assign acks_now = (ack_waiting > RETURN_MAX) ? 3'd7 : ack_waiting[2:0];
+  assign credits_now = (credit_waiting > RETURN_MAX) ? 3'd7 : credit_waiting[2:0];
   assign send_traffic = traffic_ok & (take_header | take_sector | (acks_now != 3'd0) | (credits_now != 3'd0));
   assign beat = send_sync | send_traffic;
 
@@ -161,13 +163,16 @@ module rxe_flit_pack #(
   // returns
   // A pending return makes a beat by itself, so returns go whenever traffic
   // may, without waiting on the header and sector decision. Each backlog
-  // grows by the step of its crossed count since the last edge. A count that
-  // steps once per core cycle moves at most two between link edges, so two
-  // bits of the step are enough.
+  // grows by the step of its crossed count since the last edge, and a step
+  // may leave in the beat of its own cycle. A count that steps once per core
+  // cycle moves at most two between link edges, so two bits of the step are
+  // enough.
   assign acks_sent = traffic_ok ? acks_now : 3'd0;
   assign credits_sent = traffic_ok ? credits_now : 3'd0;
   assign ack_step = 2'(arrivals_retired - retired_last);
   assign credit_step = 2'(slots_freed - freed_last);
+  assign ack_waiting = ack_backlog + 8'(ack_step);
+  assign credit_waiting = credit_backlog + 8'(credit_step);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -187,8 +192,8 @@ module rxe_flit_pack #(
       ack_backlog <= '0;
       credit_backlog <= '0;
     end else begin
-      ack_backlog <= ack_backlog + 8'(ack_step) - 8'(acks_sent);
-      credit_backlog <= credit_backlog + 8'(credit_step) - 8'(credits_sent);
+      ack_backlog <= ack_waiting - 8'(acks_sent);
+      credit_backlog <= credit_waiting - 8'(credits_sent);
     end
   end
 

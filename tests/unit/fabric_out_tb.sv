@@ -23,6 +23,8 @@ module fabric_out_tb;
   logic         resend_push = 1'b0;
   logic [31:0]  resend_tile = '0;
   logic         resend_room;
+  logic         command_push = 1'b0;
+  logic [31:0]  command_tile = '0;
   logic         fab_out_busy;
   logic         restart_drain = 1'b0;
   logic         link_up = 1'b1;
@@ -53,6 +55,8 @@ module fabric_out_tb;
     .fab_out_busy(fab_out_busy),
     .restart_drain(restart_drain),
     .link_up(link_up),
+    .command_push(command_push),
+    .command_tile(command_tile),
     .buffer_written(buffer_written),
     .buffer_read(buffer_read),
     .buffer_skip(buffer_skip),
@@ -351,6 +355,44 @@ module fabric_out_tb;
       end
       $display("throughput: %0d sectors in %0d cycles", sectors_out - sectors_before, cycles);
       wait_settled("throughput");
+    end
+
+    // A command accepted for a tile drops every RESEND for it that is not yet
+    // offered on fab_out: queued, landing or in the skid.
+    begin
+      logic [31:0] superseded;
+      ready_percent = 0;
+      fab_out_ready <= 1'b0;
+      repeat (4) @(posedge core_clk);
+      for (int round = 0; round < 4; round++) begin
+        for (int entry = 0; entry < 4; entry++) begin
+          @(posedge core_clk);
+          resend_push <= 1'b1;
+          resend_tile <= 32'h6000_0000 + 32'(round * 4 + entry);
+          resends_expected.push_back(32'h6000_0000 + 32'(round * 4 + entry));
+          @(posedge core_clk);
+          resend_push <= 1'b0;
+          while (!resend_room) @(posedge core_clk);
+        end
+        repeat (round) @(posedge core_clk);
+        superseded = 32'h6000_0000 + 32'(round * 4 + 1 + round % 3);
+        command_push <= 1'b1;
+        command_tile <= superseded;
+        if (!(fab_out_valid && fab_out_cmd[C_COMMAND_VALID] && fab_out_cmd[31:0] == superseded)) begin
+          foreach (resends_expected[i]) begin
+            if (resends_expected[i] == superseded) begin
+              resends_expected.delete(i);
+              break;
+            end
+          end
+        end
+        @(posedge core_clk);
+        command_push <= 1'b0;
+        ready_percent = 100;
+        wait_settled("superseded RESENDs");
+        ready_percent = 0;
+      end
+      ready_percent = 100;
     end
 
     // restart: link_up falls and the drain starts with tiles in progress
