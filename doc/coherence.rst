@@ -68,10 +68,10 @@ bit. A command stays in the queue while it passes through L1 to L3, so that it
 can be replayed. The count of issued commands (0 to 3) is also the queue
 position of the next command to issue.
 
-``out_cmd_room`` is registered and is high when at least four entries are free
-after the edge. Between that flag falling and the last command it lets in,
-the fabric can push at most three more commands. Pushes are ignored while the
-restart sequencer is not in RUN.
+``out_cmd_room`` is registered and is high when at least three entries are
+free after the edge. The fabric input side pushes at most three commands after
+the flag falls, so the last free entry is used and the queue never overflows.
+Pushes are ignored while the restart sequencer is not in RUN.
 
 Issue
 ~~~~~
@@ -83,8 +83,9 @@ before it:
   rule 2 wait,
 * ``ohq_room`` is high,
 * the live outgoing entries plus the commands in L1 to L3 are fewer than the
-  tile limit, which is the least of ``TILES_IN_FLIGHT``, ``partner_tiles`` and
-  OUT_TILE_LIMIT,
+  tile limit plus the acknowledgements that have crossed and not yet retired,
+  counting at most three of those (the tile limit is the least of
+  ``TILES_IN_FLIGHT``, ``partner_tiles`` and OUT_TILE_LIMIT),
 * the write buffer is not almost full,
 * the bank arbiter grants its bank,
 * the sequencer is in RUN.
@@ -92,6 +93,11 @@ before it:
 Issue loads the tracker's outgoing key copies and reads the bank at the same
 edge, so the search and the read always belong to the same command. One
 command issues per cycle at most.
+
+The issue check counts crossed acknowledgements because they retire one per
+cycle, so up to three of them free their entries before a command issued now
+reaches commit. The commit check below still holds the limit exactly. When the
+RESEND skid holds retirement back, L3 fails that check and is replayed.
 
 Decision and commit
 ~~~~~~~~~~~~~~~~~~~
@@ -390,10 +396,13 @@ after T1 finds the entry no longer live. The clear match bits of a newly
 accepted command are applied at the same two points and win over the snoop
 bits (see `Superseded copies`_).
 
-An arriving entry retires for each ``deliver_done`` pulse, at the edge that
-registers the pulse. The pulses arrive in delivery order, which is allocation
-order. Pulses that come while retirement waits for the write buffer are
-counted, so that none is lost.
+An arriving entry retires for each ``deliver_done`` pulse, at the end of the
+cycle in which the pulse is high. ``rxe_fabric_out`` forms the pulse straight
+from registers: the completions taken by the fabric and the drains are each
+registered, so a delivered tile's pulse is high in the cycle after the fabric
+takes its last transfer. The pulses arrive in delivery order, which is
+allocation order. Pulses that come while retirement waits for the write
+buffer are counted, so that none is lost.
 
 .. list-table:: Arriving retirement
    :header-rows: 1
@@ -404,7 +413,8 @@ counted, so that none is lost.
      - head entry's valid cleared, its fields, its folded index and stale
        (ORed with its registered snoop match bit) in the retire register,
        together with a direct compare of the head's tile with the snoop key,
-       ``arrivals_retired`` advanced
+       retired count advanced, and the Gray register of ``arrivals_retired``
+       in the crossing stepped
    * - R2
      - stale ORed with that compare, metadata write or invalidation entered
        into the write buffer
@@ -422,9 +432,12 @@ the buffer. No lookup misses it, because every lookup merges the write buffer
 one cycle after its key and read are registered. A key loaded at R1 merges in
 cycle R2, when the write is in the buffer, and a key loaded before R1 still
 found the entry live. The acknowledgement count advances at R1 to shorten the
-tile-credit loop. The only local reader of the count is the rule 2 wait, whose
-replay issues at R1 + 2 at the earliest, after the write has entered the
-buffer.
+tile-credit loop. ``arrivals_retired`` gives the crossing the count of the
+coming edge (the registered count plus the retirement of this cycle), so the
+crossing steps at R1 as well and the acknowledgement reaches the link side a
+core cycle sooner. The only local reader of the count is the rule 2 wait. It
+reads the registered count, and its replay issues at R1 + 2 at the earliest,
+after the write has entered the buffer.
 
 Acknowledgement-stamp hold
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -475,7 +488,7 @@ Superseded copies
 
 A command accepted for a tile carries the newest data of that tile, so it
 supersedes the stale flags of every older copy still in flight and every
-RESEND for the tile not yet taken by the fabric output side. Without this a
+RESEND for the tile not yet offered on ``fab_out_``. Without this a
 RESEND from an older copy can reach the fabric after the partner has already
 updated the tile from the newer copy, and the fabric then sends old data over
 the partner's update.
@@ -493,9 +506,22 @@ same cycle, the clear wins, because the snoop also marks the new command,
 which then gives the one RESEND that is needed. A snoop compared later marks
 the older copies again.
 
-RESENDs already handed to the fabric output side are outside this unit. The
-fabric output side must drop a queued RESEND for a tile when a command for the
-same tile is accepted, and the unit's ports do not yet carry that event.
+RESENDs already handed to ``rxe_fabric_out`` are dropped there. It gets the
+command on ``out_cmd_push`` with its tile in cycle 0 and compares it with every
+RESEND that it has not yet offered on ``fab_out_``:
+
+* a queued RESEND for the tile is marked and later popped without a transfer,
+* a RESEND pushed into the queue in cycle 0 is compared as it is written,
+  because ``rxe_coherence`` compares its own skid only from cycle 1,
+* a RESEND in the landing register or the skid keeps its transfer, but the
+  command field of that transfer is cleared.
+
+A RESEND already in the ``fab_out_`` register stays, because an offer is never
+withdrawn, and the fabric takes the new command as its answer. Together with
+the compares in ``rxe_coherence`` the boundary is exact: of the RESENDs for
+the tile that are pending at edge 0, those offered by that edge stay and all
+others are dropped. RESENDS counts pushes into the RESEND queue, so it
+includes RESENDs that ``rxe_fabric_out`` drops later.
 
 Metadata cache
 --------------
@@ -775,7 +801,7 @@ Sizes
    * - outgoing and arriving tables
      - ``TILES_IN_FLIGHT`` entries each
    * - command queue
-     - 8 entries, room at 4 free
+     - 8 entries, room at 3 free
    * - write buffer
      - 8 entries, almost full at 5
    * - delivery skid

@@ -5,15 +5,16 @@ Poolet-RXE design review
 The plan was read against the requirements by reviewers who had no part in it. They worked concrete cases
 through it and kept only faults they could show. Findings R1 to R14 come from the review of the first plan
 and S1 to S6 from a second review of the revised plan. M1 and M2 are faults that the message model found in
-the revised plan before the RTL was written. Each is fixed in *Poolet-RXE specification*.
+the revised plan before the RTL was written. Each of these is fixed in *Poolet-RXE specification*. T1 and T2
+come from the workload run of the built design and are open.
 
 Tests are testbench runs named by their ``+test=`` argument. The models are those of *Protocol models*, and
 a fix-off run is the model run with that one fix switched off, which must report the fault. The status gives
 the last result of each. In the last runs every bench run passes except workload, which misses its
 throughput, and ``make model`` passes all 15 of its runs, each fix-off run with its counterexample. The unit
-benches of the coherence pipeline, the clock controller, the ring node and the count crossing pass. The
-layout figures come from the first full pass of the flow, which is still running, and are not sign-off
-figures.
+benches pass, among them those of the coherence pipeline, ``rxe_fabric_out``, the clock controller, the ring
+node and the count crossing. The layout figures come from the first full pass of the flow, on the RTL before
+the throughput fixes, and are not sign-off figures.
 
 .. list-table::
    :header-rows: 1
@@ -42,7 +43,7 @@ figures.
      - Command and sector are marked valid apart, and a command without a sector rides in a spare command
        field.
      - workload (clear tiles in the mix, throughput figures)
-     - Open. The workload run gives 969 outgoing and 954 arriving sectors per 1,000 core cycles.
+     - Open. The workload run gives 977 outgoing and 962 arriving sectors per 1,000 core cycles (T1, T2).
    * - R3
      - Row-major boundary columns of 240 tiles never change the low address bits, so every boundary tile
        fell into one single-port metadata bank and each direction ran at half rate.
@@ -59,7 +60,9 @@ figures.
      - The loop is measured with one credit alone and set to 85 ns in the testbench. TILES_IN_FLIGHT has a
        floor of 66, and 68 is planned.
      - workload (loop figure and throughput figures)
-     - Open. The workload run measures the loop at 85.48 ns, and throughput is as in R2.
+     - Open. The workload run measures the loop at 85.48 ns and gives 977/962 at 68 entries. Under load a
+       tile credit is held about 11 core cycles longer than a sector credit, not 4, so the floor of 66 is
+       too low. 76 to 80 entries are needed (996 to 1,000 measured), and the size is not yet decided (T1).
    * - R5
      - Gray pointers bounded at one destination period could be read wrong. Bit 0 on a 660 ps path and bit
        1 on a 30 ps path, launched one link cycle apart, landed 5 ps apart, and the core read a pointer
@@ -110,7 +113,9 @@ figures.
      - The parameter has a floor from the loop. If the design is over 82,000 cells at the floor, the
        planned size is corrected.
      - first synthesis cell count and workload (throughput figures)
-     - Open. The first full synthesis at 68 gives 110,397 cells, above the plan. Throughput is as in R2.
+     - Open. The first full synthesis at 68 gives 110,397 cells against about 65,000 planned, and 127,144
+       placed cells against 82,000. The loop needs 76 to 80 entries (R4), about 117,000 synthesized cells at
+       80, so the header queues must shrink before the parameter can rise. It stays at 68 for now.
    * - R11
      - The logic budgets left out the flop overhead at SS. The metadata read path came to about 643 ps in
        RVT against 608 ps available.
@@ -206,11 +211,12 @@ figures.
        lost.
      - serious
      - Rule 12. An accepted command clears the stale flags of older entries and queued commands for its
-       tile and drops the RESENDs for it that the fabric has not taken.
-     - message model and same_tile (stale copy sent again, then the partner's update returned)
-     - Open. The fix-off model run shows the counterexample and same_tile passes. The RTL drops the RESENDs
-       held in the coherence pipeline, but not yet those queued in ``rxe_fabric_out``, and the pipeline
-       model does not include the rule.
+       tile and drops the RESENDs for it not yet offered on fab_out.
+     - message model, fabric_out unit bench and same_tile (stale copy sent again, then the partner's update
+       returned)
+     - Passes. The fix-off model run shows the counterexample. ``rxe_fabric_out`` now drops the RESENDs it
+       holds, and its unit bench checks the drop. same_tile passes but treats a RESEND that the rule drops as
+       optional, so it does not check the drop. The pipeline model does not include the rule.
    * - M2
      - The link session could stop in HEARD. Engine B went UP on A's SYNC(1) before its own periodic
        SYNC(1) left, and in UP it sent no more SYNC beats, so A waited in HEARD for ever and no tile moved.
@@ -218,3 +224,21 @@ figures.
      - An engine that goes UP from LISTEN or HEARD on SYNC(1) sends one SYNC(1) ahead of anything else.
      - message model and session (the partner answers SYNC(0) at once with SYNC(0) and SYNC(1))
      - Passes. The fix-off model run shows the counterexample, and session passes.
+   * - T1
+     - Under load a tile credit is held 14.83 ns from its header at our port to the beat with its
+       acknowledgement, against 8.67 ns for one credit alone, while a sector credit is held 8.93 ns. That
+       is about 11 core cycles more than a sector, where the floor of 66 assumed 4. At 68 entries the
+       workload run gives 977 outgoing and 962 arriving sectors per 1,000 core cycles.
+     - serious
+     - Raise ``TILES_IN_FLIGHT`` to about 80 once the header queues are smaller. It stays at 68 until then.
+     - workload at 68, 72, 76 and 80 entries, seeds 1 to 3
+     - Open. At 85 ns, 76 entries give 996 to 998 outgoing and 992 to 997 arriving, and 80 entries 996 to
+       998 and 998 to 1,000.
+   * - T2
+     - Bank conflicts between the outgoing and arriving metadata lookups (404 cycles in the workload window)
+       fill the command queue, and the west edge stalls for about 20 cycles. Outgoing stays at 996 to 998
+       even at 80 entries.
+     - moderate
+     - Not fixed. The bank priority between the two lookups is the change to try first.
+     - workload (outgoing figure at 80 entries)
+     - Open.

@@ -70,8 +70,8 @@ Full throughput needs the round trip, as the specification defines it, to stay w
 testbench's workload run the loop measured 85.48 ns with 121 link cycles (75.6 ns) of delay added between our
 transmit edge and the partner model, so about 10 ns of it lie in this engine and the testbench's partner
 model. The adapter, the flight between the dies in both directions and the partner engine together therefore
-get about 75 ns. Throughput at that loop is still below one sector per core cycle (see *Poolet-RXE
-specification*, section Round trip and loop cover), so this share may change.
+get about 75 ns. Throughput at that loop is still below one sector per core cycle at the present table size
+(see *Poolet-RXE specification*, section Measured loop cover), so this share may change.
 
 L2 fabric
 =========
@@ -82,7 +82,10 @@ L2 fabric
   let one such boundary through, or the restart never proceeds.
 * ``fab_out_ready`` is not registered at the port. It drives the load enable of the ``fab_out_`` registers
   within the cycle, so the fabric must meet its 300 ps input budget like any other west input.
-* A RESEND on ``fab_out_`` asks the fabric to send that tile again from its local copy.
+* A RESEND on ``fab_out_`` asks the fabric to send that tile again from its local copy. A command for the
+  tile that the fabric sends on ``fab_in_`` at or after the edge at which the RESEND is first offered
+  answers it, and the fabric must not send the tile again for that RESEND. The engine drops by itself every
+  RESEND that a command overtakes before it is offered.
 * The fabric must keep taking transfers on ``fab_out_``. Arriving tiles, their acknowledgements and a restart
   all wait for it.
 * Only one die may own a boundary tile at a time. A tile that both dies send at once is an ownership error,

@@ -144,6 +144,11 @@ Arriving tiles go out in the order their headers arrived. RESEND commands go out
 tiles were acknowledged, and their order against arriving tiles is free. No new tile or RESEND starts while
 the session is not UP, and a tile already started is finished.
 
+A TILE command taken on ``fab_in_`` for a tile drops every RESEND for that tile that ``fab_out_`` has not
+offered by the edge that takes the command. A RESEND offered by that edge is not withdrawn, and the fabric
+must take the command as its answer. A dropped RESEND never appears on ``fab_out_``. Where it already had a
+transfer of its own, that transfer is still offered with the command field clear, so it may carry nothing.
+
 East edge
 =========
 
@@ -248,13 +253,14 @@ Ownership errors
 
 RESEND
     A snoop that applies to an outgoing tile marks it stale, and when that tile is acknowledged the engine
-    sends a RESEND for it on ``fab_out_`` and counts it in ``RESENDS``. A snoop that hits an arriving tile
+    queues a RESEND for it on ``fab_out_`` and counts it in ``RESENDS``. A snoop that hits an arriving tile
     cancels its metadata write, and its cache entry is invalidated instead.
 
 Superseded copies
     A command taken for a tile supersedes the older copies of that tile. Older outgoing copies are no longer
-    stale, and a RESEND for the tile that the fabric has not yet taken on ``fab_out_`` is dropped. A snoop
-    that applies to the new command marks it stale, and its own acknowledgement gives the one RESEND needed.
+    stale, and a RESEND for the tile not yet offered on ``fab_out_`` is dropped, even after ``RESENDS`` has
+    counted it (section Arriving tiles and RESEND). A snoop that applies to the new command marks it stale,
+    and its own acknowledgement gives the one RESEND needed.
 
 Metadata index
 --------------
@@ -316,7 +322,9 @@ Addr  Name                  Domain  Access  Reset     Meaning
 0x12  ``ARR_LIVE``          core    RO                live arriving tiles
 0x13  ``OWNERSHIP_ERRORS``  core    RC      0         arriving tiles dropped as ownership errors
 0x14  ``STALE_DROPS``       core    RC      0         arriving tiles dropped by the version check
-0x15  ``RESENDS``           core    RC      0         RESEND commands sent
+0x15  ``RESENDS``           core    RC      0         RESEND commands queued for ``fab_out_``,
+                                                      including those dropped later by a newer
+                                                      command
 0x16  ``BANK_CONFLICTS``    core    RC      0         cycles in which a lookup waited for a metadata
                                                       bank
 0x17  ``SNOOP_HITS``        core    RC      0         snoops that marked a tile in flight or a pending
@@ -383,13 +391,14 @@ gives the outcome on each side of a window between two port events and says wher
 |                                | and a retirement in one cycle as snoop first.                                    |
 +--------------------------------+----------------------------------------------------------------------------------+
 | Snoop and an arriving tile     | A snoop registered before the tile's header beat does not apply. One registered  |
-|                                | from the tile's first transfer on ``fab_out_`` to the transfer of its last       |
-|                                | sector (a clear tile: its command), in that same cycle included, applies, and    |
-|                                | the tile's cache entry is invalidated. Between the header beat and the first     |
-|                                | transfer the order is free. After the last transfer the snoop does not apply     |
-|                                | when no completion of an earlier tile is still pending, and otherwise the order  |
-|                                | is free. An invalidated entry shows as a miss (version 0, ``fresh``) on the next |
-|                                | outgoing copy.                                                                   |
+|                                | from the tile's first transfer on ``fab_out_`` up to the cycle before the        |
+|                                | transfer of its last sector (a clear tile: its command) applies, and the tile's  |
+|                                | cache entry is invalidated. Between the header beat and the first transfer the   |
+|                                | order is free. From the last transfer on, that cycle included, the snoop does    |
+|                                | not apply when the engine retires the tile at once. Where a completion of an     |
+|                                | earlier tile is still pending, or the metadata write buffer holds retirement     |
+|                                | back, the order is free. An invalidated entry shows as a miss (version 0,        |
+|                                | ``fresh``) on the next outgoing copy.                                            |
 +--------------------------------+----------------------------------------------------------------------------------+
 | Outgoing command for a tile    | The command waits until the arriving tile retires and then reads its metadata,   |
 | with a live arriving entry     | so its header carries the arriving version plus one. Commands behind it wait     |
@@ -424,9 +433,8 @@ gives the outcome on each side of a window between two port events and says wher
 | write-back on one cache index  | write-back wins, and the next outgoing copy of the arriving tile misses. The     |
 |                                | writes are internal, so around their edge the order is free.                     |
 +--------------------------------+----------------------------------------------------------------------------------+
-| Command for a tile with a      | A RESEND that the fabric took on ``fab_out_`` before the command is answered by  |
-| RESEND still pending           | it. One still held in the engine when the command is taken is dropped. Around    |
-|                                | that cycle the order is free.                                                    |
+| Command for a tile with a      | A RESEND offered on ``fab_out_`` by the edge that takes the command stays and is |
+| RESEND still pending           | answered by the command. Every other RESEND for the tile is dropped.             |
 +--------------------------------+----------------------------------------------------------------------------------+
 | Outgoing and arriving lookups  | One waits a cycle, which one is free, and ``BANK_CONFLICTS`` counts it.          |
 | on one bank                    |                                                                                  |

@@ -116,8 +116,9 @@ Coherence rules
 4. A snoop that hits an outgoing entry marks it stale. When a stale entry retires, the engine sends a
    ``RESEND`` command for the tile on ``fab_out_``.
 5. A snoop that hits an arriving entry cancels that tile's metadata write, and the cached entry is
-   invalidated when the arriving entry retires. A snoop registered at the edge that registers the tile's
-   ``deliver_done``, or at any later edge, such as the retirement edge, no longer applies.
+   invalidated when the arriving entry retires. A snoop registered at the edge before the entry's
+   retirement edge, or at any later edge, no longer applies. For a delivered tile with no earlier
+   completion pending, that is the edge at which the fabric takes the tile's last transfer.
 6. An arriving tile whose address hits a live outgoing entry is an ownership error. It is drained without any
    ``fab_out_`` transfer, acknowledged and counted, so sectors and metadata are delivered together or not at
    all. An outgoing command counts as owned from the cycle it enters the command queue, so an arriving tile
@@ -147,17 +148,18 @@ The following rules complete them.
     than one bit of a crossing bus on one edge.
 12. A command accepted for a tile carries the newest data of that tile, so it supersedes every older copy.
     When it enters the command queue, the stale flags of older live outgoing entries and older queued commands
-    for its tile are cleared, and every RESEND for the tile that the fabric has not yet taken is dropped. A
-    RESEND that the fabric has already taken is answered by that same command. Without this rule a RESEND from
-    an older copy can reach the fabric after the partner has updated the tile from the newer copy, and the
-    fabric then sends old data over the partner's update. A snoop compared after the clear marks the copies
-    again, and where a clear and a snoop meet one entry in a cycle the clear wins, because the snoop also
-    marks the new command.
+    for its tile are cleared, and every RESEND for the tile not yet offered on ``fab_out_`` is dropped, in the
+    coherence pipeline and in ``rxe_fabric_out`` alike. A RESEND already offered is not withdrawn, and the
+    fabric takes the command as its answer. Without this rule a RESEND from an older copy can reach the
+    fabric after the partner has updated the tile from the newer copy, and the fabric then sends old data over
+    the partner's update. A snoop compared after the clear marks the copies again, and where a clear and a
+    snoop meet one entry in a cycle the clear wins, because the snoop also marks the new command.
 
 An arriving entry advances the count of retired arrivals (``arrivals_retired``, which gives the
-acknowledgements) at its retirement edge, one edge before its metadata write enters the write buffer. This
-shortens the tile-credit loop, and no lookup misses the write, because every lookup merges the write buffer
-one cycle after its read.
+acknowledgements) at its retirement edge, one edge before its metadata write enters the write buffer. The
+crossing is given the count of the coming edge, so its Gray register steps at that same edge. This shortens
+the tile-credit loop, and no lookup misses the write, because every lookup merges the write buffer one cycle
+after its read.
 
 These rules are a protocol of the block, so they are model-checked before the tracker and metadata RTL is
 written. *Protocol models* gives what the two models cover, what they leave out and what they found. Rule 12
@@ -199,10 +201,10 @@ End to end, the sender holds two kinds of credit for the partner's arriving side
   outgoing tiles unacknowledged.
 
 A sector slot is freed when the core side reads it, delivered or drained, and a tile credit comes back when
-the arriving entry retires. Both return in the 3-bit count fields of any beat going the other way. When there
-is nothing else to send, a header-only NONE beat carries them. The link runs 8.5% faster than the core
-(1.6 / 1.475 = 1.085), so at one sector per core cycle about 7.8% of link cycles are free for NONE and SYNC
-beats.
+the arriving entry retires. Both return in the 3-bit count fields of any beat going the other way, starting
+with the beat of the link cycle in which their crossed count steps. When there is nothing else to send, a
+header-only NONE beat carries them. The link runs 8.5% faster than the core (1.6 / 1.475 = 1.085), so at one
+sector per core cycle about 7.8% of link cycles are free for NONE and SYNC beats.
 
 Link session
 ------------
@@ -343,7 +345,8 @@ Floorplan
 The outline is a rectangle whose west and east edges are 1.5 times the north and south edges. The plan is
 145 um wide and 217.5 um tall (31,540 um2). It holds about 12,400 um2 of cells and 7,300 um2 of macros
 (4 x 702 plus 16 x 281), so utilization starts at 62.5%, against the 63% that sets the outline. The outline
-is frozen from the frozen netlist's placed area at RTL freeze.
+is frozen from the frozen netlist's placed area at RTL freeze. The first full layout pass derives
+164.97 x 247.32 um from its netlist at 63%, and the outline is not frozen yet.
 
 The die is split into two lanes. The outgoing lane runs west to east in the north half, and the arriving lane
 runs east to west in the south half.
@@ -481,10 +484,52 @@ when the RTL settles. ``TILES_IN_FLIGHT`` is chosen within 66 to 80 to come near
 design is over 82,000 at the floor, the planned size is corrected and the tables stay at the floor. The chosen
 value is settled at RTL freeze.
 
-Throughput is still open. The workload run of the testbench (``+test=workload``, seed 1) sets the partner's
-delay for a measured loop of 85.48 ns and counts 969 outgoing and 954 arriving sectors per 1,000 core cycles
-over its steady window, against 1,000 in each direction. In that run the partner model spent 444 link cycles
-without a sector credit and 586 without a tile credit, and ``fab_in_ready`` was low in 281 core cycles.
+Measured loop cover
+~~~~~~~~~~~~~~~~~~~
+
+The workload run of the testbench (``+test=workload``, seed 1) sets the partner's delay for a measured loop of
+85.48 ns and counts sectors over a steady window of 8,851 core cycles. At ``TILES_IN_FLIGHT`` = 68 it gives
+977 outgoing and 962 arriving sectors per 1,000 core cycles, against 1,000 in each direction. With the loop
+shortened to 75 ns it gives 996 and 994.
+
+The derivation above holds for one credit alone but not under load. We measured how long each credit is held
+at our own ports, from the registered header (or sector) to the beat that returns its acknowledgement (or
+sector credit):
+
+======  ================  ===============================
+Credit  One credit alone  Workload
+======  ================  ===============================
+tile    8.67 ns           14.83 ns (21.9 core cycles)
+sector  7.34 ns           8.93 ns
+======  ================  ===============================
+
+Under load a tile credit is held about 11 core cycles longer than a sector credit, not the 4 of E. Headers
+go out up to four tiles ahead of their sectors, tiles of three and four sectors spread the hold, and sectors
+queue in the arriving buffer. A tile credit then comes back about every 137 core cycles, while 68 tiles of two
+sectors cover 136, so the floor of 66 is too low. Sector slots are held about 1.6 ns longer under load, mostly
+because a tile starts on ``fab_out_`` only once all of its sectors are buffered. That leaves the 128 slots
+about half a cycle of margin.
+
+The same run with other table sizes, at 85 ns (outgoing / arriving):
+
+===================  ==========  ==========  ==========
+``TILES_IN_FLIGHT``  seed 1      seed 2      seed 3
+===================  ==========  ==========  ==========
+68                   977 / 962   971 / 970   982 / 963
+72                   996 / 985   985 / 992   987 / 976
+76                   997 / 994   998 / 997   996 / 992
+80                   998 / 1000  998 / 999   996 / 998
+===================  ==========  ==========  ==========
+
+From 76 entries up, the sector slots bind rather than the tile credits. Arriving reaches 998 to 1,000 only
+at 80, so the measured floor is about 80 entries.
+Outgoing stays at 996 to 998 even at 80. Metadata bank conflicts between the outgoing and arriving lookups
+(404 cycles in the window) fill the command queue, and the west edge stalls for about 20 cycles. This is not
+fixed.
+
+The size is an open decision. ``TILES_IN_FLIGHT`` stays at 68 for now. At 80 the design would come to about
+117,000 synthesized cells, above the 110,000 that one level can have in sign-off on our build machine, so the
+header queues must shrink before the tables can grow (section Header queue depths).
 
 Header bit budget
 -----------------
@@ -516,6 +561,11 @@ is allocated, and the partner counts it as unacknowledged until our acknowledgem
 queue never holds more than the partner's tile credit, min(partner's ``TILES_IN_FLIGHT``, our advertised
 count, its ``OUT_TILE_LIMIT``). That is at most 80, the top of the range. Gray pointers need a depth that is a
 power of two, so the queue has 128 entries, the same as the sector slots.
+
+The testbench runs use far less. The arriving queue held at most 7 headers in the workload run, 50 in
+backpressure and 19 in same_tile, and the outgoing queue at most 9. A smaller arriving queue would rest on the
+fabric taking ``fab_out_`` transfers promptly, which the interface does not require, so its bound is still the
+partner's tile credit.
 
 Latency budget per stage
 ------------------------
@@ -615,5 +665,22 @@ clock controllers, synchronizers, bridges       500
 ==============================================  ========
 
 Synthesis is expected near 65,000 cells, and about 82,000 as placed with clock tree, repair and hold cells.
-These are planned figures. The counts after synthesis and placement are settled at RTL freeze, together
-with ``TILES_IN_FLIGHT`` and the outline.
+These are planned figures.
+
+The first full synthesis at ``TILES_IN_FLIGHT`` = 68 gives 110,397 cells. The largest units are:
+
+========================================  ======
+Unit                                      Cells
+========================================  ======
+``rxe_tracker``                           40,557
+arriving ``rxe_header_queue``             27,658
+outgoing ``rxe_header_queue``             12,107
+``rxe_coherence``, control only           8,434
+``rxe_fabric_out``                        6,182
+``rxe_meta_cache``                        4,611
+========================================  ======
+
+The header queues are flop arrays of 128 x 59 and 64 x 51 bits, 39,765 cells against the 15,000 planned. The
+first full layout pass places 127,144 standard cells, and 135,088 after the clock tree and hold buffers,
+against 82,000. None of these counts is frozen. They are settled at RTL freeze, together with
+``TILES_IN_FLIGHT`` and the outline.
