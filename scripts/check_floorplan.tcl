@@ -228,7 +228,8 @@ foreach bterm [$block getBTerms] {
             }
             if {[regexp {^(\w+)\[(\d+)\]$} $name -> bus bit] && [dict exists $lane_spans $bus]} {
                 lassign [dict get $lane_spans $bus [expr {$bit / 64}]] low high
-                if {$y < $low || $y > $high} {
+                # a pin centred on the row's edge is in it; 5 nm absorbs the rounding of microns
+                if {$y < $low - 0.005 || $y > $high + 0.005} {
                     miss [format "pin %s at y %.2f is outside its SRAM row %.2f to %.2f" $name $y $low $high]
                 }
             }
