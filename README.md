@@ -1,0 +1,113 @@
+# Poolet-RXE
+
+Poolet-RXE is the cross-die render-target exchange engine of a split-frame chiplet GPU. It takes boundary tiles
+from the L2 fabric on its west edge and sends them to the partner die as link beats on its east edge, and
+delivers the partner's tiles back to the fabric. Tiles stay in delta color compression form. On the way the
+engine keeps each tile's compression metadata coherent with its payload sectors and with local writes still
+pending. It is one flat level, `poolet_rxe`, in ASAP7: core 1.475 GHz, link 1.6 GHz, ring 250 MHz, scan
+100 MHz, with 4 metadata SRAMs (256x64) and 16 two-clock tile buffer SRAMs (128x64).
+
+<img src="doc/images/placement.png" width="240" alt="placed poolet_rxe">
+
+The design is **not signed off**. See the table below and `signoff/pending`.
+
+## Targets and results
+
+Each figure names the run that gave it. Timing marked
+"flow" is the layout tool's own extracted timing at the end of the flow, not sign-off. Figures that pass
+through the SRAMs rest on their typical-only views and are estimates.
+
+| target (specification) | measured | run |
+| --- | --- | --- |
+| setup at SS, core 1.475 GHz | +2.7 ps (flow); sign-off met in all three modes on the earlier netlist | flow-2; timing-1 |
+| setup at SS, link 1.6 GHz | +21.8 ps (flow); sign-off met in all three modes | flow-2; timing-1 |
+| setup at SS, ring 250 MHz | +251.6 ps (flow); sign-off met | flow-2; timing-1 |
+| hold at FF (and SS) in every mode | flow +6.1 / +8.0 / +7.1 ps (core/link/ring, func); sign-off: func and capture -0.8 ps on one endpoint, shift -77 ps on 16 to 64 endpoints from `dft_scan_in` | flow-2; timing-1 |
+| skew within each domain, at most 60 ps | tree skew 8.0 / 11.6 / 2.5 ps from the tree root (core/link/ring); the own script from the port through the controller in `func` and `capture` is not written | flow-2 |
+| insertion delay, at most 380 ps | tree 262 to 270 ps (core), 254 to 266 ps (link) from the tree root, plus about 31 ps of controller at SS; not measured from the port | flow-2 |
+| SLVT at most 35% of cells | 10.0% | flow-2 |
+| static IR drop at most 3% per rail | not run | |
+| latency west to east, at most 6 core + 8 link cycles (9.067 ns) | 6.509 ns | bench-latency |
+| latency east to west, at most 7 link + 7 core cycles (9.120 ns) | 6.706 ns | bench-latency |
+| throughput, 1,000 sectors per 1,000 core cycles each way at 85 ns | **977 outgoing, 962 arriving (missed)** | bench-workload |
+| capture: two full-rate pulses per trigger, none while shifting | passes | bench-capture |
+| router violations | 0 | flow-2 |
+| utilization (planned 63% at the frozen outline) | 67% placed, 69% routed, on 165.4 x 248.1 um | flow-2 |
+| cells (planned about 82,000 placed) | 111,570 synthesized, 129,374 placed, 138,332 after tree and repair | flow-2 |
+| `TILES_IN_FLIGHT` | 68 (measured floor for full rate about 80; see below) | bench-workload |
+
+Runs: **flow-2** is `make ci`'s flow from a clean clone of commit 366a0e1 (RTL of a7cfb9e), the layout tool's own
+extracted timing. **timing-1** is `signoff run --only slack,electrical,clocks,sdc,constrained,exceptions` on the
+routed design of **flow-1** (RTL of commit 30b248b, before the throughput fixes); `runs/` has the records.
+**bench-*** are the top-level bench runs of commit a7cfb9e, as sign-off's bench check ran them.
+
+
+## What is closed and open
+
+Closed in this state:
+
+- Specification, interface, integration notes, core pipeline and review table (`doc/`).
+- Both protocol models pass under `make model`, and each fix-off variant shows its counterexample.
+- Full RTL at full size; ten unit benches pass (`make unit`); eight of nine top-level bench runs pass.
+- The second review's six cases and both model findings are in the RTL, each with its directed test.
+- Constraints by mode; the flow places, routes and streams the full design with no router violation and met
+  setup at SS; the floorplan and scan check passes on the placed design.
+
+Open (each in `signoff/pending` where sign-off sees it, or listed here):
+
+- Throughput: 977/962 against 1,000. Under load a tile credit is held about 11 core cycles longer than a sector,
+  so 68 tracker entries are too few; 76 to 80 reach 996 to 1,000. Raising the parameter waits for smaller header
+  queues, because at 80 the design would pass the size that one level fits in this machine's sign-off.
+- Size: the design is about 1.6 times the planned 82,000 placed cells, chiefly the two header queues (39,800 cells
+  against 15,000) and the tracker (40,600 against 32,000). The outline is not frozen.
+- Mutants are not in CI yet, because the bench does not pass as a whole; coverage is not measured.
+- Sign-off's timing on the earlier netlist: hold in shift mode from `dft_scan_in` (the flow repairs hold with the
+  functional constraints only), one func/capture hold endpoint at -0.8 ps, slew over 150 ps on 263 pins at SS
+  (rebuffer chains and the arriving buffer's read clock pins), 28 ports without a buffer.
+- Not run yet: a whole sign-off run, IR drop, DRC and LVS, the scan shift simulation through every chain, the skew
+  and insertion script from the clock port, the equivalence of the routed netlist in CI.
+- Weaknesses found and not yet covered by a test: the top bench's snoop window (10 ns) cannot tell whether a snoop in
+  the same cycle as an arriving tile's last transfer applies, which changed with the earlier `deliver_done`; the
+  same_tile run accepts a superseded RESEND as optional; the partner model returns sector credits per tile, not per
+  slot.
+- CI takes about 55 minutes, over the 30 aimed at: sign-off's early constraint checks take 36 minutes on the
+  placed design, most of it on the bounded test-mode exceptions of the held functional ports.
+
+
+## Layout of the repository
+
+| folder | contents |
+| --- | --- |
+| `rtl/` | SystemVerilog, one module per file; `rxe_pkg.sv` holds the encodings |
+| `models/` | the project's simulation models of the two SRAM macros and two kit cells |
+| `tb/` | the top-level testbench, its reference model and partner model; runs in `tb/runs.txt` |
+| `tests/unit/`, `tests/xprop/` | unit benches, four-state after-reset bench |
+| `model/` | the two Murphi protocol models (`make model`, outside CI) |
+| `constraints/` | SDC for `func`, `shift` and `capture` |
+| `flow/` | the layout flow in Tcl, one file a stage, driven by `flow/flow.mk` |
+| `scripts/` | the floorplan check, the slack check and the CI steps |
+| `signoff/` | sign-off configuration, the specification's locked limits, the pending list |
+| `doc/` | specification, interface, integration notes, core pipeline, protocol models, review table |
+| `runs/` | the table of runs and a record of each run that decided something |
+| `tools/` | everything that names a particular tool; see `tools/README.rst` |
+
+## Building and testing
+
+The test command, which CI runs, is
+
+    make ci
+
+It runs sign-off's lock, design and bench checks, the full-size flow from synthesis to GDS (`make final`),
+the slack check of the routed design against `signoff/pending`, the floorplan and scan check on the placed
+design (`make flow-ci`), and sign-off's early constraint checks on the placed design. It takes about 55
+minutes on 15 cores, most of it in the early constraint checks (36 minutes), which is more than the 30 minutes
+aimed at.
+
+Other targets: `make unit` (unit benches), `make bench` (the top-level bench in Verilator), `make model`
+(protocol models, needs the Debian package rumur), `make synth floorplan place cts route final`, `make
+flow-images`, `make eco`, `make signoff` (every sign-off check, outside CI).
+
+Tools needed: the sign-off command `signoff`, which is the project's sign-off (only SIGNOFF PASS is signed
+off); synthesis, place-and-route, simulation and equivalence tools as listed in `tools/README.rst`; Verilator,
+OpenROAD and KLayout; the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `build/` is where
+everything is built; it may be a link to a cache folder.
