@@ -11,6 +11,7 @@ CONFIG := signoff/poolet_rxe.toml
 -include model/model.mk
 -include tb/tb.mk
 -include tests/unit/unit.mk
+-include tools/equiv.mk
 
 .PHONY: ci lock signoff-early signoff-quick signoff
 
