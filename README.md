@@ -65,12 +65,14 @@ Open (each in `signoff/pending` where sign-off sees it, or listed here):
   functional constraints only), one func/capture hold endpoint at -0.8 ps, slew over 150 ps on 263 pins at SS
   (rebuffer chains and the arriving buffer's read clock pins), 28 ports without a buffer.
 - Not run yet: a whole sign-off run, IR drop, DRC and LVS, the scan shift simulation through every chain, the skew
-  and insertion script from the clock port, the equivalence of the routed netlist in CI.
+  and insertion script from the clock port. The equivalence check of the routed netlist (`make equiv`,
+  `tools/equiv.sh`) fails a netlist with one gate changed in 25 s, but its proof of the full routed netlist had not
+  finished after 25 minutes, so CI does not run it yet.
 - Weaknesses found and not yet covered by a test: the top bench's snoop window (10 ns) cannot tell whether a snoop in
   the same cycle as an arriving tile's last transfer applies, which changed with the earlier `deliver_done`; the
   same_tile run accepts a superseded RESEND as optional; the partner model returns sector credits per tile, not per
   slot.
-- CI takes about 55 minutes, over the 30 aimed at: sign-off's early constraint checks take 36 minutes on the
+- CI takes about 53 minutes, over the 30 aimed at: sign-off's early constraint checks take 38 minutes on the
   placed design, most of it on the bounded test-mode exceptions of the held functional ports.
 
 
@@ -99,8 +101,8 @@ The test command, which CI runs, is
 
 It runs sign-off's lock, design and bench checks, the full-size flow from synthesis to GDS (`make final`),
 the slack check of the routed design against `signoff/pending`, the floorplan and scan check on the placed
-design (`make flow-ci`), and sign-off's early constraint checks on the placed design. It takes about 55
-minutes on 15 cores, most of it in the early constraint checks (36 minutes), which is more than the 30 minutes
+design (`make flow-ci`), and sign-off's early constraint checks on the placed design. It took 53 minutes
+from a clean clone on 15 cores, 38 of them in the early constraint checks, which is more than the 30 minutes
 aimed at.
 
 Other targets: `make unit` (unit benches), `make bench` (the top-level bench in Verilator), `make model`
