@@ -5,6 +5,7 @@ source $::env(FLOW_DIR)/scan.tcl
 source $::env(FLOW_DIR)/report.tcl
 read_design $results/3_place.odb
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # SRAM clock pins leave the tree builder, which would put them on a macro tree of their own clocked well ahead of
 # the flops. They are hung on the nearest leaf of their own domain's register tree afterwards.
@@ -56,16 +57,26 @@ foreach entry $sram_clocks {
         }
     }
     $iterm connect $best
+
+    # Each SRAM clock pin gets a buffer of its own beside the leaf driver. Hung straight on a leaf, the pin's load
+    # and the wire to the macro edge took the slew at that leaf's registers over the limit.
+    lassign [[[net_driver $best] getInst] getLocation] leaf_x leaf_y
+    insert_buffer -load_pins [list [$iterm getName]] -buffer_cell BUFx6f_ASAP7_75t_SL \
+        -location [list [expr {double($leaf_x) / $dbu}] [expr {double($leaf_y) / $dbu}]] \
+        -buffer_name sram_clock_buffer -net_name sram_clock
 }
 
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+add_shift_mode
 
+# The hold margin covers the difference between the flow's estimates and sign-off's extraction (about 1 ps seen
+# on a scan path at the fast corner) and what routing takes off the padded paths
 estimate_parasitics -placement
 repair_clock_nets
 repair_timing -setup
-repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 detailed_placement
 check_placement
 

@@ -7,6 +7,7 @@ set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+add_shift_mode
 
 # Each threshold flavour has its own implant, so every flavour brings its own fill
 set fillers {}

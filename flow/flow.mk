@@ -4,6 +4,7 @@ FLOW_TOP ?= poolet_rxe
 FLOW_RESULTS ?= build/flow
 FLOW_RTL ?= $(wildcard rtl/rxe_pkg.sv) $(filter-out rtl/rxe_pkg.sv,$(wildcard rtl/*.sv))
 FLOW_SDC ?= constraints/poolet_rxe.func.sdc
+FLOW_SHIFT_SDC ?= constraints/poolet_rxe.shift.sdc
 FLOW_STAMPS := $(FLOW_RESULTS)/stamps
 
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -12,6 +13,7 @@ export FLOW_DIR := $(abspath flow)
 export FLOW_THREADS := 8
 export DESIGN_TOP := $(FLOW_TOP)
 export FLOW_SDC := $(abspath $(FLOW_SDC))
+export FLOW_SHIFT_SDC := $(abspath $(FLOW_SHIFT_SDC))
 export FLOW_NETLIST := $(abspath $(FLOW_RESULTS))/1_synth.v
 export FLOW_RESULTS_DIR := $(abspath $(FLOW_RESULTS))
 # Instance paths of the macros by role
@@ -30,7 +32,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-FLOW_COMMON := flow/setup.tcl flow/report.tcl $(FLOW_SDC) $(PNR_HOOKS)
+FLOW_COMMON := flow/setup.tcl flow/report.tcl $(FLOW_SDC) $(FLOW_SHIFT_SDC) $(PNR_HOOKS)
 
 $(FLOW_STAMPS)/synth.sum: $(FLOW_RTL) $(SYNTH_SCRIPT) $(FLOW_SDC) FORCE ; $(stamp)
 $(FLOW_STAMPS)/floorplan.sum: $(FLOW_RESULTS)/1_synth.v flow/floorplan.tcl flow/pdn.tcl flow/pins.tcl flow/scan.tcl $(FLOW_COMMON) FORCE ; $(stamp)

@@ -13,10 +13,16 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_report_file $results/reports/5_1_congestion.rpt -verbose
 
+add_shift_mode
+
+# Design rules are repaired again after setup repair, which rebuffers. The setup margin covers what detailed
+# routing takes off the slack at global route (2.6 ps with a margin of 0).
 estimate_parasitics -global_routing
-repair_design
-repair_timing -setup
-repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+repair_design -slew_margin 20
+repair_timing -setup -setup_margin 10
+repair_design -slew_margin 20
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+buffer_bare_ports
 detailed_placement
 check_placement
 global_route -start_incremental

@@ -10,10 +10,15 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 global_placement -timing_driven -density 0.68
 
 stitch_scan_chains
+
+# Port buffers
+buffer_ports
+buffer_bare_ports
 global_placement -incremental -timing_driven -density 0.68
 
+# The slew margin allows for the difference between placement estimates and extracted wires at the slow corner
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20
 repair_timing -setup -setup_margin 0
 detailed_placement
 optimize_mirroring

@@ -6,22 +6,70 @@ set_thread_count $::env(FLOW_THREADS)
 
 # Slow corner for setup, fast for hold. The SRAMs have one typical view, which serves both.
 define_corners slow fast
+set corner_libraries {}
 foreach {corner tag} {slow SS fast FF} {
+    set files {}
     foreach vt {LVT RVT SLVT} {
-        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
-        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+        lappend files $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+        lappend files $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
         foreach group {AO OA SIMPLE} {
-            read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_211120.lib.gz
+            lappend files $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_211120.lib.gz
         }
     }
-    read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x64.lib
-    read_liberty -corner $corner $platform/lib/NLDM/fakeregfile_128x64.lib
+    lappend files $platform/lib/NLDM/fakeram_256x64.lib $platform/lib/NLDM/fakeregfile_128x64.lib
+    foreach file $files {
+        read_liberty -corner $corner $file
+    }
+    dict set corner_libraries $corner $files
 }
 
+# The functional constraints get a mode of their own, so that a later read_sdc -mode adds to them instead of
+# taking the place of the default mode
 proc read_design {database} {
     read_db $database
+    set_mode func
     read_sdc $::env(FLOW_SDC)
     source $::platform/setRC.tcl
+}
+
+# Shift mode at both corners, for hold repair on the scan paths that the functional constraints leave untimed
+# (scan inputs, and paths between clock domains that share scan_clk while shifting). The constraints are read
+# again once the scenes exist and the clocks are propagated, since the port budgets follow the tree.
+proc add_shift_mode {} {
+    read_sdc -mode shift $::env(FLOW_SHIFT_SDC)
+    foreach corner {slow fast} {
+        define_scene shift_$corner -mode shift -liberty [dict get $::corner_libraries $corner]
+    }
+    set_mode shift
+    set_propagated_clock [all_clocks]
+    read_sdc $::env(FLOW_SHIFT_SDC)
+    set_mode func
+    set ::shift_mode 1
+}
+
+# A buffer between each switching port and the logic. buffer_ports leaves out ports under case analysis (test
+# mode, scan enable and scan_clk, which switch in the test modes), and later repairs can take a port's buffer
+# away again. The functional clock ports meet the root buffers of their trees.
+proc buffer_bare_ports {} {
+    set count 0
+    foreach bterm [$::block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {core_clk link_clk ring_clk}} continue
+        set loads {}
+        set driver ""
+        foreach iterm [$net getITerms] {
+            set cell [[[$iterm getInst] getMaster] getName]
+            if {[$iterm isOutputSignal]} { set driver $cell } else { lappend loads $cell }
+        }
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            if {$driver eq "" || [regexp {^(BUF|INV)} $driver]} continue
+        } elseif {![llength $loads] || ([llength $loads] == 1 && [regexp {^(BUF|INV)} [lindex $loads 0]])} {
+            continue
+        }
+        insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_R -buffer_name port_buffer -net_name port_net
+        incr count
+    }
+    puts "ports: $count buffered beyond buffer_ports"
 }
 
 proc save_stage {name} {

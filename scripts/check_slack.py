@@ -5,7 +5,7 @@ import re
 import sys
 
 report_path, pending_path = sys.argv[1], sys.argv[2]
-line_pattern = re.compile(r"^(slow|fast) (setup|hold) (\S+) slack (-?[\d.]+) ps")
+line_pattern = re.compile(r"^((?:shift_)?(?:slow|fast)) (setup|hold) (\S+) slack (-?[\d.]+) ps")
 
 try:
     report = open(report_path).read().splitlines()
@@ -16,7 +16,7 @@ try:
 except OSError:
     pending = []
 
-slack_lines = [line for line in report if line.startswith(("slow ", "fast "))]
+slack_lines = [line for line in report if line.startswith(("slow ", "fast ", "shift_slow ", "shift_fast "))]
 if not slack_lines:
     sys.exit(f"FAIL {report_path} has no slack lines")
 
