@@ -19,28 +19,28 @@ through the SRAMs rest on their typical-only views and are estimates.
 
 | target (specification) | measured | run |
 | --- | --- | --- |
-| setup at SS, core 1.475 GHz | +2.7 ps (flow); sign-off met in all three modes on the earlier netlist | flow-2; timing-1 |
-| setup at SS, link 1.6 GHz | +21.8 ps (flow); sign-off met in all three modes | flow-2; timing-1 |
-| setup at SS, ring 250 MHz | +251.6 ps (flow); sign-off met | flow-2; timing-1 |
-| hold at FF (and SS) in every mode | flow +6.1 / +8.0 / +7.1 ps (core/link/ring, func); sign-off: func and capture -0.8 ps on one endpoint, shift -77 ps on 16 to 64 endpoints from `dft_scan_in` | flow-2; timing-1 |
-| skew within each domain, at most 60 ps | tree skew 8.0 / 11.6 / 2.5 ps from the tree root (core/link/ring); the own script from the port through the controller in `func` and `capture` is not written | flow-2 |
+| setup at SS, core 1.475 GHz, every mode | sign-off +16.5 ps (func and capture); flow +12.1 ps | timing-2; flow-3 |
+| setup at SS, link 1.6 GHz | sign-off met; flow +33.9 ps | timing-2; flow-3 |
+| setup at SS, ring 250 MHz | sign-off met; flow +190.9 ps | timing-2; flow-3 |
+| hold at FF and SS, every mode | sign-off +1.9 ps worst (shift, FF); func +9.7 ps at FF | timing-2 |
+| slew, capacitance, fanout | **slew over 150 ps on 467 pins at SS**, all on the scan-enable tree | timing-2 |
+| skew within each domain, at most 60 ps | tree skew 8.0 / 11.6 / 2.5 ps (core/link/ring) from the tree root; the own script from the port through the controller in `func` and `capture` is not written | flow-2 |
 | insertion delay, at most 380 ps | tree 262 to 270 ps (core), 254 to 266 ps (link) from the tree root, plus about 31 ps of controller at SS; not measured from the port | flow-2 |
-| SLVT at most 35% of cells | 10.0% | flow-2 |
+| SLVT at most 35% of cells | 10.0% | flow-3 |
 | static IR drop at most 3% per rail | not run | |
 | latency west to east, at most 6 core + 8 link cycles (9.067 ns) | 6.509 ns | bench-latency |
 | latency east to west, at most 7 link + 7 core cycles (9.120 ns) | 6.706 ns | bench-latency |
 | throughput, 1,000 sectors per 1,000 core cycles each way at 85 ns | **977 outgoing, 962 arriving (missed)** | bench-workload |
 | capture: two full-rate pulses per trigger, none while shifting | passes | bench-capture |
-| router violations | 0 | flow-2 |
-| utilization (planned 63% at the frozen outline) | 67% placed, 69% routed, on 165.4 x 248.1 um | flow-2 |
-| cells (planned about 82,000 placed) | 111,570 synthesized, 129,374 placed, 138,332 after tree and repair | flow-2 |
+| router violations | 0 | flow-3 |
+| utilization (planned 63% at the frozen outline) | 67% placed, 70% routed, on 165.4 x 248.1 um | flow-3 |
+| cells (planned about 82,000 placed) | 111,570 synthesized, 131,340 placed, 141,585 after tree and repair | flow-3 |
 | `TILES_IN_FLIGHT` | 68 (measured floor for full rate about 80; see below) | bench-workload |
 
-Runs: **flow-2** is `make ci`'s flow from a clean clone of commit 366a0e1 (RTL of a7cfb9e), the layout tool's own
-extracted timing. **timing-1** is `signoff run --only slack,electrical,clocks,sdc,constrained,exceptions` on the
-routed design of **flow-1** (RTL of commit 30b248b, before the throughput fixes); `runs/` has the records.
-**bench-*** are the top-level bench runs of commit a7cfb9e, as sign-off's bench check ran them.
-
+Runs: **flow-3** is `make final` with the flow of commit 808b909 on the RTL of a7cfb9e, the layout tool's own
+extracted timing; **timing-2** is `signoff run --only slack,electrical` on flow-3's routed design; **flow-2** is the
+flow of the previous commit's CI run, where the clock tree was the same. **bench-*** are the top-level bench runs of
+commit a7cfb9e, as sign-off's bench check ran them. `runs/` has the table and the records.
 
 ## What is closed and open
 
@@ -61,9 +61,9 @@ Open (each in `signoff/pending` where sign-off sees it, or listed here):
 - Size: the design is about 1.6 times the planned 82,000 placed cells, chiefly the two header queues (39,800 cells
   against 15,000) and the tracker (40,600 against 32,000). The outline is not frozen.
 - Mutants are not in CI yet, because the bench does not pass as a whole; coverage is not measured.
-- Sign-off's timing on the earlier netlist: hold in shift mode from `dft_scan_in` (the flow repairs hold with the
-  functional constraints only), one func/capture hold endpoint at -0.8 ps, slew over 150 ps on 263 pins at SS
-  (rebuffer chains and the arriving buffer's read clock pins), 28 ports without a buffer.
+- Sign-off's electrical check fails on slew along the scan-enable tree, whose nets are constant under case
+  analysis in every mode, so the flow's repair does not see them (a fix is tried in a scratch session only).
+  Setup and hold pass at sign-off in every mode and corner since the flow repairs hold in shift mode too.
 - Not run yet: a whole sign-off run, IR drop, DRC and LVS, the scan shift simulation through every chain, the skew
   and insertion script from the clock port. The equivalence check of the routed netlist (`make equiv`,
   `tools/equiv.sh`) fails a netlist with one gate changed in 25 s, but its proof of the full routed netlist had not
