@@ -104,8 +104,9 @@ the throughput fixes, and are not sign-off figures.
      - West and east bands of about 15 um, centre-west of about 70 um with the metadata SRAMs flanking the
        tracker and facing it, outline 145 x 217.5 um.
      - trial placement with its utilization map and floorplan check script
-     - Open. The first full layout pass is running. Its outline is 164.97 x 247.32 um, from 25,052 um2 of cells
-       and macros at 63%, and placement reaches 67%.
+     - Open. The full layout passes place on the designed floorplan (the floorplan check passes) and route
+       with no router violation, but the outline from the netlist is 165.4 x 248.1 um, because the design is
+       about 1.6 times the planned size (R10). The outline is not frozen.
    * - R10
      - Choosing the size parameter by cell count alone gave up throughput. About 470 cells a tile and 3,000
        to 8,000 hold cells could push it to 53 to 61 and throughput to 846 to 973.
@@ -123,8 +124,8 @@ the throughput fixes, and are not sign-off figures.
      - Budgets re-derived from the kit's SS data. The SRAM output is registered before the compare, and the
        tracker and metadata cones start in LVT.
      - placed timing at SS after first synthesis and SLVT share script
-     - Open. After the clock tree of the first full pass, setup slack at SS is 4.2 ps on core and 19.3 ps on
-       link, before routing, with 7.1% SLVT.
+     - Closed for now. Sign-off's setup check on the routed design (timing-2 in the run records) passes in
+       every mode and corner, worst +16.5 ps on core at SS, with 10% SLVT.
    * - R12
      - 380 ps of insertion delay was out of reach with an LVT controller (129 to 155 ps) and a plain tree
        (260 to 300 ps).
@@ -132,8 +133,9 @@ the throughput fixes, and are not sign-off figures.
      - 110 ps for the controller and 250 ps for the tree, with SLVT or LVT clock cells and the trunk on
        wide M7.
      - skew and insertion script after the first clock tree, in func and capture
-     - Open. The tree builder of the first full pass reports 258 to 271 ps of latency on core and 251 to 259 ps
-       on link, and 50.5 and 43.5 ps of skew by the timer, in func. The script and capture mode have not run.
+     - Open. The tree builder reports 262 to 270 ps of latency on core and 254 to 266 ps on link from the tree
+       root, and the controller adds about 31 ps at SS. The project's script from the clock port through the
+       controller, in func and capture, has not been written.
    * - R13
      - About 290 nets cross each row of the buffer column on M6, some 65% of its free tracks before clock
        trunks.
@@ -141,8 +143,9 @@ the throughput fixes, and are not sign-off figures.
      - M4 channels of 2 to 3 um between rows and sparse M6 straps over the column, checked by global
        routing before the outline is frozen.
      - global route congestion map of the first full pass
-     - Open. Global routing of the first full pass ends with 130 tracks of overflow on 123 gcell edges, and M6 at
-       50% use.
+     - Open. Global routing ends with 130 to 217 tracks of overflow at the mouths of the buffer column and M6
+       at about 50% use. Detailed routing closes with no violation each time, but the outline is not frozen
+       until global routing is clean.
    * - R14
      - The first plan did not say what a snoop does in the same cycle as an outgoing command for the same
        tile, so the copy could leave without being marked stale.
