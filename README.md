@@ -9,6 +9,8 @@ pending. It is one flat level, `poolet_rxe`, in ASAP7: core 1.475 GHz, link 1.6 
 
 <img src="doc/images/placement.png" width="240" alt="placed poolet_rxe">
 
+Placement of run flow-1 (`make flow-images`): metadata banks left and centre, the buffer column right.
+
 The design is **not signed off**. See the table below and `signoff/pending`.
 
 ## Targets and results
