@@ -19,7 +19,8 @@ of ``make ci`` from a clean clone of commit 366a0e1, whose RTL equals a7cfb9e (t
 from flow-1 by those RTL changes alone. timing-1 is ``signoff run --only slack,electrical,clocks,sdc,constrained,
 exceptions`` on flow-1's routed design; its hold figure is shift mode at SS, from ``dft_scan_in``.
 
-flow-3 ran the flow of commit 808b909 in its own results folder before that commit was made; timing-2 is
-sign-off's slack and electrical checks on it.
+flow-3 ran the flow of commit 808b909 in its own results folder before that commit was made; the CI run of that
+commit from a clean clone gave the same cell counts, slack and overflow to the last digit. timing-2 is sign-off's
+slack and electrical checks on flow-3.
 
 The bench's workload runs have their own record, workload_throughput.rst.
