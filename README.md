@@ -26,8 +26,8 @@ through the SRAMs rest on their typical-only views and are estimates.
 | setup at SS, ring 250 MHz | sign-off met; flow +190.9 ps | timing-2; flow-3 |
 | hold at FF and SS, every mode | sign-off +1.9 ps worst (shift, FF); func +9.7 ps at FF | timing-2 |
 | slew, capacitance, fanout | **slew over 150 ps on 467 pins at SS**, all on the scan-enable tree | timing-2 |
-| skew within each domain, at most 60 ps | tree skew 8.0 / 11.6 / 2.5 ps (core/link/ring) from the tree root; the own script from the port through the controller in `func` and `capture` is not written | flow-2 |
-| insertion delay, at most 380 ps | tree 262 to 270 ps (core), 254 to 266 ps (link) from the tree root, plus about 31 ps of controller at SS; not measured from the port | flow-2 |
+| skew within each domain, at most 60 ps | tree skew 7.9 / 5.8 / 0.7 ps (core/link/ring) by the tree builder; the own script from the port through the controller in `func` and `capture` is not written | flow-3 |
+| insertion delay, at most 380 ps | tree 260 to 268 ps (core), 258 to 264 ps (link) by the tree builder, plus about 31 ps of controller at SS; not measured from the port | flow-3 |
 | SLVT at most 35% of cells | 10.0% | flow-3 |
 | static IR drop at most 3% per rail | not run | |
 | latency west to east, at most 6 core + 8 link cycles (9.067 ns) | 6.509 ns | bench-latency |
@@ -40,8 +40,8 @@ through the SRAMs rest on their typical-only views and are estimates.
 | `TILES_IN_FLIGHT` | 68 (measured floor for full rate about 80; see below) | bench-workload |
 
 Runs: **flow-3** is `make final` with the flow of commit 808b909 on the RTL of a7cfb9e, the layout tool's own
-extracted timing; **timing-2** is `signoff run --only slack,electrical` on flow-3's routed design; **flow-2** is the
-flow of the previous commit's CI run, where the clock tree was the same. **bench-*** are the top-level bench runs of
+extracted timing, reproduced exactly by that commit's CI run from a clean clone; **timing-2** is `signoff run --only
+slack,electrical` on flow-3's routed design. **bench-*** are the top-level bench runs of
 commit a7cfb9e, as sign-off's bench check ran them. `runs/` has the table and the records.
 
 ## What is closed and open
@@ -70,11 +70,11 @@ Open (each in `signoff/pending` where sign-off sees it, or listed here):
   and insertion script from the clock port. The equivalence check of the routed netlist (`make equiv`,
   `tools/equiv.sh`) fails a netlist with one gate changed in 25 s, but its proof of the full routed netlist had not
   finished after 25 minutes, so CI does not run it yet.
-- Weaknesses found and not yet covered by a test: the top bench's snoop window (10 ns) cannot tell whether a snoop in
+- Weaknesses found by reasoning and probes, not yet mended: the top bench's snoop window (10 ns) cannot tell whether a snoop in
   the same cycle as an arriving tile's last transfer applies, which changed with the earlier `deliver_done`; the
-  same_tile run accepts a superseded RESEND as optional; the partner model returns sector credits per tile, not per
-  slot.
-- CI takes about 53 minutes, over the 30 aimed at: sign-off's early constraint checks take 38 minutes on the
+  same_tile run accepts a superseded RESEND as optional; the bench's partner model returns sector credits per tile,
+  not per slot as the engine does.
+- CI takes 50 to 53 minutes, over the 30 aimed at: sign-off's early constraint checks take 38 minutes on the
   placed design, most of it on the bounded test-mode exceptions of the held functional ports.
 
 
