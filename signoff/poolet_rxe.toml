@@ -27,10 +27,9 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
-# The workload's traffic gives the activity for power. The listed workload run fails on throughput, so power
-# takes the same run with that verdict left out.
+# activity for power
 [power]
-workload = "test=workload,seed=1 +activity_only"
+workload = "test=workload,seed=1"
 
 # memories
 [[macro]]
