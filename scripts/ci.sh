@@ -3,8 +3,8 @@
 set -euo pipefail
 config=signoff/poolet_rxe.toml
 
-# lock, design, bench and coverage; mutants join once every bench run passes
-signoff run $config --only lock,design,bench,coverage -j 4 --out build/signoff/ci
+# lock, design, bench, coverage and mutants
+signoff run $config --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci
 
 # full size through placement, with the floorplan and scan targets on the placed design
 make flow-ci
