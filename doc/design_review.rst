@@ -10,8 +10,8 @@ come from the workload run of the built design. T2 is closed and T1 is open.
 
 Tests are testbench runs named by their ``+test=`` argument. The models are those of *Protocol models*, and
 a fix-off run is the model run with that one fix switched off, which must report the fault. The status gives
-the last result of each. In the last runs every bench run passes except workload, which misses its
-throughput, and ``make model`` passes all 15 of its runs, each fix-off run with its counterexample. The unit
+the last result of each. In the last runs every bench run passes, sign-off's goals check holds the workload
+run's arriving figure (998) short of 1,000, and ``make model`` passes all 15 of its runs, each fix-off run with its counterexample. The unit
 benches pass, among them those of the coherence pipeline, ``rxe_fabric_out``, the clock controller, the ring
 node and the count crossing. The layout figures come from the routed runs of the run records, and are not
 sign-off figures unless a sign-off run is named.
@@ -51,7 +51,7 @@ sign-off figures unless a sign-off run is named.
      - serious
      - Bank and row come from an XOR fold of the tile address, and the entry holds the full address.
      - workload (strides of 240 and powers of two, BANK_CONFLICTS read back)
-     - Open. The workload run misses its throughput (R2). same_tile reads BANK_CONFLICTS back, and the
+     - Open. The arriving throughput goal is missed (R2, T1). same_tile reads BANK_CONFLICTS back, and the
        workload run does not.
    * - R4
      - 64 tracker entries did not cover the loop, because a tile credit is held past its first sector for
@@ -265,4 +265,4 @@ sign-off figures unless a sign-off run is named.
      - The command queue grew from 8 to 12 entries, with room still signalled at three free.
      - workload (outgoing figure at 80 entries)
      - Closed. The outgoing figure is 1,000 to 1,001 over seeds 1 to 4, and 16 entries do no better. The
-       run itself still fails on its arriving figure (T1).
+       arriving figure still misses its goal (T1).
