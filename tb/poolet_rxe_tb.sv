@@ -1475,6 +1475,16 @@ module poolet_rxe_tb;
     return tile;
   endfunction
 
+  // Bits p and p + 24 (p = 2 to 7) reach the same row bit and the same bank parities, so flipping both in
+  // pairs gives 64 tiles that share one metadata index.
+  function automatic logic [31:0] alias_tile(logic [31:0] tile, int number);
+    logic [31:0] result;
+    result = tile;
+    for (int p = 0; p < 6; p++) if (number[p]) result = result ^ (32'h4 << p) ^ (32'h0400_0000 << p);
+    if (meta_index(result) != meta_index(tile)) fail($sformatf("bench: %08h does not alias %08h", result, tile));
+    return result;
+  endfunction
+
   logic [63:0] watch_header = '0;
   bit watch_armed = 1'b0;
 
@@ -1491,6 +1501,9 @@ module poolet_rxe_tb;
     rxe_tile theirs;
     rxe_tile tile;
     logic [31:0] address;
+    logic [31:0] neighbours[2];
+    rxe_tile stream[$];
+    rxe_tile aliases[$];
     int count_before;
 
     // both sides send one tile at once: each drops the other's copy (R7)
@@ -1571,6 +1584,37 @@ module poolet_rxe_tb;
     ring_expect(REG_STALE_DROPS, 16'd0, "STALE_DROPS after clear");
     ring_expect(REG_RESENDS, 16'd0, "RESENDS after clear");
     ring_expect(REG_SNOOP_HITS, 16'd0, "SNOOP_HITS after clear");
+
+    // An arriving tile that aliases write-backs still in the write buffer reads a miss and is delivered,
+    // whatever its version (D2). Outgoing tiles on its index and two others of its bank, one a cycle,
+    // keep the bank read in every cycle, so the write-backs stay in the buffer.
+    address = 32'h0030_0000;
+    for (int i = 1, found = 0; found < 2; i++) begin
+      logic [31:0] other;
+      other = address + 32'(i) * 32'd240;
+      if (meta_index(other)[9:8] == meta_index(address)[9:8] && meta_index(other) != meta_index(address) &&
+          (found == 0 || meta_index(other) != meta_index(neighbours[0]))) begin
+        neighbours[found] = other;
+        found++;
+      end
+    end
+    for (int i = 0; i < 16; i++) begin
+      stream.push_back(make_tile(alias_tile(address, i), 1));
+      stream.push_back(make_tile(alias_tile(neighbours[0], i), 1));
+      stream.push_back(make_tile(alias_tile(neighbours[1], i), 1));
+    end
+    foreach (stream[i]) send_out(stream[i]);
+    wait_accepted(stream[6], "alias in the write buffer");
+    for (int i = 0; i < 4; i++) begin
+      tile = forced_tile(alias_tile(address, 32 + i), 1, 0, 1'b0);
+      aliases.push_back(tile);
+      send_in(tile);
+    end
+    wait_quiet(3000.0, "alias in the write buffer");
+    foreach (aliases[i])
+      if (aliases[i].started_ns == 0.0)
+        fail($sformatf("alias in the write buffer: %s, version 0, was not delivered", fields_text(aliases[i].fields)));
+    ring_expect(REG_STALE_DROPS, 16'd0, "STALE_DROPS after the alias");
   endtask
 
   // ------------------------------------------------------------------ resets
