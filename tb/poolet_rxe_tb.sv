@@ -107,6 +107,8 @@ module poolet_rxe_tb;
 
   string test_name = "workload";
   bit verbose = 1'b0;
+  // +shift_function: the RTL's shift-mode clocking is checked at the ports (see test_capture)
+  bit shift_function = 1'b0;
   rxe_tile capture_tiles[$];
   int seed = 1;
   int errors = 0;
@@ -2199,6 +2201,7 @@ module poolet_rxe_tb;
   realtime last_scan_edge_ns = -1.0;
   bit watch_shift = 1'b0;
   int shift_changes = 0;
+  logic [576:0] shift_offer;
 
   always @(posedge scan_clk) last_scan_edge_ns = $realtime;
 
@@ -2348,6 +2351,8 @@ module poolet_rxe_tb;
     // starts, before the scan side of each controller has taken over
     @(posedge scan_clk);
     #(1.0);
+    if (shift_function && fab_out_valid !== 1'b1) fail("shift set-up: no transfer waiting on fab_out");
+    shift_offer = {fab_out_valid, fab_out_cmd, fab_out_data};
     watch_shift = 1'b1;
     fab_out_ready = 1'b1;
     d2d_rx_valid = 1'b1;
@@ -2358,6 +2363,13 @@ module poolet_rxe_tb;
     #(1.0);
     dft_trigger = 1'b0;
     fab_out_ready = 1'b0;
+
+    // With +shift_function, which only the RTL runs: in shift every register runs on scan_clk, so the core
+    // domain's fab_out registers take the fabric's ready, and the link domain returns a d2d_rx_credit for
+    // each beat one scan_clk cycle after it registers it. The netlist simulations leave this out, because there
+    // dft_scan_en also makes each scan flop take its scan input; its chains are flushed by the scan shift check.
+    if (shift_function && {fab_out_valid, fab_out_cmd, fab_out_data} === shift_offer)
+      fail("shift: fab_out kept its offer through two scan_clk edges with fab_out_ready high");
     for (int i = 0; i < 8; i++) begin
       d2d_rx_valid = i % 2;
       dft_scan_in = random.next64()[31:0];
@@ -2365,6 +2377,9 @@ module poolet_rxe_tb;
       dft_trigger = !dft_trigger;
       repeat (2) @(posedge scan_clk);
       #(2.1);
+      if (shift_function && d2d_rx_credit !== 1'(i % 2))
+        fail($sformatf("shift: d2d_rx_credit %b two scan_clk edges after d2d_rx_valid went to %0d", d2d_rx_credit,
+                       i % 2));
     end
     watch_shift = 1'b0;
     dft_trigger = 1'b0;
@@ -2622,6 +2637,7 @@ module poolet_rxe_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     verbose = $test$plusargs("verbose");
+    shift_function = $test$plusargs("shift_function");
     void'($value$plusargs("loop_ns=%f", loop_target_ns));
     random_seed = 64'(seed) * 64'd2654435761 + 64'd17;
     random = new(random_seed);
