@@ -71,8 +71,8 @@ sign-off figures unless a sign-off run is named.
      - serious
      - Gray buses are bounded at 500 ps, below the faster period less skew.
      - sign-off constraint and crossing checks, one named bound for each Gray bus
-     - Passes. The bounds are in the func and capture constraints, and the whole sign-off run whole-2
-       passes crossings (17 of 17) and slack in every mode and corner with them.
+     - Passes. The bounds are in the func and capture constraints, and the whole sign-off runs whole-2,
+       whole-4 and whole-5 pass crossings (17 of 17) and slack in every mode and corner with them.
    * - R6
      - A reset of one side broke its neighbour's protocol. A link reset cleared the west sequencer in
        mid-tile, so the next sector was decoded as a command, and a core reset dropped beats from the
@@ -143,7 +143,11 @@ sign-off figures unless a sign-off run is named.
      - Passes on flow-4 (checks-4): skew 29.8, 38.4 and 2.1 ps on core, link and ring and 3.7 ps on scan_clk,
        insertion 281.3, 268.5, 153.1 and 366.7 ps. The check had failed on flow-1 (130.3 and 110.7 ps of skew,
        384.5 ps of core insertion) and on l2a (60.8 ps core skew) until each SRAM clock buffer stood in for a
-       leaf buffer (cts-trial, 27.2 ps). scan_clk insertion in capture is 13 ps under the limit.
+       leaf buffer (cts-trial, 27.2 ps). scan_clk insertion in capture is 13 ps under the limit. On the
+       final layout (checks-11, commit 3dfe69d) skew is 22.4, 27.3 and 2.1 ps on core, link and ring and 2.1
+       ps on scan_clk, and insertion 274.1, 251.2, 186.0 and 297.8 ps; the scan_clk figure fell from 359.3 ps
+       once the buffers of its branch to the clock multiplexers took SLVT cells for sign-off's clock slew bound
+       (whole-4, ``runs/signoff_whole_fourth.rst``).
    * - R13
      - About 290 nets cross each row of the buffer column on M6, some 65% of its free tracks before clock
        trunks.

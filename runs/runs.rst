@@ -8,37 +8,46 @@ router's overflow in tracks, at the end of global routing and, where two figures
 that follow it. DRC is the router's violation count at the end of detailed routing, or sign-off's DRC verdict.
 Area is standard cells, taps and macros.
 
-==========  ============  ================  ======  ====  ========  =============  ========  ========  ===========================
-run         commit        stage reached     WNS     TNS   hold WNS  overflow (GR)  DRC       area um2  record
-==========  ============  ================  ======  ====  ========  =============  ========  ========  ===========================
-flow-1      30b248b       GDS               +6.8    0     +0.2      130            0         27,363    flow_first_full.rst
-timing-1    30b248b       timing            met     0     -77.3     (flow-1)       (flow-1)  (flow-1)  signoff_timing_first.rst
-flow-2      366a0e1       GDS               +2.7    0     +6.1      150            0         27,699    this table
-flow-3      808b909       GDS               +12.1   0     +9.7      217            0         27,966    flow_shift_hold.rst
-timing-2    808b909       timing            +16.5   0     +1.9      (flow-3)       (flow-3)  (flow-3)  flow_shift_hold.rst
-l2a         working tree  GDS               +12.2   0     +7.2      282 / 258      0         23,928    scan_enable_slew.rst
-timing-3    working tree  timing            +17.2   0     +3.2      (l2a)          (l2a)     (l2a)     scan_enable_slew.rst
-cts-trial   working tree  GDS               +14.5   0     +9.8      208 / 168      0         25,670    clock_tree_sram.rst
-l2c         working tree  GDS               +20.0   0     +6.6      79 / 67        0         25,557    congestion_column.rst
-whole-1     157c594       stopped (memory)  +28.8   0     +2.6      (l2c)          none      (l2c)     signoff_whole_first.rst
-flow-4      5e79f48       GDS               +28.5   0     +9.0      98 / 84        0         25,557    outline_freeze.rst
-timing-4    5e79f48       timing            +34.5   0     +7.2      (flow-4)       (flow-4)  (flow-4)  clock_tree_sram.rst
-ir-4        14d7d5f       power and IR      \-      \-    \-        (flow-4)       (flow-4)  (flow-4)  signoff_whole_first.rst
-flow-5      fb32aa2       GDS               +25.5   0     +3.1      104 / 87       0         25,713    this table
-timing-5    fb32aa2       timing            +29.8   0     +2.6      (flow-5)       (flow-5)  (flow-5)  this table
-whole-2     46fdf86       sign-off, all     +28.8   0     +2.6      (flow-5)       3 rules   (flow-5)  signoff_whole_second.rst
-G1          working tree  GDS               +20.2   0     +0.1      15 / 34        0         \-        supply_grid.rst
-G2          working tree  GDS               +14.2   0     +9.6      28 / 19        0         \-        supply_grid.rst
-G3          working tree  GDS               +21.9   0     -0.6      9 / 59         0         \-        supply_grid.rst
-G4          working tree  GDS               +25.5   0     +7.4      4 / 13         0         25,653    supply_grid.rst
-ir-G4       working tree  power and IR      \-      \-    \-        (G4)           (G4)      (G4)      supply_grid.rst
-F6a         working tree  GDS               +24.7   0     -0.0      4 / 10         0         25,653    supply_grid.rst
-F6b         working tree  GDS               +24.7   0     -0.1      4 / 10         0         \-        supply_grid.rst
-F6c         8fb4044       GDS               +24.6   0     +7.3      4 / 10         0         25,664    supply_grid.rst
-flow-6      8fb4044       GDS               +24.6   0     +7.3      4 / 10         0         25,664    this table
-flow-8      3d5e8c3       GDS               +29.5   0     +9.7      20 / 45        0         25,584    drc_pins.rst
-timing-8    3d5e8c3       sign-off, part    +34.3   0     +10.1     (flow-8)       pass      (flow-8)  this table
-==========  ============  ================  ======  ====  ========  =============  ========  ========  ===========================
+==========  ============  ================  ======  ====  ========  =============  =========  =========  ===========================
+run         commit        stage reached     WNS     TNS   hold WNS  overflow (GR)  DRC        area um2   record
+==========  ============  ================  ======  ====  ========  =============  =========  =========  ===========================
+flow-1      30b248b       GDS               +6.8    0     +0.2      130            0          27,363     flow_first_full.rst
+timing-1    30b248b       timing            met     0     -77.3     (flow-1)       (flow-1)   (flow-1)   signoff_timing_first.rst
+flow-2      366a0e1       GDS               +2.7    0     +6.1      150            0          27,699     this table
+flow-3      808b909       GDS               +12.1   0     +9.7      217            0          27,966     flow_shift_hold.rst
+timing-2    808b909       timing            +16.5   0     +1.9      (flow-3)       (flow-3)   (flow-3)   flow_shift_hold.rst
+l2a         working tree  GDS               +12.2   0     +7.2      282 / 258      0          23,928     scan_enable_slew.rst
+timing-3    working tree  timing            +17.2   0     +3.2      (l2a)          (l2a)      (l2a)      scan_enable_slew.rst
+cts-trial   working tree  GDS               +14.5   0     +9.8      208 / 168      0          25,670     clock_tree_sram.rst
+l2c         working tree  GDS               +20.0   0     +6.6      79 / 67        0          25,557     congestion_column.rst
+whole-1     157c594       stopped (memory)  +28.8   0     +2.6      (l2c)          none       (l2c)      signoff_whole_first.rst
+flow-4      5e79f48       GDS               +28.5   0     +9.0      98 / 84        0          25,557     outline_freeze.rst
+timing-4    5e79f48       timing            +34.5   0     +7.2      (flow-4)       (flow-4)   (flow-4)   clock_tree_sram.rst
+ir-4        14d7d5f       power and IR      \-      \-    \-        (flow-4)       (flow-4)   (flow-4)   signoff_whole_first.rst
+flow-5      fb32aa2       GDS               +25.5   0     +3.1      104 / 87       0          25,713     this table
+timing-5    fb32aa2       timing            +29.8   0     +2.6      (flow-5)       (flow-5)   (flow-5)   this table
+whole-2     46fdf86       sign-off, all     +28.8   0     +2.6      (flow-5)       3 rules    (flow-5)   signoff_whole_second.rst
+G1          working tree  GDS               +20.2   0     +0.1      15 / 34        0          \-         supply_grid.rst
+G2          working tree  GDS               +14.2   0     +9.6      28 / 19        0          \-         supply_grid.rst
+G3          working tree  GDS               +21.9   0     -0.6      9 / 59         0          \-         supply_grid.rst
+G4          working tree  GDS               +25.5   0     +7.4      4 / 13         0          25,653     supply_grid.rst
+ir-G4       working tree  power and IR      \-      \-    \-        (G4)           (G4)       (G4)       supply_grid.rst
+F6a         working tree  GDS               +24.7   0     -0.0      4 / 10         0          25,653     supply_grid.rst
+F6b         working tree  GDS               +24.7   0     -0.1      4 / 10         0          \-         supply_grid.rst
+F6c         8fb4044       GDS               +24.6   0     +7.3      4 / 10         0          25,664     supply_grid.rst
+flow-6      8fb4044       GDS               +24.6   0     +7.3      4 / 10         0          25,664     this table
+flow-8      3d5e8c3       GDS               +29.5   0     +9.7      20 / 45        0          25,584     drc_pins.rst
+timing-8    3d5e8c3       sign-off, part    +34.3   0     +10.1     (flow-8)       pass       (flow-8)   this table
+ovf-1       working tree  global route      \-      \-    \-        36 / 32        \-         \-         this table
+ovf-2       working tree  detailed route    \-      \-    \-        119 / 110      stopped    \-         this table
+ovf-3       working tree  global route      \-      \-    \-        20 / 45        \-         \-         this table
+whole-3     9832005       stopped           \-      \-    \-        (flow-8)       pass       (flow-8)   this table
+flow-9      a776e0a       GDS               +29.5   0     +9.7      20 / 45        0          25,584     this table
+whole-4     a776e0a       sign-off, all     +34.3   0     +10.1     (flow-9)       pass       (flow-9)   signoff_whole_fourth.rst
+flow-11     3dfe69d       GDS               +29.5   0     +9.7      20 / 45        0          25,584     signoff_whole_fourth.rst
+whole-5     3dfe69d       sign-off, all     +34.3   0     +10.1     (flow-11)      pass       (flow-11)  signoff_whole_fourth.rst
+drc-11      3dfe69d       DRC, seed 2       \-      \-    \-        (flow-11)      pass       (flow-11)  this table
+==========  ============  ================  ======  ====  ========  =============  =========  =========  ===========================
 
 flow-1 was run from the working tree at 18:44 on 2026-12-20, whose RTL equals commit 30b248b. flow-2 is the flow
 of ``make ci`` from a clean clone of commit 366a0e1, whose RTL equals a7cfb9e (the throughput fixes); it differs
@@ -119,3 +128,76 @@ broken over the 85 windows it drew, and its IR check passed both drops; each of 
 pending row, which still listed the misses of whole-2 and is removed since. Its clocks check had not finished
 when these records were written.
 
+
+Fourth pass
+-----------
+
+fn-1 is ``signoff run --only lock,design,bench,coverage,mutants -j 4`` from a clean clone of commit 9832005, the
+first bench in which every run passes (the workload run prints its two rates and leaves them to sign-off's goals
+check). Bench passed 17 of 17 items, coverage 100% of lines (1,189) and branches (507) with the two listed
+exclusions, and mutants 26 of 30 and 18 of 20 in control logic, in 813 s at four jobs. The run failed only on
+pending rows that still listed those checks, which were removed in the next commits.
+
+so_mut4 ran the same checks on a working tree whose bench had three new checks for surviving mutants: an
+arriving tile that aliases write-backs still in the metadata write buffer must read a miss and be delivered, and
+in shift mode fab_out must take its offer and d2d_rx_credit must follow d2d_rx_valid on scan_clk. Mutants rose
+to 28 of 30 and 19 of 20. The two shift checks were taken out again before the commit: they hold for the RTL,
+where dft_scan_en only moves the clocks to scan_clk, but not for the scan-stitched netlist, where the same enable
+makes every scan flop take its scan input, so sign-off's netlist simulations would judge chain contents against
+them. That was reasoned from the netlist's structure; the checks were not run on a netlist. The alias check stays
+(commit a776e0a) and catches mutant 101; mutants 3 and 15 survived again in ci-9.
+
+fn-2 ran the same checks on the working tree that became commit 0c7662b, where the two shift checks came back
+in the capture run under ``+shift_function``, which only a second bench of the configuration passes, on the RTL
+alone; the netlist simulations run the first bench only. Bench passed 17 of 17, coverage 100% of lines and branches, and mutants 28
+of 30 and 19 of 20 in control logic (26 of 30 and 19 of 20 by the first bench alone), in 594 s at six jobs.
+Survivors 9 and 19 over all modules and 108 in control logic are left.
+
+whole-3 was the whole sign-off with ``--record`` from a clean clone of 9832005 on flow-8's files, started at
+12:15 on 2026-12-21. The machine was restarted at about 13:45 and the run's folder went with the build cache. Its
+log had shown lock, placement, size, design, structure, grid, crossings (17 of 17), coverage, bench (17 of 17),
+equiv, macros, lvs, parasitics, electrical (28 of 28), slack (60 of 60), corners, power, gatesim (22 of 22), ir
+(2 of 2), rtl, drc (3 of 3) and mutants passing; routing, clocks, sdc, constrained, exceptions, goals and record
+had not ended, and no report or record file was kept.
+
+ovf-1 to ovf-3 were global-route trials on flow-8's netlist and floorplan in scratch folders, each with one
+change, also lost with the cache; their figures are those their logs gave. Routability-driven global placement
+(ovf-1, at four threads) gave 36 tracks at the first route and 32 after the repairs, against flow-8's 20 and 45. A target density
+of 0.65 in place of the flow's own (ovf-2) gave 119 and 110, and the run then stopped in the detailed-route stage
+with RCX-0577. A hundred congestion iterations of the global router (ovf-3) ended at 20 and 45, as flow-8 did:
+the router stops on edges that are over the capacity left by the 25% layer adjustment but still have free tracks
+(GRT-9010), so more iterations find nothing to move. None was taken, and the overflow stays open.
+
+flow-9 is the flow of CI from a clean clone of commit a776e0a (the RTL, flow and constraints of flow-8; only the
+bench differs). Its final report equals flow-8's figure for figure: 125,108 cells, setup +29.5 / +39.7 / +222.3
+ps (core, link, ring), hold +9.7 ps func and +10.2 ps shift at FF, 0 router violations, global route 20 tracks
+over at the first route and 45 after the repairs, the tightest spot at (66.1, 149.3) um between the metadata
+flanks at 110% of what detailed routing can fill. checks-9 is ``make checks`` in that run and equals checks-8:
+skew 22.4 / 27.3 ps and insertion 274.1 / 251.2 ps (core, link), SLVT 9.4%, utilization 63.7%, 32 chains of
+21,665 scan flops shifting through, four-state on the RTL and the netlist. The routed netlist proved equal to the
+RTL in 25 s. Its sign-off step (ci-9) passed lock, design, bench, coverage and mutants: 26 of 30 and 19 of 20 in
+control logic, survivors 3, 9, 15 and 19 over all modules and 108 in control logic, each argued in the
+README's open list.
+
+whole-4 is the whole sign-off with ``--record`` on flow-9's files, from a clean clone of a776e0a. Every check
+passed but clocks, which failed on scan_clk slew at TT (62.9 ps at six pins of the clock multiplexers' scan side,
+60 allowed), and goals, open on the listed arriving throughput. Its record is ``signoff_whole_fourth.rst``.
+
+The CI run of 0c7662b (ci-10) passed in 47 minutes beside whole-4; gs-2 is ``signoff run --only gatesim`` with
+0c7662b's bench on flow-9's netlists, 22 of 22 in 529 s.
+
+flow-11 is the flow of CI from a clean clone of commit 3dfe69d, whose final stage gives the scan clock's buffers
+toward the clock multiplexers SLVT cells. Its final DEF and netlist equal, byte for byte, those of the final
+stage of 3dfe69d rerun in the working build on flow-9's routed database, on which whole-5 ran; the two GDS files
+differ in 1,860 bytes at the date fields of their headers. Its report equals flow-9's but for two more SLVT cells
+(11,788). checks-11 is ``make checks`` in that CI run: as checks-9, except scan_clk insertion in capture, 297.8 ps
+against 359.3. The CI run passed in 46 minutes beside whole-5 (ci-11).
+
+whole-5 is the whole sign-off with ``--record`` on that final stage's files, from a clean clone of 3dfe69d
+(``signoff_whole_fourth.rst``). It ended SIGNOFF OPEN: 27 checks pass, and goals is open on the listed
+arriving throughput. Its figures are in ``signoff.csv``, which its ``--record`` wrote for sign-off's record
+check.
+
+drc-11 is ``signoff run --only drc --seed 2`` on the same files beside whole-5, another draw of 85 of the die's
+425 windows: nothing broken, and 42,809 markers in 17 rules that stock blocks break too, which sign-off does not
+judge. It took 2,425 s.

@@ -9,102 +9,117 @@ pending. It is one flat level, `poolet_rxe`, in ASAP7: core 1.475 GHz, link 1.6 
 
 <img src="doc/images/layout.png" width="240" alt="routed poolet_rxe">
 
-Routed layout of run flow-6 (`make flow-layout-image`): metadata banks and tracker on the left and centre, the
-buffer column of sixteen SRAMs on the right, 165.456 x 248.130 um.
+Routed layout of the final stage of commit 3dfe69d (`make flow-layout-image`), whose DEF flow-11 gives byte for
+byte; drawn again, it equals flow-8's picture. Metadata banks and tracker on the left and centre, the buffer
+column of sixteen SRAMs on the right, 165.456 x 248.130 um.
 
-The design is **not signed off**. The RTL is frozen at commit d824e93. See the table below and `signoff/pending`.
+The design is **not signed off**. The whole sign-off run on the final layout, whole-5, ended **SIGNOFF OPEN**:
+27 checks pass, and the goals check is open on the listed arriving throughput (998 against 1,000). The RTL is
+frozen at commit d824e93. See the table below and `signoff/pending`.
 
 ## Targets and results
 
-Each figure names the run that gave it; `runs/runs.rst` lists the runs and `runs/` has a record of each. Timing
-marked "flow" is the layout tool's own extracted timing at the end of the flow, not sign-off. Figures that pass
-through the SRAMs rest on their typical-only views and are estimates, and so does the IR drop, which rests on the
-SRAMs' Liberty power and the specification's estimates.
+Each figure names the run that gave it; `runs/runs.rst` lists the runs and `runs/` has a record of each. The
+figures come from commit 3dfe69d (flow-11, checks-11, whole-5), whose RTL and bench are those of 0c7662b
+(fn-2). Timing marked "flow" is the layout tool's own extracted timing at the end of the flow, not sign-off. Figures that pass through the SRAMs rest on their
+typical-only views and are estimates, and so does the IR drop, which rests on the SRAMs' Liberty power and the
+specification's estimates.
 
 | target (specification) | measured | run |
 | --- | --- | --- |
-| setup at SS, core 1.475 GHz, every mode | flow +29.5 ps; sign-off met in every mode and corner, +34.3 ps worst setup | flow-8; timing-8 |
-| setup at SS, link 1.6 GHz | flow +39.7 ps; sign-off met | flow-8; timing-8 |
-| setup at SS, ring 250 MHz | flow +222.3 ps; sign-off met | flow-8; timing-8 |
-| hold at FF and SS, every mode | flow +9.7 ps func, +10.2 ps shift at FF; sign-off met, +10.1 ps worst (FF) | flow-8; timing-8 |
-| slew, capacitance, fanout | sign-off electrical passes 28 of 28 | timing-8 |
-| skew within each domain, at most 60 ps | 22.4 / 27.3 / 2.1 / 2.1 ps (core, link, ring, scan), func and capture alike | checks-8 |
-| insertion delay, at most 380 ps | 274.1 / 251.2 / 186.0 ps (core, link, ring); scan in capture 359.3 ps | checks-8 |
-| SLVT at most 35% of cells | 9.4% | checks-8 |
-| static IR drop at most 3% per rail | 2.50% VDD (17.5 mV at a hold buffer at 156.6, 106.7 um), 2.31% VSS (16.2 mV at a west-band register); 9.27% before the grid rework (ir-4) | ir-8 |
+| setup at SS, core 1.475 GHz, every mode | sign-off +34.3 ps worst (func and capture at SS); flow +29.5 ps | whole-5; flow-11 |
+| setup at SS, link 1.6 GHz | sign-off met in every mode; flow +39.7 ps | whole-5; flow-11 |
+| setup at SS, ring 250 MHz | sign-off met in every mode; flow +222.3 ps | whole-5; flow-11 |
+| hold at SS, TT and FF, every mode | sign-off +10.1 ps worst (FF); flow +9.7 ps func, +10.2 ps shift at FF | whole-5; flow-11 |
+| setup and hold per mode and corner | every one met; the table is in `runs/signoff_whole_fourth.rst` | whole-5 |
+| recovery, removal, pulse width, minimum period | met in every mode and corner (slack 60 of 60 items) | whole-5 |
+| slew, capacitance, fanout | electrical passes 28 of 28 | whole-5 |
+| clock slew at most 60 ps (TT), tree built, port skew | 52.4 ps worst, on the scan clock's branch to the clock multiplexers (62.9 ps before the final stage gave its two buffers SLVT cells); trees built and port skew within bounds in every mode; clocks passes 18 of 18 | whole-4; whole-5 |
+| skew within each domain, at most 60 ps | 22.4 / 27.3 / 2.1 / 2.1 ps (core, link, ring, scan), func and capture alike | checks-11 |
+| insertion delay, at most 380 ps | 274.1 / 251.2 / 186.0 ps (core, link, ring); scan in capture 297.8 ps | checks-11 |
+| SLVT at most 35% of cells | 9.4% | checks-11 |
+| static IR drop at most 3% per rail | 2.50% VDD (17.5 mV at a hold buffer at 156.6, 106.7 um), 2.31% VSS (16.2 mV at a west-band register) | whole-5 |
+| power (workload run, TT) | 321.7 mW, of which 236.6 mW the SRAMs (their Liberty power and the specification's estimate) and 2.8 mW leakage | whole-5 |
 | latency west to east, at most 6 core + 8 link cycles (9.067 ns) | 6.509 ns | bench-latency |
 | latency east to west, at most 7 link + 7 core cycles (9.120 ns) | 6.706 ns | bench-latency |
-| throughput, 1,000 sectors per 1,000 core cycles each way at 85 ns | outgoing 1,000; **arriving 998 (missed)**; 997 to 1,000 over eight seeds | bench-workload |
-| capture: two full-rate pulses per trigger, none while shifting | passes | bench-capture |
-| scan shift through every chain | 32 chains, 21,665 scan flops; each output repeats its input at the traced length and polarity | checks-8 |
-| no control output unknown after reset (four-state) | passes on the RTL and the routed netlist | checks-8 |
-| equivalence of the routed netlist and the RTL | proved in 41 s, with scan held off | flow-8 |
-| router violations | 0 (99 hold buffers after routing, 198 nets routed again) | flow-8 |
-| DRC (kit deck, no class beyond a stock block's) | no rule broken over the 85 of 425 windows drawn (drc-5, the same DEF, passes 3 of 3 too); LVS and routing pass | timing-8 |
-| global-route overflow before detailed routing | **20 tracks at the first route, 45 after the repairs** (between the metadata flanks; 4 and 10 on flow-6), not 0 | flow-8 |
-| utilization (63% at the frozen outline) | 62.1% placed, 63.7% routed (cells and macros over the core) | flow-8; checks-8 |
-| outline (frozen with the RTL) | 165.456 x 248.130 um, 41,055 um2 | flow-8 |
-| cells (planned about 82,000 placed) | 101,231 synthesized, 125,108 routed | flow-8 |
+| throughput, 1,000 sectors per 1,000 core cycles each way at 85 ns | outgoing 1,000; **arriving 998 (goal missed)**; 997 to 1,000 over eight seeds | bench-workload; whole-5 goals |
+| capture: two full-rate pulses per trigger, none while shifting | passes; 4 link cycles from trigger to pulse | bench-capture |
+| bench on the synthesized and final netlists | 22 of 22 runs pass from three random starts and all ones | whole-5 |
+| coverage, at least 90% of lines and branches | 100% and 100% (1,189 lines, 507 branches), two listed exclusions | fn-2; whole-5 |
+| mutants, at least 26 of 30 and 14 of 20 in control logic | 28 of 30 and 19 of 20 | fn-2; whole-5 |
+| scan shift through every chain | 32 chains, 21,665 scan flops; each output repeats its input at the traced length and polarity | checks-11 |
+| no control output unknown after reset (four-state) | passes on the RTL and the routed netlist | checks-11 |
+| equivalence of the routed netlist and the RTL | proved in 28 s, with scan held off; sign-off's equiv and rtl pass | ci-11; whole-5 |
+| router violations | 0 (99 hold buffers after routing, 198 nets routed again) | flow-11 |
+| DRC (kit deck, no class beyond a stock block's) | nothing broken over 85 of the die's 425 windows in each of two draws; markers only in rules that stock blocks break too (43,283 in 15 rules), which sign-off does not judge | whole-5; drc-11 |
+| LVS (metal traced to pins), routing, grid, macros, placement | pass | whole-5 |
+| global-route overflow before detailed routing | **20 tracks at the first route, 45 after the repairs** (between the metadata flanks), not 0 | flow-11 |
+| utilization (63% at the frozen outline) | 62.1% placed, 63.7% routed (cells and macros over the core) | flow-11; checks-11 |
+| outline (frozen with the RTL) | 165.456 x 248.130 um, 41,055 um2 | flow-11 |
+| cells (planned about 82,000 placed) | 101,231 synthesized, 125,108 routed | flow-11 |
 | `TILES_IN_FLIGHT` | 80, the measured floor under load and the top of the accepted range | bench-workload |
 
-Runs: **flow-8** is the flow of CI from a clean clone of commit 3d5e8c3 (frozen RTL and outline, the reworked
-supply grid with its via arrays held within the deck's landing sizes, the hold repair after routing, SRAMs as
-black boxes in the GDS), the layout tool's own extracted timing; **checks-8** is `make checks` in that CI run.
-**timing-8** and **ir-8** are sign-off's slack, electrical, DRC, LVS and routing checks and its power and IR
-checks on flow-8's files, in one run (`runs/runs.rst`); its DRC and IR checks failed only on their then-stale
-pending rows, which are removed since. **drc-5** is sign-off's DRC on the layout run of the same commit, whose DEF
-equals flow-8's (`runs/drc_pins.rst`). **bench-**** are the top-level bench runs of commit d824e93 as sign-off's bench check ran them.
-**whole-2** is the first whole sign-off to finish, every check on flow-5 (the layout before the grid rework); its
-verdicts are in `runs/signoff_whole_second.rst`. The layout picture is flow-6's (commit 8fb4044), whose placement
-differs a little from flow-8's.
+Runs: **flow-11** is the flow of CI from a clean clone of commit 3dfe69d, and **checks-11** and **ci-11** are
+`make checks` and the equivalence proof in that run. It equals flow-9 and flow-8 figure for figure but for two
+buffers on the scan clock's branch to the clock multiplexers, which the final stage now gives SLVT cells.
+**whole-5** is the whole sign-off with `--record` on the same final DEF and netlist, every check in all three
+modes; **whole-4**, the run before it on flow-9, failed clock slew at TT on that branch and had goals open as
+whole-5 has (`runs/signoff_whole_fourth.rst`). **fn-2** is sign-off's lock, design, bench, coverage and mutant checks on
+commit 0c7662b, whose bench is the last. **bench-**** are the top-level bench runs as sign-off's bench check ran
+them in fn-2 and whole-5, which gave the same figures.
 
 ## What is closed and open
 
 Closed in this state:
 
 - Specification, interface, integration notes, core pipeline and review table (`doc/`); the RTL is frozen at
-  d824e93 with `TILES_IN_FLIGHT` = 80, and the outline is frozen at 165.456 x 248.130 um.
+  d824e93 with `TILES_IN_FLIGHT` = 80, and the outline is frozen at 165.456 x 248.130 um (41,055 um2).
 - Both protocol models pass under `make model`, and each fix-off variant shows its counterexample.
-- Full RTL at full size; ten unit benches pass (`make unit`); ten of eleven top-level bench runs pass.
-- A whole sign-off run (whole-2, on flow-5) in all three modes, with its verdict (SIGNOFF FAIL) and each failing
-  item in `signoff/pending`: 21 checks pass, among them slack, electrical, clocks, sdc, constrained,
-  exceptions, crossings, equivalence, rtl, routing and lvs; bench, coverage, mutants, gatesim and goals stop on
-  the workload run; ir and drc failed there and pass on the reworked layout (ir-8, drc-5); record failed
-  because no whole run has yet been made with `--record`.
-- Coverage with the workload run left out: 100% of lines and branches with two listed exclusions; mutants
-  26 of 30 and 18 of 20 in control logic, measured with the same run left out (scratch configuration).
+- Full RTL at full size; ten unit benches pass (`make unit`); every top-level bench run passes, and the two
+  throughput figures are judged by sign-off's goals check.
+- Coverage 100% of lines and branches with two listed exclusions; mutants 28 of 30 and 19 of 20 in control
+  logic (fn-2). Both run in CI.
+- A whole sign-off run on the final layout (whole-5), every check in all three modes at SS, TT and FF:
+  SIGNOFF OPEN. 27 checks pass, among them slack, clocks, electrical, sdc, constrained, exceptions, crossings,
+  equiv, rtl, gatesim, bench, coverage, mutants, power, ir, drc, lvs and routing; goals is open on the listed
+  arriving throughput. Its figures are recorded in `runs/signoff.csv` for sign-off's record check.
 - The full-size flow to GDS in CI with no router violation, setup and hold met in the flow; the routed netlist
   is proved equal to the RTL in CI.
-- Static IR drop within 3% on both rails with the reworked supply grid (ir-8), and DRC clean on the drawn
-  windows with the via landings held within the deck's sizes (timing-8, drc-5).
 - The own checks pass on the routed design: clock skew and insertion per domain in func and capture, SLVT
   share, utilization, scan shift through all 32 chains, four-state simulation after reset.
 - Hand-off views (`make handoff`): GDS, LEF, Liberty at SS and FF (one session a corner), netlist, SPEF, SDC.
 
 Open (each in `signoff/pending` where sign-off sees it, or listed here):
 
-- Arriving throughput 998 against 1,000 (997 to 1,000 over eight seeds). The arriving direction is bound by its
-  128 sector slots, which cover 86.8 ns against the bench's 85.48 ns loop; under load the slot loop grows by
-  about 1.5 ns, spread over the engine's buffer hold and the partner's send. Three rounds of changes stayed
-  within the seed spread (`runs/workload_throughput.rst`). Because that run fails, sign-off's coverage, mutant,
-  netlist-simulation and goal checks cannot pass, and CI runs no mutants.
-- DRC draws 85 of the die's 425 windows in each run; the draws of timing-8 and drc-5 break no rule, and a second
-  draw was run only on an earlier layout (drc-2). The SRAMs are empty outlines in the GDS, as in the stock flow, so the memories'
-  own layouts meet the block's wires only at chip assembly.
-- Global-route overflow is 20 tracks at the first route and 45 after the repairs on flow-8 (4 and 10 on flow-6,
-  whose grid differed only in its via arrays), not 0, though detailed routing ends clean. It lies in the strip
-  between the metadata flanks, and moves by tens of tracks with small changes to the placement; with no grid
-  above M5 at all the router still leaves 27 to 41 tracks there.
+- Arriving throughput 998 against the goal of 1,000 (997 to 1,000 over eight seeds), the one failing item of
+  whole-5. The arriving direction is bound by its 128 sector slots, which cover 86.8 ns against the bench's
+  85.48 ns loop; under load the slot loop grows by about 1.5 ns, spread over the engine's buffer hold and the
+  partner's send. Three rounds of changes stayed within the seed spread (`runs/workload_throughput.rst`).
+- Global-route overflow is 20 tracks at the first route and 45 after the repairs (flow-11), not 0, though
+  detailed routing ends clean and no edge is short of its tracks: the overflow is against the capacity left by
+  the 25% layer adjustment. It lies between the metadata flanks, tightest at (66.1, 149.3) um, and moves by tens
+  of tracks with small changes to the placement; routability-driven placement, a lower density and more router
+  iterations did no better (ovf-1 to ovf-3, `runs/runs.rst`).
 - The size is 1.5 times the planned 82,000 placed cells; the tracker at 80 entries is the largest unit.
-- LVS on ASAP7 traced metal to pins only (the kit has no LVS deck).
-- scan_clk insertion in capture mode is 359.3 ps, 21 ps under the limit.
-- No whole sign-off run has been made on flow-8; the checks run on it are listed under timing-8 and ir-8, and
-  a whole run takes about four hours here.
-- Weaknesses found by reasoning and probes, not yet mended: the top bench's snoop window (10 ns) cannot tell
-  whether a snoop in the same cycle as an arriving tile's last transfer applies; the bench's partner model
-  returns sector credits per tile, not per slot as the engine does; two mutants of the clock controllers and
-  two of reset timing are not reachable at the ports as the bench reads them; the workload figure moves by
-  about three either way from seed to seed, so one seed's pass or fail says little at this margin.
+- LVS on ASAP7 traced metal to pins only (the kit has no LVS deck). DRC draws 85 of the die's 425 windows in
+  each run; two draws on the final layout (seeds 1 and 2) found nothing, and the other windows were not drawn. The SRAMs are empty outlines in the GDS, as in the stock flow, so the memories' own layouts meet the
+  block's wires only at chip assembly.
+- The outline is a goal of the specification's plan but not yet among its locked limits, so sign-off does not
+  judge it; the floorplan check in CI holds the placed design to it.
+- Weaknesses found by reasoning and probes, not yet mended:
+  - Mutants that survive fn-2: 9 cuts the hold of link_up after the session leaves UP from four link cycles to
+    two (1.25 ns, still at least one core_clk edge), so in simulation the core still sees every session; the
+    specified hold of more than three core cycles covers a metastable first sample, which no simulation shows.
+    19 holds the core reset bridge's first stage at 1, so the core domain leaves reset one core_clk cycle early,
+    which the asynchronous crossings and the restart sweep hide. 108 drops the reset of the tracker's arriving
+    head pointer, which the restart's clear step loads before any read. None is proved unreachable; each is
+    argued from the RTL.
+  - Mutants 3 and 15, which stop a domain's scan clock in shift, are caught only by the RTL bench's
+    `+shift_function` run; in the netlist the scan shift check of `make checks` flushes every chain instead.
+  - The top bench's snoop window (10 ns) cannot tell whether a snoop in the same cycle as an arriving tile's last
+    transfer applies; the bench's partner model returns sector credits per tile, not per slot as the engine does;
+    the workload figure moves by about three either way from seed to seed, so one seed's pass or fail says little
+    at this margin.
 
 ## Layout of the repository
 
@@ -129,11 +144,12 @@ The test command, which CI runs, is
 
     make ci
 
-It runs sign-off's lock, design, bench and coverage checks, the full-size flow from synthesis to GDS (`make
-final`) with the floorplan and scan check on the placed design (`make flow-ci`), the slack check of the routed
-design against `signoff/pending`, the equivalence proof of the routed netlist (`make equiv`), the own checks of
-the routed design (`make checks`), and sign-off's early constraint checks on the placed design. From a clean
-clone of 3d5e8c3 it passed in 60 minutes, sharing the machine with a sign-off run (`runs/runs.rst`).
+It runs sign-off's lock, design, bench, coverage and mutant checks, the full-size flow from synthesis to GDS
+(`make final`) with the floorplan and scan check on the placed design (`make flow-ci`), the slack check of the
+routed design against `signoff/pending`, the equivalence proof of the routed netlist (`make equiv`), the own
+checks of the routed design (`make checks`), and sign-off's early constraint checks on the placed design. From a
+clean clone of 3dfe69d it passed in 46 minutes (ci-11), sharing the machine with the whole sign-off run whole-5
+(`runs/runs.rst`).
 
 Other targets: `make unit` (unit benches), `make bench` (the top-level bench in Verilator), `make model`
 (protocol models, needs the Debian package rumur), `make synth floorplan place cts route final`, `make
