@@ -7,11 +7,11 @@ engine keeps each tile's compression metadata coherent with its payload sectors 
 pending. It is one flat level, `poolet_rxe`, in ASAP7: core 1.475 GHz, link 1.6 GHz, ring 250 MHz, scan
 100 MHz, with 4 metadata SRAMs (256x64) and 16 two-clock tile buffer SRAMs (128x64).
 
-<img src="doc/images/layout.png" width="240" alt="routed poolet_rxe">
+<img src="doc/images/layout.png" width="240" alt="routed poolet_rxe"> <img src="doc/images/placement.png" width="240" alt="placed poolet_rxe">
 
 Routed layout of the final stage of commit 3dfe69d (`make flow-layout-image`), whose DEF flow-11 gives byte for
-byte; drawn again, it equals flow-8's picture. Metadata banks and tracker on the left and centre, the buffer
-column of sixteen SRAMs on the right, 165.456 x 248.130 um.
+byte, and the placement of flow-11 (`make flow-images`); drawn again, both equal flow-8's pictures. Metadata
+banks and tracker on the left and centre, the buffer column of sixteen SRAMs on the right, 165.456 x 248.130 um.
 
 The design is **not signed off**. The whole sign-off run on the final layout, whole-5, ended **SIGNOFF OPEN**:
 27 checks pass, and the goals check is open on the listed arriving throughput (998 against 1,000). The RTL is
@@ -27,6 +27,7 @@ specification's estimates.
 
 | target (specification) | measured | run |
 | --- | --- | --- |
+| placed setup at SS, within 5% of the period (-34 ps core, -31 ps link) | +32.9 / +61.1 / +289.3 ps (core, link, ring), the layout tool's timing after placement | flow-11 |
 | setup at SS, core 1.475 GHz, every mode | sign-off +34.3 ps worst (func and capture at SS); flow +29.5 ps | whole-5; flow-11 |
 | setup at SS, link 1.6 GHz | sign-off met in every mode; flow +39.7 ps | whole-5; flow-11 |
 | setup at SS, ring 250 MHz | sign-off met in every mode; flow +222.3 ps | whole-5; flow-11 |
