@@ -201,3 +201,22 @@ check.
 drc-11 is ``signoff run --only drc --seed 2`` on the same files beside whole-5, another draw of 85 of the die's
 425 windows: nothing broken, and 42,809 markers in 17 rules that stock blocks break too, which sign-off does not
 judge. It took 2,425 s.
+
+mut-2 is ``signoff run --only mutants --seed 2`` on 3dfe69d, a second draw of 50 mutants as a review of the
+bench. It caught 20 of 30 over all modules and 17 of 20 in control logic, against 28 and 19 in the draw that
+sign-off judges, so the bench is weaker than that draw shows. The 13 survivors, from
+``mutants/mutants.csv``: over all modules 2 (bit 1 of the arriving head entry's version stuck at 0), 3 (the
+reset condition of the flit packer's last-read flag stuck), 5 (one bit of the read-count crossing's Gray decode
+inverted), 6 (bit 6 of the outgoing buffer's fill count stuck at 1 in its overflow compare), 12 (bit 1 of the
+partner's advertised tile count stuck at 1 on the core side), 14 (bit 0 of the outgoing header queue's
+difference stuck at 1), 20 (the ring multiplexer's scan clock gate enable stuck at 0), 24 (the metadata write
+buffer's free-slot search taking a busy slot as free), 26 (the valid bit of an arriving write inverted in the
+write-buffer hit of the second lookup) and 28 (bit 39 of the arriving head entry's fields stuck at 1); in
+control logic 93 (a write-buffer slot always marked as written by the outgoing side), 104 (the arriving copy of
+the snoop search flag inverted) and 110 (the core clock multiplexer's test mode stuck at 1 in the reset
+bridge's bypass). None has a better test yet; they stand as weaknesses in the README.
+
+model-4 is ``make model`` at two threads on commit 2e43c8b, with rumur 2025.02.02 from the Debian package: all
+15 runs as expected (four configurations pass, and each of the eleven fix-off variants reports its
+counterexample), in 12 minutes 21 s.
+

@@ -117,6 +117,10 @@ Open (each in `signoff/pending` where sign-off sees it, or listed here):
     argued from the RTL.
   - Mutants 3 and 15, which stop a domain's scan clock in shift, are caught only by the RTL bench's
     `+shift_function` run; in the netlist the scan shift check of `make checks` flushes every chain instead.
+  - A second draw of mutants (mut-2, `--seed 2`) catches only 20 of 30 over all modules and 17 of 20 in
+    control logic, under the bars, against 28 and 19 in the draw that sign-off judges. Its 13 survivors (listed
+    in `runs/runs.rst`) are mostly single bits of versions, counts and write-buffer state, plus the ring
+    multiplexer's scan clock gate, that no bench run reads back; none has a better test yet.
   - The top bench's snoop window (10 ns) cannot tell whether a snoop in the same cycle as an arriving tile's last
     transfer applies; the bench's partner model returns sector credits per tile, not per slot as the engine does;
     the workload figure moves by about three either way from seed to seed, so one seed's pass or fail says little
