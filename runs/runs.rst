@@ -220,3 +220,6 @@ model-4 is ``make model`` at two threads on commit 2e43c8b, with rumur 2025.02.0
 15 runs as expected (four configurations pass, and each of the eleven fix-off variants reports its
 counterexample), in 12 minutes 21 s.
 
+
+ci-12 is ``.ci/run`` from a clean clone of commit 2e43c8b with an empty HOME: it passed in 46 minutes, beside the
+review draw mut-2 and model-4. The commits after it change records and the README only.
