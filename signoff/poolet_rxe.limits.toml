@@ -79,3 +79,17 @@ min = 1000
 [[goal]]
 figure = "bench_arriving_sectors_per_kcycle"
 min = 1000
+
+# Latency without contention: 6 core plus 8 link cycles west to east, 7 link plus 7 core cycles east to west
+[[goal]]
+figure = "bench_latency_out_ns"
+max = 9.0674
+
+[[goal]]
+figure = "bench_latency_in_ns"
+max = 9.1203
+
+# Outline frozen with the RTL: 63% starting utilization, west and east edges 1.5 times north and south
+[[goal]]
+figure = "die_area_um2"
+max = 41055
