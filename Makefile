@@ -28,5 +28,8 @@ signoff-quick:
 
 # The whole sign-off, outside CI: the layout through GDS, every check of the configuration, then the project's own
 # checks, which run even when sign-off fails
+# (SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv)
+SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
 signoff: final
-	signoff run $(CONFIG) -j 4 --out $(BUILD)/signoff/full; status=$$?; $(MAKE) checks || status=1; exit $$status
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full; status=$$?; $(MAKE) checks || status=1; exit $$status

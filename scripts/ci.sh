@@ -2,12 +2,27 @@
 # Checks of every landing: function, the full-size flow through routing, equivalence, constraints and floorplan
 set -euo pipefail
 config=signoff/poolet_rxe.toml
+logs=build/ci
+mkdir -p $logs
 
-# lock, design, bench, coverage and mutants
-signoff run $config --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci
+# The three strands share the machine's 15 threads: function checks 4, the flow its pinned 8, and the early
+# constraint checks 3 once placement is written. Thread counts are fixed, so every result repeats.
+pids=()
+trap 'for pid in "${pids[@]}"; do kill -- "$pid" 2>/dev/null || true; done' EXIT
+started=$SECONDS
+
+# lock, design, bench, coverage and mutants, beside the flow
+signoff run $config --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci > $logs/function.log 2>&1 &
+function_pid=$!
+pids+=($function_pid)
 
 # full size through placement, with the floorplan and scan targets on the placed design
 make flow-ci
+
+# constraints and taps on the placed design, beside routing
+signoff run $config --early build/flow/3_place.def -j 3 --out build/signoff/early > $logs/early.log 2>&1 &
+early_pid=$!
+pids+=($early_pid)
 
 # on through detailed routing and GDS, then the routed slack against the pending list
 make final
@@ -18,6 +33,23 @@ make equiv EQUIV_NETLIST=build/flow/6_final.v EQUIV_DIR=build/equiv
 
 # own checks of the routed design: clock trees, cells, scan shift through every chain, four-state simulation
 make checks
+echo "flow strand done at $(( (SECONDS - started) / 60 )) min"
 
-# constraints and taps on the placed design
-signoff run $config --early build/flow/3_place.def -j 8 --out build/signoff/early
+# The sign-off strands: each must end with its verdict and exit 0
+failed=""
+for strand in function early; do
+    pid_name=${strand}_pid
+    status=0
+    wait "${!pid_name}" || status=$?
+    cat $logs/$strand.log
+    if [ $status -ne 0 ] || ! grep -qE '^SIGNOFF (PARTIAL|PASS|OPEN)' $logs/$strand.log; then
+        failed="$failed $strand"
+    fi
+    echo "$strand strand done at $(( (SECONDS - started) / 60 )) min"
+done
+pids=()
+if [ -n "$failed" ]; then
+    echo "CI FAILED:$failed"
+    exit 1
+fi
+echo "CI PASSED in $(( (SECONDS - started) / 60 )) min"
