@@ -68,10 +68,10 @@ sizes. Arriving sector slots are fixed at 128 in this design. The arriving heade
 the advertised tile count, so a partner that keeps more tiles unacknowledged overflows it.
 
 Full throughput needs the round trip, as the specification defines it, to stay within 85 ns. In the
-testbench's workload run the loop measured 85.48 ns with 122 link cycles (76.25 ns) of delay added between
+testbench's workload run the loop measured 84.74 ns with 121 link cycles (75.63 ns) of delay added between
 our transmit edge and the partner model, so about 9 ns of it lie in this engine and the testbench's partner
 model. The adapter, the flight between the dies in both directions and the partner engine together therefore
-get about 76 ns. At that loop the arriving direction still gives 997 to 999 sectors per 1,000 core cycles
+get about 76 ns. At that loop the arriving direction still gives 997 to 1,000 sectors per 1,000 core cycles
 rather than 1,000 (see *Poolet-RXE specification*, section Measured loop cover), so this share may change.
 
 L2 fabric

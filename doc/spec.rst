@@ -465,6 +465,10 @@ our fabric accepts the sector whose slot frees the credit to the cycle it accept
 credit next. It therefore includes our own pipelines in both directions and the partner's. The requirement is
 one sector per core cycle for a loop of up to 85 ns, that is 85 / 0.6779 = 125.4 core cycles.
 
+The testbench's partner model adds its delay in whole link cycles, so the loop can only be set in steps of
+about one link period. The workload run takes the largest loop that does not exceed 85 ns, and it fails when
+the loop it measures is above 85 ns or more than one link period (0.625 ns) below it.
+
 A sector credit circulates in exactly the loop. 128 sector slots therefore cover 128 cycles, or 86.8 ns,
 which leaves 2.6 cycles (1.8 ns) of margin over 85 ns. That margin is why no stage can be added to either
 path: one more core stage on each side would eat most of it.
@@ -548,9 +552,9 @@ An experimental build that starts a tile with one sector buffered, which breaks 
 still gives 997 to 999 arriving, and one in which the arriving lookup always wins a bank conflict gives 998
 to 999. Where the extra hold comes from is open.
 
-The testbench sets the partner's delay in whole link cycles, to the first loop at or above 85 ns, so these
-runs are at 85.48 ns. One link cycle less of delay measures 84.74 ns, and arriving then gives 998 to 1,000
-over the same seeds.
+These runs predate the loop rule above. The testbench then took the first loop at or above 85 ns, which is
+85.48 ns (118 link cycles of partner delay). Under the rule the loop is 84.74 ns (117 cycles), and seeds 1 to
+8 give 1,000 to 1,001 outgoing and 997 to 1,000 arriving, a mean of 998.5 arriving as at 85.48 ns.
 
 Header bit budget
 -----------------

@@ -1182,6 +1182,7 @@ module poolet_rxe_tb;
 
   task automatic test_workload();
     realtime loop_ns;
+    realtime next_loop_ns;
     int correction;
     int in_start;
     int out_start;
@@ -1190,20 +1191,27 @@ module poolet_rxe_tb;
     int outgoing_rate;
     int arriving_rate;
 
-    // set the partner's delay so that one credit circulating alone takes 85 ns
+    // the largest loop of one credit alone that stays within 85 ns
     measure_loop(12, loop_ns);
-    correction = int'($ceil((loop_target_ns - loop_ns) / link_period_ns));
+    correction = int'($floor((loop_target_ns - loop_ns) / link_period_ns));
     partner_delay = partner_delay + correction;
     if (partner_delay < 0) partner_delay = 0;
     measure_loop(12, loop_ns);
-    while (loop_ns < loop_target_ns && loop_samples > 0) begin
-      partner_delay++;
+    while (loop_ns > loop_target_ns && partner_delay > 0) begin
+      partner_delay--;
       measure_loop(8, loop_ns);
     end
+    forever begin
+      partner_delay++;
+      measure_loop(8, next_loop_ns);
+      if (loop_samples == 0 || next_loop_ns > loop_target_ns) break;
+      loop_ns = next_loop_ns;
+    end
+    partner_delay--;
     $display("FIGURE loop_ns %0.2f", loop_ns);
     $display("FIGURE partner_delay_cycles %0d", partner_delay);
-    if (loop_ns < loop_target_ns || loop_ns > loop_target_ns + 2.0)
-      fail($sformatf("loop of %0.2f ns, not set to %0.1f ns", loop_ns, loop_target_ns));
+    if (loop_ns > loop_target_ns || loop_ns < loop_target_ns - link_period_ns)
+      fail($sformatf("loop of %0.2f ns, not within one link period below %0.1f ns", loop_ns, loop_target_ns));
 
     // sustained traffic both ways, with local writes to tiles in flight; commands run ahead of their sectors
     // in spare command fields, as a fabric must send them to fill every sector slot
