@@ -86,6 +86,7 @@ package rxe_partner_pkg;
     rxe_return scheduled[$];
     int credits_owed;
     int acks_owed;
+    longint deliver_cycle;
     int slots_used;
     int tiles_unacked;
     int tiles_received;
@@ -152,6 +153,7 @@ package rxe_partner_pkg;
       scheduled.delete();
       credits_owed = 0;
       acks_owed = 0;
+      deliver_cycle = 0;
       slots_used = 0;
       tiles_unacked = 0;
       cache.clear();
@@ -194,6 +196,7 @@ package rxe_partner_pkg;
       while (scheduled.size() > 0) begin
         if (scheduled[0].due > cycle) break;
         due_return = scheduled.pop_front();
+        slots_used -= due_return.credits;
         credits_owed += due_return.credits;
         acks_owed += due_return.acks;
       end
@@ -282,6 +285,15 @@ package rxe_partner_pkg;
       end
     endfunction
 
+    function void schedule_return(longint due, int credits, int acks);
+      rxe_return slot_return;
+      slot_return = new();
+      slot_return.due = due;
+      slot_return.credits = credits;
+      slot_return.acks = acks;
+      scheduled.push_back(slot_return);
+    endfunction
+
     // rules 3, 6 and 8 as the partner applies them
     function void arrive(rxe_tile tile);
       logic [7:0] reference_version;
@@ -306,14 +318,14 @@ package rxe_partner_pkg;
       rx_live.push_back(tile);
     endfunction
 
+    // The partner's fabric takes a whole tile's sectors one a cycle, and each frees its slot as it goes.
     function void finish_tile(rxe_tile tile);
-      rxe_return slot_return;
-      slot_return = new();
-      slot_return.due = cycle + ack_delay;
-      slot_return.credits = tile.sectors();
-      slot_return.acks = 1;
-      scheduled.push_back(slot_return);
-      slots_used -= tile.sectors();
+      if (deliver_cycle < cycle) deliver_cycle = cycle;
+      for (int i = 0; i < tile.sectors(); i++) begin
+        schedule_return(deliver_cycle + ack_delay, 1, 0);
+        deliver_cycle++;
+      end
+      schedule_return(deliver_cycle + ack_delay - (tile.sectors() > 0 ? 1 : 0), 0, 1);
       tiles_unacked--;
       if (tile.deliver) cache.write(tile.fields, tile.version);
       foreach (rx_live[i]) if (rx_live[i] == tile) begin

@@ -122,9 +122,8 @@ Open (each in `signoff/pending` where sign-off sees it, or listed here):
     in `runs/runs.rst`) are mostly single bits of versions, counts and write-buffer state, plus the ring
     multiplexer's scan clock gate, that no bench run reads back; none has a better test yet.
   - The top bench's snoop window (10 ns) cannot tell whether a snoop in the same cycle as an arriving tile's last
-    transfer applies; the bench's partner model returns sector credits per tile, not per slot as the engine does;
-    the workload figure moves by about three either way from seed to seed, so one seed's pass or fail says little
-    at this margin.
+    transfer applies; the workload figure moves by about three either way from seed to seed, so one seed's pass or
+    fail says little at this margin.
 
 ## Layout of the repository
 
