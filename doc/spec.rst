@@ -554,7 +554,10 @@ to 999. Where the extra hold comes from is open.
 
 These runs predate the loop rule above. The testbench then took the first loop at or above 85 ns, which is
 85.48 ns (118 link cycles of partner delay). Under the rule the loop is 84.74 ns (117 cycles), and seeds 1 to
-8 give 1,000 to 1,001 outgoing and 997 to 1,000 arriving, a mean of 998.5 arriving as at 85.48 ns.
+8 give 1,000 to 1,001 outgoing and 997 to 1,000 arriving, a mean of 998.5 arriving as at 85.48 ns. With the
+partner model returning sector credits per slot, as the engine does, the frozen RTL gives an arriving mean of
+999.0 and 1,000 in seed 1. The losses that remain follow the partner's tile credits rather than the slots, as
+the fourth round of the run record *Workload throughput* shows.
 
 Header bit budget
 -----------------

@@ -173,3 +173,134 @@ over eight seeds is 998.5 at 85.48 ns and 999.0 at 84.74 ns, with a spread of ab
 frozen RTL stays as it is: the only candidate change moves the figure by less than the spread, so a failing
 test gives it no reason. This is the third round of well-founded changes that leaves the goal missed, and the
 pending list carries it with its best figure and this cause.
+
+Fourth round: loop rule, per-slot partner credits and the acknowledgement crossing
+----------------------------------------------------------------------------------
+
+This round changed the bench twice and then tried the engine once more, in one build. Every figure is the workload
+run over its 8,851-cycle window. The counters were again in a debug copy of the bench, built in the build folder
+only, and seeds 9 to 24 were run on that copy alone.
+
+Bench
+~~~~~
+
+The requirement asks for one sector per core cycle for a round trip of up to 85 ns. The bench used to set the
+partner's delay to the first loop at or above 85 ns, 85.48 ns at 118 link cycles. Commit 6e243f9 takes the largest
+loop that does not exceed 85 ns instead, 84.74 ns at 117 link cycles, and fails the run when the calibrated loop is
+above 85 ns or more than one link period below it. The check was seen to fail with ``+loop_ns=5``, below the 11.77
+ns that the partner gives with no delay at all. The shorter loop alone did not move the mean over eight seeds.
+
+The partner model returned a tile's sector credits together when its last sector arrived. Commit 197b587 frees each
+slot as the partner's fabric takes its sector, one a link cycle once the whole tile is in, as the engine does, and
+sends the acknowledgement with the last sector. Seed 1 went from 997 to 1,000 arriving and the eight-seed mean from
+998.5 to 999.0. Outgoing stayed at 1,000 to 1,001, and the latency run still gives 6.509 and 6.706 ns.
+
+Engine
+~~~~~~
+
+Commit 34c24b7 changes the acknowledgement crossing. The unpacker gives the crossing its count of the coming edge,
+so the Gray register steps with the arriving header queue's write count, and retirement compares the synchronized
+Gray code with a Gray copy of the retired count, so the core register behind the decode goes. That register was
+there because a decoded compare started the bank arbitration path (-10.9 ps at placement). The Gray compare is no
+deeper than the registered one. The stamp waits of the header at the queue head fall from 1,344 to 34 cycles per
+window (mean of 24 seeds), but the throughput does not move.
+
+The counters show why. With the bench of commit 197b587, each cycle in which ``rxe_fabric_out`` issued no
+sector was sorted by what held it:
+
+===========================================  ==============  ==============
+Cycles per window, mean of seeds 1 to 24     RTL of d824e93  commit 34c24b7
+===========================================  ==============  ==============
+no sector issued                             13.1            12.4
+of them, a clear tile alone                  4.5             3.7
+of them, the next header not yet queued      8.0             8.2
+stamp waits at the queue head                1,344           34
+arriving lookup losing a bank conflict       414             420
+write buffer almost full                     130             136
+partner without a tile credit (link cycles)  17.2            19.7
+===========================================  ==============  ==============
+
+The tile at the head of the delivery queue never waited for its sectors, so the sector slots did not bind at this
+loop. Of the other lost cycles, all but 15 over the 24 seeds had the next tile's sectors in the buffer and its
+header between its grant and the delivery queue. These are headers that the partner sent together with their first
+sector rather than ahead of it, because it had run out of tile credits, and the header path (lookup, decision, skid
+and delivery queue) is several core cycles longer than the sector path. With the crossing change, the seeds that
+give 997 or 998 have 27 to 45 link cycles without a tile credit in the window, and those that give 1,000 have 1 to
+15. Granting headers sooner does not shorten the tile credit's hold either. In seed 1 the mean from a header's
+registration to its grant fell from 3.02 to 2.57 ns, and from grant to retirement it grew from 12.72 to 13.37 ns,
+because the header then waits that much longer for its sectors. The clear tiles that go alone follow a
+single-sector tile, whose only transfer carries its own command, so there is no spare command field for them.
+
+Trials not taken
+~~~~~~~~~~~~~~~~
+
+Each trial is a build copy on top of the crossing change and the clear-tile variant (which never fired in the
+workload), measured over seeds 1 to 8 (arriving mean).
+
+===============================================================  ======  ============================
+Variant                                                          Mean    Outcome
+===============================================================  ======  ============================
+a clear tile joins the sector-only transfer of the cycle before  999.25  no change, never fired
+the arriving lookup always wins a bank conflict                  998.1   worse
+lookups not held by the almost-full write buffer (unsafe)        998.8   buffer overflowed in 3 seeds
+a decided header skips the empty skid                            998.6   no gain
+===============================================================  ======  ============================
+
+The clear-tile variant gave the same figures as the crossing change in all 24 seeds. With it, synthesis gave
+101,510 cells, and the worst path of its timing report ran from the delivery queue's read pointer to the landing
+register at -285.5 ps, against -275.1 ps for the worst path of the frozen RTL.
+
+Figures
+~~~~~~~
+
+Arriving sectors per 1,000 core cycles, with outgoing in brackets for seed 1. The spread is the lowest and highest
+of the eight seeds.
+
+===============================================  =============  ===========================  =============
+Step                                             Seed 1         Seeds 1 to 8, mean (spread)  Outgoing mean
+===============================================  =============  ===========================  =============
+RTL of d824e93, loop 85.48 ns, credits per tile  998 (1,000)    998.5 (997 to 1,000)         1,000.4
+loop rule, 84.74 ns (6e243f9)                    997 (1,000)    998.5 (997 to 1,000)         1,000.5
+sector credits per slot (197b587)                1,000 (1,001)  999.0 (997 to 1,000)         1,000.5
+acknowledgement crossing (34c24b7)               1,000 (1,001)  999.25 (998 to 1,000)        1,000.9
+===============================================  =============  ===========================  =============
+
+Over seeds 1 to 24 the last two rows give 999.04 (995 to 1,001) and 999.00 (997 to 1,000), so the crossing change
+is within the seed spread.
+
+Synthesis ran with the same script and thread count for each column. The layout estimate is the synthesis step's
+own estimate of wires, clock trees and port buffers, and the timing report times the netlist with longer wires and
+less repair.
+
+======================================  ==============  ==============  ===========================
+Synthesis                               RTL of d824e93  commit 34c24b7  34c24b7 with a spare guard
+======================================  ==============  ==============  ===========================
+cells                                   101,231         101,287         100,925
+registers                               21,707          21,715          21,715
+layout estimate, core_clk               -100 ps         -92 ps          -80 ps
+layout estimate, link_clk               -5 ps           -3 ps           met
+layout estimate with the clock trees    -1 ps           -2 ps           +3 ps
+worst path of the timing report         -275.1 ps       -367.6 ps       -268.2 ps
+======================================  ==============  ==============  ===========================
+
+The new link path, from the beat register to the crossing's Gray register, is not among the four worst link paths
+of the estimate, which run from the arriving buffer's read count to the packer's adapter credits (+3.2 ps). The
+spare guard kept the issue estimate at zero should retirement pass its register, which it cannot, and the commit
+leaves it out. Synthesis moves with such small edits. The commit's worst path in the timing report is a ripple
+adder in the outgoing buffer's room count, in a module that the change does not touch. Whether the layout closes
+was not checked.
+
+Reading
+~~~~~~~
+
+At the loop of the rule, with the partner returning credits as the engine does, seed 1 gives 1,000 arriving, and
+eight seeds give 997 to 1,000. What still costs cycles is the tile credits at 80 tiles, the top of the parameter's
+range, in stretches of small and clear tiles, and the engine's pipeline does not set that. The crossing change is a
+valid design and removes the stamp waits, but it moves the figure by less than the seed spread, so it can be taken
+or left.
+
+Sign-off's design and bench checks (``--only design,bench``) pass on commit 34c24b7, 17 of 17 bench items, with
+``bench_loop_ns`` 84.74, ``bench_arriving_sectors_per_kcycle`` 1,000, ``bench_outgoing_sectors_per_kcycle`` 1,001
+and the latency figures 6.509 and 6.706 ns. The unit benches pass, 10 of 10. Not checked: the layout of the
+crossing change (the flow was not run), ``make model``, mutants and coverage, and a whole sign-off. The goals check
+and the pending list still carry the figure of whole-5.
