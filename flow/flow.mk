@@ -102,16 +102,23 @@ flow-congestion: $(FLOW_RESULTS)/5_route.odb flow/congestion_image.tcl
 	    { tail -20 $(FLOW_RESULTS)/congestion_image.log; exit 1; }
 	klayout -zz -r flow/shrink_image.py -rd source=$(FLOW_RESULTS)/congestion.png -rd target=doc/images/congestion.png
 
-# Views for integration, from the final database. Each corner's timing view is written in a session of its own, from
-# the functional constraints without set_driving_cell.
+# Views for integration, from the final database: the routed database and its DEF, GDS, LEF, Liberty at SS and FF,
+# netlist, SPEF and the constraints of each mode. Each corner's timing view is written in a session of its own, from
+# the functional constraints without set_driving_cell. The views do not depend on the thread count.
 FLOW_HANDOFF := $(FLOW_RESULTS)/handoff
-handoff: $(FLOW_RESULTS)/6_final.gds flow/handoff.tcl
-	@mkdir -p $(FLOW_HANDOFF)
-	grep -v '^set_driving_cell' $(FLOW_SDC) > $(FLOW_HANDOFF)/$(FLOW_TOP).views.sdc
-	for corner in slow fast; do \
-	    HANDOFF_CORNER=$$corner HANDOFF_DIR=$(abspath $(FLOW_HANDOFF)) $(PNR_RUN) flow/handoff.tcl > $(FLOW_HANDOFF)/$$corner.log 2>&1 || \
-	        { tail -20 $(FLOW_HANDOFF)/$$corner.log; exit 1; }; \
+FLOW_MODES := func shift capture
+HANDOFF_THREADS ?= 3
+handoff: $(FLOW_RESULTS)/6_final.gds flow/handoff.tcl $(foreach mode,$(FLOW_MODES),constraints/$(FLOW_TOP).$(mode).sdc)
+	rm -rf $(FLOW_HANDOFF) && mkdir -p $(FLOW_HANDOFF)
+	grep -v '^set_driving_cell' $(FLOW_SDC) > $(FLOW_RESULTS)/handoff_model.sdc
+	for view in slow fast $(FLOW_MODES); do \
+	    case $$view in slow|fast) sdc=$(abspath $(FLOW_RESULTS))/handoff_model.sdc ;; *) sdc=$(abspath constraints/$(FLOW_TOP).$$view.sdc) ;; esac; \
+	    HANDOFF_VIEW=$$view HANDOFF_SDC=$$sdc HANDOFF_DIR=$(abspath $(FLOW_HANDOFF)) FLOW_THREADS=$(HANDOFF_THREADS) \
+	        $(PNR_RUN) flow/handoff.tcl > $(FLOW_RESULTS)/handoff_$$view.log 2>&1 || \
+	        { tail -20 $(FLOW_RESULTS)/handoff_$$view.log; exit 1; }; \
 	done
+	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_HANDOFF)/$(FLOW_TOP).odb
+	cp $(FLOW_RESULTS)/6_final.def $(FLOW_HANDOFF)/$(FLOW_TOP).def
 	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_HANDOFF)/$(FLOW_TOP).gds
 	cp $(FLOW_RESULTS)/6_final.spef $(FLOW_HANDOFF)/$(FLOW_TOP).spef
 	@ls -l $(FLOW_HANDOFF)

@@ -1,9 +1,11 @@
-# Hand-off views of the final layout into HANDOFF_DIR: the timing view of HANDOFF_CORNER (slow or fast), and with the
-# slow corner also the abstract, the netlist and the constraints
+# Hand-off views of the final layout, one kind a session (HANDOFF_VIEW): the timing view of the slow or fast corner,
+# with the slow one also the abstract and the netlist, or the constraints of one mode (func, shift or capture)
 
-# One corner a session: with both loaded, the fast view takes the slow corner's clock-to-output
-set view_corner $::env(HANDOFF_CORNER)
-set flow_corners [list $view_corner]
+# One corner a session for a timing view: with both loaded, the fast view takes the slow corner's clock-to-output
+set view $::env(HANDOFF_VIEW)
+if {$view in {slow fast}} {
+    set flow_corners [list $view]
+}
 source $::env(FLOW_DIR)/setup.tcl
 set folder $::env(HANDOFF_DIR)
 set top $::env(DESIGN_TOP)
@@ -11,18 +13,31 @@ set top $::env(DESIGN_TOP)
 read_db $results/6_final.odb
 set ::clock_tree_built 1
 
-# The views' constraints lack set_driving_cell, which the model would otherwise count into every arc from a port
-read_sdc $folder/$top.views.sdc
-set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
-read_spef $results/6_final.spef
+if {$view in {slow fast}} {
+    # The model's constraints lack set_driving_cell, which the model would otherwise count into every arc from a port
+    read_sdc $::env(HANDOFF_SDC)
+    set_propagated_clock [all_clocks]
+    source $platform/setRC.tcl
+    read_spef $results/6_final.spef
 
-set tag [dict get {slow ss fast ff} $view_corner]
-write_timing_model -library_name ${top}_$tag $folder/${top}_$tag.lib
+    set tag [dict get {slow ss fast ff} $view]
+    write_timing_model -library_name ${top}_$tag $folder/${top}_$tag.lib
+} else {
+    # A mode's constraints as the timer reads them on this layout, at both corners. The port budgets then name the
+    # register at the mean clock arrival, and the file no longer sources the sign-off helper. The parasitics come
+    # first, so that the register is chosen on extracted wires.
+    source $platform/setRC.tcl
+    read_spef $results/6_final.spef
+    read_sdc $::env(HANDOFF_SDC)
+    set_propagated_clock [all_clocks]
+    write_sdc -digits 4 $folder/$top.$view.sdc
+}
 
-# Abstract, netlist and constraints once, with the slow corner
-if {$view_corner eq "slow"} {
+# Abstract and netlist once, with the slow corner
+if {$view eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $folder/$top.lef
+
+    # Taps, fill and decaps carry no logic
     set physical {}
     foreach library [[ord::get_db] getLibs] {
         foreach master [$library getMasters] {
@@ -32,5 +47,4 @@ if {$view_corner eq "slow"} {
         }
     }
     write_verilog -remove_cells $physical $folder/$top.v
-    write_sdc $folder/$top.sdc
 }
