@@ -31,6 +31,15 @@ if {$view in {slow fast}} {
     read_sdc $::env(HANDOFF_SDC)
     set_propagated_clock [all_clocks]
     write_sdc -digits 4 $folder/$top.$view.sdc
+
+    # The writer names the slow library in each set_driving_cell, which a session of the fast corner lacks. The
+    # cell name alone finds the driver at either corner.
+    set file [open $folder/$top.$view.sdc]
+    set text [read $file]
+    close $file
+    set file [open $folder/$top.$view.sdc w]
+    puts -nonewline $file [regsub -all -line {^(set_driving_cell) -library \S+} $text {\1}]
+    close $file
 }
 
 # Abstract and netlist once, with the slow corner
