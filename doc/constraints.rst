@@ -155,7 +155,9 @@ argument from the structure of the logic. Where nothing covers a guarantee, the 
        at least one cycle in test mode.
      - Indirect only: the scan shift check of ``make checks`` shifts every chain, ring flops included, after
        the functional clocks have run in test mode, which needs the status at 0. No bench asserts that the
-       status stays 0 through shift and capture, and none stops ``ring_clk`` before test mode.
+       status stays 0 through shift and capture, and none stops ``ring_clk`` before test mode. No RTL run
+       sees the ring's clock in test mode at all: mutant 20 of the second draw (mut-2), the ring mux's scan
+       gate enable stuck at 0, survives.
    * - E13
      - shift
      - Functional ports and resets (inputs and outputs): max 4 ns, no hold check.
