@@ -223,3 +223,9 @@ counterexample), in 12 minutes 21 s.
 
 ci-12 is ``.ci/run`` from a clean clone of commit 2e43c8b with an empty HOME: it passed in 46 minutes, beside the
 review draw mut-2 and model-4. The commits after it change records and the README only.
+
+views-1 reads the views that ``make handoff`` wrote from flow-11's final database back in OpenROAD, with the
+block as a macro in a wrapper, and compares port arcs with the block's own timing (``handoff_views.rst``).
+cap-rtl and cap-netlist are a debug copy of the capture run that counts each controller's pulses, on the RTL and
+on flow-11's routed netlist, and gs-3 is ``signoff run --only gatesim -j 3`` on flow-11's netlists: 22 of 22 in
+676 s (``capture_simulation.rst``).

@@ -1,0 +1,170 @@
+Reading the hand-off views
+==========================
+
+Run views-1 reads the views that ``make handoff`` wrote from flow-11's final database (the layout of commit
+3dfe69d), as chip integration would read them, and sets a few port arcs of the timing views beside the block's
+own timing of the same paths. ``runs/handoff_views.tcl`` generated every figure here, in OpenROAD sessions of three
+threads:
+
+.. code-block:: sh
+
+   views="VIEWS=build/flow/handoff OUT=build/handoff_views"
+   for corner in ss ff; do
+     for session in block wrapper; do
+       env $views CORNER=$corner SESSION=$session openroad -exit -no_init -threads 3 runs/handoff_views.tcl
+     done
+     for mode in func shift capture; do
+       env $views CORNER=$corner SESSION=mode MODE=$mode openroad -exit -no_init -threads 3 runs/handoff_views.tcl
+     done
+   done
+   for mode in func shift capture; do
+     env $views CORNER=ss SESSION=mode MODE=$mode MODE_SDC=constraints/poolet_rxe.$mode.sdc \
+       openroad -exit -no_init -threads 3 runs/handoff_views.tcl
+   done
+
+The ``wrapper`` session is the integrator's: the kit's technology LEF, the block's LEF and the Liberty of one
+corner, and a wrapper of one ``poolet_rxe`` instance whose ports go straight to its own. The ``block`` session
+times the block alone from the hand-off netlist, its SPEF and its functional SDC, with the kit's cells and SRAM
+views of the same corner. Setup is read at SS and hold at FF, as sign-off reads them.
+
+What make handoff wrote
+-----------------------
+
+``make handoff`` rebuilt the hand-off folder in about a minute. It holds the routed database and its DEF, the GDS,
+the LEF, the Liberty at SS and FF, the netlist without fill, taps and decaps, the SPEF, and one SDC for each of
+func, shift and capture. Each SDC is the committed one as the timer reads it on this layout at both corners, so its
+port budgets name the register at the mean clock arrival and it needs no helper from the sign-off installation. The
+written SDCs carry no comments. The reason for each exception is in ``constraints/`` and in *Poolet-RXE timing
+exceptions*.
+
+The abstract and the timing view agree. The LEF macro is 165.456 x 248.130 um with 2,455 pins, the 2,453 signal
+pins of the Liberty cell and the two supplies on M9, and every name and direction matches at both corners. The
+signal pins lie on M4 and M6 on the west (993 and 198) and east edges (967 and 191), and on M5 and M7 on the
+north (19 and 17) and south edges (37 and 31). The wrapper linked and timed in a fresh session at each corner.
+
+Port arcs against the block's own timing
+----------------------------------------
+
+Slack in ps. "block" is the block's own timing with the hand-off SDC, first without and then with its port drivers
+(``set_driving_cell BUFx4``). "view, aligned" clocks the block's pin at the same time as the outside registers.
+"view, balanced" clocks the outside registers later by the view's own insertion delay, the ``max_clock_tree_path``
+of the clock pin at a sharp edge: 230.4 ps on ``core_clk`` and 206.3 ps on ``link_clk`` at SS, 144.9 and 131.6 ps
+at FF. The last column is the balanced view less the block without drivers.
+
+========================  ====  ========  =========  ========  ========  ========  =========
+port                      dir   check     block      block     view      view      view less
+                                          no driver  driver    aligned   balanced  block
+========================  ====  ========  =========  ========  ========  ========  =========
+``fab_in_data[458]``      in    setup SS  +87.7      +63.4     +313.9    +83.5     -4.2
+``fab_out_ready``         in    setup SS  +58.9      +47.7     +284.7    +54.3     -4.6
+``d2d_rx_header[30]``     in    setup SS  +220.4     +206.7    +422.8    +216.5    -3.9
+``d2d_tx_credit``         in    setup SS  +275.9     +265.7    +478.1    +271.8    -4.1
+``fab_out_data[250]``     out   setup SS  +76.2      +76.2     -125.4    +105.0    +28.8
+``fab_in_ready``          out   setup SS  +129.5     +129.5    -74.8     +155.6    +26.1
+``d2d_tx_payload[308]``   out   setup SS  +164.5     +164.5    -17.0     +189.3    +24.8
+``d2d_rx_credit``         out   setup SS  +180.1     +180.1    -2.2      +204.1    +24.0
+``fab_in_data[458]``      in    hold FF   +62.6      +68.8     -61.6     +83.4     +20.8
+``fab_out_ready``         in    hold FF   +28.2      +29.9     -98.8     +46.2     +18.0
+``d2d_rx_header[30]``     in    hold FF   +43.1      +46.1     -70.5     +61.1     +18.0
+``d2d_tx_credit``         in    hold FF   +18.4      +20.2     -95.2     +36.4     +18.0
+``fab_out_data[250]``     out   hold FF   +118.6     +118.6    +256.1    +111.2    -7.4
+``fab_in_ready``          out   hold FF   +90.5      +90.5     +226.7    +81.7     -8.8
+``d2d_tx_payload[308]``   out   hold FF   +102.5     +102.5    +226.8    +95.3     -7.2
+``d2d_rx_credit``         out   hold FF   +92.9      +92.9     +216.7    +85.1     -7.8
+========================  ====  ========  =========  ========  ========  ========  =========
+
+Two lines of the printout, for the worst output at SS::
+
+    BLOCK ss fab_out_data[250]    max origin   206.2 undriven    76.2 driven    76.2
+        u_fabric_out.fab_out_data[250]$_DFFE_PP_/QN -> fab_out_data[250]
+    WRAPPER ss fab_out_data[250]    max aligned  -125.4 balanced   105.0 (insertion 230.38)
+
+None of the eight paths passes through an SRAM. They start or end at flops at the edges, so these figures do not
+rest on the SRAMs' typical-only views. Other arcs of the views do: the minimum period of ``core_clk`` (648.4 ps at
+SS) and ``link_clk`` (585.3 ps) is set by the worst path inside, and paths into and out of the SRAMs take their
+typical view with a 10% derate. Those figures are estimates.
+
+Why they differ
+---------------
+
+The block's budgets count from the clock at its registers, not at its pins. Its SDC takes each budget against the
+register whose clock arrives nearest the mean of its domain (226.2 ps after the ``core_clk`` pin and 202.3 ps
+after ``link_clk`` at SS), as sign-off does. A Liberty arc counts from the block's clock pin and holds the clock
+tree inside it. So a chip that clocks the block's pin at the same time as the neighbouring registers gains the
+whole insertion delay on every input and loses it on every output: at SS the outputs then miss by up to 125.4 ps
+(``fab_out_data[250]``), and at FF the inputs miss hold by up to 98.8 ps (``fab_out_ready``). The chip's tree must
+be balanced to the block's sinks, which is what the view's clock-tree arcs are for. The balanced column does that
+with one figure a clock.
+
+Balanced, the view and the block agree to within 5 ps on inputs at SS. The view's insertion is its latest sink
+(230.4 ps against the block's mean register at 226.2 ps), so its inputs read 4 ps worse. On outputs at SS the view
+reads 24 to 29 ps better. The block times an output's budget against the early, derated arrival at its mean
+register (206.2 ps on ``core_clk``, against 226.2 ps late), while the wrapper's outside clock has no derate. Those
+20 ps and the 4 ps between the view's latest sink and the mean register make 24 ps, and the core outputs read 2 to
+5 ps more, which we did not trace. At FF the same effect runs the other way: the inputs' hold reads 18 to 21 ps
+better in the view (144.9 ps against the early mean arrival of 124.5 ps on ``core_clk``), and the outputs' 7 to 9
+ps worse, where the insertion figures alone give 10 to 12 ps. A chip that times the block from these views must add
+its own OCV on the block's clock pins.
+
+The port drivers are the other difference. The views are written without ``set_driving_cell``, so an arc counts
+from a sharp edge at the pin. With the driver the block's inputs lose 10 to 24 ps of setup at SS and gain 2 to 6 ps
+of hold at FF, and the outputs do not move. At chip level the real driver takes its place.
+
+Notes
+-----
+
+- The timing views are of functional mode. The scan ports appear only as the functional constraints leave them:
+  ``dft_scan_in``, ``dft_trigger`` and the resets have setup arcs and no hold arcs, ``dft_scan_out`` has arcs on
+  ``core_clk``, and ``scan_clk`` and ``dft_test_mode`` have none. Test-mode timing at chip level needs the netlist,
+  SPEF and the shift and capture SDCs.
+- The layout tool warned, in writing each view, that the model leaves out exceptions with ``-through`` or
+  ``-to``. Of the functional exceptions, only the bounds to ``dft_scan_out`` and the crossings between clocks have
+  ``-to``. The crossings lie inside the block and make no port arc, so only the ``dft_scan_out`` arcs are timed as
+  plain paths, which is tighter than the SDC.
+- The GDS holds the twenty SRAMs as empty outlines under the kit's names. The routed database is the layout
+  tool's own (``tools/README.rst``), so other tools open the DEF.
+
+The constraints of each mode
+----------------------------
+
+The ``mode`` session of the same script reads one hand-off SDC with the hand-off netlist and SPEF, and prints
+the worst slack and what ``check_setup`` reports. At the first try every SDC stopped at FF with STA-0115: the
+writer had named the slow library in each ``set_driving_cell``, which a session of the fast corner does not load.
+``flow/handoff.tcl`` now takes the library name out, and the views were built again (in 62 s), with LEF, Liberty
+and netlist the same size to the byte.
+
+=======  ======  ===================================  =========  =========  ===================================
+mode     corner  clocks                               setup      hold       ``check_setup``
+=======  ======  ===================================  =========  =========  ===================================
+func     SS      ``core_clk``, ``link_clk``,          +30.8      +14.2      36 inputs and 32 outputs without
+                 ``ring_clk``                                               a budget, 9 unclocked pins, 40
+                                                                            unconstrained endpoints
+func     FF      as above                             +163.3     +10.2      as above
+shift    SS      ``scan_clk``                         +3,290.7   +23.7      1,209 inputs and 1,173 outputs
+                                                                            without a budget, 27 unclocked
+                                                                            pins, 1,210 unconstrained
+                                                                            endpoints
+shift    FF      as above                             +3,634.0   +10.2      as above
+capture  SS      ``core_clk``, ``link_clk``,          +30.8      +23.7      1,242 inputs and 1,205 outputs
+                 ``scan_clk``                                               without a budget, 21,601 register
+                                                                            pins with two clocks, 3 unclocked
+                                                                            pins, 1,222 unconstrained
+                                                                            endpoints
+capture  FF      as above                             +180.1     +10.2      as above
+=======  ======  ===================================  =========  =========  ===================================
+
+Read the same way at SS, each committed SDC gave the same worst setup slack and the same ``check_setup`` report
+to the line. Functional hold differed by 0.5 ps (+13.7 ps committed), since the committed SDC picks its port
+reference registers with one corner loaded and the hand-off SDC with both. The ``check_setup`` items are those
+of the committed constraints: ports that the mode bounds with ``set_max_delay`` alone, the scan inputs of the
+chains' first flops, and the clock multiplexers' flops that a mode leaves without a clock. In capture the timer
+carries ``scan_clk`` through the closed scan-side gates to the core and link flops as well. These are the flow's
+parasitics, not sign-off's own extraction, so the slack differs from whole-5's by a few ps (+34.3 ps setup,
++10.1 ps hold there).
+
+Not checked
+-----------
+
+Only the eight ports in the table were compared, setup at SS and hold at FF. The ring and scan ports were not
+compared. The views were not read by a top-level clock tree builder, so whether it honours the clock-tree arcs is
+not known.
