@@ -4,8 +4,11 @@ Poolet-RXE integration notes
 
 Poolet-RXE is one hardened block, ``poolet_rxe``, placed four times on each die, once per die-to-die link. Its
 west edge faces the render backend's L2 fabric, about a millimetre away, and its east edge abuts the
-die-to-die adapter. The ports, encodings and registers are in *Poolet-RXE interface*, and the sizes and
-budgets in *Poolet-RXE specification*.
+die-to-die adapter. The ports, encodings and registers are in *Poolet-RXE interface*, the sizes and budgets in
+*Poolet-RXE specification*, and every timing exception with its reason in *Poolet-RXE timing exceptions*.
+
+The block is not signed off. Its last whole sign-off run (whole-5, on the layout of commit 3dfe69d) ended
+open on one item, the arriving throughput (section Open items). Figures below name the run that gave them.
 
 Clocks
 ======
@@ -19,11 +22,66 @@ Clock         Frequency  Source              Pin    Notes
 ``scan_clk``  100 MHz    test controller     south  used in test mode only, and may be stopped otherwise
 ============  =========  ==================  =====  ======================================================
 
-The port budgets are taken against the clock at the block's pin. The block's own insertion delay, at most
-380 ps from the pin through its clock controller to every flop and SRAM pin, is inside those budgets, so the
-chip balances its trees to the block's clock pins and no further. The budgets are 300 ps in and out on the
-west edge (core), 220 ps maximum and 25 ps minimum on the east edge (link), 1.8 ns on the north edge (ring)
-and 4 ns on the south edge (scan).
+Port budgets count from the clock at the block's registers, not at its clock pins. Each budget is taken against
+the register whose clock arrives nearest the mean of its domain, so the chip must balance its clock tree to the
+block's sinks, with the block's insertion delay as part of its own tree. The timing views carry that delay as
+the clock pins' clock-tree arcs (at a sharp edge, 198.6 to 230.4 ps on ``core_clk`` and 177.9 to 206.3 ps on
+``link_clk`` at SS, 126.1 to 144.9 ps and 111.5 to 131.6 ps at FF). A chip that instead clocks the block's pins
+at the same time as the neighbouring registers misses setup on the block's outputs by up to 125 ps at SS and hold
+on its inputs by up to 99 ps at FF (views-1, ``runs/handoff_views.rst``).
+
+Insertion delay and skew
+------------------------
+
+Insertion runs from the clock port, through its controller, to the latest flop or SRAM clock pin, and skew is the
+spread between the earliest and the latest. Both are at SS from the project's clock-tree check on the routed
+layout, with the port driven as the constraints drive it. The specification allows 380 ps and 60 ps.
+
+=======  =========================  =========  ========  ================================  =========
+Mode     Clock                      Insertion  Skew      Sinks                             Run
+                                    (ps)       (ps)
+=======  =========================  =========  ========  ================================  =========
+func     ``core_clk``               274.1      22.4      15,269 flops, 20 SRAM clock pins  checks-11
+func     ``link_clk``               251.2      27.3      6,310 flops, 16 SRAM clock pins   checks-11
+func     ``ring_clk``               186.0      2.1       92 flops                          checks-11
+capture  ``core_clk``               274.1      22.4      as in func                        checks-11
+capture  ``link_clk``               251.2      27.3      as in func                        checks-11
+capture  ``scan_clk`` (ring flops)  297.8      2.1       92 flops                          checks-11
+shift    ``scan_clk`` (every sink)  not yet    not yet   every flop and SRAM
+                                    measured   measured
+=======  =========================  =========  ========  ================================  =========
+
+In capture each fast domain runs on its own clock behind the same controller and tree as in functional mode,
+so the figures are the same. The limits bind in functional and capture mode. In shift, ``scan_clk`` reaches every
+flop and SRAM through all three muxes, and its tree is held to the 10 ns period and to hold alone.
+
+Ports and budgets
+=================
+
+Every input goes into a flop at its edge, except ``fab_out_ready``, which drives the load enable of the
+``fab_out_`` registers within the cycle, and every output comes from a flop. Budgets are external delays in ps,
+maximum and minimum, against the port's clock at the block's registers (section Clocks). The west, east and north
+budgets apply in functional mode, the south ones in shift and capture.
+
+=====  ===========================================  ========  ==========  ======  =====
+Edge   Ports                                        Clock     Budget      Layers  Pins
+                                                              max / min
+=====  ===========================================  ========  ==========  ======  =====
+west   ``fab_in_`` in the north half, ``fab_out_``  core      300 / 0     M4, M6  1,191
+       in the south half, ``fab_snoop_``,
+       ``core_clk`` and ``core_rst_n`` at the
+       middle
+east   ``d2d_tx_`` in the north half, ``d2d_rx_``   link      220 / 25    M4, M6  1,158
+       in the south half, ``link_clk`` and
+       ``link_rst_n`` at the middle
+north  ``cfg_``, ``ring_clk``, ``ring_rst_n``       ring      1,800 / 0   M5, M7  36
+south  ``dft_``, ``scan_clk``                       scan      4,000 / 0   M5, M7  68
+=====  ===========================================  ========  ==========  ======  =====
+
+The pins on the west and east edges are ordered by the byte lane of the tile buffer that each bit feeds. The
+adapter abuts the block, so its pins follow the block's LEF order, or the gap between them needs a channel.
+Signals route on M1 to M7 inside the block, and M8 and M9 carry only its supply grid, so chip-level signals route
+around the block.
 
 Resets
 ======
@@ -33,10 +91,24 @@ through a two-flop bridge in its own domain. The clock must run while a reset is
 stay low for at least two cycles of its clock. There is no required order. At power-up all three may be
 released in any order and at any time, and the engine does not need its partner on the other die to leave
 reset with it, because the link session waits for both sides. Any one reset may be applied alone while the
-others run, with the outcomes given in *Poolet-RXE interface*, section Reset of one domain alone.
+others run:
 
-The reset values let traffic start with no ring access. To change ``OUT_TILE_LIMIT`` before the first tile,
-clear ``LINK_CTRL.enable`` first and set it again afterwards.
+================  =========================================================================================
+Reset alone       Effect
+================  =========================================================================================
+``core_rst_n``    The west edge closes and ring accesses to core registers get error responses. The link
+                  side keeps taking beats and returning their credits, drops them, and takes its session down,
+                  so the partner's goes down too. After the reset the core sweeps its metadata for 256 cycles
+                  before ``fab_in_ready`` rises.
+``link_rst_n``    The east edge stops. The west edge finishes or drops the tile in progress by its sector count
+                  and then holds ``fab_in_ready`` low, and a tile already started on ``fab_out_`` is finished.
+                  Tiles in flight both ways are lost.
+``ring_rst_n``    Only the ring node is reset. Traffic goes on with the configuration it had.
+================  =========================================================================================
+
+The details, and an access in the first cycle after each reset, are in *Poolet-RXE interface*, section Reset of
+one domain alone. The reset values let traffic start with no ring access. To change ``OUT_TILE_LIMIT`` before the
+first tile, clear ``LINK_CTRL.enable`` first and set it again afterwards.
 
 A restart of either engine of a link, for a reset, for ``LINK_CTRL.enable`` or for a partner restart, drops
 the tiles in flight in both directions without a RESEND. The restart shows in ``LINK_RESTARTS`` and in
@@ -54,9 +126,6 @@ Die-to-die adapter
 * The engine takes every beat and returns one ``d2d_rx_credit`` pulse one cycle after each beat, so the
   adapter may start with any number of credits toward the engine.
 * Beats cross in order, and none is lost or repeated once the link domain is running.
-
-The pins on the east edge are ordered by the byte lane of the tile buffer that each bit feeds. The adapter
-abuts the block, so its pins follow the block's LEF order, or the gap between them needs a channel.
 
 Partner engine
 ==============
@@ -81,8 +150,6 @@ L2 fabric
   ``CORE_CTRL.west_enable``, closes ``fab_in_`` only at a tile boundary where no accepted command still lacks
   sectors. A fabric that keeps sending the next command ahead of the last sectors of the tile before it must
   let one such boundary through, or the restart never proceeds.
-* ``fab_out_ready`` is not registered at the port. It drives the load enable of the ``fab_out_`` registers
-  within the cycle, so the fabric must meet its 300 ps input budget like any other west input.
 * A RESEND on ``fab_out_`` asks the fabric to send that tile again from its local copy. A command for the
   tile that the fabric sends on ``fab_in_`` at or after the edge at which the RESEND is first offered
   answers it, and the fabric must not send the tile again for that RESEND. The engine drops by itself every
@@ -102,64 +169,63 @@ unchanged, so the master sees its own request come back instead of a response. T
 an error response when the target domain is in reset, when the target does not answer within 64 ring
 cycles, and for an unmapped address.
 
-Scan and test
-=============
 
-The flow stitches 32 scan chains between ``dft_scan_in[31:0]`` and ``dft_scan_out[31:0]``. In test mode
-(``dft_test_mode`` high) each reset port drives its domain directly, and ``scan_clk`` clocks every flop and
-SRAM while ``dft_scan_en`` is high. Each clock controller is a glitch-free mux whose two sides hand over
-through synchronizers, one in each clock, so the test controller must keep to these rules:
+Modes and the tester
+====================
+
+The flow stitches 32 scan chains between ``dft_scan_in[31:0]`` and ``dft_scan_out[31:0]``. Two south ports set
+the mode:
+
+=======  =================  ===============  ===============================================================
+Mode     ``dft_test_mode``  ``dft_scan_en``  Clocks seen by flops and SRAMs
+=======  =================  ===============  ===============================================================
+func     0                  0                core, link and ring domains on their own clocks
+shift    1                  1                every flop and SRAM on ``scan_clk``
+capture  1                  0                core and link get two full-rate pulses per ``dft_trigger``
+                                             rising edge, ring flops capture on ``scan_clk``
+=======  =================  ===============  ===============================================================
+
+In test mode each reset port drives its domain directly, so the tester controls the resets. Each clock
+controller is a glitch-free mux whose two sides hand over through synchronizers, one in each clock, so the
+test controller must keep to these rules:
 
 * ``dft_test_mode`` changes only while ``scan_clk`` is low.
-* ``scan_clk`` keeps running in capture. Ring flops capture on it.
-* ``dft_trigger`` rises at least one ``scan_clk`` cycle after ``dft_scan_en`` falls.
-* ``dft_scan_en`` rises at least one ``scan_clk`` cycle after ``dft_trigger`` rises.
-* ``core_clk`` and ``link_clk`` run at speed for the whole test.
+* ``core_clk`` and ``link_clk`` run at speed for the whole test, and ``scan_clk`` keeps running in capture.
+* After ``dft_test_mode`` rises, the first ``scan_clk`` edges do not reach the flops while the muxes hand
+  over. The ring's mux needs at least one ``ring_clk`` edge in test mode to see its functional side off, so
+  ``ring_clk`` must still run then. The scan shift check waits 12 ``scan_clk`` cycles before its first shift,
+  the first 8 with every functional clock running, and the tester should allow as many.
+* ``dft_trigger`` rises at least one ``scan_clk`` cycle after ``dft_scan_en`` falls, and ``dft_scan_en``
+  rises at least one ``scan_clk`` cycle after ``dft_trigger`` rises.
+* Functional inputs and the resets stay still while shifting and from the last shift cycle until the pulses
+  are over, and the functional outputs are not strobed in test mode.
 
 An at-speed capture then runs as follows:
 
 1. Shift with ``dft_scan_en`` high and ``scan_clk`` at up to 100 MHz.
 2. Lower ``dft_scan_en`` and wait at least one ``scan_clk`` cycle.
-3. Raise ``dft_trigger``. Each controller gives exactly two pulses at full rate on its domain, a few cycles
-   of its clock after the edge (about four link cycles in the testbench's capture run).
+3. Raise ``dft_trigger``. Each controller gives exactly two pulses at full rate on its domain, on the fourth
+   and fifth edges of its clock after the trigger (a synchronizer may add one edge on silicon).
 4. Wait at least one ``scan_clk`` cycle, raise ``dft_scan_en`` and shift out. ``dft_trigger`` must be low
    again before the next capture.
 
 A controller gives no pulse while ``dft_scan_en`` is high. The two controllers pulse with no fixed alignment,
 so paths between the core and link domains, and between the ring and either fast domain, are not captured
-at speed. The pattern generator must mask the flops that capture them.
+at speed. The pattern generator must mask the flops that capture them. The capture simulation on the RTL and on
+the routed netlist is in ``runs/capture_simulation.rst``.
 
 Power and IR drop
 =================
 
-The block's supply pins are on M9, and its grid runs on M8 and M9 over the whole outline. For IR analysis the
-SRAMs count 5 mW for each of the four 256x64 macros and 4 mW for each of the sixteen 128x64 macros, 84 mW in
-all. With the standard cells the block is planned at about 160 mW, about 0.23 A at 0.7 V. These are
-estimates until the workload run gives the activity.
+The block's supply pins, ``VDD`` and ``VSS``, are on M9, and its grid runs on M8 and M9 over the whole outline.
+The workload run gives 321.7 mW at TT, 236.6 mW of it in the SRAMs, about 0.46 A at 0.7 V (whole-5). The SRAM
+share rests on the kit's Liberty power and the specification's estimates of 5 mW for each 256x64 and 4 mW for
+each 128x64 macro, so the total is an estimate.
 
-The block meets its 3% static drop limit measured from its own M9 pins. The chip's grid adds its own drop
-down to those pins, so the chip must share its IR budget between the levels and hold the drop at the block's
-pins to what is left of the chip's limit after the block's 3%.
-
-Pins
-====
-
-=====  ===========================================  ======  =====
-Edge   Ports                                        Layers  Pins
-=====  ===========================================  ======  =====
-west   ``fab_in_`` in the north half, ``fab_out_``  M4, M6  1,191
-       in the south half, ``fab_snoop_``,
-       ``core_clk`` and ``core_rst_n`` at the
-       middle
-east   ``d2d_tx_`` in the north half, ``d2d_rx_``   M4, M6  1,158
-       in the south half, ``link_clk`` and
-       ``link_rst_n`` at the middle
-north  ``cfg_``, ``ring_clk``, ``ring_rst_n``       M5, M7  36
-south  ``dft_``, ``scan_clk``                       M5, M7  68
-=====  ===========================================  ======  =====
-
-Signals route on M1 to M7 inside the block, and M8 and M9 carry only its supply grid, so chip-level signals
-route around the block.
+The specification allows 3% of static drop in each rail. Fed ideally at its own M9 pins, the block drops 2.50% on
+VDD (17.5 mV) and 2.31% on VSS (16.2 mV) (whole-5). The chip's grid adds its own drop down to those pins, so the
+chip must share the IR budget between the levels: what reaches the block's pins may drop no more than the
+chip's limit less the block's 2.5%.
 
 Layout
 ======
@@ -167,3 +233,52 @@ Layout
 The GDS holds the twenty SRAMs as empty cells under the kit's names (``fakeram_256x64`` and
 ``fakeregfile_128x64``), with their outlines only. The memories' own layouts take their place at chip assembly,
 and the block's wires end on the SRAM pins as the kit's LEF draws them.
+
+Hand-off views
+==============
+
+``make handoff`` builds the views from the final layout into ``build/flow/handoff/``. From a clean clone it first
+runs the layout flow to GDS, and the views themselves take about a minute. Nothing in the folder is committed.
+
+=============================  =================================================================================
+File                           Contents
+=============================  =================================================================================
+``poolet_rxe.odb``             routed database of the layout tool (``tools/README.rst``)
+``poolet_rxe.def``             the same layout as DEF, for other tools
+``poolet_rxe.gds``             layout, SRAMs as empty outlines
+``poolet_rxe.lef``             abstract: outline, pins, obstructions on every layer in use
+``poolet_rxe_ss.lib``          timing view at SS (0.63 V, 100 C), functional mode
+``poolet_rxe_ff.lib``          timing view at FF, functional mode
+``poolet_rxe.v``               netlist, without fill, taps and decaps
+``poolet_rxe.spef``            extracted parasitics
+``poolet_rxe.func.sdc``        constraints of each mode as the timer reads them on this layout, with each port
+``poolet_rxe.shift.sdc``       budget named against its reference register, without comments (the reasons
+``poolet_rxe.capture.sdc``     stand in ``constraints/`` and *Poolet-RXE timing exceptions*)
+=============================  =================================================================================
+
+Each timing view is written in a session of its own corner, from the functional constraints without their port
+drivers, so that an arc counts from a sharp edge at the block's pin and the chip's own drivers take their place.
+The views cover functional mode only. Test-mode timing at chip level needs the netlist, the SPEF and the shift
+and capture SDCs. Paths into and out of the SRAMs rest on the kit's typical-only views with a 10% derate, so the
+views' internal figures, such as the minimum period, are estimates.
+
+Read back with the block as a macro in a fresh session (views-1), the LEF and the Liberty agree pin for pin. With
+the outside registers clocked later by the views' insertion delay, the port arcs match the block's own timing
+within 5 ps on inputs at SS, and read 24 to 29 ps better on outputs, because the block's own timing derates its
+clock tree and the views' insertion figure carries no derate. The chip must add its own OCV on the block's clock
+pins.
+
+Open items
+==========
+
+* The block is not signed off. whole-5 ended SIGNOFF OPEN on the arriving throughput, 998 sectors per 1,000 core
+  cycles against 1,000 at the 85 ns loop (997 to 1,000 over eight seeds).
+* LVS traced the GDS's metal to the pins, since the kit has no LVS deck, and DRC was run on 85 of the 425
+  windows of the die in each of two draws. The SRAMs' layouts meet the block's wires only at chip assembly.
+* Timing through the SRAMs, the power and the IR drop rest on typical-only SRAM views and on estimates.
+* Insertion delay and skew of ``scan_clk`` in shift are not yet measured.
+* Some timing exceptions rest on tester rules or on indirect tests only, as the cover column of *Poolet-RXE
+  timing exceptions* lists: the held functional ports and resets in capture, the ring mux's status in test
+  mode, and the masking of the crossing flops in capture.
+* The views were not read by a chip-level clock tree builder, so whether it honours their clock-tree arcs is not
+  known.
