@@ -75,7 +75,8 @@ argument from the structure of the logic. Where nothing covers a guarantee, the 
      - func
      - ``dft_scan_out``: max 4 ns, no hold check.
      - Chain-end flops on their own clock. Read by the tester only in shift.
-     - Tester strobes the scan outputs only in shift, where E13 times them on ``scan_clk``.
+     - Tester strobes the scan outputs only in shift, whose constraints time them against ``scan_clk`` with
+       the south budget.
      - Scan shift check of ``make checks`` (every chain flushed on the routed netlist). No functional cover
        is needed.
    * - E6
