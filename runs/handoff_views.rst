@@ -33,7 +33,7 @@ What make handoff wrote
 ``make handoff`` rebuilt the hand-off folder in about a minute. It holds the routed database and its DEF, the GDS,
 the LEF, the Liberty at SS and FF, the netlist without fill, taps and decaps, the SPEF, and one SDC for each of
 func, shift and capture. Each SDC is the committed one as the timer reads it on this layout at both corners, so its
-port budgets name the register at the mean clock arrival and it needs no helper from the sign-off installation. The
+port budgets name the register at the mean clock arrival and it needs none of sign-off's SDC procedures. The
 written SDCs carry no comments. The reason for each exception is in ``constraints/`` and in *Poolet-RXE timing
 exceptions*.
 
