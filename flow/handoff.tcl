@@ -24,8 +24,8 @@ if {$view in {slow fast}} {
     write_timing_model -library_name ${top}_$tag $folder/${top}_$tag.lib
 } else {
     # A mode's constraints as the timer reads them on this layout, at both corners. The port budgets then name the
-    # register at the mean clock arrival, and the file no longer sources sign-off's SDC procedures. The parasitics come
-    # first, so that the register is chosen on extracted wires.
+    # register at the mean clock arrival, and the file no longer sources sign-off's SDC procedures. The parasitics
+    # come first, so that the register is chosen on extracted wires.
     source $platform/setRC.tcl
     read_spef $results/6_final.spef
     read_sdc $::env(HANDOFF_SDC)
