@@ -154,11 +154,12 @@ argument from the structure of the logic. Where nothing covers a guarantee, the 
      - In test mode the ring mux's functional gate enable is 0, so its status flop ``func_on`` falls on the
        first ``ring_clk`` edge after ``dft_test_mode`` rises and stays low. This needs ``ring_clk`` to run for
        at least one cycle in test mode.
-     - Indirect only: the scan shift check of ``make checks`` shifts every chain, ring flops included, after
-       the functional clocks have run in test mode, which needs the status at 0. No bench asserts that the
-       status stays 0 through shift and capture, and none stops ``ring_clk`` before test mode. No RTL run
-       sees the ring's clock in test mode at all: mutant 20 of the second draw (mut-2), the ring mux's scan
-       gate enable stuck at 0, survives.
+     - Unit bench ``ring_clock_mux_tb`` (``make unit``), the mux wired as the ring wires it: "functional status
+       ... at the scan-side synchronizer" fires if the status is not 0 at any ``scan_clk`` or ``ring_clk``
+       edge from the first ring edge in test mode on, over twelve entries at random phases, and every scan
+       edge and no ring edge reaches the output. Seen to fail with ``+broken_request``. The scan shift check
+       of ``make checks`` also shifts the ring flops after the clocks have run in test mode. No bench stops
+       ``ring_clk`` before test mode.
    * - E13
      - shift
      - Functional ports and resets (inputs and outputs): max 4 ns, no hold check.

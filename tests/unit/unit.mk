@@ -1,7 +1,7 @@
 # Unit testbenches, each built and run in Verilator under build/unit/
 
 UNIT_BUILD := $(BUILD)/unit
-UNIT_BENCHES := coherence_tb occ_tb reg_ring_tb count_crossing_tb \
+UNIT_BENCHES := coherence_tb occ_tb ring_clock_mux_tb reg_ring_tb count_crossing_tb \
   fabric_in_tb fabric_out_tb flit_link_tb header_queue_tb link_session_tb tile_buffer_tb
 UNIT_SOURCES := rtl/rxe_pkg.sv $(filter-out rtl/rxe_pkg.sv,$(wildcard rtl/*.sv)) $(wildcard models/*.sv)
 UNIT_FLAGS := --binary --timing --assert -j 4 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style
