@@ -88,6 +88,62 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 add_shift_mode
 
+# Scan clock tree
+# scan_clk runs from the south edge to the scan side of the three clock multiplexers, a net that the functional
+# constraints hold at 0. Its tree is built in shift mode, where the scan side of every multiplexer is open, so the
+# branches into the core, link and ring controllers are balanced by what lies behind each multiplexer and not at the
+# multiplexers' own pins. The port buffer and earlier repair buffers on the net go first, or the tree builder would
+# take them for its sinks.
+proc buffers_behind {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+        lappend found $inst {*}[buffers_behind [[$inst findITerm Y] getNet]]
+    }
+    return $found
+}
+
+set scan_buffers [lmap inst [buffers_behind [[$block findBTerm scan_clk] getNet]] { $inst getName }]
+if {[llength $scan_buffers]} {
+    remove_buffers {*}$scan_buffers
+}
+set scan_net [[$block findBTerm scan_clk] getNet]
+
+# The tree builder would also resize the functional trees behind the multiplexers to balance scan_clk (core skew went
+# from 22 to 36 ps in run flow-12a), so every cell of those trees is held while it runs.
+set functional_tree {}
+foreach inst [$block getInsts] {
+    if {[regexp {^(SDF|DFF|DLL|DHL|TAP|FILL|DECAP)} [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+        if {[llength $pin] && [llength [get_property $pin clocks]]} {
+            lappend functional_tree [$inst getName]
+            break
+        }
+    }
+}
+set_dont_touch $functional_tree
+
+estimate_parasitics -placement
+set_mode shift
+clock_tree_synthesis -clk_nets [list [$scan_net getName]] -root_buf BUFx12_ASAP7_75t_SL \
+    -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} {*}$cts_options
+set_mode func
+unset_dont_touch $functional_tree
+
+# The functional constraints hold scan_clk at 0, so later repairs see the tree's nets as long signal nets and would
+# buffer them again. Its cells and nets are kept as built.
+set scan_tree [buffers_behind $scan_net]
+if {![llength $scan_tree]} {
+    error "no tree was built on scan_clk"
+}
+set_dont_touch [lmap inst $scan_tree { $inst getName }]
+set_dont_touch [concat [$scan_net getName] [lmap inst $scan_tree { [[$inst findITerm Y] getNet] getName }]]
+puts "scan clock tree: [llength $scan_tree] buffers, [llength $scan_buffers] earlier buffers removed,\
+    [llength $functional_tree] cells of the functional trees held"
+
 # The hold margin covers the difference between the flow's estimates and sign-off's extraction (about 1 ps seen
 # on a scan path at the fast corner) and what routing takes off the padded paths
 estimate_parasitics -placement

@@ -8,7 +8,6 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 add_shift_mode
-source $::env(FLOW_DIR)/clock_slew.tcl
 
 # Each threshold flavour has its own implant, so every flavour brings its own fill
 set fillers {}

@@ -38,7 +38,7 @@ $(FLOW_STAMPS)/floorplan.sum: $(FLOW_RESULTS)/1_synth.v flow/floorplan.tcl flow/
 $(FLOW_STAMPS)/place.sum: $(FLOW_RESULTS)/2_floorplan.odb flow/place.tcl flow/scan.tcl $(FLOW_COMMON) FORCE ; $(stamp)
 $(FLOW_STAMPS)/cts.sum: $(FLOW_RESULTS)/3_place.odb flow/cts.tcl $(FLOW_COMMON) FORCE ; $(stamp)
 $(FLOW_STAMPS)/route.sum: $(FLOW_RESULTS)/4_cts.odb flow/global_route.tcl flow/routing_layers.tcl flow/detail_route.tcl $(FLOW_COMMON) FORCE ; $(stamp)
-$(FLOW_STAMPS)/final.sum: $(FLOW_RESULTS)/5_route.odb flow/final.tcl flow/clock_slew.tcl flow/gds.py $(FLOW_COMMON) FORCE ; $(stamp)
+$(FLOW_STAMPS)/final.sum: $(FLOW_RESULTS)/5_route.odb flow/final.tcl flow/gds.py $(FLOW_COMMON) FORCE ; $(stamp)
 
 $(FLOW_RESULTS)/1_synth.v: $(FLOW_STAMPS)/synth.sum
 	$(SYNTH_RUN) $(abspath $@) $(FLOW_SDC) $(abspath $(FLOW_RTL)) > $(FLOW_RESULTS)/1_synth.log 2>&1 || { tail -20 $(FLOW_RESULTS)/1_synth.log; exit 1; }

@@ -13,6 +13,7 @@ set insertion_limit 380.0
 set mode_clocks {
     func {core_clk link_clk ring_clk}
     capture {core_clk link_clk scan_clk}
+    shift {scan_clk}
 }
 
 proc give_up {text} {
@@ -122,14 +123,14 @@ foreach sink $sinks {
     if {$path eq "NULL"} {
         give_up "no clock arrival at $name"
     }
-    set behind_controller 0
+    set controller ""
     foreach step [$path pins] {
         if {[regexp $merge_output [get_full_name $step]]} {
-            set behind_controller 1
+            regexp {core_occ|link_occ|ring_clock_mux} [get_full_name $step] controller
             break
         }
     }
-    if {!$behind_controller} {
+    if {$controller eq ""} {
         if {[regexp $in_controller $name]} {
             incr controller_flops
         } else {
@@ -137,7 +138,7 @@ foreach sink $sinks {
         }
         continue
     }
-    dict lappend arrivals $clock [list [expr {[$path arrival] * 1e12}] $name $cell]
+    dict lappend arrivals $clock [list [expr {[$path arrival] * 1e12}] $name $cell u_$controller]
 }
 
 set report [open $out/clock_tree_$mode.rpt w]
@@ -162,10 +163,20 @@ foreach clock [dict get $mode_clocks $mode] {
     }
     puts [format "  %s: %d flops and %d SRAM clock pins, earliest %.1f ps at %s, latest %.1f ps at %s" \
         $clock [expr {[llength $ordered] - $macros}] $macros $earliest $earliest_pin $latest $latest_pin]
+
+    # Branches of a clock that reaches its sinks through more than one controller (scan_clk in shift)
+    set branches [lsort -unique [lmap entry $ordered { lindex $entry 3 }]]
+    if {[llength $branches] > 1} {
+        foreach branch $branches {
+            set members [lsearch -all -inline -index 3 -exact $ordered $branch]
+            puts [format "  %s behind %s: %d sinks, earliest %.1f ps, latest %.1f ps" $clock $branch [llength $members] \
+                [lindex $members 0 0] [lindex $members end 0]]
+        }
+    }
     puts $report "\nclock $clock"
     foreach entry $ordered {
-        lassign $entry arrival pin cell
-        puts $report [format "%8.1f  %-20s %s" $arrival $cell $pin]
+        lassign $entry arrival pin cell branch
+        puts $report [format "%8.1f  %-20s %-18s %s" $arrival $cell $branch $pin]
     }
 }
 close $report

@@ -5,7 +5,7 @@ BUILD ?= build
 FLOW_RESULTS ?= build/flow
 CHECKS_OUT ?= $(BUILD)/checks
 CHECK_CASES ?= $(CHECKS_OUT)/cases
-CHECK_MODES := func capture
+CHECK_MODES := func capture shift
 
 .PHONY: checks check-clock-tree check-cells check-scan check-xprop-rtl check-xprop-netlist checks-cases
 
@@ -83,13 +83,14 @@ endef
 scan_case = bash tests/scan/run_scan.sh $(1) $(CHECK_CASES)/scan/$(basename $(notdir $(1)))
 cells_case = python3 scripts/check_cells.py $(1)
 xprop_case = $(MAKE) --no-print-directory -f $(CHECKS_MK) check-xprop-netlist XPROP_NETLIST=$(1) CHECKS_OUT=$(CHECK_CASES)/xprop
-clock_case = env CHECK_MODE=func FLOW_RESULTS=$(1) CHECK_OUT=$(1) openroad -exit -no_init -threads 4 scripts/check_clock_tree.tcl
+clock_case = env CHECK_MODE=$(2) FLOW_RESULTS=$(1) CHECK_OUT=$(1) openroad -exit -no_init -threads 4 scripts/check_clock_tree.tcl
 
 checks-cases:
 	@mkdir -p $(CHECK_CASES)/missing
 	python3 tests/cases/scan_netlists.py $(FLOW_RESULTS)/6_final.v $(CHECK_CASES)/scan
 	python3 tests/cases/cell_defs.py $(FLOW_RESULTS) $(CHECK_CASES)/cells
 	python3 tests/cases/clock_slow_leaf.py $(FLOW_RESULTS) $(CHECK_CASES)/clock_slow_leaf
+	python3 tests/cases/clock_slow_scan_branch.py $(FLOW_RESULTS) $(CHECK_CASES)/clock_slow_scan_branch
 	python3 tests/cases/xprop_netlist.py $(FLOW_RESULTS)/6_final.v $(CHECK_CASES)/xprop_open_ready.v
 	$(call expect_failure,scan_rewired_si,^CHECK scan_chains_traced [0-9]+ 32 FAIL,$(call scan_case,$(CHECK_CASES)/scan/rewired_si.v))
 	$(call expect_failure,scan_enable_cut,^CHECK scan_shift_chain_[0-9]+ none [0-9]+.* FAIL,$(call scan_case,$(CHECK_CASES)/scan/scan_enable_cut.v))
@@ -98,5 +99,6 @@ checks-cases:
 	$(call expect_failure,cells_small_core,^CHECK utilization_core_pct .* FAIL,$(call cells_case,$(CHECK_CASES)/cells/small_core))
 	$(call expect_failure,cells_missing,not_run - FAIL,$(call cells_case,$(CHECK_CASES)/missing))
 	$(call expect_failure,xprop_open_ready,^CHECK xprop_netlist fail pass FAIL,$(call xprop_case,$(CHECK_CASES)/xprop_open_ready.v))
-	$(call expect_failure,clock_missing,not_run - FAIL,$(call clock_case,$(CHECK_CASES)/missing))
-	$(call expect_failure,clock_slow_leaf,^CHECK skew_func_ring_clk .* FAIL,$(call clock_case,$(CHECK_CASES)/clock_slow_leaf))
+	$(call expect_failure,clock_missing,not_run - FAIL,$(call clock_case,$(CHECK_CASES)/missing,func))
+	$(call expect_failure,clock_slow_leaf,^CHECK skew_func_ring_clk .* FAIL,$(call clock_case,$(CHECK_CASES)/clock_slow_leaf,func))
+	$(call expect_failure,clock_slow_scan_branch,^CHECK skew_shift_scan_clk .* FAIL,$(call clock_case,$(CHECK_CASES)/clock_slow_scan_branch,shift))
