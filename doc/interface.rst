@@ -66,6 +66,22 @@ rise away from its clock's edge, or the release may come one cycle later. Output
 rising edge of their clock after the reset port falls. In test mode the bridges are bypassed and each reset
 port drives its domain directly.
 
+The table gives, for each reset, the first transfer that each port takes. Edges are the rising edges of the
+domain's own clock, counted from the one after the reset port rises. A transfer is registered on the edge that
+ends its cycle. In simulation without delays the counts are exact, and the testbench holds them to the edge.
+
+==============  ============================================  ==============================================
+Reset           Registered on edge 2 or earlier               Registered on edge 3, the first cycle
+==============  ============================================  ==============================================
+``core_rst_n``  a snoop is not taken                          a snoop is taken. ``fab_in_ready`` stays low
+                                                              until the restart ends (*Poolet-RXE
+                                                              specification*, section Core restart)
+``link_rst_n``  a beat is not taken and gets no credit        a beat is taken, and ``d2d_rx_credit`` is high
+                                                              for it on edge 4
+``ring_rst_n``  a word is not taken or forwarded              a word is taken, and one for another node
+                                                              leaves on ``cfg_out_`` on edge 4
+==============  ============================================  ==============================================
+
 West edge
 =========
 

@@ -232,6 +232,13 @@ arriving header queue offers no header without ``link_up``, and the packer sends
 without ``core_ready``. A reset of one side restarts the crossed counts, and the level falls before the
 invalid counts can reach this logic.
 
+The hold shows at the ports when the session leaves UP. Take the link edge on which the state register leaves
+UP as edge 1. The SYNC(0) of the QUIET entry is on ``d2d_tx_`` from edge 3, and ``link_up`` falls on edge 5,
+two link edges later. With the west edge at a tile boundary, ``fab_in_ready`` then falls on the fifth core
+edge after link edge 5: two synchronizer flops, the core's own ``link_up`` flop, the restart state and
+``west_open``, and ``fab_in_ready`` itself. The testbench clears ``LINK_CTRL.enable`` with the west edge idle and
+checks that core edge exactly.
+
 Resets and restart
 ==================
 
@@ -262,6 +269,15 @@ The core side restarts after a core reset and whenever ``link_up`` falls.
 
 A core reset alone starts at step 3, because the west logic is reset with it. Tiles that were in flight when
 a restart began are dropped without ``RESEND``, in both directions (decision D3).
+
+After a core reset alone every step takes a fixed number of core cycles. Counting core edges from the one after
+``core_rst_n`` rises, the domain leaves reset on edge 2, the west edge reports idle on edge 3, the restart
+clears on edge 4 and starts the sweep on edge 5, the sweep writes its 256 rows on edges 6 to 261, and
+``core_ready`` rises on edge 262. If the session has already spent its 256 cycles in QUIET by then, as it has
+after a core reset of 20 cycles, it enters LISTEN on the third link edge after core edge 262 (two synchronizer
+flops and the state register) and sends its SYNC(0) from the fifth (the SYNC request and the beat's stage
+register). So ``d2d_tx_`` shows that SYNC(0) from link edge 5 after core edge 262, and the testbench checks that
+edge exactly. A synchronizer on silicon can add one link cycle.
 
 Reset of one domain alone
 -------------------------
@@ -304,7 +320,8 @@ clock gates, and the two gate outputs meet in one OR cell, so the clock path hol
 through a synchronizer in this side's clock. In capture the functional side's request is high for exactly
 two functional cycles after each rising edge of ``dft_trigger``, which is synchronized into the functional
 clock by two flops, so the same gate that selects the clock also cuts the two pulses. No pulse starts while
-``dft_scan_en`` is high. ``ring_clk`` has the same mux, selected by ``dft_test_mode`` alone. In test mode
+``dft_scan_en`` is high. ``ring_clk`` has the same mux, selected by ``dft_test_mode`` alone. So in capture the ring
+node runs on ``scan_clk``, and it forwards a word for another node one ``scan_clk`` cycle after it registers it. In test mode
 each reset bridge passes its reset port straight through, so the tester controls resets.
 
 Because each side waits to see the other side off in its own clock, ``scan_clk`` must keep running in

@@ -252,6 +252,7 @@ module poolet_rxe_tb;
   logic [15:0] ring_rx_words[$];
   longint ring_rx_cycles[$];
   longint ring_tx_cycles[$];
+  bit ring_on_scan = 1'b0;
 
   // ------------------------------------------------------------------ reporting
 
@@ -899,7 +900,7 @@ module poolet_rxe_tb;
   always @(posedge ring_clk) begin
     ring_edge_ns = $realtime;
     #(0.5);
-    if (!finished) ring_cycle();
+    if (!finished && !ring_on_scan) ring_cycle();
   end
 
   function automatic logic [15:0] ring_header(logic [1:0] op, bit error, int node, logic [7:0] address);
@@ -1266,6 +1267,7 @@ module poolet_rxe_tb;
 
   task automatic test_latency();
     int count_before;
+    rxe_tile tile;
     measure_latency = 1'b1;
     for (int i = 0; i < 24; i++) begin
       count_before = engine.sent_tiles;
@@ -1283,6 +1285,17 @@ module poolet_rxe_tb;
     if (latency_out_samples != 24 || latency_in_samples != 24)
       fail($sformatf("latency samples %0d out, %0d in, expected 24 each", latency_out_samples, latency_in_samples));
     wait_quiet(2000.0, "latency");
+
+    // Four-sector tiles with a gap of 16 cycles on fab_in after their second or third sector: the packer reads
+    // each sector only once its write count has crossed, so the payload matches whatever the gap
+    for (int after = 2; after <= 3; after++) begin
+      tile = make_tile(32'h0000_1700 + 32'(after) * 32'd480, 4);
+      send_out(tile);
+      for (int i = 0; i < 2000 && !(west_lacking.size() > 0 && west_lacking[0] == tile && tile.received >= after - 1); i++)
+        wait_core(1);
+      west_gap = 16;
+      wait_quiet(2000.0, "sectors with a gap");
+    end
   endtask
 
   // ------------------------------------------------------------------ same tile
@@ -1460,6 +1473,23 @@ module poolet_rxe_tb;
     wait_quiet(3000.0, "RESEND behind a held transfer");
     if (fab_out_resends != resends) fail("held transfer: a RESEND went out after a command for its tile");
 
+    // An arriving tile whose first transfer waits behind a held transfer keeps its command when our command for
+    // the tile is taken, which drops RESENDs only. Its header has left, so whether it is delivered is free, but
+    // none of its sectors may come without it.
+    out_ready_hold = 1'b1;
+    arriving = make_tile(32'h0010_33a0, 1);
+    send_in(arriving);
+    for (int i = 0; i < 3000 && !(seen_out_valid && seen_out_cmd[31:0] == arriving.fields.tile); i++) wait_core(1);
+    behind = make_tile(32'h0010_33c0, 2);
+    send_in(behind);
+    wait_link(80);
+    tile = make_tile(behind.fields.tile, 1);
+    send_out(tile);
+    wait_accepted(tile, "arriving tile behind a held transfer");
+    wait_core(4);
+    out_ready_hold = 1'b0;
+    wait_quiet(3000.0, "arriving tile behind a held transfer");
+
     ring_expect_range(REG_RESENDS, engine.resend_count, "RESENDS");
     ring_expect_range(REG_SNOOP_HITS, engine.snoop_hits, "SNOOP_HITS");
     ring_expect(REG_OWNERSHIP_ERRORS, 16'd0, "OWNERSHIP_ERRORS");
@@ -1617,6 +1647,34 @@ module poolet_rxe_tb;
       if (aliases[i].started_ns == 0.0)
         fail($sformatf("alias in the write buffer: %s, version 0, was not delivered", fields_text(aliases[i].fields)));
     ring_expect(REG_STALE_DROPS, 16'd0, "STALE_DROPS after the alias");
+
+    // A full command queue: OUT_TILE_LIMIT 1 and the partner's acknowledgements held keep 14 commands waiting,
+    // so the queue fills to its last entry. Once all are acknowledged, the partner sends each tile back, and each
+    // is delivered, since no copy of ours is left in the queue or in flight.
+    ring_write(REG_OUT_TILE_LIMIT, 16'd1);
+    out_tile_limit = 1;
+    partner.hold_acks = 1'b1;
+    stream.delete();
+    for (int i = 0; i < 14; i++) begin
+      stream.push_back(make_tile(32'h0000_4600 + 32'(i) * 32'd1920, 0));
+      send_out(stream[i]);
+    end
+    for (int i = 0; i < 2000 && !(west_lacking.size() == 0 && fabric_queue.size() == 0 && !seen_in_ready); i++) wait_core(1);
+    wait_core(40);
+    out_tile_limit = engine_tiles;
+    ring_write(REG_OUT_TILE_LIMIT, 16'(engine_tiles));
+    partner.hold_acks = 1'b0;
+    wait_quiet(6000.0, "full command queue");
+    aliases.delete();
+    foreach (stream[i]) begin
+      aliases.push_back(make_tile(stream[i].fields.tile, 1));
+      send_in(aliases[i]);
+    end
+    wait_quiet(6000.0, "tiles sent back after a full command queue");
+    foreach (aliases[i])
+      if (aliases[i].started_ns == 0.0)
+        fail($sformatf("tile sent back after a full command queue: %s was not delivered", fields_text(aliases[i].fields)));
+    ring_expect(REG_OWNERSHIP_ERRORS, 16'd0, "OWNERSHIP_ERRORS after the full command queue");
   endtask
 
   // ------------------------------------------------------------------ resets
@@ -1636,6 +1694,71 @@ module poolet_rxe_tb;
       @(posedge core_clk);
       #(0.05);
       if (fab_in_ready !== 1'b0) fail("fab_in_ready high in the first cycle after the core reset");
+    end
+  end
+
+  // A beat registered on the second link edge after link_rst_n rises is still in reset and gets no credit;
+  // the next one, in the first cycle, is taken (rx_first_beat).
+  always @(posedge link_clk) begin
+    #(0.15);
+    if (rx_first_beat && link_rst_n && link_since_release == 1) begin
+      d2d_rx_valid <= 1'b1;
+      d2d_rx_header <= make_header(KIND_TILE, 1'b1, 1'b0, 7, 7, 1'b1, 8'd0, make_fields(32'h0010_7779, 1, 0, 0));
+      d2d_rx_payload <= random.sector();
+    end
+  end
+
+  // The same for the ring: a frame for another node registered in reset or on the second ring edge after
+  // ring_rst_n rises is not taken, so it is not forwarded. ring_cycle fails on cfg_out_valid in reset, and
+  // ring_access would read a late one as a stray response.
+  always @(posedge ring_clk) begin
+    #(0.7);
+    if (test_name == "resets" && ring_cycles > 40 &&
+        ((ring_rst_n && ring_since_release == 1) || (!ring_rst_n && ring_since_assert >= 1 && ring_since_assert < 4))) begin
+      cfg_in_valid <= 1'b1;
+      cfg_in_data <= ring_header(RING_READ, 1'b0, 11, 8'h21);
+    end
+  end
+
+  // Words for another node stream in up to the ring reset, so that one is on its way out when the reset port
+  // falls; cfg_out_valid must still be low from the first ring edge after it.
+  bit ring_stream = 1'b0;
+
+  always @(posedge ring_clk) begin
+    #(0.7);
+    if (ring_stream && ring_rst_n) begin
+      cfg_in_valid <= 1'b1;
+      cfg_in_data <= ring_header(RING_WRITE, 1'b0, 13, 8'(ring_cycles));
+    end
+  end
+
+  always @(negedge ring_rst_n) ring_stream = 1'b0;
+
+  // After a core reset alone, core_ready rises with the core edge CORE_READY_EDGE after core_rst_n, at the
+  // end of the sweep. The session has spent its 256 cycles in QUIET by then, so it enters LISTEN and sends
+  // SYNC(0) from the link edge LISTEN_SYNC_EDGE after that core edge.
+  localparam int CORE_READY_EDGE = 262;
+  localparam int LISTEN_SYNC_EDGE = 5;
+
+  always @(posedge core_rst_n) begin
+    realtime ready_ns;
+    int sync_edge;
+    if (check_sweep) begin
+      repeat (CORE_READY_EDGE) @(posedge core_clk);
+      ready_ns = $realtime;
+      sync_edge = -1;
+      for (int link_edge = 1; link_edge <= 12 && sync_edge < 0; link_edge++) begin
+        @(posedge link_clk);
+        #(0.12);
+        if (d2d_tx_valid === 1'b1 && d2d_tx_header[H_KIND_LSB +: 2] == KIND_SYNC && !d2d_tx_header[H_HEARD] &&
+            link_edge > 2)
+          sync_edge = link_edge;
+      end
+      note($sformatf("core reset: SYNC(0) of LISTEN on link edge %0d after core edge %0d (%0.3f ns)", sync_edge,
+                     CORE_READY_EDGE, ready_ns));
+      if (sync_edge != LISTEN_SYNC_EDGE)
+        fail($sformatf("core reset: the session sent the SYNC(0) of LISTEN on link edge %0d after core edge %0d, expected %0d",
+                       sync_edge, CORE_READY_EDGE, LISTEN_SYNC_EDGE));
     end
   end
 
@@ -1662,6 +1785,7 @@ module poolet_rxe_tb;
     out_tile_limit = 40;
     fill_outgoing = 1'b1;
     fill_arriving = 1'b1;
+    ring_stream = 1'b1;
     #(600.0);
     @(posedge ring_clk);
     #(1.3);
@@ -1788,6 +1912,64 @@ module poolet_rxe_tb;
     end
   endtask
 
+  // With the partner's acknowledgements held, the engine fills exactly its tile credit,
+  // min(TILES_IN_FLIGHT, the partner's advertisement, OUT_TILE_LIMIT)
+  task automatic tile_credit_fill(string where);
+    int limit;
+    limit = engine_tiles;
+    if (partner.advertised_tiles < limit) limit = partner.advertised_tiles;
+    if (out_tile_limit < limit) limit = out_tile_limit;
+    partner.hold_acks = 1'b1;
+    for (int i = 0; i < limit + 6; i++) send_out(make_tile(own_index_tile(1'b0), 0));
+    for (int i = 0; i < 4000 && session_tiles_sent - session_acks_back < limit; i++) wait_core(1);
+    wait_core(100);
+    if (session_tiles_sent - session_acks_back != limit)
+      fail($sformatf("%s: %0d tiles unacknowledged with the acknowledgements held, expected %0d", where,
+                     session_tiles_sent - session_acks_back, limit));
+    ring_expect(REG_OUT_LIVE, 16'(limit), {where, ": OUT_LIVE with the tile credit spent"});
+    partner.hold_acks = 1'b0;
+    wait_quiet(6000.0, where);
+  endtask
+
+  // LINK_CTRL.enable cleared with the session UP and the west edge idle. The session sends SYNC(0) as it enters
+  // QUIET and holds link_up for LINK_UP_HOLD_EDGES more link edges; fab_in_ready then falls with core edge
+  // READY_FALL_EDGE after that.
+  localparam int LINK_UP_HOLD_EDGES = 2;
+  localparam int READY_FALL_EDGE = 5;
+
+  task automatic leave_up_timing();
+    realtime sync_ns;
+    int fall_edge;
+    sync_ns = 0.0;
+    fall_edge = -1;
+    restart_begin();
+    fork
+      ring_write(REG_LINK_CTRL, 16'd0);
+      begin
+        for (int i = 0; i < 400 && sync_ns == 0.0; i++) begin
+          @(posedge link_clk);
+          #(0.12);
+          if (!fab_in_ready) break;
+          if (d2d_tx_valid === 1'b1 && d2d_tx_header[H_KIND_LSB +: 2] == KIND_SYNC && !d2d_tx_header[H_HEARD])
+            sync_ns = link_edge_ns;
+        end
+        if (sync_ns == 0.0) fail("leaving UP: no SYNC(0) while fab_in_ready was high");
+        else begin
+          repeat (LINK_UP_HOLD_EDGES) @(posedge link_clk);
+          for (int core_edge = 1; core_edge <= 12 && fall_edge < 0; core_edge++) begin
+            @(posedge core_clk);
+            #(0.12);
+            if (!fab_in_ready) fall_edge = core_edge;
+          end
+          note($sformatf("leaving UP: fab_in_ready fell on core edge %0d after link_up", fall_edge));
+          if (fall_edge != READY_FALL_EDGE)
+            fail($sformatf("leaving UP: fab_in_ready fell on core edge %0d after link_up fell, expected %0d",
+                           fall_edge, READY_FALL_EDGE));
+        end
+      end
+    join
+  endtask
+
   task automatic test_session();
     logic [15:0] data;
     logic [15:0] restarts;
@@ -1895,6 +2077,15 @@ module poolet_rxe_tb;
     wait_quiet(4000.0, "link enable");
     ring_expect(REG_LINK_RESTARTS, 16'd1, "LINK_RESTARTS after disable and enable");
     check_idle_registers("link enable");
+
+    // leaving UP with the west edge idle, then a session in which the partner advertises 68 tiles: bits 0, 1,
+    // 3, 4 and 5 of the count clear and bits 2 and 6 set, the complement of the tables run's 59
+    leave_up_timing();
+    partner.advertised_tiles = 68;
+    ring_write(REG_LINK_CTRL, 16'd1);
+    restart_end(6000.0, "link enable after leaving UP");
+    tile_credit_fill("68 tiles advertised");
+    check_idle_registers("68 tiles advertised");
 
     // The partner holds its SYNC(0) until it hears ours, then sends SYNC(0) and SYNC(1) back to back, so our
     // engine gets SYNC(1) while in HEARD and must answer it (a fault the protocol models found)
@@ -2213,6 +2404,37 @@ module poolet_rxe_tb;
     end
   end
 
+  // outputs of each fast domain that move in shift
+  int core_shift_changes = 0;
+  int link_shift_changes = 0;
+
+  always @(fab_in_ready or fab_out_valid or fab_out_cmd or fab_out_data) if (watch_shift) core_shift_changes++;
+  always @(d2d_tx_valid or d2d_tx_header or d2d_tx_payload or d2d_rx_credit) if (watch_shift) link_shift_changes++;
+
+  // In test mode the ring node runs on scan_clk: words for other nodes, idle words among them, leave one
+  // scan_clk cycle after they are registered.
+  task automatic ring_on_scan_clock();
+    logic [15:0] words[$];
+    logic [16:0] seen[$];
+    words = '{ring_header(RING_WRITE, 1'b0, 9, 8'h21), 16'h1234, 16'h0000, ring_header(RING_READ, 1'b1, 17, 8'h10),
+              16'hbeef, ring_header(RING_RESPONSE, 1'b0, 30, 8'h03)};
+    ring_on_scan = 1'b1;
+    for (int i = 0; i < words.size() + 3; i++) begin
+      @(posedge scan_clk);
+      #(1.0);
+      seen.push_back({cfg_out_valid, cfg_out_data});
+      cfg_in_valid = i < words.size();
+      cfg_in_data = i < words.size() ? words[i] : 16'h0000;
+    end
+    for (int i = 0; i < words.size(); i++)
+      if (seen[i + 2] !== {1'b1, words[i]})
+        fail($sformatf("test mode: ring word %04h left as %0b %04h two scan_clk edges after it was driven", words[i],
+                       seen[i + 2][16], seen[i + 2][15:0]));
+    if (seen[1][16] !== 1'b0) fail("test mode: cfg_out_valid high before any word was registered");
+    cfg_in_valid = 1'b0;
+    ring_on_scan = 1'b0;
+  endtask
+
   // cycles of link_clk from one trigger to the rise of d2d_rx_credit
   task automatic trigger_and_watch(bit rx_value, output int rise_after, output int fall_after);
     logic previous;
@@ -2312,6 +2534,7 @@ module poolet_rxe_tb;
     dft_scan_en = 1'b0;
     repeat (3) @(posedge scan_clk);
     #(1.0);
+    ring_on_scan_clock();
 
     // core: exactly two transfers per trigger, counted along the sectors of the two tiles
     for (int i = 0; i < 2; i++) begin
@@ -2381,6 +2604,20 @@ module poolet_rxe_tb;
         fail($sformatf("shift: d2d_rx_credit %b two scan_clk edges after d2d_rx_valid went to %0d", d2d_rx_credit,
                        i % 2));
     end
+
+    // Shift on, longer than any chain of the stitched netlist (678 flops at most), with dft_scan_in toggling:
+    // each fast domain's outputs must move, whether they follow the fabric and the adapter (RTL) or their
+    // chains (netlist). A domain whose scan clock stays off moves none.
+    for (int i = 0; i < 800; i++) begin
+      d2d_rx_valid = i % 2;
+      dft_scan_in = (i % 2) ? '1 : '0;
+      @(posedge scan_clk);
+      #(2.1);
+    end
+    $display("FIGURE shift_core_output_changes %0d", core_shift_changes);
+    $display("FIGURE shift_link_output_changes %0d", link_shift_changes);
+    if (core_shift_changes == 0) fail("shift: no core-domain output moved in 800 scan_clk cycles");
+    if (link_shift_changes == 0) fail("shift: no link-domain output moved in 800 scan_clk cycles");
     watch_shift = 1'b0;
     dft_trigger = 1'b0;
     dft_scan_en = 1'b0;
@@ -2405,6 +2642,14 @@ module poolet_rxe_tb;
     do tile = random.next64()[31:0];
     while (meta_index(tile)[7] != arriving || index_used.exists(int'(meta_index(tile))));
     index_used[int'(meta_index(tile))] = 1'b1;
+    return tile;
+  endfunction
+
+  // the same, in one bank
+  function automatic logic [31:0] own_bank_tile(bit arriving, logic [1:0] bank);
+    logic [31:0] tile;
+    do tile = own_index_tile(arriving);
+    while (meta_index(tile)[1:0] != bank);
     return tile;
   endfunction
 
@@ -2572,6 +2817,12 @@ module poolet_rxe_tb;
     rxe_tile ours;
     rxe_tile second;
     bit offered;
+    logic [31:0] bank_tiles[$];
+    rxe_tile again[$];
+    int in_before;
+    int sent_before;
+    rxe_tile batch[$];
+    rxe_tile replies[$];
 
     partner_delay = 10;
 
@@ -2620,6 +2871,116 @@ module poolet_rxe_tb;
       end
     end
     ring_expect_range(REG_RESENDS, engine.resend_count, "RESENDS");
+
+    // Arriving versions with every bit set and clear in every arriving slot: two passes of one copy per slot,
+    // 55 and AA in turn, the second pass the complement of the first slot by slot. Each copy misses, so it is
+    // delivered at any version, and our next copy of its tile carries that version plus one.
+    for (int pass = 0; pass < 2; pass++) begin
+      batch.delete();
+      replies.delete();
+      for (int i = 0; i < engine_tiles; i++) begin
+        batch.push_back(forced_tile(own_index_tile(1'b1), 1, ((i + pass) % 2) ? 8'hAA : 8'h55, 1'b0));
+        send_in(batch[i]);
+      end
+      wait_quiet(6000.0, "arriving versions");
+      foreach (batch[i]) begin
+        replies.push_back(make_tile(batch[i].fields.tile, 0));
+        send_out(replies[i]);
+      end
+      wait_quiet(6000.0, "outgoing after arriving versions");
+      foreach (replies[i])
+        if (replies[i].fresh || replies[i].version != batch[i].version + 8'd1)
+          fail($sformatf("arriving version %02h: next outgoing version %02h fresh %0d", batch[i].version,
+                         replies[i].version, replies[i].fresh));
+    end
+
+    // A second copy at the same version (FF) checked against the first in the arriving table, with the first in
+    // every slot: each round takes three slots, the first copy held on fab_out, the second and a clear tile.
+    // The second is drained.
+    for (int round = 0; round < engine_tiles; round++) begin
+      arriving = forced_tile(own_index_tile(1'b1), 1, 8'hFF, 1'b0);
+      out_ready_hold = 1'b1;
+      send_in(arriving);
+      for (int k = 0; k < 2000 && !(seen_out_valid && seen_out_cmd[31:0] == arriving.fields.tile); k++) wait_core(1);
+      second = forced_tile(arriving.fields.tile, 1, 8'hFF, 1'b0);
+      send_in(second);
+      send_in(make_tile(own_index_tile(1'b1), 0));
+      wait_link(30);
+      out_ready_hold = 1'b0;
+      for (int k = 0; k < 2000 && !(engine.required_pending() == 0 && partner.quiet()); k++) wait_core(1);
+      if (second.started_ns != 0.0)
+        fail($sformatf("second arriving copy in round %0d: delivered at the version of the first, still live", round));
+    end
+    wait_quiet(3000.0, "second copy against the arriving table");
+
+    // A second arriving copy, sent from 8 link cycles before to 5 after the fabric is let take the first, so
+    // that its check meets the first in the arriving table, as a write entering the write buffer, in the buffer
+    // or in the bank. At the same version (FF) it is drained, one newer (80 after 7F) it is delivered.
+    for (int offset = -8; offset < 6; offset++) begin
+      for (int newer = 0; newer < 2; newer++) begin
+        arriving = forced_tile(own_index_tile(1'b1), 1, newer ? 8'h7F : 8'hFF, 1'b0);
+        second = forced_tile(arriving.fields.tile, 1, newer ? 8'h80 : 8'hFF, 1'b0);
+        out_ready_hold = 1'b1;
+        send_in(arriving);
+        for (int k = 0; k < 2000 && !(seen_out_valid && seen_out_cmd[31:0] == arriving.fields.tile); k++) wait_core(1);
+        if (offset < 0) begin
+          send_in(second);
+          wait_link(-offset);
+          out_ready_hold = 1'b0;
+        end else begin
+          out_ready_hold = 1'b0;
+          wait_link(offset);
+          send_in(second);
+        end
+        wait_quiet(3000.0, "second arriving copy");
+        if (arriving.started_ns == 0.0 || (second.started_ns != 0.0) != newer)
+          fail($sformatf("second arriving copy, version %02h after %02h, sent %0d link cycles from the release of the first: first %s, second %s",
+                         second.version, arriving.version, offset, arriving.started_ns == 0.0 ? "not delivered" : "delivered",
+                         second.started_ns == 0.0 ? "drained" : "delivered"));
+      end
+    end
+
+    // Clear tiles of one metadata bank both ways, one a cycle each way, so that the two lookups keep the bank
+    // busy and the write-backs of both sides pile up in the write buffer. Our next copy of each tile carries
+    // version 1.
+    bank_tiles.delete();
+    for (int i = 0; i < 24; i++) begin
+      bank_tiles.push_back(own_bank_tile(1'b1, 2'd2));
+      send_in(make_tile(bank_tiles[i], 0));
+    end
+    wait_link(12);
+    for (int i = 0; i < 24; i++) begin
+      bank_tiles.push_back(own_bank_tile(1'b0, 2'd2));
+      send_out(make_tile(bank_tiles[24 + i], 0));
+    end
+    wait_quiet(3000.0, "write-backs of one bank");
+    foreach (bank_tiles[i]) begin
+      again.push_back(make_tile(bank_tiles[i], 0));
+      send_out(again[i]);
+    end
+    wait_quiet(3000.0, "write-backs of one bank, again");
+    foreach (again[i])
+      if (again[i].fresh || again[i].version != 8'd1)
+        fail($sformatf("write-backs of one bank: %s sent again with version %0d fresh %0d",
+                       fields_text(again[i].fields), again[i].version, again[i].fresh));
+
+    // the outgoing buffer filled to its last slot: the partner holds its returns, so 128 sectors leave on its
+    // sector credit and 128 more wait in the buffer; all go once the returns resume
+    partner.tx_stall = 1'b1;
+    in_before = sectors_in;
+    sent_before = session_sectors_sent;
+    for (int i = 0; i < 72; i++) send_out(make_tile(own_index_tile(1'b0), 4));
+    for (int k = 0, low = 0; k < 6000 && low < 60; k++) begin
+      wait_core(1);
+      low = seen_in_ready ? 0 : low + 1;
+    end
+    note($sformatf("outgoing buffer full: %0d sectors taken, %0d sent", sectors_in - in_before,
+                   session_sectors_sent - sent_before));
+    if (session_sectors_sent - sent_before != SLOTS || sectors_in - in_before != 2 * SLOTS)
+      fail($sformatf("outgoing buffer full: %0d sectors taken and %0d sent with the returns held, expected %0d and %0d",
+                     sectors_in - in_before, session_sectors_sent - sent_before, 2 * SLOTS, SLOTS));
+    partner.tx_stall = 1'b0;
+    wait_quiet(6000.0, "outgoing buffer full");
 
     // sectors that no command or header lacks are dropped on both edges
     stray_sectors = 3;
