@@ -47,14 +47,6 @@ ports = ["dft_scan_in*", "dft_scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained after the floorplan"
 
-# The capture run again with the RTL's shift-mode clocking checked at the ports: in shift every register runs on
-# scan_clk. It runs on the RTL alone (coverage and mutants), since in the scan-stitched netlist dft_scan_en also
-# selects each scan flop's scan input.
-[[extra_bench]]
-top = "poolet_rxe_tb"
-files = ["tb/rxe_reference_pkg.sv", "tb/rxe_partner_pkg.sv", "tb/poolet_rxe_tb.sv"]
-plusargs = ["+test=capture +seed=9 +shift_function"]
-
 # code that no input sequence reaches
 [[coverage.exclude]]
 module = "rxe_coherence"

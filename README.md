@@ -21,7 +21,8 @@ frozen at commit d824e93. See the table below and `signoff/pending`.
 
 Each figure names the run that gave it; `runs/runs.rst` lists the runs and `runs/` has a record of each. The
 figures come from commit 3dfe69d (flow-11, checks-11, whole-5), whose RTL and bench are those of 0c7662b
-(fn-2). Timing marked "flow" is the layout tool's own extracted timing at the end of the flow, not sign-off. Figures that pass through the SRAMs rest on their
+(fn-2), but for the bench's own rows, which come from the bench of commit dbb0e95 on the same RTL (rel-bench,
+rel-gates and rel-mut-1 to rel-mut-3, `runs/bench_release.rst`). Timing marked "flow" is the layout tool's own extracted timing at the end of the flow, not sign-off. Figures that pass through the SRAMs rest on their
 typical-only views and are estimates, and so does the IR drop, which rests on the SRAMs' Liberty power and the
 specification's estimates.
 
@@ -45,9 +46,9 @@ specification's estimates.
 | latency east to west, at most 7 link + 7 core cycles (9.120 ns) | 6.706 ns | bench-latency |
 | throughput, 1,000 sectors per 1,000 core cycles each way at 85 ns | outgoing 1,000; **arriving 998 (goal missed)**; 997 to 1,000 over eight seeds | bench-workload; whole-5 goals |
 | capture: two full-rate pulses per trigger, none while shifting | passes; 4 link cycles from trigger to pulse | bench-capture |
-| bench on the synthesized and final netlists | 22 of 22 runs pass from three random starts and all ones | whole-5 |
-| coverage, at least 90% of lines and branches | 100% and 100% (1,189 lines, 507 branches), two listed exclusions | fn-2; whole-5 |
-| mutants, at least 26 of 30 and 14 of 20 in control logic | 28 of 30 and 19 of 20 | fn-2; whole-5 |
+| bench on the synthesized and final netlists | 22 of 22 runs pass from three random starts and all ones, the shift and reset timing checks included | rel-gates |
+| coverage, at least 90% of lines and branches | 100% and 100% by the main bench alone, two listed exclusions | rel-bench |
+| mutants, at least 26 of 30 and 14 of 20 in control logic | main bench alone, as a release counts: 30 of 30 and 19 of 20; review draws 26 and 18 (`--seed 2`), 28 and 18 (`--seed 3`) | rel-mut-1 to rel-mut-3 |
 | scan shift through every chain | 32 chains, 21,665 scan flops; each output repeats its input at the traced length and polarity | checks-11 |
 | no control output unknown after reset (four-state) | passes on the RTL and the routed netlist | checks-11 |
 | equivalence of the routed netlist and the RTL | proved in 28 s, with scan held off; sign-off's equiv and rtl pass | ci-11; whole-5 |
@@ -66,7 +67,8 @@ buffers on the scan clock's branch to the clock multiplexers, which the final st
 **whole-5** is the whole sign-off with `--record` on the same final DEF and netlist, every check in all three
 modes; **whole-4**, the run before it on flow-9, failed clock slew at TT on that branch and had goals open as
 whole-5 has (`runs/signoff_whole_fourth.rst`). **fn-2** is sign-off's lock, design, bench, coverage and mutant checks on
-commit 0c7662b, whose bench is the last. **bench-**** are the top-level bench runs as sign-off's bench check ran
+commit 0c7662b, whose bench the layout runs used; **rel-bench**, **rel-gates** and **rel-mut-1** to
+**rel-mut-3** are the function checks of the present bench, commit dbb0e95 (`runs/bench_release.rst`). **bench-**** are the top-level bench runs as sign-off's bench check ran
 them in fn-2 and whole-5, which gave the same figures.
 
 ## What is closed and open
@@ -78,8 +80,8 @@ Closed in this state:
 - Both protocol models pass under `make model`, and each fix-off variant shows its counterexample.
 - Full RTL at full size; ten unit benches pass (`make unit`); every top-level bench run passes, and the two
   throughput figures are judged by sign-off's goals check.
-- Coverage 100% of lines and branches with two listed exclusions; mutants 28 of 30 and 19 of 20 in control
-  logic (fn-2). Both run in CI.
+- Coverage 100% of lines and branches with two listed exclusions; mutants 30 of 30 and 19 of 20 in control
+  logic with the main bench alone, which is all a release counts (rel-bench, rel-mut-1). Both run in CI.
 - A whole sign-off run on the final layout (whole-5), every check in all three modes at SS, TT and FF:
   SIGNOFF OPEN. 27 checks pass, among them slack, clocks, electrical, sdc, constrained, exceptions, crossings,
   equiv, rtl, gatesim, bench, coverage, mutants, power, ir, drc, lvs and routing; goals is open on the listed
@@ -108,19 +110,19 @@ Open (each in `signoff/pending` where sign-off sees it, or listed here):
 - The outline is a goal of the specification's plan but not yet among its locked limits, so sign-off does not
   judge it; the floorplan check in CI holds the placed design to it.
 - Weaknesses found by reasoning and probes, not yet mended:
-  - Mutants that survive fn-2: 9 cuts the hold of link_up after the session leaves UP from four link cycles to
-    two (1.25 ns, still at least one core_clk edge), so in simulation the core still sees every session; the
-    specified hold of more than three core cycles covers a metastable first sample, which no simulation shows.
-    19 holds the core reset bridge's first stage at 1, so the core domain leaves reset one core_clk cycle early,
-    which the asynchronous crossings and the restart sweep hide. 108 drops the reset of the tracker's arriving
-    head pointer, which the restart's clear step loads before any read. None is proved unreachable; each is
-    argued from the RTL.
-  - Mutants 3 and 15, which stop a domain's scan clock in shift, are caught only by the RTL bench's
-    `+shift_function` run; in the netlist the scan shift check of `make checks` flushes every chain instead.
-  - A second draw of mutants (mut-2, `--seed 2`) catches only 20 of 30 over all modules and 17 of 20 in
-    control logic, under the bars, against 28 and 19 in the draw that sign-off judges. Its 13 survivors (listed
-    in `runs/runs.rst`) are mostly single bits of versions, counts and write-buffer state, plus the ring
-    multiplexer's scan clock gate, that no bench run reads back; none has a better test yet.
+  - Mutant survivors of the main bench (`runs/bench_release.rst`): 108 in the judged draw drops the reset of
+    the tracker's arriving head pointer, which the restart's clear step loads before any read. In the review
+    draws, seven change nothing that a port can show (a credit step taken modulo 4, a room limit that is odd, a
+    free count whose bit 1 never decides the room check, the metadata entry's unread fields, a write-buffer
+    slot that needs more entries than the almost-full stop lets in, a table that needs 64 live arriving
+    entries, a restart flag off for one cycle in which nothing can start), and three are weaknesses of the bench: a snoop on an arriving tile is tried in a few table slots
+    only (seed 2's 104), the west edge's close after `CORE_CTRL.west_enable` is not held to the first tile
+    boundary (seed 3's 97), and a write buffer of seven or eight entries was never reached (seed 2's 93). None
+    is proved by sign-off.
+  - The stricter shift check (`+shift_function`: each fast domain's registers follow the fabric and the adapter
+    on `scan_clk`) runs on the RTL alone, in `make bench`, because in the scan-stitched netlist the same enable
+    selects each scan flop's scan input. Sign-off's runs check in shift only that each domain's outputs move,
+    which holds on both.
   - The top bench's snoop window (10 ns) cannot tell whether a snoop in the same cycle as an arriving tile's last
     transfer applies; the bench's partner model returns sector credits per tile, not per slot as the engine does;
     the workload figure moves by about three either way from seed to seed, so one seed's pass or fail says little
