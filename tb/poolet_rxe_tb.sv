@@ -2794,6 +2794,26 @@ module poolet_rxe_tb;
     ring_write(REG_OUT_TILE_LIMIT, 16'(engine_tiles));
     out_tile_limit = engine_tiles;
 
+    // A snoop on an arriving tile after its first transfer on fab_out, with the tile in every arriving slot: the
+    // snoop cancels its metadata write, so our next copy of the tile misses
+    for (int slot = 0; slot < engine_tiles; slot++) begin
+      arriving = make_tile(own_index_tile(1'b1), 2);
+      out_ready_budget = 1;
+      send_in(arriving);
+      wait_started(arriving, "snoop on arriving in every slot");
+      wait_core(4);
+      snoop_queue.push_back(arriving.fields.tile);
+      wait_core(4);
+      out_ready_budget = -1;
+      wait_quiet(3000.0, "snoop on arriving in every slot");
+      ours = make_tile(arriving.fields.tile, 0);
+      send_out(ours);
+      wait_quiet(3000.0, "outgoing after a snoop on arriving");
+      if (!ours.fresh || ours.version != 8'd0)
+        fail($sformatf("snoop on arriving, round %0d: our next copy of %08h has version %0d fresh %0d", slot,
+                       arriving.fields.tile, ours.version, ours.fresh));
+    end
+
     // A core reset empties every arriving slot. Slots fill from the first after each restart, so in round n
     // the tile held on fab_out sits in slot n, and a snoop of it in the first cycle after the reset marks
     // nothing.
