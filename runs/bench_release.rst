@@ -14,14 +14,15 @@ Before and after
 Draw           before (main alone)   after (main alone)    runs
 =============  ====================  ====================  ==========================================
 judged         26 / 30, 19 / 20      30 / 30, 19 / 20      fn-2 (derived), rel-mut-1
-``--seed 2``   20 / 30, 17 / 20      26 / 30, 18 / 20      mut-2, rel-mut-2
+``--seed 2``   20 / 30, 17 / 20      26 / 30, 19 / 20      mut-2, rel-mut-2
 ``--seed 3``   23 / 30, 17 / 20      28 / 30, 18 / 20      mut-3, rel-mut-3
 =============  ====================  ====================  ==========================================
 
 The judged "before" comes from fn-2's ``mutants.csv``, in which only mutants 3 and 15 were caught by the extra
 run and no other; mut-2's catches were all by main runs, so its figures hold for the main bench alone.
 mut-3 is the seed 3 draw on commit 4a33361 with the main bench alone. The "after" runs are on commit
-dbb0e95. In rel-mut-3 sign-off's proof replaced control mutant 91, which had survived mut-3 undecided.
+7152b41, whose configuration has no ``[[extra_bench]]`` left (below), so they ran it as committed. In rel-mut-3
+sign-off's proof replaced control mutant 91, which had survived mut-3 undecided.
 
 What the bench now reads back
 -----------------------------
@@ -50,7 +51,9 @@ Most survivors changed one bit of something that no run compared exactly. The ne
 * Versions and the write buffer. Arriving copies at versions 55 and AA in every arriving slot are read back
   through our next copy (seed 2's 2, a single slot); a second copy at the same version is drained, with the
   first in every slot (seed 3's 29) and at offsets of -8 to +5 link cycles from the first one's retirement, so
-  that its check meets the metadata write as it enters the write buffer (seed 2's 26).
+  that its check meets the metadata write as it enters the write buffer (seed 2's 26). A snoop on an arriving
+  tile during its delivery is tried with the tile in every arriving slot, and our next copy must miss (seed 2's
+  104, which inverted the snoop flag of the arriving search).
 * Sequences at the west edge. Four-sector tiles with a 16-cycle gap inside the tile (seed 2's 3, which let the
   packer read a slot a cycle early), an arriving tile's command waiting in the ``fab_out_`` skid when our command
   for the tile is taken (seed 3's 3), and tiles sent back after a full command queue has drained (seed 3's 7,
@@ -80,9 +83,6 @@ seed 2   28      Holds bit 39, the clear-color index, of one arriving entry's fi
 seed 2   93      Rewrites slot 7's word of the write buffer in every cycle. Slot 7 holds a write only when
                  slots 0 to 6 are all busy, and a debug build of the bench saw at most six entries. A
                  weakness of the bench.
-seed 2   104     Inverts the tracker's snoop-active flag for the arriving table, and survives the bench's
-                 snoops on arriving tiles, which meet only a few table slots. A snoop on an arriving tile in
-                 every slot was not added. A weakness of the bench.
 seed 3   4       Holds bit 1 of the outgoing buffer's free count at 0. The west edge only asks whether the
                  count is at least 4, and clearing bit 1 never takes a count of 4 or more below 4.
 seed 3   23      Compares the arriving table's live count with 64 instead of 80 where the tail entry is
@@ -103,13 +103,14 @@ None of these is proved by sign-off. Each argument rests on the RTL as written.
 Run time and netlists
 ---------------------
 
-The eleven main runs took 2.9 s together in rel-bench (114 us simulated), against 3.4 s (95 us) in fn-2, well
-under the 40 s that sign-off allows. rel-bench is ``signoff run signoff/poolet_rxe.toml --only
-design,bench,coverage -j 3`` on dbb0e95: every run passes, and coverage stays at 100% of lines and branches.
-rel-gates ran every main run on the synthesized netlist (``make synth`` of this commit) and on the routed DEF
-on which whole-5 ran, from three random starts and from all ones: 22 of 22 pass, in 503 s. In the routed
-netlist the shift moves 818 outputs in each fast domain, all through the chains; in the synthesized one, which
-has no chains yet, it moves them as the RTL does (1 in the core domain, 808 in the link domain).
+The eleven main runs took 2.4 s together in rel-bench (124 us simulated), against 3.4 s (95 us) in fn-2, well
+under the 40 s that sign-off allows; wall time moves with the machine's load, so the simulated time is the better
+measure. rel-bench is ``signoff run signoff/poolet_rxe.toml --only design,bench,coverage -j 3`` on 7152b41: every
+run passes, and coverage stays at 100% of lines and branches. rel-gates ran every main run on the synthesized
+netlist (``make synth`` of the same RTL) and on the routed DEF on which whole-5 ran, from three random starts and
+from all ones: 22 of 22 pass, in 495 s. In the routed netlist the shift moves 818 outputs in each fast domain, all
+through the chains; in the synthesized one, which has no chains yet, it moves them as the RTL does (1 in the core
+domain, 808 in the link domain).
 
 The ``[[extra_bench]]`` run, the capture run with ``+shift_function``, caught no mutant in any of
 the three draws that the main bench missed (each survivor above was run with it), and coverage is 100% without

@@ -222,12 +222,12 @@ counterexample), in 12 minutes 21 s.
 
 
 ci-12 is ``.ci/run`` from a clean clone of commit 2e43c8b with an empty HOME: it passed in 46 minutes, beside the
-review draw mut-2 and model-4. The commits after it change records and the README only.
+review draw mut-2 and model-4. The commits after it, up to 4a33361, change records and the README only.
 
-rel-bench, rel-gates and rel-mut-1 to rel-mut-3 are the function checks of the bench of commit dbb0e95, whose
-record is ``bench_release.rst``. rel-bench is ``signoff run --only design,bench,coverage -j 3``: every run passes,
-and coverage is 100% of lines and branches with the main bench alone. rel-gates is ``--only gatesim -j 3`` with
-that commit's synthesized netlist (``make synth``) and the routed DEF on which whole-5 ran. rel-mut-1 to
-rel-mut-3 are ``--only mutants -j 3`` with the main bench alone, for the judged draw and ``--seed 2`` and
-``--seed 3``: 30 of 30 and 19 of 20, 26 and 18, and 28 and 18. mut-3 is the seed 3 draw with the main bench
-alone on 4a33361, before the new checks: 23 of 30 and 17 of 20.
+rel-bench, rel-gates and rel-mut-1 to rel-mut-3 are the function checks of the bench of commit 7152b41, whose
+record is ``bench_release.rst``, on the committed configuration, which has the main bench alone. rel-bench is
+``signoff run --only design,bench,coverage -j 3``: every run passes, and coverage is 100% of lines and branches.
+rel-gates is ``--only gatesim -j 3`` with that commit's synthesized netlist (``make synth``) and the routed DEF on
+which whole-5 ran. rel-mut-1 to rel-mut-3 are ``--only mutants -j 3`` for the judged draw and ``--seed 2`` and
+``--seed 3``: 30 of 30 and 19 of 20, 26 and 19, and 28 and 18. mut-3 is the seed 3 draw with the main bench alone on 4a33361,
+before the new checks: 23 of 30 and 17 of 20.

@@ -21,7 +21,7 @@ frozen at commit d824e93. See the table below and `signoff/pending`.
 
 Each figure names the run that gave it; `runs/runs.rst` lists the runs and `runs/` has a record of each. The
 figures come from commit 3dfe69d (flow-11, checks-11, whole-5), whose RTL and bench are those of 0c7662b
-(fn-2), but for the bench's own rows, which come from the bench of commit dbb0e95 on the same RTL (rel-bench,
+(fn-2), but for the bench's own rows, which come from the bench of commit 7152b41 on the same RTL (rel-bench,
 rel-gates and rel-mut-1 to rel-mut-3, `runs/bench_release.rst`). Timing marked "flow" is the layout tool's own extracted timing at the end of the flow, not sign-off. Figures that pass through the SRAMs rest on their
 typical-only views and are estimates, and so does the IR drop, which rests on the SRAMs' Liberty power and the
 specification's estimates.
@@ -48,7 +48,7 @@ specification's estimates.
 | capture: two full-rate pulses per trigger, none while shifting | passes; 4 link cycles from trigger to pulse | bench-capture |
 | bench on the synthesized and final netlists | 22 of 22 runs pass from three random starts and all ones, the shift and reset timing checks included | rel-gates |
 | coverage, at least 90% of lines and branches | 100% and 100% by the main bench alone, two listed exclusions | rel-bench |
-| mutants, at least 26 of 30 and 14 of 20 in control logic | main bench alone, as a release counts: 30 of 30 and 19 of 20; review draws 26 and 18 (`--seed 2`), 28 and 18 (`--seed 3`) | rel-mut-1 to rel-mut-3 |
+| mutants, at least 26 of 30 and 14 of 20 in control logic | main bench alone, as a release counts: 30 of 30 and 19 of 20; review draws 26 and 19 (`--seed 2`), 28 and 18 (`--seed 3`) | rel-mut-1 to rel-mut-3 |
 | scan shift through every chain | 32 chains, 21,665 scan flops; each output repeats its input at the traced length and polarity | checks-11 |
 | no control output unknown after reset (four-state) | passes on the RTL and the routed netlist | checks-11 |
 | equivalence of the routed netlist and the RTL | proved in 28 s, with scan held off; sign-off's equiv and rtl pass | ci-11; whole-5 |
@@ -68,7 +68,7 @@ buffers on the scan clock's branch to the clock multiplexers, which the final st
 modes; **whole-4**, the run before it on flow-9, failed clock slew at TT on that branch and had goals open as
 whole-5 has (`runs/signoff_whole_fourth.rst`). **fn-2** is sign-off's lock, design, bench, coverage and mutant checks on
 commit 0c7662b, whose bench the layout runs used; **rel-bench**, **rel-gates** and **rel-mut-1** to
-**rel-mut-3** are the function checks of the present bench, commit dbb0e95 (`runs/bench_release.rst`). **bench-**** are the top-level bench runs as sign-off's bench check ran
+**rel-mut-3** are the function checks of the present bench, commit 7152b41 (`runs/bench_release.rst`). **bench-**** are the top-level bench runs as sign-off's bench check ran
 them in fn-2 and whole-5, which gave the same figures.
 
 ## What is closed and open
@@ -115,10 +115,9 @@ Open (each in `signoff/pending` where sign-off sees it, or listed here):
     draws, seven change nothing that a port can show (a credit step taken modulo 4, a room limit that is odd, a
     free count whose bit 1 never decides the room check, the metadata entry's unread fields, a write-buffer
     slot that needs more entries than the almost-full stop lets in, a table that needs 64 live arriving
-    entries, a restart flag off for one cycle in which nothing can start), and three are weaknesses of the bench: a snoop on an arriving tile is tried in a few table slots
-    only (seed 2's 104), the west edge's close after `CORE_CTRL.west_enable` is not held to the first tile
-    boundary (seed 3's 97), and a write buffer of seven or eight entries was never reached (seed 2's 93). None
-    is proved by sign-off.
+    entries, a restart flag off for one cycle in which nothing can start), and two are weaknesses of the bench: the west edge's close after `CORE_CTRL.west_enable` is not
+    held to the first tile boundary (seed 3's 97), and a write buffer of seven or eight entries was never
+    reached (seed 2's 93). None is proved by sign-off.
   - The stricter shift check (`+shift_function`: each fast domain's registers follow the fabric and the adapter
     on `scan_clk`) runs on the RTL alone, in `make bench`, because in the scan-stitched netlist the same enable
     selects each scan flop's scan input. Sign-off's runs check in shift only that each domain's outputs move,
