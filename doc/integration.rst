@@ -19,7 +19,9 @@ Clock         Frequency  Source              Pin    Notes
 ``core_clk``  1.475 GHz  GPU core PLL        west   main clock
 ``link_clk``  1.6 GHz    die-to-die adapter  east   asynchronous to ``core_clk``, no phase relation needed
 ``ring_clk``  250 MHz    register ring       north  asynchronous
-``scan_clk``  100 MHz    test controller     south  used in test mode only, and may be stopped otherwise
+``scan_clk``  100 MHz    test controller     south  used in test mode only, and may be stopped otherwise;
+                                                    in shift it reaches every flop and SRAM pin within
+                                                    307.9 ps, with 27.3 ps of skew (run checks-12)
 ============  =========  ==================  =====  ======================================================
 
 Port budgets count from the clock at the block's registers, not at its clock pins. Each budget is taken against

@@ -324,6 +324,11 @@ clock by two flops, so the same gate that selects the clock also cuts the two pu
 node runs on ``scan_clk``, and it forwards a word for another node one ``scan_clk`` cycle after it registers it. In test mode
 each reset bridge passes its reset port straight through, so the tester controls resets.
 
+``scan_clk`` has a tree of its own from the south port to the scan side of the three multiplexers. It is built
+in shift mode, where every multiplexer passes ``scan_clk``, so its branches into the core, link and ring
+controllers are balanced by the trees behind each multiplexer. The ring's tree is the shortest, so its branch is
+delayed on purpose.
+
 Because each side waits to see the other side off in its own clock, ``scan_clk`` must keep running in
 capture. The rules that this sets for the tester are given in *Poolet-RXE integration notes*, section Scan
 and test.
@@ -689,6 +694,10 @@ pin, in ``func`` and ``capture``. We give 110 ps to the controller (its mux and 
 which leaves 20 ps. The controller's and tree's cells are SLVT or LVT, and the trunk runs on wide M7. Skew must
 stay within 60 ps in each domain. SRAM clock pins are on the same tree as the flops of their domain, so the
 buffer column sits on both fast trees.
+
+In ``shift`` every flop and SRAM pin is one domain on ``scan_clk``, reached through all three controllers, and
+we hold it to the same two bounds. In run checks-12 it has 27.3 ps of skew and 307.9 ps of insertion at SS, and
+the sinks behind each of the three controllers lie between 280.6 and 307.9 ps.
 
 IR drop
 -------

@@ -47,6 +47,11 @@ whole-4     a776e0a       sign-off, all     +34.3   0     +10.1     (flow-9)    
 flow-11     3dfe69d       GDS               +29.5   0     +9.7      20 / 45        0          25,584     signoff_whole_fourth.rst
 whole-5     3dfe69d       sign-off, all     +34.3   0     +10.1     (flow-11)      pass       (flow-11)  signoff_whole_fourth.rst
 drc-11      3dfe69d       DRC, seed 2       \-      \-    \-        (flow-11)      pass       (flow-11)  this table
+flow-12a    working tree  GDS               +19.6   0     +10.4     25 / 68        0          25,700     scan_clock_tree.rst
+flow-12c    working tree  GDS               +27.2   0     +9.8      11 / 24        0          25,602     scan_clock_tree.rst
+flow-12     2346243       GDS               +27.2   0     +9.9      14 / 57        0          25,554     scan_clock_tree.rst
+timing-12   2346243       sign-off, part    +31.1   0     +10.1     (flow-12)      (flow-12)  (flow-12)  scan_clock_tree.rst
+ovf-4       working tree  detailed route    +21.7   0     +10.2     27 / 18        0          25,579     routing_overflow.rst
 ==========  ============  ================  ======  ====  ========  =============  =========  =========  ===========================
 
 flow-1 was run from the working tree at 18:44 on 2026-12-20, whose RTL equals commit 30b248b. flow-2 is the flow
@@ -237,3 +242,12 @@ block as a macro in a wrapper, and compares port arcs with the block's own timin
 cap-rtl and cap-netlist are a debug copy of the capture run that counts each controller's pulses, on the RTL and
 on flow-11's routed netlist, and gs-3 is ``signoff run --only gatesim -j 3`` on flow-11's netlists: 22 of 22 in
 676 s (``capture_simulation.rst``).
+
+flow-12a, flow-12c and flow-12 rerun flow-11's placement from the clock tree stage with a tree on ``scan_clk``
+(``scan_clock_tree.rst``), in the working build at eight threads. flow-12 is the one taken. It ran before a comment
+line of the clock tree script changed, and the flow of 2346243 rerun on flow-11's files in a scratch folder gave
+its final DEF and netlist byte for byte. checks-12 is ``make checks`` and ``make checks-cases`` on flow-12: every
+check and every bad case as it must be, with the clock tree check now in shift mode too. timing-12 is ``signoff run
+--only slack,electrical,clocks -j 4`` on flow-12. ovf-4 is one attempt on the global-route overflow, flow-12's
+scripts with the metadata flanks staggered, from the floorplan to detailed routing in a scratch folder
+(``routing_overflow.rst``).
