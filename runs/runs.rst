@@ -248,6 +248,6 @@ flow-12a, flow-12c and flow-12 rerun flow-11's placement from the clock tree sta
 line of the clock tree script changed, and the flow of 2346243 rerun on flow-11's files in a scratch folder gave
 its final DEF and netlist byte for byte. checks-12 is ``make checks`` and ``make checks-cases`` on flow-12: every
 check and every bad case as it must be, with the clock tree check now in shift mode too. timing-12 is ``signoff run
---only slack,electrical,clocks -j 4`` on flow-12. ovf-4 is one attempt on the global-route overflow, flow-12's
-scripts with the metadata flanks staggered, from the floorplan to detailed routing in a scratch folder
-(``routing_overflow.rst``).
+--only slack,electrical,clocks -j 4`` on flow-12, which passed all three in 5,451 s, clock slew at TT 30.4 ps at
+worst. ovf-4 is one attempt on the global-route overflow, flow-12's scripts with the metadata flanks staggered,
+from the floorplan to detailed routing in a scratch folder (``routing_overflow.rst``).

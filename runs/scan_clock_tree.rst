@@ -81,7 +81,7 @@ hold func / shift at FF             +9.7 / +10.2        +9.9 / +10.5        +10.
 overflow, first route / repaired    20 / 45             14 / 57             25 / 68             11 / 24
 router violations                   0                   0                   0                   0
 cells after routing                 125,108             124,663             125,428             125,123
-clock slew at TT, worst pin         52.4 (whole-5)      not yet ended       \-                  \-
+clock slew at TT, worst pin         52.4 (whole-5)      30.4 (timing-12)    \-                  \-
 ==================================  ==================  ==================  ==================  ==================
 
 flow-11's shift figures are shift-11's. The layout tool's own TT estimate on flow-12 puts the worst clock pin at
@@ -99,15 +99,16 @@ differences come from the scan tree's 13 cells and trunk, which share the column
 with the SRAM clock buffers, and from the repairs that then take other paths. flow-12c, which leaves the stage's
 repairs as they were, moved them as much.
 
-timing-12 passed slack (60 of 60) and electrical (28 of 28). Its setup slack is +31.1 ps at worst, func and capture
-at SS into a metadata bank's write data, 3.2 ps less than whole-5's +34.3 ps, and hold +10.1 ps at FF as in
-whole-5::
+timing-12 passed all three checks. Setup slack is +31.1 ps at worst, func and capture at SS into a metadata
+bank's write data, 3.2 ps less than whole-5's +34.3 ps, and hold +10.1 ps at FF as in whole-5. The worst clock pin
+at TT is now a functional register at 30.4 ps in every mode, against 52.4 ps on the scan branch in whole-5, and
+the mean scan_clk arrival at the south port registers in shift fell from 303.8 to 273.8 ps at SS::
 
     PASS  electrical   28 of 28 items passed, 1007 s
     PASS  slack        60 of 60 items passed, 1011 s
-
-Its clocks check, which holds clock slew at TT to 60 ps on every clock pin, had not ended when this record was
-written.
+    PASS  clocks       18 of 18 items passed, 5451 s
+    slew/shift/TT: 30.398 ps (at most 60), u_fabric_out.skid_data[0][142]$_DFFE_PP_/CLK; 0 of 21682 pins over
+    port_skew/shift/SS/scan_clk: 0.0048142 ns (at most 0.5), u_coherence.u_tracker.arr_fields[76][16]$_DFFE_PP_/CLK at 0.2786, mean 0.2738; 0 of 64 port registers over
 
 The scan tree was not simulated: the scan shift check of ``make checks`` flushes all 32 chains through the routed
 netlist with no delays, so it covers the new netlist's connections but not the tree's timing.
