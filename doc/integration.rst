@@ -21,16 +21,16 @@ Clock         Frequency  Source              Pin    Notes
 ``ring_clk``  250 MHz    register ring       north  asynchronous
 ``scan_clk``  100 MHz    test controller     south  used in test mode only, and may be stopped otherwise;
                                                     in shift it reaches every flop and SRAM pin within
-                                                    307.9 ps, with 27.3 ps of skew (run checks-12)
+                                                    307.9 ps, with 27.3 ps of skew (run checks-13)
 ============  =========  ==================  =====  ======================================================
 
 Port budgets count from the clock at the block's registers, not at its clock pins. Each budget is taken against
 the register whose clock arrives nearest the mean of its domain, so the chip must balance its clock tree to the
 block's sinks, with the block's insertion delay as part of its own tree. The timing views carry that delay as
-the clock pins' clock-tree arcs (at a sharp edge, 198.6 to 230.4 ps on ``core_clk`` and 177.9 to 206.3 ps on
-``link_clk`` at SS, 126.1 to 144.9 ps and 111.5 to 131.6 ps at FF). A chip that instead clocks the block's pins
-at the same time as the neighbouring registers misses setup on the block's outputs by up to 125 ps at SS and hold
-on its inputs by up to 99 ps at FF (views-1, ``runs/handoff_views.rst``).
+the clock pins' clock-tree arcs (at a sharp edge, 231.9 ps on ``core_clk`` and 205.2 ps on ``link_clk`` at SS,
+146.3 ps and 131.0 ps at FF, to the latest sink). A chip that instead clocks the block's pins at the same time as
+the neighbouring registers misses setup on the block's outputs by up to 97 ps at SS and hold on its inputs by up
+to 100 ps at FF (views-2 on the released layout, ``runs/handoff_views.rst``).
 
 Insertion delay and skew
 ------------------------
@@ -43,19 +43,19 @@ layout, with the port driven as the constraints drive it. The specification allo
 Mode     Clock                      Insertion  Skew      Sinks                             Run
                                     (ps)       (ps)
 =======  =========================  =========  ========  ================================  =========
-func     ``core_clk``               274.1      22.4      15,269 flops, 20 SRAM clock pins  checks-11
-func     ``link_clk``               251.2      27.3      6,310 flops, 16 SRAM clock pins   checks-11
-func     ``ring_clk``               186.0      2.1       92 flops                          checks-11
-capture  ``core_clk``               274.1      22.4      as in func                        checks-11
-capture  ``link_clk``               251.2      27.3      as in func                        checks-11
-capture  ``scan_clk`` (ring flops)  297.8      2.1       92 flops                          checks-11
-shift    ``scan_clk`` (every sink)  not yet    not yet   every flop and SRAM
-                                    measured   measured
+func     ``core_clk``               275.8      24.9      15,269 flops, 20 SRAM clock pins  checks-13
+func     ``link_clk``               249.3      27.1      6,310 flops, 16 SRAM clock pins   checks-13
+func     ``ring_clk``               186.0      3.2       92 flops                          checks-13
+capture  ``core_clk``               275.8      24.9      as in func                        checks-13
+capture  ``link_clk``               249.3      27.1      as in func                        checks-13
+capture  ``scan_clk`` (ring flops)  284.4      3.2       92 flops                          checks-13
+shift    ``scan_clk`` (every sink)  307.9      27.3      every flop and SRAM               checks-13
 =======  =========================  =========  ========  ================================  =========
 
 In capture each fast domain runs on its own clock behind the same controller and tree as in functional mode,
-so the figures are the same. The limits bind in functional and capture mode. In shift, ``scan_clk`` reaches every
-flop and SRAM through all three muxes, and its tree is held to the 10 ns period and to hold alone.
+so the figures are the same. In shift, ``scan_clk`` reaches every flop and SRAM through all three muxes. Its own
+tree runs from the south pin to the three muxes and is balanced against the trees behind them, so shift meets the
+same bounds (core branch 282.9 to 307.9 ps, link 280.6 to 307.7 ps, ring 281.2 to 284.4 ps).
 
 Ports and budgets
 =================

@@ -168,3 +168,44 @@ Not checked
 Only the eight ports in the table were compared, setup at SS and hold at FF. The ring and scan ports were not
 compared. The views were not read by a top-level clock tree builder, so whether it honours the clock-tree arcs is
 not known.
+
+Released layout (views-2)
+-------------------------
+
+views-2 is the same reading, with the same commands, of the views that ``make handoff`` wrote from flow-13's final
+database (handoff-13, the layout of release 1.0, with the scan clock tree), run in that layout's clean clone. The
+abstract again agrees with both Liberty files, with the same pins on the same layers. The view's insertion is
+231.9 ps on ``core_clk`` and 205.2 ps on ``link_clk`` at SS, and 146.3 and 131.0 ps at FF.
+
+========================  ====  ========  =========  ========  ========  ========  =========
+port                      dir   check     block      block     view      view      view less
+                                          no driver  driver    aligned   balanced  block
+========================  ====  ========  =========  ========  ========  ========  =========
+``fab_in_data[458]``      in    setup SS  +143.1     +117.8    +369.5    +137.6    -5.5
+``fab_out_ready``         in    setup SS  +57.7      +46.5     +283.8    +51.9     -5.8
+``d2d_rx_header[30]``     in    setup SS  +219.3     +205.6    +420.5    +215.3    -4.0
+``d2d_tx_credit``         in    setup SS  +276.1     +265.9    +477.3    +272.1    -4.0
+``fab_out_data[250]``     out   setup SS  +106.9     +106.9    -96.5     +135.3    +28.4
+``fab_in_ready``          out   setup SS  +127.4     +127.4    -77.2     +154.7    +27.3
+``d2d_tx_payload[308]``   out   setup SS  +163.1     +163.1    -17.6     +187.6    +24.5
+``d2d_rx_credit``         out   setup SS  +180.6     +180.6    -1.1      +204.1    +23.5
+``fab_in_data[458]``      in    hold FF   +40.5      +46.8     -83.9     +62.4     +21.9
+``fab_out_ready``         in    hold FF   +27.9      +29.5     -100.1    +46.1     +18.2
+``d2d_rx_header[30]``     in    hold FF   +43.8      +46.7     -69.4     +61.7     +17.9
+``d2d_tx_credit``         in    hold FF   +18.8      +20.5     -94.3     +36.7     +17.9
+``fab_out_data[250]``     out   hold FF   +109.7     +109.7    +247.0    +100.8    -8.9
+``fab_in_ready``          out   hold FF   +91.1      +91.1     +227.5    +81.2     -9.9
+``d2d_tx_payload[308]``   out   hold FF   +102.9     +102.9    +226.6    +95.5     -7.4
+``d2d_rx_credit``         out   hold FF   +94.9      +94.9     +218.1    +87.1     -7.8
+========================  ====  ========  =========  ========  ========  ========  =========
+
+The differences follow views-1 within a few ps, for the reasons given above: balanced inputs within 6 ps at SS,
+outputs 23 to 29 ps better, inputs' hold 18 to 22 ps better and outputs' 7 to 10 ps worse at FF. Two paths moved
+with the layout (``fab_in_data[458]`` gained 55 ps at SS and ``fab_out_data[250]`` 31 ps), both in the block's own
+timing and in the view alike. A chip that clocks the block's pins at the same time as its neighbours misses setup
+on the outputs by up to 96.5 ps at SS and hold on the inputs by up to 100.1 ps at FF.
+
+The mode sessions read each hand-off SDC with the hand-off netlist and SPEF: func +27.3 ps setup and +15.2 ps
+hold at SS, +162.9 and +10.5 ps at FF; shift +3,348.6 and +24.4 ps at SS, +3,640.9 and +10.5 ps at FF; capture
++27.3 and +24.4 ps at SS, +185.0 and +10.5 ps at FF. The eight ports and the three SDCs were all that views-2
+compared; the ring and scan ports were again left out.
