@@ -496,7 +496,9 @@ module coherence_tb;
       tick(offset);
       snoop(tile);
     end
-    if (offset < 0) begin
+    // The crossed count is registered once more before retirement, so a
+    // snoop in the cycle that the count steps still finds the entry live.
+    if (offset < 1) begin
       expected = '{tile};
     end
     expect_resends(expected);
@@ -841,8 +843,8 @@ module coherence_tb;
 
     check_register(REG_OWNERSHIP_ERRORS, 16'd2);
     check_register(REG_STALE_DROPS, 16'd5);
-    check_register(REG_RESENDS, 16'd7);
-    check_register(REG_SNOOP_HITS, 16'(12 + arrival_snoop_hits));
+    check_register(REG_RESENDS, 16'd8);
+    check_register(REG_SNOOP_HITS, 16'(13 + arrival_snoop_hits));
     write_register(REG_OWNERSHIP_ERRORS, 16'd0);
     check_register(REG_OWNERSHIP_ERRORS, 16'd0);
     check_register(REG_ARR_LIVE, 16'd0);
