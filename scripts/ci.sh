@@ -33,6 +33,9 @@ make equiv EQUIV_NETLIST=build/flow/6_final.v EQUIV_DIR=build/equiv
 
 # own checks of the routed design: clock trees, cells, scan shift through every chain, four-state simulation
 make checks
+
+# unit benches
+make unit
 echo "flow strand done at $(( (SECONDS - started) / 60 )) min"
 
 # The sign-off strands: each must end with its verdict and exit 0
