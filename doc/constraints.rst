@@ -93,7 +93,7 @@ argument from the structure of the logic. Where nothing covers a guarantee, the 
      - ``count_crossing_tb``, "Gray register changed" (one bit a cycle), "destination count went back" and
        "jumped". ``header_queue_tb``, "entry N" (order and data at 677.9 and 625 ps). ``tile_buffer_tb``,
        "wrong data" and "write count seen by the reader". ``flit_link_tb``, "acknowledgement count went from".
-       The bound is met in sign-off's slack check (whole-5). In capture, nothing shows that the pattern
+       The bound is met in sign-off's slack check (whole-6). In capture, nothing shows that the pattern
        generator masks the capturing flops.
    * - E7
      - func, capture

@@ -7,8 +7,8 @@ west edge faces the render backend's L2 fabric, about a millimetre away, and its
 die-to-die adapter. The ports, encodings and registers are in *Poolet-RXE interface*, the sizes and budgets in
 *Poolet-RXE specification*, and every timing exception with its reason in *Poolet-RXE timing exceptions*.
 
-The block is not signed off. Its last whole sign-off run (whole-5, on the layout of commit 3dfe69d) ended
-open on one item, the arriving throughput (section Open items). Figures below name the run that gave them.
+The block is signed off as release 1.0. Its whole sign-off run (whole-6, on the layout flow-13) ended SIGNOFF
+PASS in all three modes. Figures below name the run that gave them.
 
 Clocks
 ======
@@ -220,14 +220,14 @@ Power and IR drop
 =================
 
 The block's supply pins, ``VDD`` and ``VSS``, are on M9, and its grid runs on M8 and M9 over the whole outline.
-The workload run gives 321.7 mW at TT, 236.6 mW of it in the SRAMs, about 0.46 A at 0.7 V (whole-5). The SRAM
+The workload run gives 320.7 mW at TT, 236.5 mW of it in the SRAMs, about 0.46 A at 0.7 V (whole-6). The SRAM
 share rests on the kit's Liberty power and the specification's estimates of 5 mW for each 256x64 and 4 mW for
 each 128x64 macro, so the total is an estimate.
 
-The specification allows 3% of static drop in each rail. Fed ideally at its own M9 pins, the block drops 2.50% on
-VDD (17.5 mV) and 2.31% on VSS (16.2 mV) (whole-5). The chip's grid adds its own drop down to those pins, so the
+The specification allows 3% of static drop in each rail. Fed ideally at its own M9 pins, the block drops 2.45% on
+VDD (17.1 mV) and 2.34% on VSS (16.4 mV) (whole-6). The chip's grid adds its own drop down to those pins, so the
 chip must share the IR budget between the levels: what reaches the block's pins may drop no more than the
-chip's limit less the block's 2.5%.
+chip's limit less the block's 2.45%.
 
 Layout
 ======
@@ -273,14 +273,13 @@ pins.
 Open items
 ==========
 
-* The block is not signed off. whole-5 ended SIGNOFF OPEN on the arriving throughput, 998 sectors per 1,000 core
-  cycles against 1,000 at the 85 ns loop (997 to 1,000 over eight seeds).
 * LVS traced the GDS's metal to the pins, since the kit has no LVS deck, and DRC was run on 85 of the 425
-  windows of the die in each of two draws. The SRAMs' layouts meet the block's wires only at chip assembly.
+  windows of the die in each run. The SRAMs' layouts meet the block's wires only at chip assembly.
 * Timing through the SRAMs, the power and the IR drop rest on typical-only SRAM views and on estimates.
-* Insertion delay and skew of ``scan_clk`` in shift are not yet measured.
+* Global routing ends with 14 tracks over the adjusted capacity at the first route and 57 after the repairs,
+  between the metadata banks. Detailed routing is clean and no edge is short of real tracks.
 * Some timing exceptions rest on tester rules or on indirect tests only, as the cover column of *Poolet-RXE
-  timing exceptions* lists: the held functional ports and resets in capture, the ring mux's status in test
-  mode, and the masking of the crossing flops in capture.
+  timing exceptions* lists: the held functional ports and resets in shift and capture, and the masking of the
+  crossing flops in capture.
 * The views were not read by a chip-level clock tree builder, so whether it honours their clock-tree arcs is not
   known.

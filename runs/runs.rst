@@ -52,6 +52,8 @@ flow-12c    working tree  GDS               +27.2   0     +9.8      11 / 24     
 flow-12     2346243       GDS               +27.2   0     +9.9      14 / 57        0          25,554     scan_clock_tree.rst
 timing-12   2346243       sign-off, part    +31.1   0     +10.1     (flow-12)      (flow-12)  (flow-12)  scan_clock_tree.rst
 ovf-4       working tree  detailed route    +21.7   0     +10.2     27 / 18        0          25,579     routing_overflow.rst
+flow-13     2346243       GDS               +27.2   0     +9.9      14 / 57        0          25,554     signoff_whole_sixth.rst
+whole-6     a754742       sign-off, all     +31.1   0     +10.1     (flow-13)      pass       (flow-13)  signoff_whole_sixth.rst
 ==========  ============  ================  ======  ====  ========  =============  =========  =========  ===========================
 
 flow-1 was run from the working tree at 18:44 on 2026-12-20, whose RTL equals commit 30b248b. flow-2 is the flow
@@ -251,3 +253,18 @@ check and every bad case as it must be, with the clock tree check now in shift m
 --only slack,electrical,clocks -j 4`` on flow-12, which passed all three in 5,451 s, clock slew at TT 30.4 ps at
 worst. ovf-4 is one attempt on the global-route overflow, flow-12's scripts with the metadata flanks staggered,
 from the floorplan to detailed routing in a scratch folder (``routing_overflow.rst``).
+
+flow-13 is ``make final`` in a clean clone of commit 2346243, the first commit with the scan clock tree: 6 minutes
+from synthesis to GDS, with a final DEF equal to flow-12's byte for byte. checks-13 is ``make checks`` on it, every
+check passing, and handoff-13 ``make handoff`` (64 s). views-2 reads handoff-13's views back as views-1 did
+(``handoff_views.rst``). whole-6 is ``make signoff SIGNOFF_FLAGS=--record`` in that clone brought up to commit
+a754742, whose later commits change the bench and the records and leave every layout stage current: SIGNOFF PASS,
+28 checks passing, in 58 minutes 52 s (``signoff_whole_sixth.rst``). Its figures are in ``signoff.csv``.
+ci-13 is ``.ci/run`` from a clean clone of a754742 with an empty HOME, the first CI run with the three strands side
+by side: it passed in 34 minutes 41 s, sharing the machine with whole-6. The flow strand (flow, equivalence in
+17 s, own checks) and the function strand ended at 11 minutes, and the early constraint checks at 34, their three
+timing sessions at SS taking most of it. bench-main and bench-merge are ``signoff run --only lock,design,bench``
+on the bench commits of this round: 1,001 outgoing and 1,000 arriving at the 84.74 ns loop. unit-13 is ``make unit``
+on commit b78b271: the coherence pipeline's unit bench failed with three errors, all from one snoop case that
+predated the retirement register of the frozen RTL; with the case brought to the specification (5f8da9e) all
+eleven unit benches pass, and CI now runs them.
