@@ -54,6 +54,8 @@ timing-12   2346243       sign-off, part    +31.1   0     +10.1     (flow-12)   
 ovf-4       working tree  detailed route    +21.7   0     +10.2     27 / 18        0          25,579     routing_overflow.rst
 flow-13     2346243       GDS               +27.2   0     +9.9      14 / 57        0          25,554     signoff_whole_sixth.rst
 whole-6     a754742       sign-off, all     +31.1   0     +10.1     (flow-13)      pass       (flow-13)  signoff_whole_sixth.rst
+flow-14     b78b271       GDS               +27.2   0     +9.9      14 / 57        0          25,554     release_1_0.rst
+rel-1       3450a33       release, all      +31.1   0     +10.1     (flow-14)      pass       (flow-14)  release_1_0.rst
 ==========  ============  ================  ======  ====  ========  =============  =========  =========  ===========================
 
 flow-1 was run from the working tree at 18:44 on 2026-12-20, whose RTL equals commit 30b248b. flow-2 is the flow
@@ -268,3 +270,10 @@ on the bench commits of this round: 1,001 outgoing and 1,000 arriving at the 84.
 on commit b78b271: the coherence pipeline's unit bench failed with three errors, all from one snoop case that
 predated the retirement register of the frozen RTL; with the case brought to the specification (5f8da9e) all
 eleven unit benches pass, and CI now runs them.
+
+flow-14 is ``make final`` in a clean clone of b78b271, which has the flow files of 2346243: its final DEF and netlist
+equal flow-13's byte for byte, and its GDS differs only in the date fields of its headers. rel-1 is ``signoff run
+--release -j 8`` in that clone brought up to 3450a33, the release commit: SIGNOFF PASS, 29 checks passing with
+the record check among them, in 54 minutes 18 s (``release_1_0.rst``). ci-14 is ``.ci/run`` from a clean clone of
+3450a33 with an empty HOME, with the unit benches now in its flow strand: it passed in 32 minutes 52 s beside
+rel-1.

@@ -13,9 +13,12 @@ Routed layout (`make flow-layout-image`) and placement (`make flow-images`) of f
 Metadata banks and tracker on the left and centre, the buffer column of sixteen SRAMs on the right,
 165.456 x 248.130 um.
 
-This state is **release 1.0**. Its layout is flow-13, built from commit 2346243; the commits after that one
-change the bench, the documents and the records, not the layout. The design is **signed off**: the whole sign-off run on the released layout, whole-6, ended **SIGNOFF PASS**, every check in func, shift and capture at SS, TT and FF, and the project's own checks pass. The RTL is frozen at commit
-d824e93. The release run and its record follow this commit.
+**Release 1.0 is commit 3450a33**, and it is **signed off**. The whole sign-off of its layout (`make signoff`,
+whole-6) ended **SIGNOFF PASS** with every check in func, shift and capture at SS, TT and FF, and the project's own
+checks pass. The release run on 3450a33 (`signoff run --release`, rel-1) ended **SIGNOFF PASS** too, with the
+figures of whole-6. The layout is flow-13, built from commit 2346243. The commits after that one change the bench,
+the documents and the records, not the layout. The RTL is frozen at commit d824e93. The release record is
+`runs/release_1_0.rst`.
 
 ## Targets and results
 
@@ -55,6 +58,7 @@ and the specification's estimates.
 | router violations | 0 | flow-13 |
 | DRC (kit deck, no class beyond a stock block's) | nothing broken over 85 of the die's 425 windows; markers only in rules that stock blocks break too (42,488 in 15 rules), which sign-off does not judge | whole-6 |
 | LVS (metal traced to pins), routing, grid, macros, placement | pass (metal traced to pins; the kit has no LVS deck) | whole-6 |
+| release bars (`signoff run --release`: main bench alone, nothing open, figures within 2% of the record) | SIGNOFF PASS, 29 checks, record 26 of 26 | rel-1 |
 | global-route overflow before detailed routing | **14 tracks at the first route, 57 after the repairs**, not 0 (between the metadata flanks) | flow-13 |
 | utilization (63% at the frozen outline) | 62.1% placed, 63.6% routed (cells and macros over the core) | flow-13; checks-13 |
 | cells (planned about 82,000 placed) | 101,231 synthesized, 124,663 routed | flow-13 |
@@ -64,8 +68,10 @@ Runs: **flow-13** is `make final` from a clean clone of commit 2346243, whose fl
 commit; **checks-13** and **handoff-13** are `make checks` and `make handoff` on it. **whole-6** is `make signoff
 SIGNOFF_FLAGS=--record` in that clone brought up to commit a754742 (the bench of the release): make found the
 layout current, and sign-off ran every check in all three modes at SS, TT and FF (`runs/signoff_whole_sixth.rst`).
-**ci-13** is `.ci/run` from a clean clone of a754742. **rel-mut-2** and **rel-mut-3** are review draws of mutants
-with the main bench alone (`runs/bench_release.rst`).
+**rel-1** is `signoff run --release` on the release commit 3450a33, in a clean clone whose flow (flow-14) gave
+flow-13's DEF and netlist byte for byte (`runs/release_1_0.rst`). **ci-13** and **ci-14** are `.ci/run` from clean
+clones of a754742 and 3450a33. **rel-mut-2** and **rel-mut-3** are review draws of mutants with the main bench
+alone (`runs/bench_release.rst`).
 
 ## What is closed and open
 
@@ -85,7 +91,7 @@ Closed in this state:
   (`runs/scan_clock_tree.rst`).
 - The full-size flow to GDS in CI with no router violation, setup and hold met in the flow; the routed netlist is
   proved equal to the RTL in CI. CI runs the function checks beside the flow and the early constraint checks
-  beside routing, and took 34 minutes 41 s (ci-13).
+  beside routing, and took 32 minutes 52 s (ci-14), against 46 minutes before.
 - The own checks pass on the routed design: clock skew and insertion per domain in func, capture and shift, SLVT
   share, utilization, scan shift through all 32 chains, four-state simulation after reset.
 - Hand-off (`make handoff`): the routed database and its DEF, GDS, LEF, Liberty at SS and FF (one session a
@@ -156,8 +162,9 @@ It runs three strands side by side at fixed thread counts: sign-off's lock, desi
 checks (4 threads); the full-size flow from synthesis to GDS (`make final`, 8 threads) with the floorplan and scan
 check on the placed design (`make flow-ci`), the slack check of the routed design against `signoff/pending`
 (there is no pending row), the equivalence proof of the routed netlist (`make equiv`) and the own checks of the
-routed design (`make checks`); and sign-off's early constraint checks on the placed design (3 threads), started
-once placement is written. From a clean clone of a754742 it passed in 34 minutes 41 s (ci-13), beside whole-6.
+routed design (`make checks`) and the unit benches (`make unit`); and sign-off's early constraint checks on the
+placed design (3 threads), started once placement is written. From a clean clone of 3450a33 it passed in 32 minutes
+52 s (ci-14), sharing the machine with the release run; the early checks, at three threads, are its long pole.
 
 Other targets: `make unit` (unit benches), `make bench` (the top-level bench in Verilator), `make model`
 (protocol models, needs the Debian package rumur), `make synth floorplan place cts route final`, `make
