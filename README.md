@@ -95,9 +95,9 @@ Closed in this state:
 - The own checks pass on the routed design: clock skew and insertion per domain in func, capture and shift, SLVT
   share, utilization, scan shift through all 32 chains, four-state simulation after reset.
 - Hand-off (`make handoff`): the routed database and its DEF, GDS, LEF, Liberty at SS and FF (one session a
-  corner), netlist, SPEF, and one SDC for each of func, shift and capture. views-1 read the views back with the
-  block as a macro (`runs/handoff_views.rst`), and `doc/constraints.rst` gives every timing exception with the
-  logic that guarantees it and its cover.
+  corner), netlist, SPEF, and one SDC for each of func, shift and capture. views-2 read the released views back
+  with the block as a macro (`runs/handoff_views.rst`), and `doc/constraints.rst` gives every timing exception
+  with the logic that guarantees it and its cover.
 
 Open, or listed as weaknesses:
 
@@ -116,9 +116,11 @@ Open, or listed as weaknesses:
   trial on the engine (acknowledgement crossing, clear tiles, bank priority) gave no gain over 24 seeds and was
   not taken (`runs/workload_throughput.rst`, fourth round).
 - The review draw with `--seed 2` catches 26 of 30 with the main bench alone, at the bar, not above it. Its four
-  survivors over all modules, and 108 of the judged draw, change nothing that a port can show (a credit step taken
-  modulo 4, a room limit that is odd, a write-buffer slot that needs more entries than the almost-full stop lets
-  in, the metadata entry's unread fields; the tracker's head pointer that the restart loads before any read). Two
+  survivors over all modules, three of the `--seed 3` draw and 108 of the judged draw change nothing that a port
+  can show, as argued from the RTL (a credit step taken modulo 4, a room limit that is odd, a write-buffer slot
+  that needs more entries than the almost-full stop lets in, the metadata entry's unread fields, a free count
+  whose bit 1 never decides its check, a table that needs 64 live arriving entries, a restart flag off for one
+  cycle in which nothing can start, the tracker's head pointer that the restart loads before any read). Two
   survivors are weaknesses of the bench: the west edge's close after `CORE_CTRL.west_enable` is not held to the
   first tile boundary (seed 3's 97), and a write buffer of seven or eight entries is never reached (seed 2's 93).
   None is proved by sign-off (`runs/bench_release.rst`).
@@ -129,9 +131,8 @@ Open, or listed as weaknesses:
 - The stricter shift check (`+shift_function`, each fast domain's registers following the fabric and the adapter
   on `scan_clk`) runs on the RTL alone in `make bench`, because in the scan-stitched netlist the same enable
   selects each scan flop's scan input. Sign-off's runs check in shift that each domain's outputs move.
-- The capture record and the view reading ran on flow-11, the layout before the scan clock tree; whole-6's
-  gatesim ran the capture run on flow-13's netlists, and handoff-13 built the released views, which were not read
-  back again.
+- The capture record ran on flow-11, the layout before the scan clock tree; whole-6's and rel-1's gatesim ran the
+  capture run on the released netlists, which passes but prints no pulse counts.
 - The top bench's snoop window (10 ns) cannot tell whether a snoop in the same cycle as an arriving tile's last
   transfer applies.
 
