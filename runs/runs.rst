@@ -56,6 +56,8 @@ flow-13     2346243       GDS               +27.2   0     +9.9      14 / 57     
 whole-6     a754742       sign-off, all     +31.1   0     +10.1     (flow-13)      pass       (flow-13)  signoff_whole_sixth.rst
 flow-14     b78b271       GDS               +27.2   0     +9.9      14 / 57        0          25,554     release_1_0.rst
 rel-1       3450a33       release, all      +31.1   0     +10.1     (flow-14)      pass       (flow-14)  release_1_0.rst
+drc-14a     3450a33       DRC, seed 2       \-      \-    \-        (flow-14)      pass       (flow-14)  this table
+drc-14b     3450a33       DRC, seed 3       \-      \-    \-        (flow-14)      pass       (flow-14)  this table
 ==========  ============  ================  ======  ====  ========  =============  =========  =========  ===========================
 
 flow-1 was run from the working tree at 18:44 on 2026-12-20, whose RTL equals commit 30b248b. flow-2 is the flow
@@ -277,3 +279,9 @@ equal flow-13's byte for byte, and its GDS differs only in the date fields of it
 the record check among them, in 54 minutes 18 s (``release_1_0.rst``). ci-14 is ``.ci/run`` from a clean clone of
 3450a33 with an empty HOME, with the unit benches now in its flow strand: it passed in 32 minutes 52 s beside
 rel-1.
+
+drc-14a and drc-14b are ``signoff run --only drc --seed 2`` and ``--seed 3`` at four threads on the released
+layout, in rel-1's clone after the release run: each drew 85 of the die's 425 windows and found nothing broken, with
+markers only in rules that stock blocks break too (43,014 in 17 rules and 44,622 in 16, not judged). With seed 1 in
+whole-6 and rel-1, three draws have passed on the released layout. The draws may overlap, and the windows that
+none of them drew were not checked.

@@ -56,7 +56,7 @@ and the specification's estimates.
 | no control output unknown after reset (four-state) | passes on the RTL and the routed netlist | checks-13 |
 | equivalence of the routed netlist and the RTL | proved in 17 s with scan held off; sign-off's equiv and rtl pass | ci-13; whole-6 |
 | router violations | 0 | flow-13 |
-| DRC (kit deck, no class beyond a stock block's) | nothing broken over 85 of the die's 425 windows; markers only in rules that stock blocks break too (42,488 in 15 rules), which sign-off does not judge | whole-6 |
+| DRC (kit deck, no class beyond a stock block's) | nothing broken over 85 of the die's 425 windows in each of three draws (seeds 1, 2 and 3); markers only in rules that stock blocks break too (42,488 in 15 rules in seed 1), which sign-off does not judge | whole-6; drc-14a, drc-14b |
 | LVS (metal traced to pins), routing, grid, macros, placement | pass (metal traced to pins; the kit has no LVS deck) | whole-6 |
 | release bars (`signoff run --release`: main bench alone, nothing open, figures within 2% of the record) | SIGNOFF PASS, 29 checks, record 26 of 26 | rel-1 |
 | global-route overflow before detailed routing | **14 tracks at the first route, 57 after the repairs**, not 0 (between the metadata flanks) | flow-13 |
@@ -109,7 +109,8 @@ Open, or listed as weaknesses:
   (`runs/routing_overflow.rst`).
 - The size is 1.5 times the planned 82,000 placed cells; the tracker at 80 entries is the largest unit.
 - LVS on ASAP7 traced metal to pins only (the kit has no LVS deck). DRC draws 85 of the die's 425 windows in each
-  run, and the other windows were not drawn. The SRAMs are empty outlines in the GDS, as in the stock flow, so the
+  run. Three draws on the released layout (seeds 1, 2 and 3) found nothing; they may overlap, and the windows that
+  none of them drew were not checked. The SRAMs are empty outlines in the GDS, as in the stock flow, so the
   memories' own layouts meet the block's wires only at chip assembly.
 - The arriving throughput meets 1,000 on the judged seed with no margin: seeds 1 to 8 give 997 to 1,000. What
   still costs cycles is the partner's tile credits at 80 tiles in stretches of small and clear tiles. A combined
