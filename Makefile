@@ -13,6 +13,7 @@ CONFIG := signoff/poolet_rxe.toml
 -include tests/unit/unit.mk
 -include tools/equiv.mk
 -include scripts/checks.mk
+-include eco/eco.mk
 
 .PHONY: ci lock signoff-early signoff-quick signoff
 
