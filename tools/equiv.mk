@@ -3,12 +3,13 @@
 EQUIV_NETLIST ?= build/flow/6_final.v
 EQUIV_STAGES ?= $(dir $(EQUIV_NETLIST))1_synth.stages
 EQUIV_DIR ?= build/equiv
+EQUIV_DESIGN ?= design.json
 EQUIV_BAD_PORT ?= d2d_rx_credit
 EQUIV_LIBERTY = $(wildcard $(or $(PLATFORM_DIR),$(FLOW_HOME)/platforms/asap7)/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib*)
 
 .PHONY: equiv equiv-bad
 equiv:
-	EQUIV_STAGES=$(EQUIV_STAGES) bash tools/equiv.sh $(EQUIV_NETLIST) $(EQUIV_DIR)
+	EQUIV_STAGES=$(EQUIV_STAGES) EQUIV_DESIGN=$(EQUIV_DESIGN) bash tools/equiv.sh $(EQUIV_NETLIST) $(EQUIV_DIR)
 
 # The same check on a copy with one gate swapped for its dual (AND for OR and the like) in front of the
 # register behind EQUIV_BAD_PORT. It passes only when the checker reports the difference (exit 1).

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Equivalence of a gate netlist against the RTL, with eqcheck on a reference from gatesyn
-# usage: tools/equiv.sh [NETLIST] [WORK_DIR]
+# usage: tools/equiv.sh [NETLIST] [WORK_DIR]   (EQUIV_DESIGN names the design file, default design.json)
 # exit: 0 proved equal, 1 a difference found, 2 no proof for any other reason
 set -uo pipefail
 
@@ -35,9 +35,13 @@ stages=$(realpath "$stages")
 rm -rf "$work/in" "$work"/eqcheck.work.* "$work/report.json" "$work/eqcheck.log" "$work/run.log"
 mkdir -p "$work/in"
 
-# Sources and top
-top=$(python3 -c 'import json; print(json.load(open("design.json"))["top"])') || fail 2 "design.json unreadable"
-mapfile -t sources < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+# Sources and top, from the design file (EQUIV_DESIGN, default design.json)
+design=${EQUIV_DESIGN:-design.json}
+top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' "$design") || fail 2 "$design unreadable"
+mapfile -t sources < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
+for source in "${sources[@]}"; do
+    [[ -s $source ]] || fail 2 "no source $source"
+done
 
 # Slow-corner cells of every threshold voltage, as in synthesis, then the macros
 liberty=()
