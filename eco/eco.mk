@@ -29,3 +29,44 @@ $(ECO_TB_DIR)/applied: $(ECO_STAMPS)/tb.sum
 
 .PHONY: eco-sources
 eco-sources: $(ECO_RTL_DIR)/applied $(ECO_TB_DIR)/applied
+
+# Synthesis of the patched copy with the release's script
+$(ECO_STAMPS)/synth.sum: $(ECO_STAMPS)/rtl.sum $(SYNTH_SCRIPT) $(FLOW_SDC) FORCE ; $(eco_stamp)
+
+$(ECO_DIR)/1_synth.v: $(ECO_STAMPS)/synth.sum $(ECO_RTL_DIR)/applied
+	$(SYNTH_RUN) $(abspath $@) $(FLOW_SDC) $(abspath $(ECO_RTL_DIR)/rxe_pkg.sv) \
+	    $$(ls $(abspath $(ECO_RTL_DIR))/*.sv | grep -v '/rxe_pkg.sv$$') > $(ECO_DIR)/1_synth.log 2>&1 \
+	    || { tail -20 $(ECO_DIR)/1_synth.log; exit 1; }
+	@grep -h 'FLOW-040' $(ECO_DIR)/1_synth.log || true
+
+# The ECO stage on the 1.0 database as the flow rebuilds it: the cones of the changed registers go in, then
+# repair, incremental routing, fill and extraction. Its final views take the flow's names under final/.
+ECO_LEF = $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
+    asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeregfile_128x64.lef)
+ECO_FINAL := $(ECO_DIR)/final
+ECO_RUN = FLOW_RESULTS_DIR=$(abspath $(ECO_DIR)) ECO_START=$(abspath $(FLOW_RESULTS))/6_final.odb $(PNR_RUN)
+
+$(ECO_STAMPS)/insert.sum: $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/1_synth.v $(ECO_DIR)/1_synth.v eco/cones.py \
+    eco/insert.tcl flow/scan.tcl $(FLOW_COMMON) FORCE ; $(eco_stamp)
+$(ECO_STAMPS)/route.sum: $(ECO_STAMPS)/insert.sum eco/route.tcl flow/routing_layers.tcl $(FLOW_COMMON) FORCE ; $(eco_stamp)
+$(ECO_STAMPS)/gds.sum: $(ECO_STAMPS)/route.sum flow/gds.py FORCE ; $(eco_stamp)
+
+$(ECO_DIR)/7_1_insert.odb: $(ECO_STAMPS)/insert.sum $(FLOW_RESULTS)/6_final.gds
+	python3 eco/cones.py $(FLOW_RESULTS)/1_synth.v $(ECO_DIR)/1_synth.v $(ECO_DIR)/cones.tcl $(ECO_LEF) \
+	    > $(ECO_DIR)/cones.log 2>&1 || { cat $(ECO_DIR)/cones.log; exit 1; }
+	@head -1 $(ECO_DIR)/cones.log
+	$(ECO_RUN) eco/insert.tcl > $(ECO_DIR)/7_1_insert.log 2>&1 || { tail -20 $(ECO_DIR)/7_1_insert.log; exit 1; }
+	@grep '^eco:' $(ECO_DIR)/7_1_insert.log
+
+$(ECO_FINAL)/6_final.def: $(ECO_STAMPS)/route.sum $(ECO_DIR)/7_1_insert.odb
+	$(ECO_RUN) eco/route.tcl > $(ECO_DIR)/7_2_route.log 2>&1 || { tail -20 $(ECO_DIR)/7_2_route.log; exit 1; }
+	@grep '^eco:' $(ECO_DIR)/7_2_route.log
+	@cat $(ECO_DIR)/reports/7_eco.rpt
+
+$(ECO_FINAL)/6_final.gds: $(ECO_STAMPS)/gds.sum $(ECO_FINAL)/6_final.def
+	cd $(ECO_FINAL) && klayout -zz -r $(FLOW_DIR)/gds.py -rd platform=$(PLATFORM_DIR) -rd def_file=6_final.def \
+	    -rd gds=6_final.gds > 6_gds.log 2>&1 || { tail -20 6_gds.log; exit 1; }
+
+.PHONY: eco-synth eco-final
+eco-synth: $(ECO_DIR)/1_synth.v
+eco-final: $(ECO_FINAL)/6_final.gds

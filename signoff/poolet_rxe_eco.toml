@@ -6,8 +6,8 @@ patience = 3
 
 [files]
 synth = "build/eco/1_synth.v"
-def = "build/eco/7_eco.def"
-gds = "build/eco/7_eco.gds"
+def = "build/eco/final/6_final.def"
+gds = "build/eco/final/6_final.gds"
 
 # modes
 [[mode]]
@@ -151,3 +151,45 @@ reason = "the target holds its read data while it acknowledges, and the ring nod
 scheme = "qualified"
 from = ["u_reg_ring.access_addr", "u_reg_ring.access_write", "u_reg_ring.access_wdata"]
 reason = "the ring node holds address, direction and write data from before the request rises until the acknowledge falls, and each target samples them when its synchronized request rises"
+
+# The ECO starts from the 1.0 database as the flow rebuilds it, and keeps every 1.0 cell where it stands
+[frozen]
+start = "build/flow/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "release 1.1 is a functional ECO on the released 1.0 layout"
+except = [
+    # Gates of the 1.0 read multiplexers of the two register blocks, removed because the copied cones took their
+    # place and nothing reads them any more (the "removed" lines that the ECO stage writes to eco_cells.txt)
+    "rebuffer24072", "rebuffer28860", "rebuffer10129", "rebuffer10128", "rebuffer24054", "rebuffer24060", "rebuffer24062", "rebuffer24064", "rebuffer24068", "rebuffer11623",
+    "rebuffer24119", "rebuffer17755", "rebuffer32265", "rebuffer28988", "rebuffer29567", "rebuffer10317", "rebuffer24105", "rebuffer24108", "rebuffer27783", "rebuffer31732",
+    "rebuffer19299", "rebuffer17734", "rebuffer10316", "rebuffer24098", "rebuffer10315", "rebuffer19296", "rebuffer31736", "rebuffer27782", "rebuffer17727", "rebuffer17728",
+    "rebuffer24104", "rebuffer6518", "rebuffer6520", "rebuffer27781", "rebuffer6511", "load_slew31241", "load_slew31265", "_113586_", "_113660_", "_113661_",
+    "_113666_", "_113667_", "_113869_", "_113872_", "_113877_", "_113883_", "_113886_", "_113887_", "_113888_", "_113889_",
+    "_113890_", "_113891_", "_113892_", "_113893_", "_113894_", "_113895_", "_113896_", "_113897_", "_113898_", "_113899_",
+    "_113900_", "_113901_", "_113902_", "_113903_", "_113904_", "_113905_", "_113906_", "_113908_", "_115879_", "_138917_",
+    "_138918_", "_138919_", "_138920_", "_138921_", "_138922_", "_138923_", "_138924_", "_138925_", "_138926_", "_138927_",
+    "_138997_", "_138998_", "_138999_", "_139000_", "_139001_", "_139002_", "_139004_", "_139369_", "_139370_", "_139371_",
+    "_139372_", "_139373_", "_139374_", "_139375_", "_139376_", "_139377_", "_139378_", "_139379_", "_139380_", "_139381_",
+    "_139382_", "_139383_", "_139384_", "_139385_", "_139386_", "_139387_", "_139388_", "_139389_", "_139390_", "_139391_",
+    "_139392_", "_139393_", "_139635_", "_139699_", "_139753_", "_139754_", "_151957_", "_152071_", "_152073_", "_152074_",
+    "_152075_", "_152076_", "_152077_", "_152078_", "_152079_", "_152080_", "_152081_", "_152082_", "_152083_", "_152084_",
+    "_152085_", "_152086_", "_152087_", "_152088_", "_152089_", "_152090_", "_152091_", "_152092_", "_152093_", "_152094_",
+    "_152095_", "_152096_", "_152097_", "_152098_", "_152099_", "_152249_", "_152250_", "_152251_", "_152252_",
+    # The new flops of the six registers and of the two registered wait events, which join the 1.0 clock trees
+    # at leaf nets with fewer than 32 loads
+    "u_coherence.out_live_peak*", "u_coherence.arr_live_peak*", "u_coherence.tile_credit_wait*", "u_coherence.core_window*", "u_link_regs.sector_credit_wait*", "u_link_regs.link_window*",
+]
+
+# What the ECO may change: at most twice the cells that synthesis gives the patched cones (620 gates and 80 flops),
+# no 1.0 cell moved, and the rerouted nets within 2.5% of the design's 120,000 or so
+[[goal]]
+figure = "cells_added"
+max = 1400
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 3000
