@@ -325,35 +325,194 @@ register whose domain is in reset, one that gets no answer within 64 ring cycles
 outside the mapped ranges get a response with error set and data 0. A write that gets an error response
 has no effect.
 
-====  ====================  ======  ======  ========  ==================================================
-Addr  Name                  Domain  Access  Reset     Meaning
-====  ====================  ======  ======  ========  ==================================================
-0x00  ``ID``                ring    RO      0x5258 |
-0x01  ``CORE_CTRL``         core    RW      0x0001    bit 0 west_enable: 0 holds ``fab_in_ready`` low
-                                                      from the next tile boundary
-0x02  ``OUT_TILE_LIMIT``    core    RW      80        at most this many unacknowledged outgoing tiles
-                                                      (``TILES_IN_FLIGHT`` at reset)
-0x03  ``LINK_CTRL``         link    RW      0x0001    bit 0 enable: 0 holds the session in QUIET
-0x10  ``CORE_STATUS``       core    RO                bit 0 running, bit 1 restarting, bit 2 ``link_up``
-                                                      seen
-0x11  ``OUT_LIVE``          core    RO                live outgoing tiles
-0x12  ``ARR_LIVE``          core    RO                live arriving tiles
-0x13  ``OWNERSHIP_ERRORS``  core    RC      0         arriving tiles dropped as ownership errors
-0x14  ``STALE_DROPS``       core    RC      0         arriving tiles dropped by the version check
-0x15  ``RESENDS``           core    RC      0         RESEND commands queued for ``fab_out_``,
-                                                      including those dropped later by a newer
-                                                      command
-0x16  ``BANK_CONFLICTS``    core    RC      0         cycles in which a lookup waited for a metadata
-                                                      bank
-0x17  ``SNOOP_HITS``        core    RC      0         snoops that marked a tile in flight or a pending
-                                                      command
-0x20  ``LINK_STATUS``       link    RO                bits 1:0 session state (0 QUIET, 1 LISTEN, 2
-                                                      HEARD, 3 UP), bits 15:8 sector credits held
-0x21  ``LINK_RESTARTS``     link    RC      0         entries into QUIET
-====  ====================  ======  ======  ========  ==================================================
+The six registers marked release 1.1 are new in that release. Release 1.0 maps their addresses but does not
+list them, so there they read as 0 and ignore writes.
+
+====  =======================  ======  ======  ========  ==================================================
+Addr  Name                     Domain  Access  Reset     Meaning
+====  =======================  ======  ======  ========  ==================================================
+0x00  ``ID``                   ring    RO      0x5258    |
+0x01  ``CORE_CTRL``            core    RW      0x0001    bit 0 west_enable: 0 holds ``fab_in_ready`` low
+                                                         from the next tile boundary
+0x02  ``OUT_TILE_LIMIT``       core    RW      80        at most this many unacknowledged outgoing tiles
+                                                         (``TILES_IN_FLIGHT`` at reset)
+0x03  ``LINK_CTRL``            link    RW      0x0001    bit 0 enable: 0 holds the session in QUIET
+0x10  ``CORE_STATUS``          core    RO                bit 0 running, bit 1 restarting, bit 2 ``link_up``
+                                                         seen
+0x11  ``OUT_LIVE``             core    RO                live outgoing tiles
+0x12  ``ARR_LIVE``             core    RO                live arriving tiles
+0x13  ``OWNERSHIP_ERRORS``     core    RC      0         arriving tiles dropped as ownership errors
+0x14  ``STALE_DROPS``          core    RC      0         arriving tiles dropped by the version check
+0x15  ``RESENDS``              core    RC      0         RESEND commands queued for ``fab_out_``,
+                                                         including those dropped later by a newer
+                                                         command
+0x16  ``BANK_CONFLICTS``       core    RC      0         cycles in which a lookup waited for a metadata
+                                                         bank
+0x17  ``SNOOP_HITS``           core    RC      0         snoops that marked a tile in flight or a pending
+                                                         command
+0x18  ``OUT_LIVE_PEAK``        core    RW      0         largest ``OUT_LIVE`` since the core reset or the
+                                                         last write, which loads the present
+                                                         ``OUT_LIVE`` whatever its data (release 1.1)
+0x19  ``ARR_LIVE_PEAK``        core    RW      0         the same for ``ARR_LIVE`` (release 1.1)
+0x1A  ``TILE_CREDIT_WAITS``    core    RO      0         core cycles of the window in which outgoing
+                                                         commits were held by the tile limit alone
+                                                         (release 1.1)
+0x1B  ``CORE_WINDOW``          core    RC      0         core cycles since the core reset or the last
+                                                         write, which also clears ``TILE_CREDIT_WAITS``
+                                                         (release 1.1)
+0x20  ``LINK_STATUS``          link    RO                bits 1:0 session state (0 QUIET, 1 LISTEN, 2
+                                                         HEARD, 3 UP), bits 15:8 sector credits held
+0x21  ``LINK_RESTARTS``        link    RC      0         entries into QUIET
+0x22  ``SECTOR_CREDIT_WAITS``  link    RO      0         link cycles of the window in which a ready
+                                                         sector waited for a sector credit (release 1.1)
+0x23  ``LINK_WINDOW``          link    RC      0         link cycles since the link reset or the last
+                                                         write, which also clears ``SECTOR_CREDIT_WAITS``
+                                                         (release 1.1)
+====  =======================  ======  ======  ========  ==================================================
 
 RC counters saturate at 0xFFFF and a write of any value clears them. Writes to RO registers are ignored. A
 register keeps its value through a reset of any other domain.
+
+Live-count peaks
+----------------
+
+``OUT_LIVE_PEAK`` and ``ARR_LIVE_PEAK`` hold the largest ``OUT_LIVE`` and ``ARR_LIVE`` since the core reset or
+since the register was last written. In each core cycle in which the live count is above the peak, the peak
+takes the count at the edge that ends the cycle, so it follows a rising count one cycle behind. A write taken
+in a cycle loads the live count as it stands in that cycle, whatever the write data, so software starts a new
+measurement with a write and later reads the largest count since. Where the count changes at the end of the
+write's cycle, this design loads the count before the change, and the interface leaves that order free
+(section Where requests meet). A peak is read in bits 6:0 with the upper bits 0, and it never exceeds
+``TILES_IN_FLIGHT``.
+
+In the example below a peak of 62 is left from an earlier burst, and a write to 0x18 is taken in cycle 2.
+Values are those that a read taken in the cycle returns.
+
+=====  ============  =====================  =================
+Cycle  ``OUT_LIVE``  Write to 0x18 taken    ``OUT_LIVE_PEAK``
+=====  ============  =====================  =================
+1      40                                   62
+2      40            yes                    62
+3      40                                   40
+4      41                                   40
+5      42                                   41
+6      42                                   42
+7      39                                   42
+=====  ============  =====================  =================
+
+From cycle 6 on the peak holds 42, the largest count since the write, and it keeps that value while the count
+falls. ``ARR_LIVE_PEAK`` reads the same way. Written while ``ARR_LIVE`` is 12 and read later as 80, it shows that
+the arriving table was full at least once in between, so the partner had every tile credit we advertise in
+use.
+
+Wait counters and windows
+-------------------------
+
+Each fast domain has a window and a wait counter. ``CORE_WINDOW`` counts core cycles and ``LINK_WINDOW`` link
+cycles, from the domain's reset or from the last write to the window, whatever its data. The write also clears
+the domain's wait counter, ``TILE_CREDIT_WAITS`` or ``SECTOR_CREDIT_WAITS``, and a write to the wait counter
+itself is ignored. While the window counts, the wait counter adds one for each cycle with a wait. When the
+window reaches 0xFFFF it stops, and the wait counter stops with it, so both hold their values until the next
+write or reset and can be read at leisure. A window is therefore 65,535 cycles, 44.4 us of core cycles or
+41.0 us of link cycles. The wait count never exceeds its window, and the ratio of the two is the fraction of
+the window's cycles lost to that credit.
+
+Tile-credit wait
+    A core cycle is a tile-credit wait when the oldest command in the command queue could commit in every
+    other respect and is held only by the tile limit (*Core coherence pipeline*, section Decision and
+    commit). All of these hold in the cycle:
+
+    * the restart sequencer is in RUN (``CORE_STATUS`` bit 0),
+    * the command queue holds at least one command,
+    * the head of the queue is not in a rule 2 wait, and L3 does not hold a command with a rule 2 hit,
+    * the outgoing header queue has room (``ohq_room``),
+    * ``OUT_LIVE`` is at or above the tile limit, the least of ``OUT_TILE_LIMIT``, the partner's advertised
+      tile count and ``TILES_IN_FLIGHT``.
+
+    The command need not be in L3. Near the tile limit the issue check holds commands back, so the lookup
+    stages may be empty, and such a cycle counts too. The limit holds commits and not the west port, which
+    stops only once the command queue has filled behind the held command, so a short wait shows here and
+    never at ``fab_in_ready``.
+
+Sector-credit wait
+    A link cycle is a sector-credit wait when the packer would send a sector but holds no sector credit. These
+    are the conditions under which the packer takes a sector, with the credit count at 0 instead:
+
+    * the session has been UP for more than one cycle (the first UP cycle loads the partner's advertisement),
+    * the packer holds an adapter credit,
+    * no SYNC beat is requested,
+    * the synchronized ``core_ready`` is high,
+    * a sector is owed, because a TILE header already sent, or the one taken in this cycle, still lacks
+      sectors,
+    * the outgoing tile buffer holds a sector that has crossed to the link side and has not been read,
+    * the sector credit count (``LINK_STATUS`` bits 15:8) is 0.
+
+    Header-only, NONE and SYNC beats need no sector credit, so they never make a wait. Neither does a cycle
+    in which no traffic may go, as outside UP, nor one without an adapter credit, where the adapter and not
+    the partner holds the sector back.
+
+Each wait is taken from a registered copy, as ``BANK_CONFLICTS`` is, so a wait in cycle k is counted at the
+edge that ends cycle k + 1. In the example below a write to 0x1B is taken in cycle 1, and the values are those
+that a read taken in the cycle returns.
+
+=====  =====================  ====================  ===============  =====================
+Cycle  Write to 0x1B taken    Tile-credit wait      ``CORE_WINDOW``  ``TILE_CREDIT_WAITS``
+=====  =====================  ====================  ===============  =====================
+0                             yes                   812              97
+1      yes                    yes                   813              97
+2                                                   0                0
+3                             yes                   1                1
+4                             yes                   2                1
+5                                                   3                2
+6                                                   4                3
+=====  =====================  ====================  ===============  =====================
+
+In cycle 6 the window holds 4, for cycles 1 to 4, and the wait count holds 3, for the waits in cycles 1, 3 and
+4. The wait in cycle 0 is lost with the write, and the one in the write's own cycle is counted. The write
+lands through a synchronizer in a cycle that the ports do not show, so this order is free (section Where
+requests meet).
+
+The link side counts the same way. In the next example the sector credits run out while sectors are owed and
+ready, and ``LINK_WINDOW`` is not written.
+
+=====  ==============  ======================  ==============  ===================
+Cycle  Sector credits  Sector owed and ready   Adapter credit  Sector-credit wait
+=====  ==============  ======================  ==============  ===================
+1      1               yes                     yes             no, a sector leaves
+2      0               yes                     yes             yes
+3      0               yes                     no              no
+4      0               yes                     yes             yes
+5      2               yes                     yes             no, a sector leaves
+=====  ==============  ======================  ==============  ===================
+
+``SECTOR_CREDIT_WAITS`` grows by 2, at the edges that end cycles 3 and 5. In cycle 3 the adapter, not the
+partner, holds the sector back, and in cycle 5 two credits returned by the partner let it go.
+
+A window is read as a pair once it has saturated. Take these values, read some time after both windows were
+started by a write (an example, not a measurement):
+
+=======================  ======  ======
+Register                 Read    Cycles
+=======================  ======  ======
+``CORE_WINDOW``          0xFFFF  65,535
+``TILE_CREDIT_WAITS``    0x0A3D  2,621
+``LINK_WINDOW``          0xFFFF  65,535
+``SECTOR_CREDIT_WAITS``  0x0148  328
+=======================  ======  ======
+
+Outgoing commits were held by the tile limit alone in 2,621 / 65,535 = 4.0% of the 44.4 us of core cycles, and
+a ready sector waited for a sector credit in 328 / 65,535 = 0.5% of the 41.0 us of link cycles. The two
+windows were started by two writes, so they cover slightly different times. A window can also be read before
+it saturates. The two reads are then separate ring accesses, so the wait count should be read first and the
+window second. The fraction then reads low by no more than the cycles between the two reads divided by the
+window.
+
+The four core registers follow ``core_rst_n`` and the two link registers ``link_rst_n``. A reset of any other
+domain leaves them as they are, and a window goes on counting through it. After its domain's reset a window
+reads 0 in the first cycle and counts from that cycle. A ring access in that first cycle behaves as for the
+domain's other registers (section Where requests meet). A restart without a reset of the domain, such as the
+core's restart after a link reset, leaves the window counting while no wait can occur, so a window that spans
+a restart gives a lower fraction.
 
 Reset of one domain alone
 =========================
@@ -481,6 +640,15 @@ gives the outcome on each side of a window between two port events and says wher
 +--------------------------------+----------------------------------------------------------------------------------+
 | Ring read of a counter in the  | The old or the new value. The order is free.                                     |
 | cycle it counts                |                                                                                  |
++--------------------------------+----------------------------------------------------------------------------------+
+| Ring write to ``CORE_WINDOW``  | The order is free, as for an RC counter, so the wait count starts at 0 or 1.     |
+| or ``LINK_WINDOW`` in the      |                                                                                  |
+| cycle of a wait, or the cycle  |                                                                                  |
+| after one                      |                                                                                  |
++--------------------------------+----------------------------------------------------------------------------------+
+| Ring write to a peak register  | The peak takes the count before or after the change. The order is free.          |
+| in the cycle its live count    |                                                                                  |
+| changes                        |                                                                                  |
 +--------------------------------+----------------------------------------------------------------------------------+
 | ``OUT_TILE_LIMIT`` written     | No new outgoing tile is looked up until the live count falls below the limit. No |
 | below the live count           | tile is cancelled.                                                               |
