@@ -813,3 +813,74 @@ design fails any other. In flow-4 the design fills 62% of the core after placeme
 The plan froze the outline only on a global route without overflow. flow-4 still ends global routing with 98
 tracks over, mostly M6 at the pin bands of the buffer column and in the tracker strip between the metadata banks,
 while detailed routing closes with no violation. The trials on this are in the run records.
+
+Release 1.1
+===========
+
+Release 1.0 meets the arriving throughput on the judged seed with no margin, and the cycles it still loses
+follow the partner's tile credits (section Measured loop cover). Nothing in it shows on silicon how close either
+credit loop runs to its cover. Release 1.1 adds six status registers that measure this, and changes nothing
+else.
+
+What changed
+------------
+
+The registers are two live-count peaks (``OUT_LIVE_PEAK``, ``ARR_LIVE_PEAK``), a tile-credit wait counter with
+its window of core cycles (``TILE_CREDIT_WAITS``, ``CORE_WINDOW``), and a sector-credit wait counter with its
+window of link cycles (``SECTOR_CREDIT_WAITS``, ``LINK_WINDOW``). Their addresses, events and examples are in
+*Poolet-RXE interface*, sections Registers, Live-count peaks and Wait counters and windows. Release 1.0 maps the
+six addresses without listing them, so they read as 0 there, and software written for 1.0 sees no other
+difference.
+
+In hardware this is 78 counting flops (two 7-bit peaks and two 16-bit counters in the core domain, two 16-bit
+counters in the link domain) with their compare, increment and saturation logic, and two flops that register
+the wait events. The core register block in ``rxe_coherence`` gains four entries in its read multiplexer and the
+link's, ``rxe_link_regs``, two. The packer passes its wait to the link registers on one new signal. No datapath,
+pipeline stage or crossing changes, and each register is read and written in its own domain through the
+existing handshake.
+
+The tile counter is defined at the commit and not at ``fab_in_ready``. The tile limit holds commits in the
+coherence pipeline, behind the 12-entry command queue, and the west port stops only once that queue has
+filled, so a short wait would never show at the port. The sector counter is defined on the packer's own wait,
+because header-only, NONE and SYNC beats go without a sector credit. Both events are counted a cycle late from
+a registered copy, as ``BANK_CONFLICTS`` is, so each counter's adder starts from a flop.
+
+How it is made
+--------------
+
+Release 1.1 is a functional ECO on the released 1.0 layout, made the way a block already in chip assembly is
+changed. The frozen RTL, bench, constraints and flow stay as they are, so the flow still rebuilds the 1.0 layout
+from them. The change is a patch to the RTL (``eco/rtl.patch``) and one to the bench, which make applies to
+copies under ``build/eco``. The ECO stage then works on the rebuilt 1.0 database:
+
+1. The patched copy is synthesized with the release's synthesis script.
+2. The registers whose fan-in cone differs from 1.0 are the new ones and the read data registers of the two
+   register blocks. Their cones are copied into the routed database, matched by register name, because gate
+   and net names differ between the two netlists. Gates of the replaced cones that nothing reads any more are
+   removed.
+3. Every cell of 1.0 is locked in place. The new cells are placed in free sites near their fan-in and
+   legalized.
+4. Each new flop is clocked from a leaf net of its domain's tree close to it, and stitched as a scan flop into
+   a chain of its domain next to it. Its clock and scan-enable pins go on the nearest net with fewer than 32
+   loads. The clock tree builder fills some leaf nets to 32, and the scan enable is held by case analysis in
+   every mode, so the timer would not report either net as overloaded.
+5. With the shift mode added as in the main flow, design rules are repaired with the test pins free, and then
+   setup on every endpoint and hold in both modes at both corners, with the flow's own margins. The new cones
+   load ``acks_seen``, where the worst setup path of 1.0 starts, and the new scan links lie on hold paths that
+   only shift mode times.
+6. The new and changed nets are routed incrementally, and the layout is filled, extracted and written to GDS.
+
+Release 1.0 has no spare cells, so the new logic takes free sites and its wires may use any routing layer. It is
+an all-layer ECO, and every mask can change.
+
+The testbench's reference model gains the six registers. The bench patch checks them exactly in directed runs
+in which the events are stopped, and in the workload run against bounds from the partner model's own count of
+cycles without credit. The ECO's netlist must be proved equal to the patched RTL, and the 1.0 netlist still to
+the frozen RTL. Coverage and mutants are measured on the patched RTL with the patched main bench alone, at the
+bars of release 1.0, and the own checks run on the ECO's layout with the new flops in the clock trees and the
+new chain lengths. The ECO has a sign-off configuration of its own, ``signoff/poolet_rxe_eco.toml``, with the
+same locked limits. It starts from the 1.0 database and keeps its pins, pin order, outline and placement, and
+only the removed cells and the added flops are excepted, each with its reason. Its goals bound the cells added
+and moved and the nets rerouted. Release 1.1 needs SIGNOFF PASS of both configurations, the ECO's and still
+that of 1.0. The directed runs are named in *Poolet-RXE design review* (E1 to E6). The ECO's runs are recorded
+in ``runs/eco_runs.rst`` and the release in ``runs/release_1_1.rst``, with their layout figures.
