@@ -16,6 +16,12 @@ benches pass, among them those of the coherence pipeline, ``rxe_fabric_out``, th
 node and the count crossing. The layout figures come from the routed runs of the run records, and are not
 sign-off figures unless a sign-off run is named.
 
+E1 to E6 come from a review of the release 1.1 plan (*Poolet-RXE specification*, section Release 1.1), which
+worked concrete cases through the released RTL, flow and run records. The fixes are in the release 1.1 patches
+and the ECO stage. For each finding the table names the test or run that covers it, and the results of those
+runs are in the run records, ``runs/eco_runs.rst`` for the ECO and ``runs/release_1_1.rst`` for the release,
+not in this table.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 28 7 22 16 22
@@ -275,3 +281,66 @@ sign-off figures unless a sign-off run is named.
      - workload (outgoing figure at 80 entries)
      - Closed. The outgoing figure is 1,000 to 1,001 over seeds 1 to 4, and 16 entries do no better. The
        arriving figure still misses its goal (T1).
+   * - E1
+     - The plan counted tile-credit waits at the west port. The tile limit holds only commits in the
+       coherence pipeline (a commit needs ``OUT_LIVE`` below the limit), behind a 12-entry command queue whose
+       room flag falls at 10, so the port stops only once a wait has lasted long enough to fill the queue. A
+       shorter wait, which is the workload's whole loss pattern, read as 0, and a link reset alone counted the
+       whole restart.
+     - serious
+     - The wait is counted at the commit. The oldest queued command could commit in every other respect and
+       is held only by the tile limit, while the core is in RUN, and the count is taken a cycle late from a
+       registered copy.
+     - tile_credit_waits (the partner withholds tile credits) and workload (the count within bounds from the
+       partner model's own count of credit-less cycles)
+     - Fix in the RTL patch. The results of these runs are in the run records.
+   * - E2
+     - The plan's ECO stage repaired only the new paths, under the functional constraints. The new links
+       from a flop's output to the next scan input would then be timed first at sign-off, where the worst
+       hold is already a scan path (+10.1 ps at FF in whole-6), and 1.0 once missed shift hold by 77 ps when
+       it was repaired against the functional constraints alone (timing-1). The new cones also load
+       ``acks_seen``, the start of the worst setup path (+31.1 ps in whole-6).
+     - serious
+     - The ECO adds the shift mode and repairs setup on every endpoint and hold in both modes at both
+       corners, with the flow's margins.
+     - the ECO run record ``runs/eco_runs.rst`` (slack before and after the ECO in each mode) and sign-off's
+       slack check of the ECO configuration
+     - Fix in the ECO stage. The results of these runs are in the run records.
+   * - E3
+     - New scan-enable and clock pins were invisible to the ECO's repair. The scan enable is held by case
+       analysis in every mode, so the timer computes no slew on it, and the tree builder fills some leaf nets
+       to 32 loads. Both failed sign-off's electrical check on earlier layouts of release 1.0, with 467
+       scan-enable pins over the slew limit (timing-2) and a clock net with 33 loads (whole-1).
+     - serious
+     - Each new clock and scan-enable pin goes on the nearest net with fewer than 32 loads, and design rules
+       are repaired with the test pins free before routing.
+     - sign-off's electrical and clocks checks of the ECO configuration
+     - Fix in the ECO stage. The results of these runs are in the run records.
+   * - E4
+     - "A beat ready with no sector credit" did not match the packer. Header-only, NONE and SYNC beats go
+       without a sector credit, and the session holds none while it comes up, so the literal counter counted
+       cycles in which nothing waited for one.
+     - minor
+     - The wait is the packer's own, a sector owed and ready with no sector credit while traffic may go,
+       which needs session UP.
+     - sector_credit_waits (the partner withholds sector credits)
+     - Fix in the RTL patch. The results of this run are in the run records.
+   * - E5
+     - The plan had a write win over an event in the same cycle and asked for exact checks. The interface
+       already makes that order free for RC counters, and the write lands through a synchronizer in a cycle
+       the ports do not show, so no bench could hold the design to it.
+     - minor
+     - The interface's order-free rule applies to the window writes, and a peak loaded as its live count
+       changes takes the count before or after. The bench checks exactly only in directed cases in which the
+       events are stopped, and holds the workload run to bounds.
+     - the bench patch (status_peaks, status_windows, tile_credit_waits, sector_credit_waits, status_resets,
+       status_first_access and the workload's bounds)
+     - Fix in the interface and the bench patch. The results of these runs are in the run records.
+   * - E6
+     - A 16-bit wait counter saturates within about 0.5 ms at the workload's rate, and without an elapsed
+       count a wait count cannot be turned into a fraction.
+     - minor
+     - A window register in each fast domain counts core or link cycles on 16 bits. A write to it starts a
+       new window, and its saturation stops its wait counter.
+     - status_windows (a window read after saturation)
+     - Fix in the RTL patch. The results of this run are in the run records.
