@@ -8,7 +8,9 @@ die-to-die adapter. The ports, encodings and registers are in *Poolet-RXE interf
 *Poolet-RXE specification*, and every timing exception with its reason in *Poolet-RXE timing exceptions*.
 
 The block is signed off as release 1.0. Its whole sign-off run (whole-6, on the layout flow-13) ended SIGNOFF
-PASS in all three modes. Figures below name the run that gave them.
+PASS in all three modes. Figures below name the run that gave them. Release 1.1 adds six status registers
+(section Status registers) as an ECO on that layout. Its runs are recorded in ``runs/eco_runs.rst`` and
+``runs/release_1_1.rst``.
 
 Clocks
 ======
@@ -170,6 +172,51 @@ outstanding on the ring at a time. A request that reaches the node while it is s
 unchanged, so the master sees its own request come back instead of a response. The ring master must expect
 an error response when the target domain is in reset, when the target does not answer within 64 ring
 cycles, and for an unmapped address.
+
+Status registers
+================
+
+Release 1.1 adds six registers that show how close the two credit loops run to their cover. Release 1.0 maps
+the same addresses without listing them, so there they read as 0 and ignore writes. In 1.1 ``CORE_WINDOW``
+counts from the core reset, so two reads of 0 some microseconds apart, with no write between, mark a 1.0 block.
+
+====  =======================  ======  ===============================================================
+Addr  Name                     Domain  Use
+====  =======================  ======  ===============================================================
+0x18  ``OUT_LIVE_PEAK``        core    largest number of unacknowledged outgoing tiles since the last
+                                       write or core reset
+0x19  ``ARR_LIVE_PEAK``        core    largest number of live arriving tiles since the last write or
+                                       core reset
+0x1A  ``TILE_CREDIT_WAITS``    core    core cycles of the window in which outgoing commits waited for
+                                       tile credits alone
+0x1B  ``CORE_WINDOW``          core    core cycles since the last write or core reset, up to 0xFFFF
+                                       (44.4 us)
+0x22  ``SECTOR_CREDIT_WAITS``  link    link cycles of the window in which a ready sector waited for a
+                                       sector credit
+0x23  ``LINK_WINDOW``          link    link cycles since the last write or link reset, up to 0xFFFF
+                                       (41.0 us)
+====  =======================  ======  ===============================================================
+
+The exact events, with examples, are in *Poolet-RXE interface*, sections Live-count peaks and Wait counters
+and windows. A write to a peak register loads the present live count whatever the data, and a later read gives
+the largest count since. A wait fraction is read like this:
+
+1. Write any value to ``CORE_WINDOW`` or ``LINK_WINDOW``. The window and its wait counter start again from 0.
+2. Wait until the window reads 0xFFFF, which takes 44.4 us on the core side and 41.0 us on the link side. The
+   window and its wait counter then stop, and both can be read at leisure.
+3. Read the wait counter. The fraction of cycles lost is the wait count divided by the window, 65,535 once it
+   has saturated.
+
+A window can also be read before it saturates. Read the wait count first and the window second, and the
+fraction then comes out slightly low. Each register follows its own domain's reset, and a reset of any other
+domain leaves it alone, so a window keeps counting through one. No wait can occur during a restart, though, and
+a window that spans one gives a lower fraction.
+
+The tile credits that limit a direction are those of its sender. A shortfall in one engine's arriving
+throughput therefore shows in ``TILE_CREDIT_WAITS`` of its partner on the other die, which tells on silicon
+how much the round trip of section Partner engine costs. ``SECTOR_CREDIT_WAITS`` points instead at the
+partner's arriving sector slots, and an ``OUT_LIVE_PEAK`` equal to the tile limit (the least of
+``OUT_TILE_LIMIT``, the partner's advertised count and 80) shows that the tile credits ran out at least once.
 
 
 Modes and the tester
