@@ -70,3 +70,23 @@ $(ECO_FINAL)/6_final.gds: $(ECO_STAMPS)/gds.sum $(ECO_FINAL)/6_final.def
 .PHONY: eco-synth eco-final
 eco-synth: $(ECO_DIR)/1_synth.v
 eco-final: $(ECO_FINAL)/6_final.gds
+
+# The placed-design check on the ECO's layout, with its longer chains
+eco-floorplan-check: $(ECO_FINAL)/6_final.def
+	CHECK_DEF=$(ECO_FINAL)/6_final.def openroad -exit -no_init scripts/check_floorplan.tcl
+
+# Views of release 1.1, as the main flow's hand-off writes those of 1.0
+ECO_HANDOFF := $(ECO_DIR)/handoff
+eco-handoff: $(ECO_FINAL)/6_final.gds flow/handoff.tcl $(foreach mode,$(FLOW_MODES),constraints/$(FLOW_TOP).$(mode).sdc)
+	rm -rf $(ECO_HANDOFF) && mkdir -p $(ECO_HANDOFF)
+	grep -v '^set_driving_cell' $(FLOW_SDC) > $(ECO_DIR)/handoff_model.sdc
+	for view in slow fast $(FLOW_MODES); do \
+	    case $$view in slow|fast) sdc=$(abspath $(ECO_DIR))/handoff_model.sdc ;; *) sdc=$(abspath constraints/$(FLOW_TOP).$$view.sdc) ;; esac; \
+	    HANDOFF_VIEW=$$view HANDOFF_SDC=$$sdc HANDOFF_DIR=$(abspath $(ECO_HANDOFF)) FLOW_THREADS=$(HANDOFF_THREADS) \
+	        FLOW_RESULTS_DIR=$(abspath $(ECO_FINAL)) $(PNR_RUN) flow/handoff.tcl > $(ECO_DIR)/handoff_$$view.log 2>&1 || \
+	        { tail -20 $(ECO_DIR)/handoff_$$view.log; exit 1; }; \
+	done
+	for kind in odb def gds spef; do cp $(ECO_FINAL)/6_final.$$kind $(ECO_HANDOFF)/$(FLOW_TOP).$$kind; done
+	@ls -l $(ECO_HANDOFF)
+
+.PHONY: eco-floorplan-check eco-handoff

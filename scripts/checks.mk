@@ -13,7 +13,8 @@ CHECK_MODES := func capture shift
 checks:
 	@failed=""; \
 	for target in check-cells check-scan check-xprop-rtl check-xprop-netlist check-clock-tree; do \
-	  $(MAKE) --no-print-directory -f $(CHECKS_MK) BUILD=$(BUILD) FLOW_RESULTS=$(FLOW_RESULTS) $$target \
+	  $(MAKE) --no-print-directory -f $(CHECKS_MK) BUILD=$(BUILD) FLOW_RESULTS=$(FLOW_RESULTS) CHECKS_OUT=$(CHECKS_OUT) \
+	    XPROP_RTL=$(XPROP_RTL) $$target \
 	    || failed="$$failed $$target"; \
 	done; \
 	ls -l --time-style=+'%F %T' $(FLOW_RESULTS)/6_final.def | awk '{print "design: " $$NF ", " $$6 " " $$7}'; \
@@ -27,11 +28,12 @@ check-scan:
 	@bash tests/scan/run_scan.sh $(FLOW_RESULTS)/6_final.v $(CHECKS_OUT)/scan
 
 # The after-reset bench on the RTL, and on the routed netlist
+XPROP_RTL ?= rtl
 XPROP_NETLIST ?= $(FLOW_RESULTS)/6_final.v
 
 check-xprop-rtl:
 	@mkdir -p $(CHECKS_OUT)
-	@if XPROP_OUT=$(abspath $(CHECKS_OUT))/xprop bash tools/xprop.sh > $(CHECKS_OUT)/xprop.log 2>&1; then \
+	@if XPROP_OUT=$(abspath $(CHECKS_OUT))/xprop bash tools/xprop.sh $(XPROP_RTL) > $(CHECKS_OUT)/xprop.log 2>&1; then \
 	  echo "CHECK xprop_rtl pass pass PASS"; \
 	else \
 	  echo "CHECK xprop_rtl fail pass FAIL"; tail -5 $(CHECKS_OUT)/xprop.log; exit 1; \
