@@ -94,6 +94,8 @@ checks-cases:
 	python3 tests/cases/clock_slow_leaf.py $(FLOW_RESULTS) $(CHECK_CASES)/clock_slow_leaf
 	python3 tests/cases/clock_slow_scan_branch.py $(FLOW_RESULTS) $(CHECK_CASES)/clock_slow_scan_branch
 	python3 tests/cases/xprop_netlist.py $(FLOW_RESULTS)/6_final.v $(CHECK_CASES)/xprop_open_ready.v
+	python3 tests/cases/gds_changed.py $(FLOW_RESULTS)/6_final.gds $(CHECK_CASES)/gds_changed.gds
+	$(call expect_failure,gds_changed,^GDS FAIL: record [0-9]+ .* differs,python3 scripts/gds_same.py $(FLOW_RESULTS)/6_final.gds $(CHECK_CASES)/gds_changed.gds)
 	$(call expect_failure,scan_rewired_si,^CHECK scan_chains_traced [0-9]+ 32 FAIL,$(call scan_case,$(CHECK_CASES)/scan/rewired_si.v))
 	$(call expect_failure,scan_enable_cut,^CHECK scan_shift_chain_[0-9]+ none [0-9]+.* FAIL,$(call scan_case,$(CHECK_CASES)/scan/scan_enable_cut.v))
 	$(call expect_failure,scan_missing,not_run - FAIL,$(call scan_case,$(CHECK_CASES)/missing/6_final.v))
