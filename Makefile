@@ -28,7 +28,8 @@ signoff-quick:
 	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/quick
 
 # The whole sign-off, outside CI: the 1.0 layout through GDS and the release 1.1 ECO on it, every check of both
-# configurations, then the project's own checks on both layouts, which run even when sign-off fails
+# configurations, then the project's own checks and the equivalence proofs on both layouts, which run even when
+# sign-off fails
 # (SIGNOFF_FLAGS=--record writes each run's figures to runs/signoff.csv)
 ECO_CONFIG := signoff/poolet_rxe_eco.toml
 SIGNOFF_JOBS ?= 8
@@ -37,8 +38,9 @@ signoff: final eco-final eco-sources
 	status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) checks || status=1; \
+	$(MAKE) equiv || status=1; \
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/eco || status=1; \
-	$(MAKE) checks FLOW_RESULTS=$(ECO_DIR)/final CHECKS_OUT=$(BUILD)/checks_eco XPROP_RTL=$(ECO_RTL_DIR) || status=1; \
+	$(MAKE) -f scripts/checks.mk checks FLOW_RESULTS=$(ECO_DIR)/final CHECKS_OUT=$(BUILD)/checks_eco XPROP_RTL=$(ECO_RTL_DIR) || status=1; \
 	$(MAKE) equiv EQUIV_NETLIST=$(ECO_DIR)/final/6_final.v EQUIV_STAGES=$(ECO_DIR)/1_synth.stages \
 	    EQUIV_DESIGN=eco/design.json EQUIV_DIR=$(BUILD)/equiv_eco || status=1; \
 	exit $$status

@@ -50,7 +50,7 @@ python3 scripts/check_slack.py build/eco/reports/7_eco.rpt signoff/pending
 make equiv EQUIV_NETLIST=build/eco/final/6_final.v EQUIV_STAGES=build/eco/1_synth.stages EQUIV_DESIGN=eco/design.json \
     EQUIV_DIR=build/equiv_eco
 make eco-floorplan-check
-make checks FLOW_RESULTS=build/eco/final CHECKS_OUT=build/checks_eco XPROP_RTL=build/eco/rtl
+make -f scripts/checks.mk checks FLOW_RESULTS=build/eco/final CHECKS_OUT=build/checks_eco XPROP_RTL=build/eco/rtl
 
 # unit benches
 make unit
