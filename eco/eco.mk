@@ -90,3 +90,10 @@ eco-handoff: $(ECO_FINAL)/6_final.gds flow/handoff.tcl $(foreach mode,$(FLOW_MOD
 	@ls -l $(ECO_HANDOFF)
 
 .PHONY: eco-floorplan-check eco-handoff
+
+# The ECO's cells in red over the placed 1.0 cells
+eco-image: $(ECO_FINAL)/6_final.def eco/eco_image.py
+	@mkdir -p doc/images
+	klayout -zz -r eco/eco_image.py -rd platform=$(PLATFORM_DIR) -rd start=$(FLOW_RESULTS)/6_final.def \
+	    -rd final=$(ECO_FINAL)/6_final.def -rd image=doc/images/eco.png
+.PHONY: eco-image
