@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Four-state simulation of a poolet_rxe netlist in poppy, with the kit's cell models and no delays.
 # Usage: tools/netlist_sim.sh BENCH_TOP BENCH_FILE NETLIST OUT_DIR [PLUSARG...]
-# Writes OUT_DIR/sim.log and exits non-zero when the simulator fails.
+# Writes OUT_DIR/sim.log and exits non-zero when the simulator fails. SIM_THREADS sets its threads (4).
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -29,7 +29,7 @@ printf '%s\n' "$out/cells.v" "$root/models/fakeram_256x64.sv" "$root/models/fake
   "$netlist" "$bench" > "$out/files.f"
 
 timeout 3600 poppy sim -f "$out/files.f" --top "$top" --timescale 1ps/1fs -nospecify --seed 1 \
-  --threads 4 --build-threads 4 "$@" > "$out/sim.log" 2>&1
+  --threads "${SIM_THREADS:-4}" --build-threads "${SIM_THREADS:-4}" "$@" > "$out/sim.log" 2>&1
 status=$?
 if [ $status -ne 0 ]; then
   tail -20 "$out/sim.log"
