@@ -209,3 +209,82 @@ The mode sessions read each hand-off SDC with the hand-off netlist and SPEF: fun
 hold at SS, +162.9 and +10.5 ps at FF; shift +3,348.6 and +24.4 ps at SS, +3,640.9 and +10.5 ps at FF; capture
 +27.3 and +24.4 ps at SS, +185.0 and +10.5 ps at FF. The eight ports and the three SDCs were all that views-2
 compared; the ring and scan ports were again left out.
+
+Release 1.1 (views-3)
+---------------------
+
+views-3 reads the views of release 1.1 back, with the same script and commands as views-1 and views-2 and
+``VIEWS=build/eco/handoff``. They were written by ``make eco-handoff HANDOFF_THREADS=3`` (eco-handoff-1, 49 s) at
+commit 7b03fef, from the ECO stage's final database. That layout was copied from an earlier build of the same
+sources, and make found every stage of the flow and the ECO current. For comparison ``make handoff`` wrote the 1.0
+views from the flow's database in the same clone (50 s). The script already takes the view folder as ``VIEWS``, so
+it was not changed.
+
+The 1.1 folder holds the same eleven files as 1.0's: database, DEF, GDS, LEF, Liberty at SS and FF, netlist without
+fill, taps and decaps (16.6 MB against 16.5 MB), SPEF and the func, shift and capture SDCs. Nothing that 1.0's
+hand-off writes is missing. The LEF is the same as 1.0's byte for byte, and the abstract again agrees with both
+Liberty files: 165.456 x 248.130 um, 2,455 pins, no mismatch, the same pins on the same layers. The written capture
+SDC is the same as 1.0's, and the func and shift SDCs differ from 1.0's in the reference register of their port
+budgets only. The register at the mean clock arrival moved as the new flops joined the trees, so the functional
+budgets now name ``u_coherence.u_tracker.out_tile[26][31]`` on ``core_clk`` and ``u_flit_pack.stage_header[49]`` on
+``link_clk`` (``out_tile[22][31]`` and ``d2d_tx_header[41]`` in 1.0), and the shift budgets
+``u_coherence.u_meta_cache.buffer_index[7][0]`` (``l2_count[0]``).
+
+The view's insertion is 231.9 ps on ``core_clk`` and 205.8 ps on ``link_clk`` at SS, and 146.3 and 131.1 ps at FF,
+within 0.7 ps of views-2. Slack in ps, with the columns of the first table:
+
+========================  ====  ========  =========  ========  ========  ========  =========
+port                      dir   check     block      block     view      view      view less
+                                          no driver  driver    aligned   balanced  block
+========================  ====  ========  =========  ========  ========  ========  =========
+``fab_in_data[458]``      in    setup SS  +142.8     +117.5    +369.3    +137.4    -5.4
+``fab_out_ready``         in    setup SS  +57.5      +46.4     +283.8    +51.8     -5.7
+``d2d_rx_header[30]``     in    setup SS  +219.2     +205.5    +420.5    +214.7    -4.5
+``d2d_tx_credit``         in    setup SS  +276.1     +265.8    +477.3    +271.6    -4.5
+``fab_out_data[250]``     out   setup SS  +106.7     +106.7    -96.9     +135.1    +28.4
+``fab_in_ready``          out   setup SS  +127.4     +127.4    -77.3     +154.6    +27.2
+``d2d_tx_payload[308]``   out   setup SS  +163.2     +163.2    -17.7     +188.1    +24.9
+``d2d_rx_credit``         out   setup SS  +181.4     +181.4    -0.4      +205.4    +24.0
+``fab_in_data[458]``      in    hold FF   +40.6      +46.9     -83.9     +62.4     +21.8
+``fab_out_ready``         in    hold FF   +29.5      +31.1     -95.1     +51.3     +21.8
+``d2d_rx_header[30]``     in    hold FF   +43.8      +46.8     -69.4     +61.7     +17.9
+``d2d_tx_credit``         in    hold FF   +18.8      +20.6     -94.4     +36.7     +17.9
+``fab_out_data[250]``     out   hold FF   +109.8     +109.8    +247.2    +100.9    -8.9
+``fab_in_ready``          out   hold FF   +91.1      +91.1     +227.6    +81.2     -9.9
+``d2d_tx_payload[308]``   out   hold FF   +102.9     +102.9    +226.6    +95.5     -7.4
+``d2d_rx_credit``         out   hold FF   +94.3      +94.3     +217.6    +86.6     -7.7
+========================  ====  ========  =========  ========  ========  ========  =========
+
+The new registers sit behind the register blocks and make no port arc, and fifteen of the sixteen rows are within
+1.3 ps of views-2 in every column. The exception is the hold of ``fab_out_ready`` at FF. The ECO stage's repair,
+which added 310 hold buffers, put one (``hold41515``) in front of ``u_fabric_out.skid_read``, the port's worst hold
+endpoint in 1.0. The worst path from the port now ends at ``u_fabric_out.skid_count[0]``, with +29.5 ps in the
+block (+27.9 ps to ``skid_read`` in views-2) and +51.3 ps in the balanced view (+46.1 ps). The differences between
+view and block follow views-2 within 4 ps, for the reasons given above. A chip that clocks the block's pins at the
+same time as its neighbours still misses setup on the outputs by up to 96.9 ps at SS and hold on the inputs by up
+to 95.1 ps at FF.
+
+One arc inside the view moved. The minimum period in each Liberty file is the clock's period less the block's
+worst internal setup slack, and for ``link_clk`` at SS it rose from 563.7 ps in 1.0's view to 594.6 ps. The link's
+worst path is now the new ``SECTOR_CREDIT_WAITS`` counter (``u_link_regs.sector_credit_waits[0]`` to ``[15]``, 18
+levels), +30.4 ps in the ECO stage's report. ``core_clk``'s is 649.6 ps (650.7 ps in 1.0's view), from the
+``acks_seen`` path at +28.3 ps. At FF the two read 415.6 and 362.9 ps (415.6 and 362.1 ps).
+
+The mode sessions read each hand-off SDC with the hand-off netlist and SPEF:
+
+=======  ======  =========  ========  ===========================
+mode     corner  setup      hold      views-2 (setup, hold)
+=======  ======  =========  ========  ===========================
+func     SS      +28.4      +15.3     +27.3, +15.2
+func     FF      +162.8     +10.5     +162.9, +10.5
+shift    SS      +3,327.1   +24.4     +3,348.6, +24.4
+shift    FF      +3,623.0   +10.5     +3,640.9, +10.5
+capture  SS      +28.4      +24.4     +27.3, +24.4
+capture  FF      +185.1     +10.5     +185.0, +10.5
+=======  ======  =========  ========  ===========================
+
+``check_setup`` reports the same items as in views-2 to the count, but for capture, where 21,681 register pins
+have two clocks against 21,601, which are the 80 new flops. Read the same way at SS, each committed SDC gave the
+same worst setup slack and the same ``check_setup`` report to the line, and functional hold of +15.0 ps. The
+eight ports and the three SDCs were all that views-3 compared. The ring and scan ports were again left out, and
+the GDS was not opened.
