@@ -285,3 +285,9 @@ layout, in rel-1's clone after the release run: each drew 85 of the die's 425 wi
 markers only in rules that stock blocks break too (43,014 in 17 rules and 44,622 in 16, not judged). With seed 1 in
 whole-6 and rel-1, three draws have passed on the released layout. The draws may overlap, and the windows that
 none of them drew were not checked.
+
+eco-handoff-1 is ``make eco-handoff HANDOFF_THREADS=3`` on commit 7b03fef, with the flow's and the ECO stage's
+layouts copied from an earlier build of the same sources, which make found current: the eleven views of 1.0's
+hand-off in 49 s. views-3 reads them back as views-2 did (``handoff_views.rst``). cap11-rtl, cap11-netlist and the
+runs beside them are the capture run with the committed pulse monitors of commit a96b8d7, on the patched RTL, on
+the release 1.1 and 1.0 routed netlists and on two bad inputs (``capture_simulation.rst``).
