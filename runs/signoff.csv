@@ -23,3 +23,27 @@ poolet_rxe,setup_slack_ns,0.031092
 poolet_rxe,synth_cells,101211
 poolet_rxe,timed_endpoints,138260
 poolet_rxe,wire_length_um,962485
+poolet_rxe-eco1,bench_arriving_sectors_per_kcycle,1000
+poolet_rxe-eco1,bench_capture_trigger_to_pulse_link_cycles,4
+poolet_rxe-eco1,bench_latency_in_ns,6.706
+poolet_rxe-eco1,bench_latency_out_ns,6.509
+poolet_rxe-eco1,bench_loop_ns,84.74
+poolet_rxe-eco1,bench_outgoing_sectors_per_kcycle,1001
+poolet_rxe-eco1,bench_partner_delay_cycles,117
+poolet_rxe-eco1,bench_shift_core_output_changes,1
+poolet_rxe-eco1,bench_shift_link_output_changes,808
+poolet_rxe-eco1,bench_shift_output_changes,809
+poolet_rxe-eco1,bench_window_core_cycles,8851
+poolet_rxe-eco1,cell_area_um2,18163.9
+poolet_rxe-eco1,core_area_um2,40165.9
+poolet_rxe-eco1,die_area_um2,41054.6
+poolet_rxe-eco1,excepted_endpoints,22612
+poolet_rxe-eco1,exceptions,64
+poolet_rxe-eco1,hold_slack_ns,0.010088
+poolet_rxe-eco1,max_delays_ns,4.5
+poolet_rxe-eco1,period_ns,0.6779
+poolet_rxe-eco1,power_mw,321.149
+poolet_rxe-eco1,setup_slack_ns,0.031864
+poolet_rxe-eco1,synth_cells,101695
+poolet_rxe-eco1,timed_endpoints,138743
+poolet_rxe-eco1,wire_length_um,973157
