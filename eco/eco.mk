@@ -97,3 +97,5 @@ eco-image: $(ECO_FINAL)/6_final.def eco/eco_image.py
 	klayout -zz -r eco/eco_image.py -rd platform=$(PLATFORM_DIR) -rd start=$(FLOW_RESULTS)/6_final.def \
 	    -rd final=$(ECO_FINAL)/6_final.def -rd image=doc/images/eco.png
 .PHONY: eco-image
+
+-include eco/bench.mk
