@@ -93,7 +93,7 @@ diff -ruN a/poolet_rxe_tb.sv b/poolet_rxe_tb.sv
    endtask
  
    // ------------------------------------------------------------------ latency
-@@ -3020,6 +3055,678 @@
+@@ -3020,6 +3055,679 @@
      check_idle_registers("timing");
    endtask
  
@@ -550,10 +550,11 @@ diff -ruN a/poolet_rxe_tb.sv b/poolet_rxe_tb.sv
 +    status.waits_set(STATUS_LINK, 0, 0);
 +    status_check(REG_SECTOR_CREDIT_WAITS, "credit used up, nothing owed");
 +
-+    // Session bring-up holds no sector credit, with the fabric offering tiles throughout: not counted
++    // Session bring-up holds no sector credit, with tiles waiting at the west edge: not counted. The tiles
++    // need fewer sectors than the partner advertises, so nothing waits once the session is up.
 +    window_write(REG_LINK_WINDOW);
 +    restart_begin();
-+    send_outgoing(8, 4);
++    send_outgoing(partner.advertised_slots / 4 - 1, 4);
 +    ring_write(REG_LINK_CTRL, 16'd0);
 +    #(600.0);
 +    ring_write(REG_LINK_CTRL, 16'd1);
@@ -772,7 +773,7 @@ diff -ruN a/poolet_rxe_tb.sv b/poolet_rxe_tb.sv
    // ------------------------------------------------------------------ main
  
    initial begin
-@@ -3031,6 +3738,7 @@
+@@ -3031,6 +3739,7 @@
      random_seed = 64'(seed) * 64'd2654435761 + 64'd17;
      random = new(random_seed);
      engine = new();
@@ -780,7 +781,7 @@ diff -ruN a/poolet_rxe_tb.sv b/poolet_rxe_tb.sv
      partner = new(random);
      to_partner = new();
      out_owner = new();
-@@ -3043,6 +3751,20 @@
+@@ -3043,6 +3752,20 @@
        "session": watchdog_ns = 30000.0;
        default: watchdog_ns = 25000.0;
      endcase
@@ -801,7 +802,7 @@ diff -ruN a/poolet_rxe_tb.sv b/poolet_rxe_tb.sv
      if (test_name == "backpressure") begin
        partner.advertised_slots = 24;
        partner.advertised_tiles = 10;
-@@ -3064,7 +3786,20 @@
+@@ -3064,7 +3787,20 @@
        "capture": test_capture();
        "tables": test_tables();
        "timing": test_timing();
