@@ -25,14 +25,18 @@ poolet_rxe,timed_endpoints,138260
 poolet_rxe,wire_length_um,962485
 poolet_rxe-eco1,bench_arriving_sectors_per_kcycle,1000
 poolet_rxe-eco1,bench_capture_trigger_to_pulse_link_cycles,4
+poolet_rxe-eco1,bench_core_window_cycles,17141
 poolet_rxe-eco1,bench_latency_in_ns,6.706
 poolet_rxe-eco1,bench_latency_out_ns,6.509
+poolet_rxe-eco1,bench_link_window_cycles,18719
 poolet_rxe-eco1,bench_loop_ns,84.74
 poolet_rxe-eco1,bench_outgoing_sectors_per_kcycle,1001
 poolet_rxe-eco1,bench_partner_delay_cycles,117
+poolet_rxe-eco1,bench_sector_credit_waits,2
 poolet_rxe-eco1,bench_shift_core_output_changes,1
 poolet_rxe-eco1,bench_shift_link_output_changes,808
 poolet_rxe-eco1,bench_shift_output_changes,809
+poolet_rxe-eco1,bench_tile_credit_waits,5
 poolet_rxe-eco1,bench_window_core_cycles,8851
 poolet_rxe-eco1,cell_area_um2,18163.9
 poolet_rxe-eco1,core_area_um2,40165.9

@@ -7,133 +7,132 @@ engine keeps each tile's compression metadata coherent with its payload sectors 
 pending. It is one flat level, `poolet_rxe`, in ASAP7: core 1.475 GHz, link 1.6 GHz, ring 250 MHz, scan
 100 MHz, with 4 metadata SRAMs (256x64) and 16 two-clock tile buffer SRAMs (128x64).
 
-<img src="doc/images/layout.png" width="240" alt="routed poolet_rxe"> <img src="doc/images/placement.png" width="240" alt="placed poolet_rxe">
+Release 1.1 adds six status registers that measure how close the two credit loops run to their cover (the
+peaks of the live tile counts, and the cycles lost to tile and sector credits over a window). It was made as a
+functional ECO on the released 1.0 layout, the way a block already in chip assembly is changed.
 
-Routed layout (`make flow-layout-image`) and placement (`make flow-images`) of flow-13, the released layout.
-Metadata banks and tracker on the left and centre, the buffer column of sixteen SRAMs on the right,
-165.456 x 248.130 um.
+<img src="doc/images/eco.png" width="240" alt="release 1.1 ECO cells"> <img src="doc/images/layout.png" width="240" alt="routed poolet_rxe, release 1.0">
 
-**Release 1.0 is commit 3450a33**, and it is **signed off**. The whole sign-off of its layout (`make signoff`,
-whole-6) ended **SIGNOFF PASS** with every check in func, shift and capture at SS, TT and FF, and the project's own
-checks pass. The release run on 3450a33 (`signoff run --release`, rel-1) ended **SIGNOFF PASS** too, with the
-figures of whole-6. The layout is flow-13, built from commit 2346243. The commits after that one change the bench,
-the documents and the records, not the layout. The RTL is frozen at commit d824e93. The release record is
-`runs/release_1_0.rst`.
+Left, the 1,254 cells that the release 1.1 ECO added, in red over the placed cells of 1.0 (`make eco-image`,
+eco-2), most of them beside the core register block at the top of the buffer column. Right, the routed layout of
+release 1.0 (`make flow-layout-image`, flow-13): metadata banks and tracker on the left and centre, the buffer
+column of sixteen SRAMs on the right, 165.456 x 248.130 um.
+
+**Release 1.1** is the commit that the release record `runs/release_1_1.rst` names, on top of this work. The ECO's
+own sign-off configuration (`signoff/poolet_rxe_eco.toml`) ended **SIGNOFF PASS** on the ECO layout in its whole
+run (eco-whole-1), with every check in func, shift and capture at SS, TT and FF, the specification's five goals
+and the ECO's own three met. The ECO keeps every 1.0 cell in place: 1,254 cells added, 149 removed, none moved or
+resized. Release 1.0 has no spare cells, so this is an all-layer ECO, and every mask can change.
+
+**Release 1.0 stays buildable and signed off.** The RTL (d824e93), bench, constraints and flow of release 1.0 are
+frozen, so `make final` still rebuilds the 1.0 database and GDS (commit 3450a33, layout flow-13; record
+`runs/release_1_0.rst`). Everything that changes for 1.1 is a patch in `eco/` that make applies to a copy under
+`build/eco`, or a script of the ECO stage.
 
 ## Targets and results
 
-Each figure names the run that gave it; `runs/runs.rst` lists the runs and `runs/` has a record of each. Sign-off
-figures come from whole-6, the whole sign-off run (`make signoff`) on commit a754742 with the layout of flow-13;
-layout figures from flow-13 and the own checks from checks-13, both on that layout. Timing marked "flow" is the
-layout tool's own extracted timing at the end of the flow, not sign-off. Figures that pass through the SRAMs rest
-on their typical-only views and are estimates, and so does the IR drop, which rests on the SRAMs' Liberty power
-and the specification's estimates.
+Each figure names the run that gave it; `runs/runs.rst` lists the runs and `runs/` has a record of each. Release
+1.1 figures come from eco-whole-1, the whole sign-off run of the ECO configuration on commit 9126edb with the layout
+of eco-2 (`runs/eco_runs.rst`), from eco-2 itself, from checks-eco-1 (the own checks on that layout) and from
+bench-1.1 (the patched bench, `runs/bench_release_1_1.rst`). Release 1.0 figures are whole-6's, flow-13's and
+checks-13's. Timing marked "flow" is the layout tool's own extracted timing, not sign-off. Figures that pass
+through the SRAMs rest on their typical-only views and are estimates, and so does the IR drop.
 
-| target (specification) | measured | run |
-| --- | --- | --- |
-| placed setup at SS, within 5% of the period (-34 ps core, -31 ps link) | +32.9 / +61.1 / +289.3 ps (core, link, ring), the layout tool's timing after placement | flow-13 |
-| setup at SS, core 1.475 GHz, every mode | sign-off +31.1 ps worst; flow +27.2 ps | whole-6; flow-13 |
-| setup at SS, link 1.6 GHz | sign-off met in every mode; flow +61.3 ps | whole-6; flow-13 |
-| setup at SS, ring 250 MHz | sign-off met in every mode; flow +283.5 ps | whole-6; flow-13 |
-| hold at SS, TT and FF, every mode | sign-off +10.1 ps worst (FF); flow +9.9 ps func, +10.5 ps shift at FF | whole-6; flow-13 |
-| recovery, removal, pulse width, minimum period | met in every mode and corner (slack 60 of 60 items) | whole-6 |
-| slew, capacitance, fanout | electrical passes 28 of 28 | whole-6 |
-| clock slew at most 60 ps (TT), trees built, port skew | 30.4 ps worst at TT, in every mode (52.4 ps on the old scan branch in whole-5); trees built and port skew within bounds in every mode and corner; clocks passes 18 of 18 | whole-6 |
-| skew within each domain, at most 60 ps | core 24.9, link 27.1, ring 3.2 ps (func and capture); scan_clk 3.2 ps in capture, 27.3 ps in shift over every flop and SRAM | checks-13 |
-| insertion delay, at most 380 ps | core 275.8, link 249.3, ring 186.0 ps (func and capture); scan_clk 284.4 ps in capture, 307.9 ps in shift | checks-13 |
-| SLVT at most 35% of cells | 8.8% | checks-13 |
-| static IR drop at most 3% per rail | 2.45% VDD (17.1 mV), 2.34% VSS (16.4 mV) | whole-6 |
-| power (workload run, TT) | 320.7 mW, of which 236.5 mW the SRAMs (their Liberty power and the specification's estimate), 18.5 mW the clock network and 2.8 mW leakage | whole-6 |
-| latency west to east, at most 6 core + 8 link cycles (9.0674 ns, a goal of the specification) | 6.509 ns | whole-6 goals |
-| latency east to west, at most 7 link + 7 core cycles (9.1203 ns, a goal) | 6.706 ns | whole-6 goals |
-| throughput, 1,000 sectors per 1,000 core cycles each way, round trip of up to 85 ns | outgoing 1,001, arriving 1,000 at the largest loop within 85 ns (84.74 ns); over seeds 1 to 8 arriving gives 997 to 1,000 (mean 999.0) | whole-6 goals; `runs/workload_throughput.rst` |
-| die area at most 41,055 um2 (the outline frozen with the RTL, a goal) | 41,054.6 um2, 165.456 x 248.130 um | whole-6 goals |
-| capture: two full-rate pulses per trigger, none while shifting | passes on the RTL and both netlists; 4 link cycles from trigger to pulse, pulses one period apart | whole-6 bench and gatesim; `runs/capture_simulation.rst` |
-| bench on the synthesized and final netlists | 22 of 22 runs pass from three random starts and all ones, the shift and reset timing checks included | whole-6 |
-| coverage, at least 90% of lines and branches | 100% of 1,189 lines and 507 branches by the main bench alone, two listed exclusions | whole-6 |
-| mutants, at least 26 of 30 and 14 of 20 in control logic | main bench alone, as a release counts: 30 of 30 and 19 of 20; review draws with the main bench alone 26 and 19 (`--seed 2`), 28 and 18 (`--seed 3`) | whole-6; rel-mut-2, rel-mut-3 |
-| scan shift through every chain | 32 chains, 21,665 scan flops; each output repeats its input at the traced length and polarity | checks-13 |
-| no control output unknown after reset (four-state) | passes on the RTL and the routed netlist | checks-13 |
-| equivalence of the routed netlist and the RTL | proved in 17 s with scan held off; sign-off's equiv and rtl pass | ci-13; whole-6 |
-| router violations | 0 | flow-13 |
-| DRC (kit deck, no class beyond a stock block's) | nothing broken over 85 of the die's 425 windows in each of three draws (seeds 1, 2 and 3); markers only in rules that stock blocks break too (42,488 in 15 rules in seed 1), which sign-off does not judge | whole-6; drc-14a, drc-14b |
-| LVS (metal traced to pins), routing, grid, macros, placement | pass (metal traced to pins; the kit has no LVS deck) | whole-6 |
-| release bars (`signoff run --release`: main bench alone, nothing open, figures within 2% of the record) | SIGNOFF PASS, 29 checks, record 26 of 26 | rel-1 |
-| global-route overflow before detailed routing | **14 tracks at the first route, 57 after the repairs**, not 0 (between the metadata flanks) | flow-13 |
-| utilization (63% at the frozen outline) | 62.1% placed, 63.6% routed (cells and macros over the core) | flow-13; checks-13 |
-| cells (planned about 82,000 placed) | 101,231 synthesized, 124,663 routed | flow-13 |
-| `TILES_IN_FLIGHT` | 80, the measured floor under load and the top of the accepted range | `runs/workload_throughput.rst` |
+| target (specification) | release 1.1 | run | release 1.0 |
+| --- | --- | --- | --- |
+| setup at SS, core 1.475 GHz, every mode | sign-off +31.9 ps worst (the 1.0 path from `acks_seen`); flow +28.3 ps | eco-whole-1; eco-2 | +31.1 ps; flow +27.2 |
+| setup at SS, link 1.6 GHz | sign-off met in every mode; flow +30.4 ps (the new `SECTOR_CREDIT_WAITS` counter) | eco-whole-1; eco-2 | met; flow +61.3 |
+| setup at SS, ring 250 MHz | sign-off met in every mode; flow +275.1 ps | eco-whole-1; eco-2 | met; flow +283.5 |
+| hold at SS, TT and FF, every mode | sign-off +10.1 ps worst (FF, 1.0's scan path); flow +10.5 ps func and shift | eco-whole-1; eco-2 | +10.1 ps |
+| recovery, removal, pulse width, minimum period | met in every mode and corner (slack 60 of 60) | eco-whole-1 | met |
+| slew, capacitance, fanout | electrical 28 of 28; worst fanout 32 of 32 | eco-whole-1 | 28 of 28 |
+| clock slew at most 60 ps (TT), trees built, port skew | 33.4 ps worst, at a new flop of `LINK_WINDOW`; clocks 18 of 18 | eco-whole-1 | 30.4 ps |
+| skew within each domain, at most 60 ps | core 24.8, link 27.1, ring 2.8 ps (func and capture); scan_clk 27.3 ps in shift | checks-eco-1 | 24.9, 27.1, 3.2; 27.3 |
+| insertion delay, at most 380 ps | core 275.9, link 249.4, ring 187.0 ps; scan_clk 285.9 ps in capture, 308.1 ps in shift | checks-eco-1 | 275.8, 249.3, 186.0; 284.4, 307.9 |
+| SLVT at most 35% of cells | 9.0% | checks-eco-1 | 8.8% |
+| static IR drop at most 3% per rail | 2.46% VDD, 2.30% VSS | eco-whole-1 | 2.45%, 2.34% |
+| power (workload run, TT) | 321.1 mW | eco-whole-1 | 320.7 mW |
+| latency west to east, at most 9.0674 ns (a goal) | 6.509 ns | eco-whole-1 goals | 6.509 ns |
+| latency east to west, at most 9.1203 ns (a goal) | 6.706 ns | eco-whole-1 goals | 6.706 ns |
+| throughput, 1,000 sectors per 1,000 core cycles each way | outgoing 1,001, arriving 1,000; the workload's stimulus is that of 1.0 | eco-whole-1 goals; bench-1.1 | 1,001 and 1,000 |
+| die area at most 41,055 um2 (a goal) | 41,054.6 um2, the outline of 1.0 | eco-whole-1 goals | 41,054.6 um2 |
+| ECO: cells added at most 1,400, none moved, nets rerouted at most 3,000 (own goals) | 1,254 added, 0 moved (0 resized), 2,392 rerouted, 149 removed | eco-whole-1 frozen and goals | \- |
+| ECO: ports, pins, pin order, outline, placement, clock tree kept | frozen 7 of 7, with the 149 removed gates and 80 added flops listed | eco-whole-1 | \- |
+| status registers checked exactly where events stop, and against the partner's own count in the workload | six directed cases and the workload's bounds pass; tile-credit waits 5 in a window of 17,141 core cycles, sector-credit waits 2 in 18,719 link cycles | bench-1.1 | \- |
+| equivalence of the routed netlist and the RTL, scan held off | the ECO netlist proved equal to the patched RTL in 26 s; the 1.0 netlist to the frozen RTL in CI | equiv-eco-1; CI | proved |
+| bench on the synthesized and final netlists | 22 of 22 runs from three random starts and all ones | eco-whole-1 | 22 of 22 |
+| coverage, at least 90% of lines and branches | 100%, two listed exclusions, patched RTL and bench | bench-1.1 | 100% |
+| mutants, at least 26 of 30 and 14 of 20 (main bench alone) | judged draw 30 of 30 and 20 of 20 on the patched RTL and bench; other draws in `runs/bench_release_1_1.rst` | bench-1.1 | 30 and 19 |
+| capture: two full-rate pulses per trigger, none while shifting | committed monitors count 2 pulses on all 11 triggers for both controllers, 0 functional edges in 818 shift cycles, on the 1.1 routed netlist | cap11-netlist (`runs/capture_simulation.rst`) | 2 each |
+| scan shift through every chain | 32 chains of 677 to 711 flops, 21,745 scan flops; each output repeats its input at the traced length and polarity | checks-eco-1 | 21,665 |
+| no control output unknown after reset (four-state) | passes on the patched RTL and the ECO netlist | checks-eco-1 | passes |
+| DRC (kit deck) | nothing broken over 85 of the die's 425 windows (seed 1) | eco-whole-1 | three draws |
+| LVS (metal traced to pins), routing, grid, macros, placement | pass | eco-whole-1 | pass |
+| router violations | 0 | eco-2 | 0 |
+| global-route overflow | incremental route: 13 tracks at first, 7 after the repairs, beside the new cones, all with free tracks | eco-2 | 14 / 57 |
+| utilization | 63.9% | checks-eco-1 | 63.6% |
+| cells | 101,715 synthesized (patched RTL), 125,768 routed | eco-2 | 101,231; 124,663 |
 
-Runs: **flow-13** is `make final` from a clean clone of commit 2346243, whose flow files are those of every later
-commit; **checks-13** and **handoff-13** are `make checks` and `make handoff` on it. **whole-6** is `make signoff
-SIGNOFF_FLAGS=--record` in that clone brought up to commit a754742 (the bench of the release): make found the
-layout current, and sign-off ran every check in all three modes at SS, TT and FF (`runs/signoff_whole_sixth.rst`).
-**rel-1** is `signoff run --release` on the release commit 3450a33, in a clean clone whose flow (flow-14) gave
-flow-13's DEF and netlist byte for byte (`runs/release_1_0.rst`). **ci-13** and **ci-14** are `.ci/run` from clean
-clones of a754742 and 3450a33. **rel-mut-2** and **rel-mut-3** are review draws of mutants with the main bench
-alone (`runs/bench_release.rst`).
+Runs: **eco-2** is `make eco-final` with the ECO scripts of commit e663fcf on the 1.0 database that `make final`
+rebuilt in the same checkout (flow-15, byte for byte flow-13's DEF and netlist, its GDS equal record for record
+apart from header dates). **eco-whole-1** is `signoff run signoff/poolet_rxe_eco.toml --record` on it, at commit
+9126edb, with the 1.0 bench runs since the bench patch came after it; its figures are in `runs/signoff.csv`.
+**checks-eco-1** and **equiv-eco-1** are the own checks and the equivalence proof on the same layout. **bench-1.1**
+is sign-off's lock, design, bench, coverage and mutant checks on the patched RTL and bench. **cap11-netlist** is
+the capture run with the committed monitors on the 1.1 routed netlist, and **views-3** reads the 1.1 hand-off
+views back (`runs/handoff_views.rst`).
 
 ## What is closed and open
 
 Closed in this state:
 
-- Specification, interface, integration notes, timing exceptions, core pipeline and review table (`doc/`); the
-  RTL is frozen at d824e93 with `TILES_IN_FLIGHT` = 80, and the outline at 165.456 x 248.130 um (41,055 um2).
-- Both protocol models pass under `make model`, and each fix-off variant shows its counterexample.
-- Full RTL at full size; eleven unit benches pass (`make unit`); every top-level bench run passes on the RTL and
-  both netlists, among them the workload run that meets both throughput goals at the loop of the specification's
-  rule, the latency run, the capture run, and the reset runs that hold each port's first accepting edge.
-- Coverage and mutants by the main bench alone, which is what a release counts, with two listed coverage
-  exclusions. Both run in CI.
-- The whole sign-off on the released layout, whole-6: SIGNOFF PASS, 28 checks passing in all three modes at SS, TT and FF, with the specification's five goals met. Its figures are recorded in `runs/signoff.csv` for sign-off's record check.
-- The scan clock has a tree of its own from the south pin to the three clock multiplexers, built in the clock
-  tree stage and balanced against the trees behind them, and the own clock check measures shift mode too
-  (`runs/scan_clock_tree.rst`).
-- The full-size flow to GDS in CI with no router violation, setup and hold met in the flow; the routed netlist is
-  proved equal to the RTL in CI. CI runs the function checks beside the flow and the early constraint checks
-  beside routing, and took 32 minutes 52 s (ci-14), against 46 minutes before.
-- The own checks pass on the routed design: clock skew and insertion per domain in func, capture and shift, SLVT
-  share, utilization, scan shift through all 32 chains, four-state simulation after reset.
-- Hand-off (`make handoff`): the routed database and its DEF, GDS, LEF, Liberty at SS and FF (one session a
-  corner), netlist, SPEF, and one SDC for each of func, shift and capture. views-2 read the released views back
-  with the block as a macro (`runs/handoff_views.rst`), and `doc/constraints.rst` gives every timing exception
-  with the logic that guarantees it and its cover.
+- Release 1.1's specification: the six registers in the interface with each event defined on the design's own
+  terms and a worked example for each, a section on release 1.1 in the specification, findings E1 to E6 of the
+  plan's review in the review table with the test or run that covers each, and the integration notes on reading
+  a window (`doc/`).
+- The RTL patch and the bench patch in `eco/`, applied by make to copies under `build/eco`. The patched bench
+  checks the six registers exactly in directed cases where the events stop, and in the workload against bounds
+  from the partner model's own ledger of credit-less cycles, with the workload's stimulus that of 1.0.
+- The ECO stage (`make eco-final`): synthesis of the patched copy with the release's script, the cones of the 80
+  new and 32 changed registers copied into the rebuilt 1.0 database and 149 dead gates removed, every 1.0 cell
+  locked, new flops on leaf nets and scan-enable nets under 32 loads and stitched into nearby chains of their
+  domain, repair with the shift mode at both corners with the flow's margins, incremental routing, fill,
+  extraction and GDS (`runs/eco_runs.rst`).
+- The ECO's sign-off configuration passes every check (eco-whole-1), and its netlist is proved equal to the
+  patched RTL; the own checks pass on the ECO layout with the new flops and chain lengths.
+- `make signoff` builds the 1.0 layout, applies the ECO, and runs sign-off on both configurations, the own checks
+  on both layouts and both equivalence proofs. `make eco-handoff` writes the 1.1 views, read back as views-3; the
+  1.0 views stay buildable with `make handoff`.
+- The capture record is redone on the 1.1 routed netlist with committed pulse monitors that print each
+  controller's pulses (`runs/capture_simulation.rst`).
+- Everything of release 1.0 that its README listed as closed stays so: specification, frozen RTL, protocol
+  models, unit benches, the scan clock tree, the hand-off views and the exception table (`doc/constraints.rst`).
 
 Open, or listed as weaknesses:
 
-- Global-route overflow is 14 tracks at the first route and 57 after the repairs (flow-13), not 0, though
-  detailed routing ends clean and no edge is short of its tracks: the overflow is against the capacity left by
-  the 25% layer adjustment. It lies between the metadata flanks and traces to the metadata write buffer's
-  crossbar to the four banks, not to the tracker's keys. Routability-driven placement, a lower density, more
-  router iterations (ovf-1 to ovf-3) and staggered flanks (ovf-4, 27 and 18) did not meet the bar
-  (`runs/routing_overflow.rst`).
+- The release runs of 1.1 (a whole `make signoff` and `signoff run --release` of the ECO configuration, both from a
+  clean clone of the release commit) are recorded in `runs/release_1_1.rst`; this README takes its figures from
+  eco-whole-1 until then.
+- The new flops took six of the 32 chains, so the longest chain grows from 678 to 711 flops and a full shift takes
+  5% longer. The chains are not rebalanced, since that would rewire 1.0 cells.
+- The worst clock slew is now at a new flop on a leaf net that the ECO took to 32 loads (33.4 ps against 30.4).
+- eco-whole-1's DRC drew 85 of the die's 425 windows; the windows around the new cones may not be among them.
+- Started from X, the netlist simulations of the capture run fail on `cfg_out_valid` during the long shift, on
+  the 1.0 netlist as on 1.1's, because never-loaded flops and unwritten SRAM words carry X along the chains; the
+  capture runs therefore start from a random seed, and sign-off's gatesim starts from random values and all ones.
+- Global-route overflow of 1.0's layout is 14 tracks at the first route and 57 after the repairs (flow-13), not
+  0, though detailed routing ends clean (`runs/routing_overflow.rst`); the ECO's incremental route adds 13 and 7.
 - The size is 1.5 times the planned 82,000 placed cells; the tracker at 80 entries is the largest unit.
-- LVS on ASAP7 traced metal to pins only (the kit has no LVS deck). DRC draws 85 of the die's 425 windows in each
-  run. Three draws on the released layout (seeds 1, 2 and 3) found nothing; they may overlap, and the windows that
-  none of them drew were not checked. The SRAMs are empty outlines in the GDS, as in the stock flow, so the
-  memories' own layouts meet the block's wires only at chip assembly.
-- The arriving throughput meets 1,000 on the judged seed with no margin: seeds 1 to 8 give 997 to 1,000. What
-  still costs cycles is the partner's tile credits at 80 tiles in stretches of small and clear tiles. A combined
-  trial on the engine (acknowledgement crossing, clear tiles, bank priority) gave no gain over 24 seeds and was
-  not taken (`runs/workload_throughput.rst`, fourth round).
-- The review draw with `--seed 2` catches 26 of 30 with the main bench alone, at the bar, not above it. Its four
-  survivors over all modules, three of the `--seed 3` draw and 108 of the judged draw change nothing that a port
-  can show, as argued from the RTL (a credit step taken modulo 4, a room limit that is odd, a write-buffer slot
-  that needs more entries than the almost-full stop lets in, the metadata entry's unread fields, a free count
-  whose bit 1 never decides its check, a table that needs 64 live arriving entries, a restart flag off for one
-  cycle in which nothing can start, the tracker's head pointer that the restart loads before any read). Two
-  survivors are weaknesses of the bench: the west edge's close after `CORE_CTRL.west_enable` is not held to the
-  first tile boundary (seed 3's 97), and a write buffer of seven or eight entries is never reached (seed 2's 93).
-  None is proved by sign-off (`runs/bench_release.rst`).
+- LVS on ASAP7 traced metal to pins only (the kit has no LVS deck), and DRC draws 85 of 425 windows a run.
+- The arriving throughput meets 1,000 on the judged seed with no margin: seeds 1 to 8 give 997 to 1,000, and the
+  cycles it still loses follow the partner's tile credits, which release 1.1's registers now measure.
+- Mutant survivors of release 1.0's draws that no port shows, and the two bench weaknesses found there (the west
+  edge's close after `CORE_CTRL.west_enable` is not held to the first tile boundary; a write buffer of seven or
+  eight entries is never reached), stand as listed in `runs/bench_release.rst`; release 1.1's draws are in
+  `runs/bench_release_1_1.rst`.
 - Some timing exceptions rest on tester rules or on indirect tests, as the cover column of `doc/constraints.rst`
-  says: the held functional ports and resets in shift and capture, the masking of the crossing flops in capture,
-  and the ring node's targets holding their read data while they acknowledge. In capture the timer also carries
-  `scan_clk` through the closed scan-side clock gates onto the core and link registers, which only adds checks.
-- The stricter shift check (`+shift_function`, each fast domain's registers following the fabric and the adapter
-  on `scan_clk`) runs on the RTL alone in `make bench`, because in the scan-stitched netlist the same enable
-  selects each scan flop's scan input. Sign-off's runs check in shift that each domain's outputs move.
-- The capture record ran on flow-11, the layout before the scan clock tree; whole-6's and rel-1's gatesim ran the
-  capture run on the released netlists, which passes but prints no pulse counts.
+  says, and in capture the timer carries `scan_clk` through the closed scan-side clock gates, which only adds
+  checks. The stricter shift check (`+shift_function`) runs on the RTL alone.
 - The top bench's snoop window (10 ns) cannot tell whether a snoop in the same cycle as an arriving tile's last
   transfer applies.
 
@@ -144,12 +143,13 @@ Open, or listed as weaknesses:
 | `rtl/` | SystemVerilog, one module per file; `rxe_pkg.sv` holds the encodings |
 | `models/` | the project's simulation models of the two SRAM macros and two kit cells |
 | `tb/` | the top-level testbench, its reference model and partner model; runs in `tb/runs.txt` |
-| `tests/unit/`, `tests/xprop/`, `tests/scan/`, `tests/cases/` | unit benches, four-state after-reset bench, scan shift bench and chain tracer, bad inputs for the own checks |
+| `tests/unit/`, `tests/xprop/`, `tests/scan/`, `tests/capture/`, `tests/cases/` | unit benches, four-state after-reset bench, scan shift bench and chain tracer, capture pulse monitors, bad inputs for the own checks |
 | `model/` | the two Murphi protocol models (`make model`, outside CI) |
 | `constraints/` | SDC for `func`, `shift` and `capture` |
+| `eco/` | release 1.1: the RTL and bench patches, the ECO stage's scripts (`eco/eco.mk`) and its design file |
 | `flow/` | the layout flow in Tcl, one file a stage, driven by `flow/flow.mk` |
 | `scripts/` | the floorplan check, the slack check, the clock-tree and cell checks (`make checks`) and the CI steps |
-| `signoff/` | sign-off configuration and the specification's locked limits |
+| `signoff/` | sign-off configurations of release 1.0 and of the ECO, and the specification's locked limits |
 | `doc/` | specification, interface, integration notes, timing exceptions, core pipeline, protocol models, review table |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | everything that names a particular tool; see `tools/README.rst` |
@@ -160,19 +160,26 @@ The test command, which CI runs, is
 
     make ci
 
-It runs three strands side by side at fixed thread counts: sign-off's lock, design, bench, coverage and mutant
-checks (4 threads); the full-size flow from synthesis to GDS (`make final`, 8 threads) with the floorplan and scan
-check on the placed design (`make flow-ci`), the slack check of the routed design against `signoff/pending`
-(there is no pending row), the equivalence proof of the routed netlist (`make equiv`) and the own checks of the
-routed design (`make checks`) and the unit benches (`make unit`); and sign-off's early constraint checks on the
-placed design (3 threads), started once placement is written. From a clean clone of 3450a33 it passed in 32 minutes
-52 s (ci-14), sharing the machine with the release run; the early checks, at three threads, are its long pole.
+It runs three strands side by side at fixed thread counts. The function strand runs sign-off's lock, design and
+bench checks on the frozen 1.0 RTL and bench (1 thread) and its lock, design, bench, coverage and mutant checks on
+the patched RTL and bench of release 1.1 (4 threads). The flow strand (8 threads) runs the full-size flow from
+synthesis to GDS (`make final`) with the floorplan and scan check on the placed design (`make flow-ci`), the slack
+check of the routed design against `signoff/pending` (there is no pending row), the equivalence proof of the 1.0
+netlist against the frozen RTL and the own checks of its layout; then the ECO stage (`make eco-final`), its slack
+check, the proof of its netlist against the patched RTL, the placed-design check with the new chain lengths
+(`make eco-floorplan-check`) and the own checks of the ECO layout; and the unit benches. Sign-off's early
+constraint checks on the placed design (2 threads) start once placement is written. Coverage and mutants of the
+frozen 1.0 RTL and bench are left to `make signoff`, since neither changes. The last CI figures are in
+`runs/release_1_1.rst`.
 
-Other targets: `make unit` (unit benches), `make bench` (the top-level bench in Verilator), `make model`
-(protocol models, needs the Debian package rumur), `make synth floorplan place cts route final`, `make
-flow-images flow-layout-image flow-congestion`, `make handoff`, `make eco`, `make checks-cases` (each own check
-on a bad input), and `make signoff` (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`), which builds the layout
-and runs every sign-off check and the own checks (outside CI).
+Other targets: `make unit` (unit benches), `make bench` (the top-level bench in Verilator), `make eco-bench` (the
+patched bench on the patched RTL), `make model` (protocol models, needs the Debian package rumur), `make synth
+floorplan place cts route final`, `make eco-synth eco-final` (the release 1.1 ECO on the 1.0 database), `make
+flow-images flow-layout-image flow-congestion eco-image`, `make handoff` and `make eco-handoff` (the views of 1.0
+and 1.1), `make capture-netlist capture-rtl capture-cases` (the capture monitors), `make checks-cases` (each own
+check on a bad input), and `make signoff` (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`), which builds the
+1.0 layout and the ECO and runs every sign-off check of both configurations, the own checks on both layouts and
+both equivalence proofs (outside CI; about two hours at 8 threads).
 
 Tools needed: the sign-off command `signoff`, which is the project's sign-off (only SIGNOFF PASS is signed
 off); synthesis, place-and-route, simulation and equivalence tools as listed in `tools/README.rst`; Verilator,
