@@ -4,8 +4,8 @@ Bench of release 1.1
 Release 1.1 adds six status registers (the two live-count peaks, the tile-credit and sector-credit waits and
 their windows). The frozen bench of release 1.0 stays as it is, and ``eco/bench.patch`` turns a copy of it under
 ``build/eco/tb`` into the bench of the patched RTL (``make eco-sources``; ``make eco-bench`` builds it in
-Verilator and runs every line of its ``runs.txt``). The definitions that the bench checks are those of the RTL
-patch, as the register table of *Poolet-RXE release 1.1* gives them.
+Verilator and runs every line of its ``runs.txt``). The bench checks the registers as the RTL patch defines
+them.
 
 What the patch adds
 -------------------
@@ -30,7 +30,7 @@ bench knows that the engine had a command queued (tiles) or a sector owed and re
 Test                       What is checked
 =========================  ===================================================================================
 ``status_peaks``           Reset values. ``OUT_LIVE_PEAK`` follows ``OUT_LIVE`` to 23 with the acknowledgements
-                           held and keeps 23 once they return; a write loads the live count (0, 9 and 14)
+                           held and keeps 23 once they return. A write loads the live count (0, 9 and 14)
                            whatever its data, the peak then follows the count up, and stops at the tile credit.
                            ``ARR_LIVE_PEAK`` likewise with arriving tiles held on ``fab_out`` (6 and 3), and
                            a write of one peak leaves the other. A write while the arriving tiles leave may load
@@ -45,16 +45,17 @@ Test                       What is checked
                            spent credit for 1,000 cycles, a stall shorter than the command queue (two commands,
                            acknowledgements held only until the port shows the credit spent; the west edge never
                            stops), an ``OUT_TILE_LIMIT`` of 5, and late acknowledgements under traffic both ways
-                           are each within the ledger's bounds, the short stall above 0. A link reset alone with
-                           commands waiting adds nothing while the core is not running.
+                           are each within the ledger's bounds, the short stall above 0. With commands waiting
+                           for 500 cycles and then a link reset alone, the count stays within 470 to 690.
 ``sector_credit_waits``    Sectors owed past a held credit for 1,500 cycles are within the ledger's bounds and
                            at least 1,500. Exactly the credit's worth of sectors, with nothing owed, counts 0. A
                            session bring-up (``LINK_CTRL.enable`` off and on) with tiles waiting at the west
-                           edge, fewer sectors than the credit, counts 0. Late sector credits under traffic both ways are within the bounds.
+                           edge, fewer sectors than the credit, counts 0. Late sector credits under traffic
+                           both ways are within the bounds.
 ``status_resets``          All six hold known values (``OUT_LIVE_PEAK`` at the whole credit, which no traffic
                            can pass, ``ARR_LIVE_PEAK`` 4, both wait counts above 0). A ring reset in outgoing
-                           traffic clears none; a link reset clears the link's two and leaves the core's; a core
-                           reset clears the core's four and leaves the link's. The traffic stops at the reset,
+                           traffic clears none. A link reset clears the link's two and leaves the core's, and a
+                           core reset clears the core's four and leaves the link's. The traffic stops at the reset,
                            so the cleared values are exact.
 ``status_first_access``    For each reset alone (ring, core, link) and each new register, a read and a write
                            sent in the ring's first cycle after the reset port rises answer as the old RC
@@ -108,7 +109,7 @@ Bad inputs
 ----------
 
 ``tests/cases/status_bad_inputs.patch`` applies to a copy of the patched RTL and adds one fault for each
-``+bad_`` plusarg, so that one build serves them all. Each was run with the status run's arguments:
+``+bad_`` plusarg, so that one build serves them all. Each ran with its test alone and ``+seed=12``:
 
 =========================  ========================================  ============================================
 Fault                      Test run                                  First failure
@@ -178,10 +179,24 @@ reset of the tracker's arriving head pointer and survived the same draw with the
 With the pointer at a random value after reset, ``arr_live`` takes a value outside 0 to 80 in the cycles before
 the restart loads it, and ``ARR_LIVE_PEAK`` keeps it until the workload reads it.
 
-SEED_RESULTS
+The review draws ran the same way on commit 32c7adf, each with its own ``--out``: **fn-eco1-s2** (``--seed 2``,
+``-j 2``) and **fn-eco1-s3** (``--seed 3``, ``-j 1``). Neither draw has a mutant in the new registers.
+
+=============  ===================  ===================  ===================================================
+Draw           release 1.0 bench    release 1.1 bench    survivors (release 1.1 bench)
+               (1.0 RTL)            (patched RTL)
+=============  ===================  ===================  ===================================================
+judged         30 / 30, 19 / 20     30 / 30, 20 / 20     none (fn-eco1)
+``--seed 2``   26 / 30, 19 / 20     26 / 30, 19 / 20     5, 14, 24, 28 and 93 (fn-eco1-s2)
+``--seed 3``   28 / 30, 18 / 20     SEED3_FIGURES
+=============  ===================  ===================  ===================================================
+
+The release 1.0 figures are rel-mut-1 to rel-mut-3 (*Main bench at a release*). The survivors of the seed 2 draw
+are the five of rel-mut-2, at the same places, and that record argues each from the RTL: four change nothing
+that a port can show, and seed 2's 93 (slot 7 of the write buffer) is a weakness of the bench that stays.
 
 **sim-eco1** ran every line of the patched ``runs.txt`` in the simulator (``tools/eco_bench_sim.sh``) on commit
-32c7adf: 13 of 13 pass, each in about a second. Its workload run gives 998 sectors per 1,000 cycles each way and
+3d77b53: 13 of 13 pass, each in about a second. Its workload run gives 998 sectors per 1,000 cycles each way and
 ``tile_credit_waits`` 22, against 1,001, 1,000 and 5 in Verilator: the two simulators order the processes of one
 time step differently, so the stimulus differs. Sign-off's figures are Verilator's.
 
