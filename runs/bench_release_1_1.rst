@@ -180,7 +180,9 @@ With the pointer at a random value after reset, ``arr_live`` takes a value outsi
 the restart loads it, and ``ARR_LIVE_PEAK`` keeps it until the workload reads it.
 
 The review draws ran the same way on commit 32c7adf, each with its own ``--out``: **fn-eco1-s2** (``--seed 2``,
-``-j 2``) and **fn-eco1-s3** (``--seed 3``, ``-j 1``). Neither draw has a mutant in the new registers.
+``-j 2``) and **fn-eco1-s3** (``--seed 3``, ``-j 1``). The seed 2 draw has no mutant in the new registers. The
+seed 3 draw has one, mutant 12, which holds off the link register block's access in the write of
+``LINK_WINDOW``, and the status run catches it.
 
 =============  ===================  ===================  ===================================================
 Draw           release 1.0 bench    release 1.1 bench    survivors (release 1.1 bench)
@@ -188,12 +190,16 @@ Draw           release 1.0 bench    release 1.1 bench    survivors (release 1.1 
 =============  ===================  ===================  ===================================================
 judged         30 / 30, 19 / 20     30 / 30, 20 / 20     none (fn-eco1)
 ``--seed 2``   26 / 30, 19 / 20     26 / 30, 19 / 20     5, 14, 24, 28 and 93 (fn-eco1-s2)
-``--seed 3``   28 / 30, 18 / 20     SEED3_FIGURES
+``--seed 3``   28 / 30, 18 / 20     28 / 30, 17 / 20     4, 23, 91, 97 and 100 (fn-eco1-s3)
 =============  ===================  ===================  ===================================================
 
 The release 1.0 figures are rel-mut-1 to rel-mut-3 (*Main bench at a release*). The survivors of the seed 2 draw
 are the five of rel-mut-2, at the same places, and that record argues each from the RTL: four change nothing
-that a port can show, and seed 2's 93 (slot 7 of the write buffer) is a weakness of the bench that stays.
+that a port can show, and seed 2's 93 (slot 7 of the write buffer) is a weakness of the bench that stays. The
+seed 3 survivors are those of mut-3 in that record, argued there in the same way (97, the west edge's close, is
+a weakness of the bench). Mutant 91, which drops the drain flag from ``fab_out_busy``, was replaced there by
+sign-off's proof in rel-mut-3 but stays undecided here, so the control count is 17 of 20 against 18, still
+above the bar of 14.
 
 **sim-eco1** ran every line of the patched ``runs.txt`` in the simulator (``tools/eco_bench_sim.sh``) on commit
 3d77b53: 13 of 13 pass, each in about a second. Its workload run gives 998 sectors per 1,000 cycles each way and
