@@ -18,11 +18,14 @@ eco-2), most of them beside the core register block at the top of the buffer col
 release 1.0 (`make flow-layout-image`, flow-13): metadata banks and tracker on the left and centre, the buffer
 column of sixteen SRAMs on the right, 165.456 x 248.130 um.
 
-**Release 1.1** is the commit that the release record `runs/release_1_1.rst` names, on top of this work. The ECO's
-own sign-off configuration (`signoff/poolet_rxe_eco.toml`) ended **SIGNOFF PASS** on the ECO layout in its whole
-run (eco-whole-1), with every check in func, shift and capture at SS, TT and FF, the specification's five goals
-and the ECO's own three met. The ECO keeps every 1.0 cell in place: 1,254 cells added, 149 removed, none moved or
-resized. Release 1.0 has no spare cells, so this is an all-layer ECO, and every mask can change.
+**Release 1.1 is commit 54c3e35**, and it is **signed off**. Its release run (`signoff run --release` of the
+ECO configuration `signoff/poolet_rxe_eco.toml`, rel-2) ended **SIGNOFF PASS** with every check in func, shift and
+capture at SS, TT and FF, the specification's five goals and the ECO's own three met, and the record check within
+2% of eco-whole-1. `make signoff` from a clean clone of the same commit (whole-7) passed the 1.0 configuration, the
+own checks on both layouts and both equivalence proofs; its ECO sign-off was killed for memory when the release run
+was started beside it, and was run again alone (whole-7b, `runs/release_1_1.rst`). The ECO keeps every 1.0 cell
+in place: 1,254 cells added, 149 removed, none moved or resized. Release 1.0 has no spare cells, so this is an
+all-layer ECO, and every mask can change. The commits after 54c3e35 change the records and the README only.
 
 **Release 1.0 stays buildable and signed off.** The RTL (d824e93), bench, constraints and flow of release 1.0 are
 frozen, so `make final` still rebuilds the 1.0 database and GDS (commit 3450a33, layout flow-13; record
@@ -32,48 +35,52 @@ frozen, so `make final` still rebuilds the 1.0 database and GDS (commit 3450a33,
 ## Targets and results
 
 Each figure names the run that gave it; `runs/runs.rst` lists the runs and `runs/` has a record of each. Release
-1.1 figures come from eco-whole-1, the whole sign-off run of the ECO configuration on commit 9126edb with the layout
-of eco-2 (`runs/eco_runs.rst`), from eco-2 itself, from checks-eco-1 (the own checks on that layout) and from
-bench-1.1 (the patched bench, `runs/bench_release_1_1.rst`). Release 1.0 figures are whole-6's, flow-13's and
-checks-13's. Timing marked "flow" is the layout tool's own extracted timing, not sign-off. Figures that pass
+1.1 sign-off figures come from rel-2, the release run on 54c3e35 (`runs/release_1_1.rst`), which repeats
+eco-whole-1's; layout figures from eco-2 (`runs/eco_runs.rst`), own checks from checks-eco-1, and bench figures
+from bench-1.1 (`runs/bench_release_1_1.rst`). Release 1.0 figures are whole-6's, flow-13's and checks-13's, which
+whole-7 repeated. Timing marked "flow" is the layout tool's own extracted timing, not sign-off. Figures that pass
 through the SRAMs rest on their typical-only views and are estimates, and so does the IR drop.
 
 | target (specification) | release 1.1 | run | release 1.0 |
 | --- | --- | --- | --- |
-| setup at SS, core 1.475 GHz, every mode | sign-off +31.9 ps worst (the 1.0 path from `acks_seen`); flow +28.3 ps | eco-whole-1; eco-2 | +31.1 ps; flow +27.2 |
-| setup at SS, link 1.6 GHz | sign-off met in every mode; flow +30.4 ps (the new `SECTOR_CREDIT_WAITS` counter) | eco-whole-1; eco-2 | met; flow +61.3 |
-| setup at SS, ring 250 MHz | sign-off met in every mode; flow +275.1 ps | eco-whole-1; eco-2 | met; flow +283.5 |
-| hold at SS, TT and FF, every mode | sign-off +10.1 ps worst (FF, 1.0's scan path); flow +10.5 ps func and shift | eco-whole-1; eco-2 | +10.1 ps |
-| recovery, removal, pulse width, minimum period | met in every mode and corner (slack 60 of 60) | eco-whole-1 | met |
-| slew, capacitance, fanout | electrical 28 of 28; worst fanout 32 of 32 | eco-whole-1 | 28 of 28 |
-| clock slew at most 60 ps (TT), trees built, port skew | 33.4 ps worst, at a new flop of `LINK_WINDOW`; clocks 18 of 18 | eco-whole-1 | 30.4 ps |
+| setup at SS, core 1.475 GHz, every mode | sign-off +31.9 ps worst (the 1.0 path from `acks_seen`); flow +28.3 ps | rel-2; eco-2 | +31.1 ps; flow +27.2 |
+| setup at SS, link 1.6 GHz | sign-off met in every mode; flow +30.4 ps (the new `SECTOR_CREDIT_WAITS` counter) | rel-2; eco-2 | met; flow +61.3 |
+| setup at SS, ring 250 MHz | sign-off met in every mode; flow +275.1 ps | rel-2; eco-2 | met; flow +283.5 |
+| hold at SS, TT and FF, every mode | sign-off +10.1 ps worst (FF, 1.0's scan path); flow +10.5 ps func and shift | rel-2; eco-2 | +10.1 ps |
+| recovery, removal, pulse width, minimum period | met in every mode and corner (slack 60 of 60) | rel-2 | met |
+| slew, capacitance, fanout | electrical 28 of 28; worst fanout 32 of 32 | rel-2 | 28 of 28 |
+| clock slew at most 60 ps (TT), trees built, port skew | 33.4 ps worst, at a new flop of `LINK_WINDOW`; clocks 18 of 18 | rel-2 | 30.4 ps |
 | skew within each domain, at most 60 ps | core 24.8, link 27.1, ring 2.8 ps (func and capture); scan_clk 27.3 ps in shift | checks-eco-1 | 24.9, 27.1, 3.2; 27.3 |
 | insertion delay, at most 380 ps | core 275.9, link 249.4, ring 187.0 ps; scan_clk 285.9 ps in capture, 308.1 ps in shift | checks-eco-1 | 275.8, 249.3, 186.0; 284.4, 307.9 |
 | SLVT at most 35% of cells | 9.0% | checks-eco-1 | 8.8% |
-| static IR drop at most 3% per rail | 2.46% VDD, 2.30% VSS | eco-whole-1 | 2.45%, 2.34% |
-| power (workload run, TT) | 321.1 mW | eco-whole-1 | 320.7 mW |
-| latency west to east, at most 9.0674 ns (a goal) | 6.509 ns | eco-whole-1 goals | 6.509 ns |
-| latency east to west, at most 9.1203 ns (a goal) | 6.706 ns | eco-whole-1 goals | 6.706 ns |
-| throughput, 1,000 sectors per 1,000 core cycles each way | outgoing 1,001, arriving 1,000; the workload's stimulus is that of 1.0 | eco-whole-1 goals; bench-1.1 | 1,001 and 1,000 |
-| die area at most 41,055 um2 (a goal) | 41,054.6 um2, the outline of 1.0 | eco-whole-1 goals | 41,054.6 um2 |
-| ECO: cells added at most 1,400, none moved, nets rerouted at most 3,000 (own goals) | 1,254 added, 0 moved (0 resized), 2,392 rerouted, 149 removed | eco-whole-1 frozen and goals | \- |
-| ECO: ports, pins, pin order, outline, placement, clock tree kept | frozen 7 of 7, with the 149 removed gates and 80 added flops listed | eco-whole-1 | \- |
+| static IR drop at most 3% per rail | 2.46% VDD, 2.30% VSS | rel-2 | 2.45%, 2.34% |
+| power (workload run, TT) | 320.9 mW | rel-2 | 320.7 mW |
+| latency west to east, at most 9.0674 ns (a goal) | 6.509 ns | rel-2 goals | 6.509 ns |
+| latency east to west, at most 9.1203 ns (a goal) | 6.706 ns | rel-2 goals | 6.706 ns |
+| throughput, 1,000 sectors per 1,000 core cycles each way | outgoing 1,001, arriving 1,000; the workload's stimulus is that of 1.0 | rel-2 goals; bench-1.1 | 1,001 and 1,000 |
+| die area at most 41,055 um2 (a goal) | 41,054.6 um2, the outline of 1.0 | rel-2 goals | 41,054.6 um2 |
+| ECO: cells added at most 1,400, none moved, nets rerouted at most 3,000 (own goals) | 1,254 added, 0 moved (0 resized), 2,392 rerouted, 149 removed | rel-2 frozen and goals | \- |
+| ECO: ports, pins, pin order, outline, placement, clock tree kept | frozen 7 of 7, with the 149 removed gates and 80 added flops listed | rel-2 | \- |
 | status registers checked exactly where events stop, and against the partner's own count in the workload | six directed cases and the workload's bounds pass; tile-credit waits 5 in a window of 17,141 core cycles, sector-credit waits 2 in 18,719 link cycles | bench-1.1 | \- |
 | equivalence of the routed netlist and the RTL, scan held off | the ECO netlist proved equal to the patched RTL in 26 s; the 1.0 netlist to the frozen RTL in CI | equiv-eco-1; CI | proved |
-| bench on the synthesized and final netlists | 22 of 22 runs from three random starts and all ones | eco-whole-1 | 22 of 22 |
-| coverage, at least 90% of lines and branches | 100%, two listed exclusions, patched RTL and bench | bench-1.1 | 100% |
-| mutants, at least 26 of 30 and 14 of 20 (main bench alone) | judged draw 30 of 30 and 20 of 20 on the patched RTL and bench; other draws in `runs/bench_release_1_1.rst` | bench-1.1 | 30 and 19 |
+| bench on the synthesized and final netlists | 24 of 24 items, the status run included, from three random starts and all ones | rel-2 | 22 of 22 |
+| coverage, at least 90% of lines and branches | 100% of 1,228 lines and 529 branches, two listed exclusions, patched RTL and bench | rel-2 | 100% |
+| mutants, at least 26 of 30 and 14 of 20 (main bench alone) | judged draw 30 of 30 and 20 of 20 on the patched RTL and bench (rel-2); review draws 26 and 19 (`--seed 2`), 28 and 17 (`--seed 3`), the survivors those of 1.0's draws | bench-1.1 | 30 and 19; 26 and 19; 28 and 18 |
 | capture: two full-rate pulses per trigger, none while shifting | committed monitors count 2 pulses on all 11 triggers for both controllers, 0 functional edges in 818 shift cycles, on the 1.1 routed netlist | cap11-netlist (`runs/capture_simulation.rst`) | 2 each |
 | scan shift through every chain | 32 chains of 677 to 711 flops, 21,745 scan flops; each output repeats its input at the traced length and polarity | checks-eco-1 | 21,665 |
 | no control output unknown after reset (four-state) | passes on the patched RTL and the ECO netlist | checks-eco-1 | passes |
-| DRC (kit deck) | nothing broken over 85 of the die's 425 windows (seed 1) | eco-whole-1 | three draws |
-| LVS (metal traced to pins), routing, grid, macros, placement | pass | eco-whole-1 | pass |
+| DRC (kit deck) | nothing broken over 85 of the die's 425 windows (seed 1) | rel-2 | three draws |
+| LVS (metal traced to pins), routing, grid, macros, placement | pass | rel-2 | pass |
 | router violations | 0 | eco-2 | 0 |
 | global-route overflow | incremental route: 13 tracks at first, 7 after the repairs, beside the new cones, all with free tracks | eco-2 | 14 / 57 |
 | utilization | 63.9% | checks-eco-1 | 63.6% |
 | cells | 101,715 synthesized (patched RTL), 125,768 routed | eco-2 | 101,231; 124,663 |
+| release bars (`signoff run --release`: main bench alone, nothing open, figures within 2% of the record) | SIGNOFF PASS, 30 checks, record 30 of 30 | rel-2 | 29 checks, record 26 of 26 (rel-1) |
+| CI (`make ci` from a clean clone, empty HOME) | passed in 39 minutes beside whole-7 | ci-15 | 32 min 52 s (ci-14) |
 
-Runs: **eco-2** is `make eco-final` with the ECO scripts of commit e663fcf on the 1.0 database that `make final`
+Runs: **rel-2** is `signoff run signoff/poolet_rxe_eco.toml --release` and **whole-7** is `make signoff`, both in
+one clean clone of 54c3e35, whose flow and ECO rebuilt flow-13's and eco-2's DEF and netlist byte for byte; **ci-15**
+is `.ci/run` from another clean clone of 54c3e35. **eco-2** is `make eco-final` with the ECO scripts of commit e663fcf on the 1.0 database that `make final`
 rebuilt in the same checkout (flow-15, byte for byte flow-13's DEF and netlist, its GDS equal record for record
 apart from header dates). **eco-whole-1** is `signoff run signoff/poolet_rxe_eco.toml --record` on it, at commit
 9126edb, with the 1.0 bench runs since the bench patch came after it; its figures are in `runs/signoff.csv`.
@@ -98,7 +105,7 @@ Closed in this state:
   locked, new flops on leaf nets and scan-enable nets under 32 loads and stitched into nearby chains of their
   domain, repair with the shift mode at both corners with the flow's margins, incremental routing, fill,
   extraction and GDS (`runs/eco_runs.rst`).
-- The ECO's sign-off configuration passes every check (eco-whole-1), and its netlist is proved equal to the
+- The ECO's sign-off configuration passes every check (eco-whole-1, rel-2), and its netlist is proved equal to the
   patched RTL; the own checks pass on the ECO layout with the new flops and chain lengths.
 - `make signoff` builds the 1.0 layout, applies the ECO, and runs sign-off on both configurations, the own checks
   on both layouts and both equivalence proofs. `make eco-handoff` writes the 1.1 views, read back as views-3; the
@@ -110,13 +117,24 @@ Closed in this state:
 
 Open, or listed as weaknesses:
 
-- The release runs of 1.1 (a whole `make signoff` and `signoff run --release` of the ECO configuration, both from a
-  clean clone of the release commit) are recorded in `runs/release_1_1.rst`; this README takes its figures from
-  eco-whole-1 until then.
-- The new flops took six of the 32 chains, so the longest chain grows from 678 to 711 flops and a full shift takes
-  5% longer. The chains are not rebalanced, since that would rewire 1.0 cells.
+- whole-7's sign-off of the ECO configuration was killed by the out-of-memory killer when rel-2 was started beside
+  it; whole-7b ran it again alone in the same clone (`runs/release_1_1.rst`). Two whole sign-off runs of this
+  design do not fit the machine's 47 GB at once.
+- The six directed status tests share one bench run, the twelfth, because sign-off takes at most twelve runs and
+  release 1.0 has eleven; a test that left the engine in a bad state could hide a later one's result, though every
+  failure names its case. The workload's bounds on the wait counts are loose (0 to 5,940 tile waits, 0 to 48
+  sector waits), because the partner never left the engine without a credit in the workload. A tile-credit wait
+  counted without the core running is not caught (it moves the count by 3 inside the bound). An access in the
+  first cycle after a core or link reset reaches its domain about 20 cycles later, through the ring's
+  synchronizer, so only the ring reset's case lands exactly in that cycle (`runs/bench_release_1_1.rst`).
+- The review draw with `--seed 2` catches 26 of 30, at the bar and not above it, with the same survivors as
+  release 1.0's draw; two of them stay weaknesses of the bench (the west edge's close after
+  `CORE_CTRL.west_enable` is not held to the first tile boundary; a write buffer of seven or eight entries is
+  never reached). None is proved by sign-off.
 - The worst clock slew is now at a new flop on a leaf net that the ECO took to 32 loads (33.4 ps against 30.4).
-- eco-whole-1's DRC drew 85 of the die's 425 windows; the windows around the new cones may not be among them.
+- The ECO's DRC drew the same 85 of the die's 425 windows (seed 1) in eco-whole-1 and rel-2; the windows around the
+  new cones may not be among them. Further draws on the ECO layout were started and stopped to keep memory for the
+  release runs.
 - Started from X, the netlist simulations of the capture run fail on `cfg_out_valid` during the long shift, on
   the 1.0 netlist as on 1.1's, because never-loaded flops and unwritten SRAM words carry X along the chains; the
   capture runs therefore start from a random seed, and sign-off's gatesim starts from random values and all ones.
@@ -126,10 +144,7 @@ Open, or listed as weaknesses:
 - LVS on ASAP7 traced metal to pins only (the kit has no LVS deck), and DRC draws 85 of 425 windows a run.
 - The arriving throughput meets 1,000 on the judged seed with no margin: seeds 1 to 8 give 997 to 1,000, and the
   cycles it still loses follow the partner's tile credits, which release 1.1's registers now measure.
-- Mutant survivors of release 1.0's draws that no port shows, and the two bench weaknesses found there (the west
-  edge's close after `CORE_CTRL.west_enable` is not held to the first tile boundary; a write buffer of seven or
-  eight entries is never reached), stand as listed in `runs/bench_release.rst`; release 1.1's draws are in
-  `runs/bench_release_1_1.rst`.
+- Mutant survivors that no port shows are argued from the RTL in `runs/bench_release.rst`, not proved.
 - Some timing exceptions rest on tester rules or on indirect tests, as the cover column of `doc/constraints.rst`
   says, and in capture the timer carries `scan_clk` through the closed scan-side clock gates, which only adds
   checks. The stricter shift check (`+shift_function`) runs on the RTL alone.
