@@ -30,7 +30,8 @@ its equivalence proof, which make runs after it, passed (``CHECKS PASSED``; ``EQ
 and make ended with exit 2 for the killed run.
 
 whole-7b is that sign-off again, ``signoff run signoff/poolet_rxe_eco.toml -j 8`` in the same clone with the same
-build, alone on the machine after rel-2. It started at 06:50 and had not ended when this record was written.
+build, alone on the machine after rel-2. It started at 06:50 and ended SIGNOFF PASS with 30 checks, the record check among
+them finding every figure within 2% (record 30 of 30), with rel-2's figures. With it, every part of whole-7 has passed.
 
 The 1.0 configuration gave whole-6's figures again, and its record check found all 26 within 2%: setup +31.1 ps,
 hold +10.1 ps, clock slew 30.4 ps, power 320.7 mW, IR drop 2.45% and 2.34%.

@@ -65,7 +65,7 @@ eco-2        e663fcf       ECO, GDS          +28.3   0     +10.5     13 / 7     
 eco-whole-1  9126edb       sign-off, all     +31.9   0     +10.1     (eco-2)        pass       (eco-2)    eco_runs.rst
 whole-7      54c3e35       sign-off, 1.0     +31.1   0     +10.1     (flow-16)      pass       (flow-16)  release_1_1.rst
 rel-2        54c3e35       release, all      +31.9   0     +10.1     (eco-3)        pass       (eco-3)    release_1_1.rst
-whole-7b     54c3e35       sign-off, ECO     \-      \-    \-        (eco-3)        \-         (eco-3)    release_1_1.rst
+whole-7b     54c3e35       sign-off, ECO     +31.9   0     +10.1     (eco-3)        pass       (eco-3)    release_1_1.rst
 ===========  ============  ================  ======  ====  ========  =============  =========  =========  ===========================
 
 flow-1 was run from the working tree at 18:44 on 2026-12-20, whose RTL equals commit 30b248b. flow-2 is the flow
@@ -314,6 +314,5 @@ whole-7 is ``make signoff`` in a clean clone of 54c3e35, the release 1.1 commit:
 (eco-3) rebuilt flow-13's and eco-2's DEF and netlist byte for byte; the 1.0 configuration passed with 29 checks,
 the own checks and both proofs passed, and its ECO sign-off was killed for memory at 36 minutes when rel-2 was
 started beside it. rel-2 is ``signoff run signoff/poolet_rxe_eco.toml --release`` in that clone: SIGNOFF PASS, 30
-checks, record 30 of 30, in 61 minutes. whole-7b is whole-7's ECO sign-off run again alone in the same clone, still
-running when this table was written. ci-15 is ``.ci/run`` from a clean clone of 54c3e35 with an empty HOME, beside
+checks, record 30 of 30, in 61 minutes. whole-7b is whole-7's ECO sign-off run again alone in the same clone: SIGNOFF PASS, 30 checks, in 62 minutes. ci-15 is ``.ci/run`` from a clean clone of 54c3e35 with an empty HOME, beside
 whole-7: passed in 39 minutes (``release_1_1.rst``).

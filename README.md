@@ -23,7 +23,7 @@ ECO configuration `signoff/poolet_rxe_eco.toml`, rel-2) ended **SIGNOFF PASS** w
 capture at SS, TT and FF, the specification's five goals and the ECO's own three met, and the record check within
 2% of eco-whole-1. `make signoff` from a clean clone of the same commit (whole-7) passed the 1.0 configuration, the
 own checks on both layouts and both equivalence proofs; its ECO sign-off was killed for memory when the release run
-was started beside it, and was run again alone (whole-7b, `runs/release_1_1.rst`). The ECO keeps every 1.0 cell
+was started beside it, and run again alone it ended SIGNOFF PASS too (whole-7b, `runs/release_1_1.rst`). The ECO keeps every 1.0 cell
 in place: 1,254 cells added, 149 removed, none moved or resized. Release 1.0 has no spare cells, so this is an
 all-layer ECO, and every mask can change. The commits after 54c3e35 change the records and the README only.
 
@@ -118,7 +118,7 @@ Closed in this state:
 Open, or listed as weaknesses:
 
 - whole-7's sign-off of the ECO configuration was killed by the out-of-memory killer when rel-2 was started beside
-  it; whole-7b ran it again alone in the same clone (`runs/release_1_1.rst`). Two whole sign-off runs of this
+  it; whole-7b ran it again alone in the same clone and passed (`runs/release_1_1.rst`). Two whole sign-off runs of this
   design do not fit the machine's 47 GB at once.
 - The six directed status tests share one bench run, the twelfth, because sign-off takes at most twelve runs and
   release 1.0 has eleven; a test that left the engine in a bad state could hide a later one's result, though every
