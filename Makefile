@@ -14,6 +14,7 @@ CONFIG := signoff/poolet_rxe.toml
 -include tools/equiv.mk
 -include scripts/checks.mk
 -include eco/eco.mk
+-include spare/spare.mk
 -include tests/capture/capture.mk
 
 .PHONY: ci lock signoff-early signoff-quick signoff

@@ -1,0 +1,62 @@
+# Release 1.2: spare modules on the release 1.1 database, placed and tied without moving a 1.1 cell or wire
+
+SPARE_DIR ?= build/spare
+SPARE_FINAL := $(SPARE_DIR)/final
+SPARE_STAMPS := $(SPARE_DIR)/stamps
+SPARE_LEF = $(ECO_LEF)
+SPARE_TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+SPARE_RUN = FLOW_RESULTS_DIR=$(abspath $(SPARE_DIR)) SPARE_START=$(abspath $(ECO_FINAL))/6_final.odb $(PNR_RUN)
+
+define spare_stamp
+	@mkdir -p $(SPARE_STAMPS)
+	@cat $(filter-out FORCE,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(SPARE_STAMPS)/ties.sum: $(ECO_FINAL)/6_final.def spare/module.json spare/plan.py spare/avoid.py spare/place.tcl \
+    spare/hold_nets.py spare/route_ties.tcl spare/splice.py $(FLOW_COMMON) FORCE ; $(spare_stamp)
+$(SPARE_STAMPS)/final.sum: $(SPARE_STAMPS)/ties.sum spare/final.tcl flow/gds.py FORCE ; $(spare_stamp)
+
+# Plan, placement and the routing of the tie nets, in rounds. The plan takes the free-site map, and each module's
+# window; the modules go in with fill and decap put back around them; the tie nets are routed in a scratch session
+# in which every other net is held as special wiring, and their wiring is spliced into the placed DEF. A module
+# whose pins the router finds shut in by 1.1 wiring gets its window barred in the next round.
+SPARE_ROUNDS := 3
+$(SPARE_DIR)/8_2_ties.def: $(SPARE_STAMPS)/ties.sum $(ECO_FINAL)/6_final.gds
+	@mkdir -p $(SPARE_DIR)/reports && rm -f $(SPARE_DIR)/avoid.txt && touch $(SPARE_DIR)/avoid.txt
+	@for round in $$(seq 1 $(SPARE_ROUNDS)); do \
+	  echo "spare round $$round"; \
+	  python3 spare/plan.py $(ECO_FINAL)/6_final.def spare/module.json $(SPARE_DIR) $(SPARE_DIR)/avoid.txt \
+	      $(SPARE_LEF) > $(SPARE_DIR)/plan.log 2>&1 || { cat $(SPARE_DIR)/plan.log; exit 1; }; \
+	  cat $(SPARE_DIR)/plan.log; \
+	  $(SPARE_RUN) spare/place.tcl > $(SPARE_DIR)/8_1_place.log 2>&1 || { tail -20 $(SPARE_DIR)/8_1_place.log; exit 1; }; \
+	  grep '^spare:' $(SPARE_DIR)/8_1_place.log; \
+	  python3 spare/hold_nets.py $(SPARE_DIR)/8_1_place.def $(SPARE_DIR)/8_2_held.def $(SPARE_TECH_LEF) \
+	      > $(SPARE_DIR)/8_2_held.log 2>&1 || { cat $(SPARE_DIR)/8_2_held.log; exit 1; }; \
+	  cat $(SPARE_DIR)/8_2_held.log; \
+	  if $(SPARE_RUN) spare/route_ties.tcl > $(SPARE_DIR)/8_2_route.log 2>&1; then \
+	    grep '^spare:' $(SPARE_DIR)/8_2_route.log; \
+	    python3 spare/splice.py $(SPARE_DIR)/8_1_place.def $(SPARE_DIR)/8_2_routed.def $@ \
+	        > $(SPARE_DIR)/8_2_splice.log 2>&1 || { cat $(SPARE_DIR)/8_2_splice.log; exit 1; }; \
+	    cat $(SPARE_DIR)/8_2_splice.log; \
+	    exit 0; \
+	  fi; \
+	  cp $(SPARE_DIR)/8_2_route.log $(SPARE_DIR)/8_2_route_round$$round.log; \
+	  python3 spare/avoid.py $(SPARE_DIR)/8_2_route.log $(SPARE_DIR)/spare_plan.json >> $(SPARE_DIR)/avoid.txt \
+	      || { tail -20 $(SPARE_DIR)/8_2_route.log; exit 1; }; \
+	done; \
+	echo "spare: the tie nets did not route in $(SPARE_ROUNDS) rounds"; exit 1
+
+# Extraction, reports and the final views under final/, named as the flow names them
+$(SPARE_FINAL)/6_final.def: $(SPARE_STAMPS)/final.sum $(SPARE_DIR)/8_2_ties.def
+	$(SPARE_RUN) spare/final.tcl > $(SPARE_DIR)/8_3_final.log 2>&1 || { tail -20 $(SPARE_DIR)/8_3_final.log; exit 1; }
+	@grep '^spare:' $(SPARE_DIR)/8_3_final.log
+	cp $(SPARE_DIR)/spare_map.csv $(SPARE_FINAL)/spare_map.csv
+	@cat $(SPARE_DIR)/reports/8_spare.rpt
+
+$(SPARE_FINAL)/6_final.gds: $(SPARE_STAMPS)/final.sum $(SPARE_FINAL)/6_final.def
+	cd $(SPARE_FINAL) && klayout -zz -r $(FLOW_DIR)/gds.py -rd platform=$(PLATFORM_DIR) -rd def_file=6_final.def \
+	    -rd gds=6_final.gds > 6_gds.log 2>&1 || { tail -20 6_gds.log; exit 1; }
+
+.PHONY: spare-final
+spare-final: $(SPARE_FINAL)/6_final.gds
