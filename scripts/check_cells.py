@@ -115,6 +115,7 @@ def main():
     cell_area = 0.0
     macro_area = 0.0
     physical = 0
+    spares = 0
     for name, master in masters.items():
         if master not in sizes or master.startswith("site "):
             give_up(f"{name} is a {master}, which no LEF gives")
@@ -132,6 +133,7 @@ def main():
             give_up(f"{name} is a {master}, of no known threshold flavor")
         by_flavor[flavor.group(1)] += 1
         counted += 1
+        spares += name.startswith("spare_")
     if not counted:
         give_up("no standard cells in the DEF")
     slvt = by_flavor["SL"]
@@ -149,7 +151,7 @@ def main():
         failures += verdict == "FAIL"
         print(f"CHECK {figure} {value:.1f} {limit:.0f} {verdict}")
     print(f"  {counted} standard cells counted ({by_flavor['R']} RVT, {by_flavor['L']} LVT, {slvt} SLVT), "
-          f"{physical} fill, decap and tap cells left out")
+          f"{physical} fill, decap and tap cells left out, {spares} spare cells counted")
     print(f"  core {core_x1 - core_x0:.2f} x {core_y1 - core_y0:.2f} um = {core_area:.0f} um2, macros {macro_area:.0f} um2, "
           f"standard cells with taps {cell_area:.0f} um2")
     sys.exit(1 if failures else 0)

@@ -74,7 +74,11 @@ if {[llength $bare_clock_drivers]} {
     give_up "[llength $bare_clock_drivers] clock drivers without parasitics, such as [lindex $bare_clock_drivers 0]"
 }
 
-# Sinks: flop and SRAM clock pins. Lockup latches and clock gates are loads of the tree but no sinks.
+# Sinks: flop and SRAM clock pins. Lockup latches and clock gates are loads of the tree but no sinks, and tied
+# spare flops are on no tree.
+source [file join [file dirname [info script]] spare_flops.tcl]
+set tied_spares [tied_spare_flops [ord::get_db_block]]
+set spare_flops 0
 set controllers {u_core_occ u_link_occ u_ring_clock_mux}
 set in_controller "^([join $controllers |])\\."
 set sinks {}
@@ -90,6 +94,10 @@ foreach pin [concat [get_pins -quiet */CLK] [get_pins -quiet */clk] [get_pins -q
     if {![regexp {^(SDF|DFF)|^fake} $cell]} continue
     set clocks [get_property $pin clocks]
     if {![llength $clocks]} {
+        if {[dict exists $tied_spares [get_full_name [get_cells -of_objects $pin]]]} {
+            incr spare_flops
+            continue
+        }
         # Only a controller's flops on the side of its mux that the mode holds still may go without a clock
         if {[regexp $in_controller [get_full_name $pin]]} {
             incr unclocked
@@ -207,7 +215,7 @@ if {$pairs_found != [llength [dict get $mode_clocks $mode]]} {
     incr failures
 }
 puts "  not counted: $controller_flops flops of the clock controllers ahead of their muxes, $lockups lockup latches,\
-    $unclocked controller flops without a clock in this mode"
+    $unclocked controller flops without a clock in this mode, $spare_flops tied spare flops"
 if {[llength $unclocked_sinks]} {
     puts "CHECK clock_missing_$mode [llength $unclocked_sinks] 0 FAIL"
     puts "  no clock in this mode: [lrange $unclocked_sinks 0 4]"

@@ -304,14 +304,19 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         miss "chain $chain ends on synchronizer first stage [$last getName]"
     }
 }
+source [file join [file dirname [info script]] spare_flops.tcl]
+set tied_spares [tied_spare_flops $block]
 set scan_flops 0
 foreach inst $cells {
-    if {[regexp {^SDFH} [[$inst getMaster] getName]]} { incr scan_flops }
+    if {[regexp {^SDFH} [[$inst getMaster] getName]] && ![dict exists $tied_spares [$inst getName]]} {
+        incr scan_flops
+    }
 }
 if {$on_chain != $scan_flops} {
     miss "$on_chain of $scan_flops scan flops lie on the chains"
 }
-puts "$chains_found of $scan_chains chains, $on_chain scan flops on them"
+puts "$chains_found of $scan_chains chains, $on_chain scan flops on them, [dict size $tied_spares] tied spare flops\
+    left out"
 
 # Routing layers that the flow's stages give the router: M8 and M9 carry the grid alone
 set stages 0

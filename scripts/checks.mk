@@ -82,10 +82,22 @@ define expect_failure
 	fi
 endef
 
+# Each check on inputs that it must pass, with the line that shows why
+define expect_pass
+	@if $(3) > $(CHECK_CASES)/$(1).log 2>&1 && grep -Eq '$(2)' $(CHECK_CASES)/$(1).log; then \
+	  echo "CASE $(1): passes as it must"; grep -E '$(2)' $(CHECK_CASES)/$(1).log | sed 's/^/  /'; \
+	else \
+	  echo "CASE $(1): must pass with $(2)"; tail -5 $(CHECK_CASES)/$(1).log; exit 1; \
+	fi
+endef
+
 scan_case = bash tests/scan/run_scan.sh $(1) $(CHECK_CASES)/scan/$(basename $(notdir $(1)))
 cells_case = python3 scripts/check_cells.py $(1)
 xprop_case = $(MAKE) --no-print-directory -f $(CHECKS_MK) check-xprop-netlist XPROP_NETLIST=$(1) CHECKS_OUT=$(CHECK_CASES)/xprop
 clock_case = env CHECK_MODE=$(2) FLOW_RESULTS=$(1) CHECK_OUT=$(1) openroad -exit -no_init -threads 4 scripts/check_clock_tree.tcl
+floorplan_case = env CHECK_DEF=$(1)/6_final.def openroad -exit -no_init scripts/check_floorplan.tcl
+trace_case = python3 tests/scan/trace_chains.py $(1)/6_final.v $(1)/chains.json
+SPARE_CASES = $(CHECK_CASES)/spare_flops
 
 checks-cases:
 	@mkdir -p $(CHECK_CASES)/missing
@@ -95,6 +107,7 @@ checks-cases:
 	python3 tests/cases/clock_slow_scan_branch.py $(FLOW_RESULTS) $(CHECK_CASES)/clock_slow_scan_branch
 	python3 tests/cases/xprop_netlist.py $(FLOW_RESULTS)/6_final.v $(CHECK_CASES)/xprop_open_ready.v
 	python3 tests/cases/gds_changed.py $(FLOW_RESULTS)/6_final.gds $(CHECK_CASES)/gds_changed.gds
+	python3 tests/cases/spare_flops.py $(FLOW_RESULTS) $(SPARE_CASES)
 	$(call expect_failure,gds_changed,^GDS FAIL: record [0-9]+ .* differs,python3 scripts/gds_same.py $(FLOW_RESULTS)/6_final.gds $(CHECK_CASES)/gds_changed.gds)
 	$(call expect_failure,scan_rewired_si,^CHECK scan_chains_traced [0-9]+ 32 FAIL,$(call scan_case,$(CHECK_CASES)/scan/rewired_si.v))
 	$(call expect_failure,scan_enable_cut,^CHECK scan_shift_chain_[0-9]+ none [0-9]+.* FAIL,$(call scan_case,$(CHECK_CASES)/scan/scan_enable_cut.v))
@@ -106,3 +119,14 @@ checks-cases:
 	$(call expect_failure,clock_missing,not_run - FAIL,$(call clock_case,$(CHECK_CASES)/missing,func))
 	$(call expect_failure,clock_slow_leaf,^CHECK skew_func_ring_clk .* FAIL,$(call clock_case,$(CHECK_CASES)/clock_slow_leaf,func))
 	$(call expect_failure,clock_slow_scan_branch,^CHECK skew_shift_scan_clk .* FAIL,$(call clock_case,$(CHECK_CASES)/clock_slow_scan_branch,shift))
+	$(call expect_pass,spare_tied_clock,not counted: .* 1 tied spare flops$$,$(call clock_case,$(SPARE_CASES)/tied,func))
+	$(call expect_pass,spare_tied_floorplan,1 tied spare flops left out$$,$(call floorplan_case,$(SPARE_CASES)/tied))
+	$(call expect_pass,spare_tied_trace,1 tied spare flops left out$$,$(call trace_case,$(SPARE_CASES)/tied))
+	$(call expect_failure,spare_ordinary_clock,^CHECK clock_missing_func 1 0 FAIL,$(call clock_case,$(SPARE_CASES)/ordinary_tied,func))
+	$(call expect_failure,spare_ordinary_floorplan,^MISS [0-9]+ of [0-9]+ scan flops lie on the chains,$(call floorplan_case,$(SPARE_CASES)/ordinary_tied))
+	$(call expect_failure,spare_ordinary_trace,^CHECK scan_flops_on_chains [0-9]+ [0-9]+ FAIL,$(call trace_case,$(SPARE_CASES)/ordinary_tied))
+	$(call expect_failure,spare_real_pin_floorplan,^MISS [0-9]+ of [0-9]+ scan flops lie on the chains,$(call floorplan_case,$(SPARE_CASES)/spare_real_pin))
+	$(call expect_failure,spare_real_pin_trace,^CHECK scan_flops_on_chains [0-9]+ [0-9]+ FAIL,$(call trace_case,$(SPARE_CASES)/spare_real_pin))
+	$(call expect_failure,spare_foreign_tie_clock,^CHECK clock_missing_func 1 0 FAIL,$(call clock_case,$(SPARE_CASES)/foreign_tie,func))
+	$(call expect_failure,spare_foreign_tie_floorplan,^MISS [0-9]+ of [0-9]+ scan flops lie on the chains,$(call floorplan_case,$(SPARE_CASES)/foreign_tie))
+	$(call expect_failure,spare_foreign_tie_trace,^CHECK scan_flops_on_chains [0-9]+ [0-9]+ FAIL,$(call trace_case,$(SPARE_CASES)/foreign_tie))

@@ -3,7 +3,8 @@
 
 Usage: tests/scan/trace_chains.py NETLIST.v CHAINS.json
 
-Fails when a chain forks, stops short, ends on another chain's output, or leaves a scan flop out.
+Fails when a chain forks, stops short, ends on another chain's output, or leaves a scan flop out. A flop named
+spare_* whose every input is on a spare tie net and whose outputs are open is a tied spare, which no chain takes.
 """
 
 import json
@@ -14,6 +15,8 @@ import sys
 CHAINS = 32
 SCAN_FLOP = re.compile(r"^SDFH")
 LOCKUP = re.compile(r"^DLL")
+FLOP = re.compile(r"^(SDF|DFF)")
+TIE = re.compile(r"^TIE(LO|HI)")
 REPEATER = re.compile(r"^(BUF|HB|INV|CKINV)")
 INVERTING = re.compile(r"^(INV|CKINV)")
 IDENTIFIER = r"(?:\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?)"
@@ -46,7 +49,7 @@ def pin_directions():
 
 
 def read_netlist(path):
-    """Instances with their pin connections, and the nets that assignments join to ports."""
+    """Instances with their pin connections, the nets that assignments join to ports, and the port names."""
     try:
         text = open(path).read()
     except OSError as error:
@@ -58,9 +61,14 @@ def read_netlist(path):
 
     instances = {}
     assigns = {}
+    ports = set()
     for statement in body.split(";"):
         statement = statement.strip()
-        if not statement or re.match(r"^(input|output|inout|wire)\b", statement):
+        declaration = re.match(r"^(input|output|inout)\b(?:\s*\[\d+:\d+\])?(.*)$", statement, re.S)
+        if declaration:
+            ports.update(name_of(port) for port in declaration.group(2).split(","))
+            continue
+        if not statement or re.match(r"^wire\b", statement):
             continue
         if statement.startswith("assign "):
             match = re.match(rf"^assign\s+({IDENTIFIER})\s*=\s*({IDENTIFIER}|\d+'b[01])\s*$", statement)
@@ -76,7 +84,44 @@ def read_netlist(path):
         for pin, net in re.findall(r"\.(\w+)\s*\(\s*((?:\\\S+\s)|[^()]*?)\s*\)", connections):
             pins[pin] = net
         instances[instance] = (cell, pins)
-    return instances, assigns
+    return instances, assigns, ports
+
+
+def tied_spare_flops(instances, assigns, ports, directions):
+    """Flops named spare_* with every input on a spare tie net and every output open."""
+    drivers = {}
+    users = {}
+    for instance, (cell, pins) in instances.items():
+        for pin, net in pins.items():
+            if not net or net.startswith("{"):
+                continue
+            net = name_of(net)
+            users[net] = users.get(net, 0) + 1
+            if directions.get((cell, pin)) == "OUTPUT":
+                drivers.setdefault(net, []).append(instance)
+    joined = set(assigns) | {net for nets in assigns.values() for net in nets}
+
+    def on_port(net):
+        return net in joined or net in ports or net.split("[")[0] in ports
+
+    def tie_net(net):
+        found = drivers.get(net, [])
+        return (len(found) == 1 and found[0].startswith("spare_") and TIE.match(instances[found[0]][0])
+                and not on_port(net))
+
+    tied = set()
+    for instance, (cell, pins) in instances.items():
+        if not instance.startswith("spare_") or not FLOP.match(cell):
+            continue
+        inputs = [pin for (master, pin), direction in directions.items() if master == cell and direction == "INPUT"]
+        if not inputs:
+            fail(f"no input pins known for {cell}")
+        if not all(pins.get(pin) and tie_net(name_of(pins[pin])) for pin in inputs):
+            continue
+        outputs = [pin for pin, net in pins.items() if directions.get((cell, pin)) == "OUTPUT" and net]
+        if all(users.get(name_of(pins[pin]), 0) == 1 and not on_port(name_of(pins[pin])) for pin in outputs):
+            tied.add(instance)
+    return tied
 
 
 def main():
@@ -84,7 +129,8 @@ def main():
         sys.exit(__doc__)
     netlist, output = sys.argv[1], sys.argv[2]
     directions = pin_directions()
-    instances, assigns = read_netlist(netlist)
+    instances, assigns, ports = read_netlist(netlist)
+    tied_spares = tied_spare_flops(instances, assigns, ports, directions)
 
     # Loads of every net, for the pins that a chain can pass through
     loads = {}
@@ -130,7 +176,7 @@ def main():
                         queue.append((following, parity ^ bool(INVERTING.match(cell))))
         return found
 
-    scan_flops = {name for name, (cell, _) in instances.items() if SCAN_FLOP.match(cell)}
+    scan_flops = {name for name, (cell, _) in instances.items() if SCAN_FLOP.match(cell)} - tied_spares
     chains = []
     problems = []
     on_chains = set()
@@ -172,15 +218,16 @@ def main():
 
     covered = sum(chain["length"] for chain in chains)
     with open(output, "w") as handle:
-        json.dump({"netlist": netlist, "scan_flops": len(scan_flops), "chains": chains, "problems": problems},
-                  handle, indent=1)
+        json.dump({"netlist": netlist, "scan_flops": len(scan_flops), "tied_spare_flops": len(tied_spares),
+                   "chains": chains, "problems": problems}, handle, indent=1)
 
     lengths = [chain["length"] for chain in chains]
     print(f"CHECK scan_chains_traced {len(chains)} {CHAINS} {'PASS' if len(chains) == CHAINS else 'FAIL'}")
     print(f"CHECK scan_flops_on_chains {covered} {len(scan_flops)} {'PASS' if covered == len(scan_flops) else 'FAIL'}")
     if lengths:
         print(f"  lengths {min(lengths)} to {max(lengths)}, {sum(c['lockups'] for c in chains)} lockup latches, "
-              f"{sum(c['inverting'] for c in chains)} of {len(chains)} chains inverting")
+              f"{sum(c['inverting'] for c in chains)} of {len(chains)} chains inverting, "
+              f"{len(tied_spares)} tied spare flops left out")
     for problem in problems:
         print(f"  {problem}")
     sys.exit(0 if len(chains) == CHAINS and covered == len(scan_flops) and not problems else 1)
