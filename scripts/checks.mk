@@ -122,6 +122,8 @@ checks-cases:
 	$(call expect_pass,spare_tied_clock,not counted: .* 1 tied spare flops$$,$(call clock_case,$(SPARE_CASES)/tied,func))
 	$(call expect_pass,spare_tied_floorplan,1 tied spare flops left out$$,$(call floorplan_case,$(SPARE_CASES)/tied))
 	$(call expect_pass,spare_tied_trace,1 tied spare flops left out$$,$(call trace_case,$(SPARE_CASES)/tied))
+	$(call expect_pass,spare_tied_scan,1 tied spare flops left out$$|^  32 of 32 chains shift,bash tests/scan/run_scan.sh $(SPARE_CASES)/tied/6_final.v $(SPARE_CASES)/tied/scan)
+	$(call expect_pass,spare_tied_xprop,^CHECK xprop_netlist pass pass PASS,$(call xprop_case,$(SPARE_CASES)/tied/6_final.v))
 	$(call expect_failure,spare_ordinary_clock,^CHECK clock_missing_func 1 0 FAIL,$(call clock_case,$(SPARE_CASES)/ordinary_tied,func))
 	$(call expect_failure,spare_ordinary_floorplan,^MISS [0-9]+ of [0-9]+ scan flops lie on the chains,$(call floorplan_case,$(SPARE_CASES)/ordinary_tied))
 	$(call expect_failure,spare_ordinary_trace,^CHECK scan_flops_on_chains [0-9]+ [0-9]+ FAIL,$(call trace_case,$(SPARE_CASES)/ordinary_tied))

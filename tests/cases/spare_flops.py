@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
-"""Layouts with added flops for the clock tree, floorplan and chain checks, each a copy of a routed layout.
+"""Layouts with added flops for the own checks, each a copy of a routed layout.
 
 Usage: tests/cases/spare_flops.py FLOW_RESULTS OUT_DIR
 
 Every copy gets a spare module of one tie-low cell and one spare flop whose CLK, D, SE and SI are on the tie net
-and whose QN is open. The checks must pass tied/ and fail the three others.
+and whose QN is open. The clock tree, floorplan, chain, scan shift and four-state netlist checks must pass tied/.
+The clock tree check must fail ordinary_tied/ and foreign_tie/, and the floorplan check and the chain tracer must
+fail all three others.
 tied/: that module alone.
 ordinary_tied/: also a flop wired like the spare but named case_flop, so it has no clock and lies off the chains.
 spare_real_pin/: also spare_m001_ff1, tied like the first but with D on a net of the design, so it is in use
