@@ -60,3 +60,37 @@ $(SPARE_FINAL)/6_final.gds: $(SPARE_STAMPS)/final.sum $(SPARE_FINAL)/6_final.def
 
 .PHONY: spare-final
 spare-final: $(SPARE_FINAL)/6_final.gds
+
+# The own check of the spare layout, and the bad inputs it must fail
+SPARE_REPORTS ?= $(SPARE_DIR)/reports
+SPARE_MODULE ?= spare/module.json
+SPARE_CASES := $(SPARE_DIR)/cases
+
+.PHONY: spare-check spare-check-cases
+
+# dont-touch is kept in the database alone, so the layout tool dumps the facts and Python judges them
+spare-check:
+	@mkdir -p $(SPARE_REPORTS)
+	@SPARE_DB=$(SPARE_FINAL)/6_final.odb SPARE_FACTS=$(SPARE_REPORTS)/spare_facts.txt \
+	    $(PNR_RUN) scripts/spare_facts.tcl > $(SPARE_REPORTS)/spare_facts.log 2>&1 \
+	    || { echo "CHECK spare_check not_run - FAIL"; tail -3 $(SPARE_REPORTS)/spare_facts.log | sed 's/^/  /'; exit 1; }
+	@python3 scripts/check_spares.py $(SPARE_REPORTS)/spare_facts.txt $(SPARE_MODULE) \
+	    | tee $(SPARE_REPORTS)/spare_check.rpt; exit $${PIPESTATUS[0]}
+
+spare_case = $(MAKE) --no-print-directory spare-check SPARE_FINAL=$(SPARE_CASES)/$(1) SPARE_REPORTS=$(SPARE_CASES)/$(1)
+
+spare-check-cases: CHECK_CASES = $(SPARE_CASES)
+spare-check-cases:
+	@mkdir -p $(SPARE_CASES)/missing
+	@for case in module_removed output_wired; do \
+	  SPARE_DB=$(SPARE_FINAL)/6_final.odb SPARE_CASE=$$case SPARE_CASE_OUT=$(SPARE_CASES)/$$case \
+	      $(PNR_RUN) tests/cases/spare_databases.tcl > $(SPARE_CASES)/$$case.tcl.log 2>&1 \
+	      || { tail -5 $(SPARE_CASES)/$$case.tcl.log; exit 1; }; \
+	  grep '^spare case' $(SPARE_CASES)/$$case.tcl.log; \
+	done
+	$(call expect_failure,spare_module_removed,^CHECK spare_modules [0-9]+ [0-9]+ FAIL,$(call spare_case,module_removed))
+	@grep -E '^CHECK spare_(count|radius)_' $(SPARE_CASES)/spare_module_removed.log | sed 's/^/  /'
+	$(call expect_failure,spare_output_wired,^CHECK spare_outputs_loaded [1-9][0-9]* 0 FAIL,$(call spare_case,output_wired))
+	$(call expect_failure,spare_missing,not_run - FAIL,$(call spare_case,missing))
+	@head -n 100 $(SPARE_CASES)/module_removed/spare_facts.txt > $(SPARE_CASES)/truncated_facts.txt
+	$(call expect_failure,spare_truncated,not_run - FAIL,python3 scripts/check_spares.py $(SPARE_CASES)/truncated_facts.txt $(SPARE_MODULE))
