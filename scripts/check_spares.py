@@ -30,13 +30,18 @@ def give_up(text):
 def read_definition(path):
     try:
         definition = json.load(open(path))
-        cells = {name: (master, kind) for name, master, kind in definition["cells"]}
+        # name, master and kind, and the tie level of every input where a fourth field gives it
+        levels = {"low": "lo", "high": "hi"}
+        cells = {entry[0]: (entry[1], entry[2], levels.get(entry[3], "?") if len(entry) > 3 else None)
+                 for entry in definition["cells"]}
         ties = {"lo": definition["ties"]["low"], "hi": definition["ties"]["high"]}
         limits = int(definition["max_tie_loads"]), float(definition["radius_um"]), int(definition["modules"])
-    except (OSError, ValueError, KeyError, TypeError) as error:
+    except (OSError, ValueError, KeyError, TypeError, IndexError) as error:
         give_up(f"cannot read the module definition {path}: {error!r}")
     if not cells or len(cells) != len(definition["cells"]):
         give_up(f"{path} lists no cells, or a cell name twice")
+    if any(level not in (None, "lo", "hi") for _, _, level in cells.values()):
+        give_up(f"{path} gives a tie level other than low or high")
     return cells, ties, limits
 
 
@@ -147,8 +152,8 @@ def main():
 
     # Counts
     report("spare_modules", len(modules), modules_wanted, len(modules) == modules_wanted)
-    kinds = sorted({kind for _, kind in definition.values()})
-    per_module = {kind: sum(1 for _, cell_kind in definition.values() if cell_kind == kind) for kind in kinds}
+    kinds = sorted({kind for _, kind, _ in definition.values()})
+    per_module = {kind: sum(1 for _, cell_kind, _ in definition.values() if cell_kind == kind) for kind in kinds}
     for kind in kinds:
         found = sum(1 for _, member in spares.values() if definition[member][1] == kind)
         wanted = per_module[kind] * modules_wanted
@@ -177,13 +182,14 @@ def main():
     untied, loaded = [], []
     loads = {net: 0 for net in tie_nets}
     for name, (module, member) in spares.items():
-        flop = FLOP.match(cells[name]["master"])
+        # Flops are tied low whatever the definition says
+        level = "lo" if FLOP.match(cells[name]["master"]) else definition[member][2]
         for pin, direction, net in pins.get(name, []):
             if direction == "input":
                 tie = tie_nets.get(net)
-                if tie is None or tie[0] != module or (flop and tie[1] != "lo"):
-                    untied.append(f"{name}/{pin} is on {net or 'no net'}, not a tie-{'low' if flop else 'level'} "
-                                  f"net of {module}")
+                if tie is None or tie[0] != module or (level and tie[1] != level):
+                    wanted = {"lo": "tie-low", "hi": "tie-high", None: "tie"}[level]
+                    untied.append(f"{name}/{pin} is on {net or 'no net'}, not a {wanted} net of {module}")
                 else:
                     loads[net] += 1
             elif net is not None:
