@@ -16,7 +16,6 @@ CONFIG := signoff/poolet_rxe.toml
 -include eco/eco.mk
 -include spare/spare.mk
 -include tests/capture/capture.mk
--include spare/spare.mk
 
 .PHONY: ci lock signoff-early signoff-quick signoff
 
