@@ -54,15 +54,19 @@ switch $case {
                 set chosen $module
             }
         }
+        # dont-touch is cleared on the module's cells and nets, or the database refuses to take them apart
         set tie_nets {}
         foreach inst [dict get $members $chosen] {
             foreach iterm [$inst getITerms] {
                 set net [$iterm getNet]
                 if {$net ne "NULL" && [regexp "^spare_${chosen}_(lo|hi)\\d+$" [$net getName]]} {
                     lappend tie_nets [$net getName]
+                    $net setDoNotTouch 0
                 }
             }
             $inst setDoNotTouch 0
+        }
+        foreach inst [dict get $members $chosen] {
             odb::dbInst_destroy $inst
         }
         foreach name [lsort -unique $tie_nets] {
@@ -108,12 +112,15 @@ switch $case {
         foreach iterm [$spare getITerms] {
             if {[$iterm isOutputSignal]} { set output $iterm }
         }
+        set net_kept [$net isDoNotTouch]
         $spare setDoNotTouch 0
+        $net setDoNotTouch 0
         if {[$output getNet] ne "NULL"} {
             $output disconnect
         }
         $output connect $net
         $spare setDoNotTouch 1
+        $net setDoNotTouch $net_kept
         puts "spare case: [$spare getName]/[[$output getMTerm] getName] drives [$net getName], the net of\
             [[$target getInst] getName]/[[$target getMTerm] getName]"
     }
