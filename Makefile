@@ -46,3 +46,23 @@ signoff: final eco-final eco-sources
 	$(MAKE) equiv EQUIV_NETLIST=$(ECO_DIR)/final/6_final.v EQUIV_STAGES=$(ECO_DIR)/1_synth.stages \
 	    EQUIV_DESIGN=eco/design.json EQUIV_DIR=$(BUILD)/equiv_eco || status=1; \
 	exit $$status
+
+# Rebuilt 1.0 and 1.1 layouts against the sums in their release records, and the same check on records that it
+# must fail
+RELEASE_RECORDS := runs/release_1_0.rst runs/release_1_1.rst
+.PHONY: release-checksums release-checksums-cases
+release-checksums:
+	@python3 scripts/release_checksums.py $(RELEASE_RECORDS)
+
+release-checksums-cases:
+	@mkdir -p $(BUILD)/checksum_cases
+	@for case in changed unparsed none; do \
+	  log=$(BUILD)/checksum_cases/$$case.log; \
+	  if python3 scripts/release_checksums.py tests/cases/checksums_$$case.rst > $$log 2>&1; then \
+	    echo "CASE checksums_$$case: passed, but must fail"; exit 1; \
+	  elif grep -q 'FAIL' $$log; then \
+	    echo "CASE checksums_$$case: fails as it must"; grep 'FAIL' $$log | sed 's/^/  /'; \
+	  else \
+	    echo "CASE checksums_$$case: failed, but printed no failing check"; cat $$log; exit 1; \
+	  fi; \
+	done
