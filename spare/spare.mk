@@ -94,3 +94,26 @@ spare-check-cases:
 	$(call expect_failure,spare_missing,not_run - FAIL,$(call spare_case,missing))
 	@head -n 100 $(SPARE_CASES)/module_removed/spare_facts.txt > $(SPARE_CASES)/truncated_facts.txt
 	$(call expect_failure,spare_truncated,not_run - FAIL,python3 scripts/check_spares.py $(SPARE_CASES)/truncated_facts.txt $(SPARE_MODULE))
+
+# Views of release 1.2, as eco-handoff writes those of 1.1, with the spare map for the chip team
+SPARE_HANDOFF := $(SPARE_DIR)/handoff
+
+.PHONY: spare-handoff
+spare-handoff: $(SPARE_FINAL)/6_final.gds flow/handoff.tcl $(foreach mode,$(FLOW_MODES),constraints/$(FLOW_TOP).$(mode).sdc)
+	test -s $(SPARE_FINAL)/spare_map.csv
+	rm -rf $(SPARE_HANDOFF) && mkdir -p $(SPARE_HANDOFF)
+	grep -v '^set_driving_cell' $(FLOW_SDC) > $(SPARE_DIR)/handoff_model.sdc
+	for view in slow fast $(FLOW_MODES); do \
+	    case $$view in slow|fast) sdc=$(abspath $(SPARE_DIR))/handoff_model.sdc ;; *) sdc=$(abspath constraints/$(FLOW_TOP).$$view.sdc) ;; esac; \
+	    HANDOFF_VIEW=$$view HANDOFF_SDC=$$sdc HANDOFF_DIR=$(abspath $(SPARE_HANDOFF)) FLOW_THREADS=$(HANDOFF_THREADS) \
+	        FLOW_RESULTS_DIR=$(abspath $(SPARE_FINAL)) $(PNR_RUN) flow/handoff.tcl > $(SPARE_DIR)/handoff_$$view.log 2>&1 || \
+	        { tail -20 $(SPARE_DIR)/handoff_$$view.log; exit 1; }; \
+	done
+	for kind in odb def gds spef; do cp $(SPARE_FINAL)/6_final.$$kind $(SPARE_HANDOFF)/$(FLOW_TOP).$$kind; done
+	cp $(SPARE_FINAL)/spare_map.csv $(SPARE_HANDOFF)/$(FLOW_TOP)_spare_map.csv
+	@ls -l $(SPARE_HANDOFF)
+
+# The placed-design check on the layout with spares
+.PHONY: spare-floorplan-check
+spare-floorplan-check: $(SPARE_FINAL)/6_final.def
+	CHECK_DEF=$(SPARE_FINAL)/6_final.def openroad -exit -no_init scripts/check_floorplan.tcl
