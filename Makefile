@@ -29,22 +29,23 @@ ci:
 signoff-quick:
 	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/quick
 
-# The whole sign-off, outside CI: the 1.0 layout through GDS and the release 1.1 ECO on it, every check of both
-# configurations, then the project's own checks and the equivalence proofs on both layouts, which run even when
-# sign-off fails
-# (SIGNOFF_FLAGS=--record writes each run's figures to runs/signoff.csv)
-ECO_CONFIG := signoff/poolet_rxe_eco.toml
+# The whole sign-off, outside CI: the 1.0 layout, the release 1.1 ECO on it and the release 1.2 spares on that,
+# rebuilt through GDS. Release 1.2 is signed off in full, with the project's own checks, the spare check and its
+# equivalence proof. Releases 1.0 and 1.1 stand when their rebuilt DEF and netlist match the sums in their release
+# records. Every part runs even when an earlier one fails, and the target fails if any did.
+# (SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv; a whole run takes XX minutes)
+SPARE_CONFIG := signoff/poolet_rxe_spare.toml
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
-signoff: final eco-final eco-sources
+signoff: final eco-final eco-sources spare-final
 	status=0; \
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=1; \
-	$(MAKE) checks || status=1; \
-	$(MAKE) equiv || status=1; \
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/eco || status=1; \
-	$(MAKE) -f scripts/checks.mk checks FLOW_RESULTS=$(ECO_DIR)/final CHECKS_OUT=$(BUILD)/checks_eco XPROP_RTL=$(ECO_RTL_DIR) || status=1; \
-	$(MAKE) equiv EQUIV_NETLIST=$(ECO_DIR)/final/6_final.v EQUIV_STAGES=$(ECO_DIR)/1_synth.stages \
-	    EQUIV_DESIGN=eco/design.json EQUIV_DIR=$(BUILD)/equiv_eco || status=1; \
+	$(MAKE) --no-print-directory release-checksums || status=1; \
+	signoff run $(SPARE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/spare || status=1; \
+	$(MAKE) -f scripts/checks.mk checks FLOW_RESULTS=$(SPARE_FINAL) CHECKS_OUT=$(BUILD)/checks_spare \
+	    XPROP_RTL=$(ECO_RTL_DIR) || status=1; \
+	$(MAKE) spare-check || status=1; \
+	$(MAKE) equiv EQUIV_NETLIST=$(SPARE_FINAL)/6_final.v EQUIV_STAGES=$(ECO_DIR)/1_synth.stages \
+	    EQUIV_DESIGN=eco/design.json EQUIV_DIR=$(BUILD)/equiv_spare || status=1; \
 	exit $$status
 
 # Rebuilt 1.0 and 1.1 layouts against the sums in their release records, and the same check on records that it
