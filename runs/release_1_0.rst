@@ -56,6 +56,16 @@ the SPEF, and one SDC for each of func, shift and capture. views-2 read them bac
 (``handoff_views.rst``). The reasons for every timing exception are in *Poolet-RXE timing exceptions*, the capture
 simulation in ``capture_simulation.rst``, and what chip integration needs in *Poolet-RXE integration notes*.
 
+Checksums
+---------
+
+The frozen sources rebuild this layout byte for byte, so ``make release-checksums``, which ``make signoff``
+runs, holds the rebuilt final DEF and netlist to these sha256 sums. They were taken from ``make final`` on
+commit a1c8e11::
+
+    dd345168f389d124761a031f1836eb9e802686061f18e54cb5b1bb14aaa38632  build/flow/6_final.def
+    f518b7ef5e67041be966e147ecfc5bbd31a2762bb27f56431ca0fc6312177dbe  build/flow/6_final.v
+
 Open items
 ----------
 

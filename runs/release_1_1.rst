@@ -70,6 +70,16 @@ and the capture SDC equal 1.0's byte for byte, and the Liberty's minimum period 
 are in *Poolet-RXE interface* and *Poolet-RXE integration notes*, the ECO in ``eco_runs.rst``, the bench in
 ``bench_release_1_1.rst``, and the capture simulation on the 1.1 netlist in ``capture_simulation.rst``.
 
+Checksums
+---------
+
+The ECO stage rebuilds this layout byte for byte on the rebuilt 1.0 database, so ``make release-checksums``,
+which ``make signoff`` runs, holds the rebuilt final DEF and netlist to these sha256 sums. They were taken
+from ``make eco-final`` on commit a1c8e11::
+
+    0ff59dd60a58d6b99d22c732de2f07ba0622ff11b871c5dae1ca9a6b0029ba93  build/eco/final/6_final.def
+    e1eb26fc6704092aa3abe555669e0ad1dcfb559d65d2ad070986f542d4212d31  build/eco/final/6_final.v
+
 Open items
 ----------
 
