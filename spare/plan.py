@@ -23,13 +23,16 @@ LATTICE_PITCH = 11.0
 DENSE_PITCH = 8.5
 # The plan's radius less what the kinds' spread inside a module and the snapping to a gap can take
 COVER_TARGET = 14.25
-DENSE_TARGET = 11.5
+DENSE_TARGET = 14.25
 SAMPLE_PITCH = 0.5
 # Module windows, width in um by rows, tried smallest first, and how far from its target a window may lie
-WINDOWS = [(4.0, 6), (6.0, 8), (8.0, 10)]
+WINDOWS = [(4.0, 6), (6.0, 8), (8.0, 10), (10.0, 14)]
 SEARCH_UM = 20.0
 # M2 wires over a site, of the six tracks a row holds, from which its pins count as shut in
 M2_TRACKS_BUSY = 4
+M2_END_SITES = 2
+FLOP_REACH_UM = 6.0
+BANDS = 15
 # Channels, between two macros or a macro and the core edge, narrower than this are no standard-cell area
 CHANNEL_UM = 12.0
 
@@ -46,6 +49,8 @@ DENSE_GROUPS = {
 def read_lef_sizes(paths):
     sizes = {}
     pins = {}
+    layers = {}
+    m2_bands = {}
     for path in paths:
         text = open(path).read()
         for macro in re.finditer(r"^MACRO (\S+)(.*?)^END \1", text, re.S | re.M):
@@ -62,7 +67,13 @@ def read_lef_sizes(paths):
                 if direction and direction.group(1) == "INPUT":
                     inputs.append(pin.group(1))
             pins[name] = inputs
-    return sizes, pins
+            layers[name] = set(re.findall(r"LAYER (\w+)", body))
+            bands = []
+            for block in re.findall(r"LAYER M2 ;(.*?)(?=LAYER|\Z)", body, re.S):
+                for rect in re.findall(r"RECT ([\d.-]+) ([\d.-]+) ([\d.-]+) ([\d.-]+)", block):
+                    bands.append((float(rect[1]), float(rect[3])))
+            m2_bands[name] = bands
+    return sizes, pins, layers, m2_bands
 
 
 def read_def(path, sizes):
@@ -156,8 +167,27 @@ def routing_blockage(path, site_map):
         np.add.at(count, (row[keep], last[keep] + 1), -1)
         return np.cumsum(count, axis=1)[:, :-1]
 
-    blocked = (spans(shapes["M1"]) > 0) | (spans(shapes["M2"]) >= M2_TRACKS_BUSY)
-    return blocked, len(shapes["M1"]), len(shapes["M2"])
+    m2 = spans(shapes["M2"])
+    blocked = (spans(shapes["M1"]) > 0) | (m2 >= M2_TRACKS_BUSY)
+
+    # M2 wiring by height band inside its row, widened by one band and by M2_END_SITES sites at each end, for
+    # cells that have M2 shapes of their own
+    bands = np.zeros((BANDS, site_map.row_count, site_map.columns + 1), np.int32)
+    boxes = np.array(shapes["M2"], np.int64)
+    band_height = site_map.height / BANDS
+    row = ((boxes[:, 1] + boxes[:, 3]) // 2 - site_map.y0) // site_map.height
+    bottom = site_map.y0 + row * site_map.height
+    low = np.maximum(0, ((boxes[:, 1] - bottom) // band_height).astype(np.int64) - 1)
+    high = np.minimum(BANDS - 1, ((boxes[:, 3] - 1 - bottom) // band_height).astype(np.int64) + 1)
+    first = np.clip((boxes[:, 0] - site_map.x0) // site_map.site - M2_END_SITES, 0, site_map.columns - 1)
+    last = np.clip((boxes[:, 2] - 1 - site_map.x0) // site_map.site + M2_END_SITES, 0, site_map.columns - 1)
+    inside = (row >= 0) & (row < site_map.row_count)
+    for band in range(BANDS):
+        hit = inside & (low <= band) & (high >= band)
+        np.add.at(bands[band], (row[hit], first[hit]), 1)
+        np.add.at(bands[band], (row[hit], last[hit] + 1), -1)
+    m2_bands_used = np.cumsum(bands, axis=2)[:, :, :-1] > 0
+    return blocked, m2_bands_used, len(shapes["M1"]), len(shapes["M2"])
 
 
 def sizes_height(sizes):
@@ -266,7 +296,7 @@ def distances(points, boxes):
 def main():
     def_path, module_path, out_dir = sys.argv[1:4]
     lefs = [path for path in sys.argv[4:] if path.endswith(".lef")]
-    sizes, input_pins = read_lef_sizes(lefs)
+    sizes, input_pins, layers, m2_bands = read_lef_sizes(lefs)
     module = json.load(open(module_path))
     units, rows, cells = read_def(def_path, sizes)
     site_map = SiteMap(units, rows, cells, sizes)
@@ -292,7 +322,17 @@ def main():
     widths = [round(sizes[m["master"]][0] * units) // site for m in members]
 
     # Targets: the staggered lattice, and the finer one over the busy blocks
-    blocked, m1_shapes, m2_shapes = routing_blockage(def_path, site_map)
+    blocked, m2_bands_used, m1_shapes, m2_shapes = routing_blockage(def_path, site_map)
+    # sites where a flop's own M2 shapes, in the row's orientation, would meet 1.1 wiring
+    flop_master = module["cells"][0][1]
+    height_um = site_map.height / units
+    m2_near = np.zeros((site_map.row_count, site_map.columns), bool)
+    for row in range(site_map.row_count):
+        for low, high in m2_bands[flop_master]:
+            if site_map.orient.get(row) == "FS":
+                low, high = height_um - high, height_um - low
+            for band in range(int(low / height_um * BANDS), min(BANDS - 1, int(high / height_um * BANDS)) + 1):
+                m2_near[row] |= m2_bands_used[band, row]
     # windows where an earlier round left a pin with no way in
     avoided = 0
     if len(sys.argv) > 4 and sys.argv[4].endswith(".txt"):
@@ -327,29 +367,47 @@ def main():
 
     total_sites = sum(widths)
     order = sorted(range(len(members)), key=lambda i: -widths[i])
+    m2_cells = [i for i in order if "M2" in layers[members[i]["master"]]]
+    other_cells = [i for i in order if i not in m2_cells]
     integral = np.zeros((free.shape[0] + 1, free.shape[1] + 1), np.int32)
 
     def refresh_integral():
         integral[1:, 1:] = np.cumsum(np.cumsum(free, axis=0), axis=1)
 
     def pack_window(row, column, row_count, columns):
-        """Each cell into a run of free sites of the window, widest first, into the run it fills best"""
-        runs = []
-        for offset in range(row_count):
-            line = free[row + offset, column:column + columns].astype(np.int8)
-            edges = np.diff(np.concatenate(([0], line, [0])))
-            for start, end in zip(np.flatnonzero(edges == 1), np.flatnonzero(edges == -1)):
-                runs.append([offset, column + start, end - start])
+        """Each cell into a run of free sites of the window, widest first, into the run it fills best; cells with
+        M2 shapes first, into runs with no M2 wire near"""
+        # the flops may reach a little past the window, where rows without M2 wiring are scarce
+        reach_rows = round(FLOP_REACH_UM * units / site_map.height / 2)
+        reach_columns = round(FLOP_REACH_UM * units / site)
+        top, left = max(0, row - reach_rows), max(0, column - reach_columns)
+        bottom = min(site_map.row_count, row + row_count + reach_rows)
+        right = min(site_map.columns, column + columns + reach_columns)
+        inner = np.zeros((bottom - top, right - left), bool)
+        inner[row - top:row - top + row_count, column - left:column - left + columns] = True
+        local = free[top:bottom, left:right] & inner
+        clear = free[top:bottom, left:right] & ~m2_near[top:bottom, left:right]
+        row, column, row_count = top, left, bottom - top
+
+        def runs_of(sites):
+            runs = []
+            for offset in range(row_count):
+                edges = np.diff(np.concatenate(([0], sites[offset].astype(np.int8), [0])))
+                for start, end in zip(np.flatnonzero(edges == 1), np.flatnonzero(edges == -1)):
+                    runs.append((offset, start, end - start))
+            return runs
+
         placement = []
-        for index in order:
-            fitting = [run for run in runs if run[2] >= widths[index]]
-            if not fitting:
-                return None
-            run = min(fitting, key=lambda r: r[2])
-            placement.append((index, row + run[0], run[1]))
-            run[1] += widths[index]
-            run[2] -= widths[index]
-        return placement
+        for group in (m2_cells, other_cells):
+            for index in group:
+                fitting = [run for run in runs_of(clear if index in m2_cells else local) if run[2] >= widths[index]]
+                if not fitting:
+                    return None
+                offset, start, length = min(fitting, key=lambda r: r[2])
+                local[offset, start:start + widths[index]] = False
+                clear[offset, start:start + widths[index]] = False
+                placement.append((index, row + offset, column + start))
+        return placement, (top, left, bottom, right)
 
     refresh_integral()
     missed = []
@@ -380,14 +438,19 @@ def main():
                          - integral[row + row_count, column] + integral[row, column])
                 if count < total_sites:
                     continue
-                placement = pack_window(row, column, row_count, columns)
-                if placement:
-                    best = (distance + penalty, distance, row, column, row_count, columns, placement)
+                packed = pack_window(row, column, row_count, columns)
+                if packed:
+                    best = (distance + penalty, distance, packed)
                     break
         if best is None:
             missed.append((x_um, y_um, reason))
             return False
-        score, distance, row, column, row_count, columns, packing = best
+        score, distance, (packing, (top, left, bottom, right)) = best
+        cell_rows = [p[1] for p in packing]
+        cell_columns = [p[2] for p in packing] + [p[2] + widths[p[0]] for p in packing]
+        row, row_count = min(cell_rows), max(cell_rows) + 1 - min(cell_rows)
+        column, columns = min(cell_columns), max(cell_columns) - min(cell_columns)
+        freed = free[row:row + row_count, column:column + columns].copy()
         free[row:row + row_count, column:column + columns] = False
         refresh_integral()
         name = f"m{len(placed) + 1:03d}"
@@ -399,7 +462,8 @@ def main():
         window = (site_map.x0 + column * site, site_map.y0 + row * site_map.height,
                   site_map.x0 + (column + columns) * site, site_map.y0 + (row + row_count) * site_map.height)
         placed.append({"module": name, "reason": reason, "target": (x_um, y_um), "shift_um": distance,
-                       "window": window, "cells": placement})
+                       "window": window, "cells": placement, "sites": (row, column, row + row_count, column + columns),
+                       "freed": freed})
         return True
 
     for kind, (x, y), group in targets:
@@ -425,6 +489,8 @@ def main():
                 for kind in kinds}
 
     everywhere = np.ones(len(points), bool)
+    relaxed = set()
+    given_up = []
     reach = reach_of(placed, everywhere)
     rounds = 0
     while True:
@@ -433,14 +499,31 @@ def main():
         if excess[worst] <= 1.0:
             break
         rounds += 1
-        if rounds > 200:
+        if rounds > 400:
             raise SystemExit(f"plan: {len(placed)} modules, a kind still {excess[worst]:.2f} of its target at "
                              f"({points[worst][0]:.1f}, {points[worst][1]:.1f})")
         if not place_at(float(points[worst][0]), float(points[worst][1]), "fill-in"):
-            # no gap near enough: the point stays as it is, and is reported
-            limit[worst] = np.inf
+            # No window near enough: inside a busy block the point and its neighbours fall back to the general
+            # target; elsewhere the point stays as it is. Both are reported.
+            near = np.abs(points[:, 0] - points[worst][0]) + np.abs(points[:, 1] - points[worst][1]) < 3.0
+            if limit[worst] < COVER_TARGET:
+                relaxed.update(np.flatnonzero(near & (limit < COVER_TARGET)).tolist())
+                limit[near & (limit < COVER_TARGET)] = COVER_TARGET
+            else:
+                given_up.append(worst)
+                limit[worst] = np.inf
             continue
         added = reach_of(placed[-1:], everywhere)
+        if max(float(added[kind][worst]) for kind in kinds) > excess[worst] * limit[worst]:
+            # the nearest window that holds a module lies too far to help this point
+            undone = placed.pop()
+            top, left, bottom, right = undone["sites"]
+            free[top:bottom, left:right] = undone["freed"]
+            refresh_integral()
+            near = np.abs(points[:, 0] - points[worst][0]) + np.abs(points[:, 1] - points[worst][1]) < 3.0
+            given_up.append(worst)
+            limit[near] = np.inf
+            continue
         reach = {kind: np.minimum(reach[kind], added[kind]) for kind in kinds}
 
     # Modules that the others make redundant are taken out again, fill-ins and lattice alike
@@ -516,6 +599,8 @@ def main():
         "pruned_modules": pruned,
         "fill_removed": len(removed),
         "windows_avoided": avoided,
+        "dense_points_relaxed": len(relaxed),
+        "points_given_up": [[round(float(v), 2) for v in points[i]] for i in given_up],
         "sites_free": int(site_map.free().sum()),
         "sites_free_of_wiring": free_of_wiring,
         "targets_without_window": len(missed),
