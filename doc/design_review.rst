@@ -22,6 +22,11 @@ and the ECO stage. For each finding the table names the test or run that covers 
 runs are in the run records, ``runs/eco_runs.rst`` for the ECO and ``runs/release_1_1.rst`` for the release,
 not in this table.
 
+P1 to P7 come from a review of the release 1.2 plan (*Poolet-RXE specification*, section Release 1.2), which
+worked concrete cases through the project's own checks, the release 1.1 layout and the run records. The fixes are
+in the spare stage, the project's checks and the release 1.2 sign-off configuration, and the results of the runs
+that cover them are in the run records.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 28 7 22 16 22
@@ -344,3 +349,68 @@ not in this table.
        new window, and its saturation stops its wait counter.
      - status_windows (a window read after saturation)
      - Fix in the RTL patch. The results of this run are in the run records.
+   * - P1
+     - Tied spare flops failed the project's own checks. The clock-tree check takes every flop clock pin outside
+       the controllers as a sink, so the 160 tied flops of 80 modules read as 160 unclocked sinks in each mode.
+       The floorplan check and the chain tracer count every scan flop and failed with 21,745 of 21,905 on
+       chains, and the floorplan check runs in CI.
+     - serious
+     - The checks know a spare flop by its name, and only while every one of its pins is on a tie net.
+     - checks-cases (an ordinary flop without a clock and a scan flop off the chains still fail) and the own
+       checks on the 1.2 layout
+     - Fix in the checks. The results of these runs are in the run records.
+   * - P2
+     - The plan's repair fallback broke the frozen netlist. A buffer that repair adds gets a generated name and
+       rewires a 1.1 pin, and incremental routing at some 80 sites moves neighbouring wires and clock trunks,
+       close to the worst hold path (+10.1 ps at FF) and the leaf net with the worst clock slew (33.4 ps).
+     - serious
+     - The tie nets are routed with every other net held, so no 1.1 wire moves. A repair buffer, if any, is
+       named ``spare_repair_*`` and listed apart, and the nets rerouted are bounded by the tie nets.
+     - frozen table and goals of ``signoff/poolet_rxe_spare.toml``, and sign-off's slack check of that
+       configuration
+     - Fix in the spare stage. The results of these runs are in the run records.
+   * - P3
+     - Spares beside full rows scattered and missed the radius. Legalization splits a module over the nearest
+       gaps (the 1.1 ECO moved 307 cells by up to 21 um beside the core register block), and a square grid of
+       20 um leaves points 20 um from any module in Manhattan distance. The register blocks, where fixes are
+       most likely, were the least covered.
+     - serious
+     - Windows come from a free-site map and each module is placed whole in one gap. The lattice is staggered
+       and denser over the two register blocks and the coherence pipeline, and the radius is measured in
+       Manhattan distance to the cells of each kind.
+     - ``make spare-check`` on the 1.2 layout, and on its two bad inputs (a layout with one module removed and
+       one with a spare output wired)
+     - Fix in the spare stage. The results of these runs are in the run records.
+   * - P4
+     - The cell count and its goal disagreed. The draft mix had 23 cells, so 80 modules would add 1,840 cells
+       against a goal of 1,600 before any repair buffer, and a module was taken as 3.75 um2 where the draft mix
+       came to about 2.2.
+     - serious
+     - The goal is derived from the final mix, modules times 24 cells plus any repair buffers named, and the
+       area and utilization are restated in the specification.
+     - goals of the 1.2 configuration
+     - Fix in the sign-off configuration. The results of this run are in the run records.
+   * - P5
+     - The DRC plan implied full coverage. Three draws of 85 of the 425 windows cover about half of them, so
+       about half the module sites go unchecked, and decap put back after routing can break spacing to wires.
+     - serious
+     - Fill and decap go back before the tie nets are routed. The release record lists the module windows that
+       each draw covered, and lists those never drawn as unchecked.
+     - DRC draws of the 1.2 layout and the release record
+     - Fix in the spare stage and the release record. The results are in the run records.
+   * - P6
+     - A module of the draft had about 50 tied inputs, which on one tie-low cell broke the fanout limit of 32.
+     - minor
+     - No tie cell drives more than 32 loads. The final module splits its 64 tied inputs into 32 on one
+       tie-low cell and 32 on one tie-high cell.
+     - ``make spare-check`` and sign-off's electrical check of the 1.2 configuration
+     - Fix in the spare stage. The results of these runs are in the run records.
+   * - P7
+     - A third whole sign-off run lengthens ``make signoff``, and in release 1.1 two whole runs started together
+       were killed for memory. The new configuration also had no recorded figures to compare a release run
+       against.
+     - minor
+     - Whole runs are serialized, and the 1.2 configuration's figures are recorded (``--record``) before its
+       release run.
+     - the release record
+     - The results are in the run records.
