@@ -354,9 +354,8 @@ The rules for using a spare are these:
 * Every tie cell already drives 32 loads, the fanout limit. A tie net takes a new load only after a fix has taken
   one off it, so an input that must change level needs a tie net from which a used input has left, in its own
   module or a neighbour.
-* A spare flop that is used goes on a clock leaf net of its domain with fewer than 32 loads, and into a scan
-  chain, with SE on ``dft_scan_en``. A flop that cannot be stitched is listed as a non-scan flop. From then on the
-  project's checks treat it as an ordinary flop.
+* A spare flop that is used must be clocked and stitched into a scan chain as the specification describes, or
+  else listed as a non-scan flop. From then on the project's checks treat it as an ordinary flop.
 * Spare cells keep their names, so the sign-off tables still know them by the ``spare_`` prefix.
 
 Open items

@@ -1123,9 +1123,10 @@ Using a spare
 -------------
 
 A later fix that must keep the base layers takes the spares nearest the logic it changes, from the spare map
-(*Poolet-RXE integration notes*, section Spare cells, which also gives the rules). For each input that the fix needs, the tie wiring to that
-pin is removed, so the pin leaves its tie net, and the new connection is wired in metal. Inputs that the fix does
-not need stay on their tie nets, and the output is wired to its new loads. Cells and base layers stay as they are.
+(*Poolet-RXE integration notes*, section Spare cells, which also gives the rules). For each input that the fix
+needs, the tie wiring to that pin is removed, so the pin leaves its tie net, and the new connection is wired in
+metal. Inputs that the fix does not need stay on their tie nets, and the output is wired to its new loads. Cells
+and base layers stay as they are.
 
 A spare flop that becomes a register joins a clock leaf net of its domain with fewer than 32 loads, and is
 stitched into a scan chain. Its SI comes from a neighbour on the chain, its QN goes to the next SI, and SE goes on
