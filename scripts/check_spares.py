@@ -15,6 +15,8 @@ import sys
 import numpy
 
 GRID_UM = 0.5
+# Channels narrower than this, between two macros or a macro and the core edge, are no standard-cell area
+CHANNEL_UM = 12.0
 PLACED = {"PLACED", "FIRM", "LOCKED", "COVER"}
 SPARE_NAME = re.compile(r"^spare_(m\d+)_(\w+)$")
 TIE_NAME = re.compile(r"^tie(lo|hi)(\d+)$")
@@ -46,9 +48,9 @@ def read_definition(path):
 
 
 def read_facts(path):
-    rows, cells, pins, nets = [], {}, {}, {}
+    rows, macros, cells, pins, nets = [], [], {}, {}, {}
     ended = None
-    fields_of = {"die": 5, "row": 6, "cell": 9, "pin": 5, "net": 4, "member": 6, "end": 3}
+    fields_of = {"die": 5, "row": 6, "macro": 6, "cell": 9, "pin": 5, "net": 4, "member": 6, "end": 3}
     try:
         lines = open(path).read().splitlines()
     except OSError as error:
@@ -60,6 +62,8 @@ def read_facts(path):
         try:
             if fields[0] == "row":
                 rows.append([float(value) for value in fields[2:6]])
+            elif fields[0] == "macro":
+                macros.append([float(value) for value in fields[2:6]])
             elif fields[0] == "cell":
                 name, master, box, status, dont_touch = fields[1], fields[2], fields[3:7], fields[7], fields[8]
                 cells[name] = {"master": master, "box": [float(value) for value in box], "status": status,
@@ -78,7 +82,27 @@ def read_facts(path):
         give_up(f"{path} ends early or does not add up (end {ended}, {len(cells)} cells, {len(nets)} nets)")
     if not rows:
         give_up(f"{path} has no placement rows")
-    return rows, cells, pins, nets
+    return rows, macros, cells, pins, nets
+
+
+def channels(rows, macros):
+    """Spans between two macros, or a macro and the edge of the rows, that face each other across less than
+    CHANNEL_UM"""
+    x_low, y_low = min(r[0] for r in rows), min(r[1] for r in rows)
+    x_high, y_high = max(r[2] for r in rows), max(r[3] for r in rows)
+    sides = macros + [[x_low - 1, y_low, x_low, y_high], [x_high, y_low, x_high + 1, y_high],
+                      [x_low, y_low - 1, x_high, y_low], [x_low, y_high, x_high, y_high + 1]]
+    found = []
+    for first in macros:
+        for second in sides:
+            if first is second:
+                continue
+            for a, b in ((first, second), (second, first)):
+                if 0 <= b[0] - a[2] <= CHANNEL_UM and min(a[3], b[3]) > max(a[1], b[1]):
+                    found.append((a[2], max(a[1], b[1]), b[0], min(a[3], b[3])))
+                if 0 <= b[1] - a[3] <= CHANNEL_UM and min(a[2], b[2]) > max(a[0], b[0]):
+                    found.append((max(a[0], b[0]), a[3], min(a[2], b[2]), b[1]))
+    return found
 
 
 def sample_points(rows):
@@ -115,7 +139,9 @@ def main():
     if len(sys.argv) != 3:
         sys.exit(__doc__)
     definition, ties, (max_loads, radius, modules_wanted) = read_definition(sys.argv[2])
-    rows, cells, pins, nets = read_facts(sys.argv[1])
+    rows, macros, cells, pins, nets = read_facts(sys.argv[1])
+    if not macros:
+        give_up(f"{sys.argv[1]} has no macros")
 
     # Sort the cells named spare_* into spare cells, tie cells, repair buffers and strangers
     spares, tie_cells, strangers, repairs = {}, {}, [], []
@@ -212,8 +238,13 @@ def main():
             intruders.append(f"{instance}/{pin} ({master}) is on {net}")
     report("spare_tie_net_others", len(intruders), 0, not intruders, intruders)
 
-    # Spread: from every point of the rows to the nearest cell of each kind
+    # Spread: from every point of the rows, less the narrow channels beside the macros, to the nearest cell of each
+    # kind
     points = sample_points(rows)
+    inside = numpy.zeros(len(points), bool)
+    for x1, y1, x2, y2 in channels(rows, macros):
+        inside |= (points[:, 0] > x1) & (points[:, 0] < x2) & (points[:, 1] > y1) & (points[:, 1] < y2)
+    points = points[~inside]
     for kind in kinds:
         members = sorted(name for name, (_, member) in spares.items() if definition[member][1] == kind)
         if not members:
@@ -224,7 +255,8 @@ def main():
                [f"worst point ({x:.2f}, {y:.2f}) um, {distance:.2f} um from {members[nearest]}"])
 
     print(f"  {len(modules)} modules, {len(spares)} spare cells, {len(tie_cells)} tie cells, {len(repairs)} repair "
-          f"buffers; {len(points)} points sampled on {len(rows)} rows at {GRID_UM} um or less")
+          f"buffers; {len(points)} points sampled on {len(rows)} rows at {GRID_UM} um or less, "
+          f"{int(inside.sum())} in channels beside the macros left out")
     sys.exit(1 if failures else 0)
 
 

@@ -27,6 +27,13 @@ foreach row [$block getRows] {
     puts $facts [join [list row [$row getName] {*}[microns [$row getBBox]]] \t]
 }
 
+# Macros, for the channels beside them
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        puts $facts [join [list macro [$inst getName] {*}[microns [$inst getBBox]]] \t]
+    }
+}
+
 # Spare and tie cells with their signal pins
 set cells 0
 set nets [dict create]
