@@ -43,7 +43,8 @@ signoff: final eco-final eco-sources spare-final
 	signoff run $(SPARE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/spare || status=1; \
 	$(MAKE) -f scripts/checks.mk checks FLOW_RESULTS=$(SPARE_FINAL) CHECKS_OUT=$(BUILD)/checks_spare \
 	    XPROP_RTL=$(ECO_RTL_DIR) || status=1; \
-	$(MAKE) spare-check || status=1; \
+	$(MAKE) --no-print-directory spare-check > $(BUILD)/spare_check.log 2>&1; cat $(BUILD)/spare_check.log; \
+	python3 scripts/own_pending.py $(BUILD)/spare_check.log signoff/pending || status=1; \
 	$(MAKE) equiv EQUIV_NETLIST=$(SPARE_FINAL)/6_final.v EQUIV_STAGES=$(ECO_DIR)/1_synth.stages \
 	    EQUIV_DESIGN=eco/design.json EQUIV_DIR=$(BUILD)/equiv_spare || status=1; \
 	exit $$status

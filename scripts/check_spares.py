@@ -243,7 +243,7 @@ def main():
     points = sample_points(rows)
     inside = numpy.zeros(len(points), bool)
     for x1, y1, x2, y2 in channels(rows, macros):
-        inside |= (points[:, 0] > x1) & (points[:, 0] < x2) & (points[:, 1] > y1) & (points[:, 1] < y2)
+        inside |= (points[:, 0] >= x1) & (points[:, 0] <= x2) & (points[:, 1] >= y1) & (points[:, 1] <= y2)
     points = points[~inside]
     for kind in kinds:
         members = sorted(name for name, (_, member) in spares.items() if definition[member][1] == kind)

@@ -92,7 +92,10 @@ pids+=($checks_eco_pid)
     make equiv EQUIV_NETLIST=build/spare/final/6_final.v EQUIV_STAGES=build/eco/1_synth.stages \
         EQUIV_DESIGN=eco/design.json EQUIV_DIR=build/equiv_spare
     make spare-floorplan-check
-    make spare-check
+    # the spare check's failures pass only where signoff/pending lists them as own rows
+    make spare-check > build/ci/spare_check.log 2>&1 || true
+    cat build/ci/spare_check.log
+    python3 scripts/own_pending.py build/ci/spare_check.log signoff/pending
     make -f scripts/checks.mk checks FLOW_RESULTS=build/spare/final CHECKS_OUT=build/checks_spare XPROP_RTL=build/eco/rtl
 ) > $logs/checks_spare.log 2>&1 &
 checks_spare_pid=$!

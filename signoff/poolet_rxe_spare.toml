@@ -162,12 +162,12 @@ except = [
     "spare_*",
 ]
 
-# What the stage may change: the cells of 193 modules of 24 (22 spare cells and one tie-low and one tie-high cell
+# What the stage may change: the cells of 176 modules of 24 (22 spare cells and one tie-low and one tie-high cell
 # each, as spare/module.json and the spare map give them), none of 1.1's cells touched, and the wires of the two
 # tie nets of each module alone
 [[goal]]
 figure = "cells_added"
-max = 4632
+max = 4224
 
 [[goal]]
 figure = "cells_removed"
@@ -183,4 +183,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 386
+max = 352

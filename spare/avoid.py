@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Windows of the modules in which the router found a pin with no way in, from its log and the plan.
+"""Windows of the modules in which the router found a pin with no way in, or left a marker, from its log, its
+marker report and the plan.
 
-usage: avoid.py ROUTE_LOG PLAN_JSON  (appends to stdout)
+usage: avoid.py ROUTE_LOG MARKER_REPORT PLAN_JSON  (appends to stdout)
 """
 
 import json
@@ -9,11 +10,16 @@ import re
 import sys
 
 log = open(sys.argv[1]).read()
-plan = json.load(open(sys.argv[2]))
+try:
+    markers = open(sys.argv[2]).read()
+except OSError:
+    markers = ""
+plan = json.load(open(sys.argv[3]))
 windows = {entry[0]: entry[2] for entry in plan["module_list"]}
-modules = sorted(set(re.findall(r"No access point for spare_(m\d+)_", log)))
+modules = sorted(set(re.findall(r"No access point for spare_(m\d+)_", log))
+                 | set(re.findall(r"(?:inst|net):spare_(m\d+)_", markers)))
 if not modules:
-    raise SystemExit("avoid: the router log names no spare pin without access")
+    raise SystemExit("avoid: neither the router log nor its markers name a spare module")
 for module in modules:
     print(" ".join(f"{value:.3f}" for value in windows[module]))
-print(f"avoid: {len(modules)} module windows shut in: {' '.join(modules)}", file=sys.stderr)
+print(f"avoid: {len(modules)} module windows barred: {' '.join(modules)}", file=sys.stderr)

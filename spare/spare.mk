@@ -20,8 +20,9 @@ $(SPARE_STAMPS)/final.sum: $(SPARE_STAMPS)/ties.sum spare/final.tcl flow/gds.py 
 # Plan, placement and the routing of the tie nets, in rounds. The plan takes the free-site map, and each module's
 # window; the modules go in with fill and decap put back around them; the tie nets are routed in a scratch session
 # in which every other net is held as special wiring, and their wiring is spliced into the placed DEF. A module
-# whose pins the router finds shut in by 1.1 wiring gets its window barred in the next round.
-SPARE_ROUNDS := 3
+# whose pins the router finds shut in by 1.1 wiring, or which a router marker names, gets its window barred in the
+# next round.
+SPARE_ROUNDS := 5
 $(SPARE_DIR)/8_2_ties.def: $(SPARE_STAMPS)/ties.sum $(ECO_FINAL)/6_final.gds
 	@mkdir -p $(SPARE_DIR)/reports && rm -f $(SPARE_DIR)/avoid.txt && touch $(SPARE_DIR)/avoid.txt
 	@for round in $$(seq 1 $(SPARE_ROUNDS)); do \
@@ -34,6 +35,7 @@ $(SPARE_DIR)/8_2_ties.def: $(SPARE_STAMPS)/ties.sum $(ECO_FINAL)/6_final.gds
 	  python3 spare/hold_nets.py $(SPARE_DIR)/8_1_place.def $(SPARE_DIR)/8_2_held.def $(SPARE_TECH_LEF) \
 	      > $(SPARE_DIR)/8_2_held.log 2>&1 || { cat $(SPARE_DIR)/8_2_held.log; exit 1; }; \
 	  cat $(SPARE_DIR)/8_2_held.log; \
+	  rm -f $(SPARE_DIR)/reports/8_2_route_drc.rpt; \
 	  if $(SPARE_RUN) spare/route_ties.tcl > $(SPARE_DIR)/8_2_route.log 2>&1; then \
 	    grep '^spare:' $(SPARE_DIR)/8_2_route.log; \
 	    python3 spare/splice.py $(SPARE_DIR)/8_1_place.def $(SPARE_DIR)/8_2_routed.def $@ \
@@ -42,7 +44,8 @@ $(SPARE_DIR)/8_2_ties.def: $(SPARE_STAMPS)/ties.sum $(ECO_FINAL)/6_final.gds
 	    exit 0; \
 	  fi; \
 	  cp $(SPARE_DIR)/8_2_route.log $(SPARE_DIR)/8_2_route_round$$round.log; \
-	  python3 spare/avoid.py $(SPARE_DIR)/8_2_route.log $(SPARE_DIR)/spare_plan.json >> $(SPARE_DIR)/avoid.txt \
+	  python3 spare/avoid.py $(SPARE_DIR)/8_2_route.log $(SPARE_DIR)/reports/8_2_route_drc.rpt $(SPARE_DIR)/spare_plan.json \
+	      >> $(SPARE_DIR)/avoid.txt \
 	      || { tail -20 $(SPARE_DIR)/8_2_route.log; exit 1; }; \
 	done; \
 	echo "spare: the tie nets did not route in $(SPARE_ROUNDS) rounds"; exit 1
@@ -117,3 +120,11 @@ spare-handoff: $(SPARE_FINAL)/6_final.gds flow/handoff.tcl $(foreach mode,$(FLOW
 .PHONY: spare-floorplan-check
 spare-floorplan-check: $(SPARE_FINAL)/6_final.def
 	CHECK_DEF=$(SPARE_FINAL)/6_final.def openroad -exit -no_init scripts/check_floorplan.tcl
+
+# The spares in red over the release 1.1 cells
+.PHONY: spare-image
+spare-image: $(SPARE_FINAL)/6_final.def eco/eco_image.py
+	@mkdir -p doc/images
+	klayout -zz -r eco/eco_image.py -rd platform=$(PLATFORM_DIR) -rd start=$(ECO_FINAL)/6_final.def \
+	    -rd final=$(SPARE_FINAL)/6_final.def -rd image=doc/images/spare.png
+	$(call expect_failure,own_pending_unlisted,^FAIL not in signoff/pending,python3 scripts/own_pending.py tests/cases/own_pending_unlisted.log signoff/pending)
