@@ -380,7 +380,8 @@ that cover them are in the run records.
        Manhattan distance to the cells of each kind.
      - ``make spare-check`` on the 1.2 layout, and on its two bad inputs (a layout with one module removed and
        one with a spare output wired)
-     - Fix in the spare stage. The results of these runs are in the run records.
+     - Fix in the spare stage. Modules stay whole and the two bad inputs fail, but the radius is missed in the
+       full rows of the coherence pipeline (19.5 um at worst against 15), listed as pending.
    * - P4
      - The cell count and its goal disagreed. The draft mix had 23 cells, so 80 modules would add 1,840 cells
        against a goal of 1,600 before any repair buffer, and a module was taken as 3.75 um2 where the draft mix

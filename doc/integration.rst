@@ -320,13 +320,14 @@ pins.
 Spare cells
 ===========
 
-Release 1.2 places 193 spare modules of 24 cells each over the standard-cell area, so that a fix made after the
+Release 1.2 places 176 spare modules of 24 cells each over the standard-cell area, so that a fix made after the
 base layers are fixed changes only metal and vias. Every point of that area has a spare of each of the 15 logic
-kinds within 15 um, in Manhattan distance to the nearest cell of the kind. The contents, the spread and the steps
+kinds within 15 um, in Manhattan distance to the nearest cell of the kind, except in the full rows of the
+coherence pipeline, where the farthest kind is 19.5 um away. The contents, the spread and the steps
 of a fix are in *Poolet-RXE specification*, section Release 1.2.
 
 ``make spare-handoff`` writes the spare map beside the release 1.2 views, as ``spare_map.csv``. It has a header
-line and one line for each spare and tie cell, 4,632 in all:
+line and one line for each spare and tie cell, 4,224 in all:
 
 ===========================  =============================================================================
 Column                       Contents
@@ -341,7 +342,7 @@ Column                       Contents
 ``orient``                   orientation of the row, ``N`` or ``FS``
 ===========================  =============================================================================
 
-A line reads, for example, ``m001,spare_m001_ff0,SDFHx1_ASAP7_75t_R,scan_flop,1.188,1.080,1.350,0.270,N``. The
+A line reads, for example, ``m001,spare_m001_ff0,SDFHx1_ASAP7_75t_R,scan_flop,1.188,2.430,1.350,0.270,FS``. The
 map is written from the same plan as the layout, so a fix can pick its spares from the map and find them in the
 database by name.
 

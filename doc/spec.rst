@@ -1048,7 +1048,10 @@ core edge. These are the pin channels of the buffer column, where no fix will pl
 
 A module can only go where release 1.1 left room. A site counts as free when no cell but fill or decap covers it,
 no M1 signal wire runs over it and fewer than 4 M2 wires pass over it, so that the pins of a spare keep a way in.
-The routed 1.1 layout has 816,683 sites free of cells, and 778,999 of them are free of wiring too.
+The routed 1.1 layout has 816,683 sites free of cells, and 778,999 of them are free of wiring too. The scan flop
+has M2 shapes of its own (the scan enable runs across the whole cell on M2), so it may only sit where no 1.1 M2
+wire comes within one track of those shapes or within two sites of their ends. Such rows are scarce, so a flop may
+lie up to 6 um outside its module's window.
 
 Each module is aimed at a point of a staggered lattice of pitch 11 um. Its rows are 11 um apart, its points 22 um
 apart in a row, every odd row is offset by 11 um, and rows and columns start on the core's edges. Every point of
@@ -1064,9 +1067,14 @@ likely, in three boxes, where a finer lattice of 8.5 um is used instead:
 Each box spans the 10th to the 90th percentile of its registers' places in each direction.
 
 A lattice point takes its module into the nearest window whose free runs hold every cell, trying a window of 4 um
-by 6 rows first, then 6 um by 8 rows, then 8 um by 10 rows. The cells are packed widest first. Modules are then
-added at the worst-covered point until each kind is within 14.25 um everywhere and within 11.5 um inside the three
-boxes. Last, each module that the others make redundant is taken out again.
+by 6 rows first, then 6 um by 8 rows, 8 um by 10 rows and 10 um by 14 rows. The cells are packed widest first,
+the flops before the rest. Modules are then added at the worst-covered point until each kind is within 14.25 um
+everywhere. A module added this way that does not bring its point closer is taken back, and the point is given
+up. Last, each module that the others make redundant is taken out again.
+
+The router then checks each module. A module with a pin that the router cannot reach, or one that a router marker
+names, has its window barred, and the plan is made again. The stage allows five such rounds. The released layout
+needed two: the first barred 8 windows, and the second plan routed with no marker.
 
 Count and area
 --------------
@@ -1074,14 +1082,19 @@ Count and area
 =====================  ====================================================================
 Item                   Value
 =====================  ====================================================================
-modules                193
-cells                  4,632 (193 x 24), 3.7% of release 1.1's 125,768
-area                   543 um2, about 1.3 points of utilization on release 1.1's 63.9%
-worst reach            14.3 um over the standard-cell area, 11.5 um inside the three boxes
+modules                176 (133 on the lattice, 33 on the finer lattice, 10 added)
+cells                  4,224 (176 x 24), 3.4% of release 1.1's 125,768
+area                   495 um2; core utilization 65.1% by the own cell check
+worst reach            14.6 to 19.5 um over the 15 kinds (nand2 the farthest)
 =====================  ====================================================================
 
 The first estimate was about 75 modules. The 11 um lattice, the denser boxes and a radius measured on each kind's
-own cells take more than twice that, and 543 um2 is still small against the 1.1 layout.
+own cells take more than twice that, and 495 um2 is still small against the 1.1 layout.
+
+The radius is met everywhere except in the full rows of the coherence pipeline, between about x = 57 and 82 um and
+y = 147 and 163 um. There no window that is free of 1.1 M1 wiring and busy M2 tracks holds a whole module, so 14
+kinds are up to 19.5 um away. Closing that region needs spares placed before routing, or a smaller module there.
+The miss is listed as pending.
 
 How it is made
 --------------
@@ -1105,7 +1118,7 @@ the same, repair may add buffers named ``spare_repair_*``, which are listed apar
 Release 1.2 has its own sign-off configuration, ``signoff/poolet_rxe_spare.toml``, with the same locked limits
 and the release 1.1 RTL and bench. Its frozen table starts from the 1.1 database as make rebuilds it, and keeps
 ports, pins, pin order, outline, placement, clock tree and netlist, with only ``spare_*`` excepted. Its goals are
-derived from the module. At most modules times 24 cells are added (4,632 for 193 modules) plus any repair buffers,
+derived from the module. At most modules times 24 cells are added (4,224 for 176 modules) plus any repair buffers,
 none is removed, moved or resized, and only the tie nets are rerouted, two per module. The 1.2 netlist must be
 proved equal to the release 1.1 RTL with scan held off, because the spares add nothing an output can see.
 
