@@ -97,6 +97,7 @@ spare-check-cases:
 	$(call expect_failure,spare_missing,not_run - FAIL,$(call spare_case,missing))
 	@head -n 100 $(SPARE_CASES)/module_removed/spare_facts.txt > $(SPARE_CASES)/truncated_facts.txt
 	$(call expect_failure,spare_truncated,not_run - FAIL,python3 scripts/check_spares.py $(SPARE_CASES)/truncated_facts.txt $(SPARE_MODULE))
+	$(call expect_failure,own_pending_unlisted,^FAIL not in signoff/pending,python3 scripts/own_pending.py tests/cases/own_pending_unlisted.log signoff/pending)
 
 # Views of release 1.2, as eco-handoff writes those of 1.1, with the spare map for the chip team
 SPARE_HANDOFF := $(SPARE_DIR)/handoff
@@ -127,4 +128,3 @@ spare-image: $(SPARE_FINAL)/6_final.def eco/eco_image.py
 	@mkdir -p doc/images
 	klayout -zz -r eco/eco_image.py -rd platform=$(PLATFORM_DIR) -rd start=$(ECO_FINAL)/6_final.def \
 	    -rd final=$(SPARE_FINAL)/6_final.def -rd image=doc/images/spare.png
-	$(call expect_failure,own_pending_unlisted,^FAIL not in signoff/pending,python3 scripts/own_pending.py tests/cases/own_pending_unlisted.log signoff/pending)
