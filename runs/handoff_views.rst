@@ -288,3 +288,15 @@ have two clocks against 21,601, which are the 80 new flops. Read the same way at
 same worst setup slack and the same ``check_setup`` report to the line, and functional hold of +15.0 ps. The
 eight ports and the three SDCs were all that views-3 compared. The ring and scan ports were again left out, and
 the GDS was not opened.
+
+Release 1.2 (views-4)
+---------------------
+
+views-4 reads the views of release 1.2 back with the same script and ``VIEWS=build/spare/handoff``, beside a read of
+the 1.1 views written in the same checkout (``make eco-handoff HANDOFF_THREADS=3``). ``make spare-handoff`` wrote
+them from spare-3's final database: the same eleven files as 1.1's, and the spare map as ``poolet_rxe_spare_map.csv``
+(4,224 lines and a header). The LEF holds the same lines as 1.1's, in another order: the supply pins now come first,
+because the final database of the spare stage was read back from its DEF. The capture and shift SDCs are the same as
+1.1's byte for byte. The func SDC differs in the reference register of the core clock's port budgets only
+(``u_coherence.u_tracker.out_tile[22][31]`` again, as in 1.0), which stands at the same mean arrival. Every port
+slack of the four sessions (SS and FF, block and wrapper) is within 0.1 ps of the 1.1 views read in the same way.

@@ -51,3 +51,31 @@ poolet_rxe-eco1,setup_slack_ns,0.031864
 poolet_rxe-eco1,synth_cells,101695
 poolet_rxe-eco1,timed_endpoints,138743
 poolet_rxe-eco1,wire_length_um,973157
+poolet_rxe-eco2,bench_arriving_sectors_per_kcycle,1000
+poolet_rxe-eco2,bench_capture_trigger_to_pulse_link_cycles,4
+poolet_rxe-eco2,bench_core_window_cycles,17141
+poolet_rxe-eco2,bench_latency_in_ns,6.706
+poolet_rxe-eco2,bench_latency_out_ns,6.509
+poolet_rxe-eco2,bench_link_window_cycles,18719
+poolet_rxe-eco2,bench_loop_ns,84.74
+poolet_rxe-eco2,bench_outgoing_sectors_per_kcycle,1001
+poolet_rxe-eco2,bench_partner_delay_cycles,117
+poolet_rxe-eco2,bench_sector_credit_waits,2
+poolet_rxe-eco2,bench_shift_core_output_changes,1
+poolet_rxe-eco2,bench_shift_link_output_changes,808
+poolet_rxe-eco2,bench_shift_output_changes,809
+poolet_rxe-eco2,bench_tile_credit_waits,5
+poolet_rxe-eco2,bench_window_core_cycles,8851
+poolet_rxe-eco2,cell_area_um2,18659.2
+poolet_rxe-eco2,core_area_um2,40165.9
+poolet_rxe-eco2,die_area_um2,41054.6
+poolet_rxe-eco2,excepted_endpoints,22612
+poolet_rxe-eco2,exceptions,64
+poolet_rxe-eco2,hold_slack_ns,0.010049
+poolet_rxe-eco2,max_delays_ns,4.5
+poolet_rxe-eco2,period_ns,0.6779
+poolet_rxe-eco2,power_mw,320.893
+poolet_rxe-eco2,setup_slack_ns,0.031831
+poolet_rxe-eco2,synth_cells,101695
+poolet_rxe-eco2,timed_endpoints,138743
+poolet_rxe-eco2,wire_length_um,978138
