@@ -8,65 +8,72 @@ router's overflow in tracks, at the end of global routing and, where two figures
 that follow it. DRC is the router's violation count at the end of detailed routing, or sign-off's DRC verdict.
 Area is standard cells, taps and macros.
 
-===========  ============  ================  ======  ====  ========  =============  =========  =========  ===========================
-run          commit        stage reached     WNS     TNS   hold WNS  overflow (GR)  DRC        area um2   record
-===========  ============  ================  ======  ====  ========  =============  =========  =========  ===========================
-flow-1       30b248b       GDS               +6.8    0     +0.2      130            0          27,363     flow_first_full.rst
-timing-1     30b248b       timing            met     0     -77.3     (flow-1)       (flow-1)   (flow-1)   signoff_timing_first.rst
-flow-2       366a0e1       GDS               +2.7    0     +6.1      150            0          27,699     this table
-flow-3       808b909       GDS               +12.1   0     +9.7      217            0          27,966     flow_shift_hold.rst
-timing-2     808b909       timing            +16.5   0     +1.9      (flow-3)       (flow-3)   (flow-3)   flow_shift_hold.rst
-l2a          working tree  GDS               +12.2   0     +7.2      282 / 258      0          23,928     scan_enable_slew.rst
-timing-3     working tree  timing            +17.2   0     +3.2      (l2a)          (l2a)      (l2a)      scan_enable_slew.rst
-cts-trial    working tree  GDS               +14.5   0     +9.8      208 / 168      0          25,670     clock_tree_sram.rst
-l2c          working tree  GDS               +20.0   0     +6.6      79 / 67        0          25,557     congestion_column.rst
-whole-1      157c594       stopped (memory)  +28.8   0     +2.6      (l2c)          none       (l2c)      signoff_whole_first.rst
-flow-4       5e79f48       GDS               +28.5   0     +9.0      98 / 84        0          25,557     outline_freeze.rst
-timing-4     5e79f48       timing            +34.5   0     +7.2      (flow-4)       (flow-4)   (flow-4)   clock_tree_sram.rst
-ir-4         14d7d5f       power and IR      \-      \-    \-        (flow-4)       (flow-4)   (flow-4)   signoff_whole_first.rst
-flow-5       fb32aa2       GDS               +25.5   0     +3.1      104 / 87       0          25,713     this table
-timing-5     fb32aa2       timing            +29.8   0     +2.6      (flow-5)       (flow-5)   (flow-5)   this table
-whole-2      46fdf86       sign-off, all     +28.8   0     +2.6      (flow-5)       3 rules    (flow-5)   signoff_whole_second.rst
-G1           working tree  GDS               +20.2   0     +0.1      15 / 34        0          \-         supply_grid.rst
-G2           working tree  GDS               +14.2   0     +9.6      28 / 19        0          \-         supply_grid.rst
-G3           working tree  GDS               +21.9   0     -0.6      9 / 59         0          \-         supply_grid.rst
-G4           working tree  GDS               +25.5   0     +7.4      4 / 13         0          25,653     supply_grid.rst
-ir-G4        working tree  power and IR      \-      \-    \-        (G4)           (G4)       (G4)       supply_grid.rst
-F6a          working tree  GDS               +24.7   0     -0.0      4 / 10         0          25,653     supply_grid.rst
-F6b          working tree  GDS               +24.7   0     -0.1      4 / 10         0          \-         supply_grid.rst
-F6c          8fb4044       GDS               +24.6   0     +7.3      4 / 10         0          25,664     supply_grid.rst
-flow-6       8fb4044       GDS               +24.6   0     +7.3      4 / 10         0          25,664     this table
-flow-8       3d5e8c3       GDS               +29.5   0     +9.7      20 / 45        0          25,584     drc_pins.rst
-timing-8     3d5e8c3       sign-off, part    +34.3   0     +10.1     (flow-8)       pass       (flow-8)   this table
-ovf-1        working tree  global route      \-      \-    \-        36 / 32        \-         \-         this table
-ovf-2        working tree  detailed route    \-      \-    \-        119 / 110      stopped    \-         this table
-ovf-3        working tree  global route      \-      \-    \-        20 / 45        \-         \-         this table
-whole-3      9832005       stopped           \-      \-    \-        (flow-8)       pass       (flow-8)   this table
-flow-9       a776e0a       GDS               +29.5   0     +9.7      20 / 45        0          25,584     this table
-whole-4      a776e0a       sign-off, all     +34.3   0     +10.1     (flow-9)       pass       (flow-9)   signoff_whole_fourth.rst
-flow-11      3dfe69d       GDS               +29.5   0     +9.7      20 / 45        0          25,584     signoff_whole_fourth.rst
-whole-5      3dfe69d       sign-off, all     +34.3   0     +10.1     (flow-11)      pass       (flow-11)  signoff_whole_fourth.rst
-drc-11       3dfe69d       DRC, seed 2       \-      \-    \-        (flow-11)      pass       (flow-11)  this table
-flow-12a     working tree  GDS               +19.6   0     +10.4     25 / 68        0          25,700     scan_clock_tree.rst
-flow-12c     working tree  GDS               +27.2   0     +9.8      11 / 24        0          25,602     scan_clock_tree.rst
-flow-12      2346243       GDS               +27.2   0     +9.9      14 / 57        0          25,554     scan_clock_tree.rst
-timing-12    2346243       sign-off, part    +31.1   0     +10.1     (flow-12)      (flow-12)  (flow-12)  scan_clock_tree.rst
-ovf-4        working tree  detailed route    +21.7   0     +10.2     27 / 18        0          25,579     routing_overflow.rst
-flow-13      2346243       GDS               +27.2   0     +9.9      14 / 57        0          25,554     signoff_whole_sixth.rst
-whole-6      a754742       sign-off, all     +31.1   0     +10.1     (flow-13)      pass       (flow-13)  signoff_whole_sixth.rst
-flow-14      b78b271       GDS               +27.2   0     +9.9      14 / 57        0          25,554     release_1_0.rst
-rel-1        3450a33       release, all      +31.1   0     +10.1     (flow-14)      pass       (flow-14)  release_1_0.rst
-drc-14a      3450a33       DRC, seed 2       \-      \-    \-        (flow-14)      pass       (flow-14)  this table
-drc-14b      3450a33       DRC, seed 3       \-      \-    \-        (flow-14)      pass       (flow-14)  this table
-flow-15      9126edb       GDS               +27.2   0     +9.9      14 / 57        0          25,554     eco_runs.rst
-cones-1      working tree  cone compare      \-      \-    \-        \-             \-         \-         eco_runs.rst
-eco-1        working tree  ECO, GDS          \-      \-    \-        13 / 7         0          \-         eco_runs.rst
-eco-2        e663fcf       ECO, GDS          +28.3   0     +10.5     13 / 7         0          25,672     eco_runs.rst
-eco-whole-1  9126edb       sign-off, all     +31.9   0     +10.1     (eco-2)        pass       (eco-2)    eco_runs.rst
-whole-7      54c3e35       sign-off, 1.0     +31.1   0     +10.1     (flow-16)      pass       (flow-16)  release_1_1.rst
-rel-2        54c3e35       release, all      +31.9   0     +10.1     (eco-3)        pass       (eco-3)    release_1_1.rst
-whole-7b     54c3e35       sign-off, ECO     +31.9   0     +10.1     (eco-3)        pass       (eco-3)    release_1_1.rst
-===========  ============  ================  ======  ====  ========  =============  =========  =========  ===========================
+=============  ============  ================  ======  ====  ========  =============  =========  =========  ===========================
+run            commit        stage reached     WNS     TNS   hold WNS  overflow (GR)  DRC        area um2   record
+=============  ============  ================  ======  ====  ========  =============  =========  =========  ===========================
+flow-1         30b248b       GDS               +6.8    0     +0.2      130            0          27,363     flow_first_full.rst
+timing-1       30b248b       timing            met     0     -77.3     (flow-1)       (flow-1)   (flow-1)   signoff_timing_first.rst
+flow-2         366a0e1       GDS               +2.7    0     +6.1      150            0          27,699     this table
+flow-3         808b909       GDS               +12.1   0     +9.7      217            0          27,966     flow_shift_hold.rst
+timing-2       808b909       timing            +16.5   0     +1.9      (flow-3)       (flow-3)   (flow-3)   flow_shift_hold.rst
+l2a            working tree  GDS               +12.2   0     +7.2      282 / 258      0          23,928     scan_enable_slew.rst
+timing-3       working tree  timing            +17.2   0     +3.2      (l2a)          (l2a)      (l2a)      scan_enable_slew.rst
+cts-trial      working tree  GDS               +14.5   0     +9.8      208 / 168      0          25,670     clock_tree_sram.rst
+l2c            working tree  GDS               +20.0   0     +6.6      79 / 67        0          25,557     congestion_column.rst
+whole-1        157c594       stopped (memory)  +28.8   0     +2.6      (l2c)          none       (l2c)      signoff_whole_first.rst
+flow-4         5e79f48       GDS               +28.5   0     +9.0      98 / 84        0          25,557     outline_freeze.rst
+timing-4       5e79f48       timing            +34.5   0     +7.2      (flow-4)       (flow-4)   (flow-4)   clock_tree_sram.rst
+ir-4           14d7d5f       power and IR      \-      \-    \-        (flow-4)       (flow-4)   (flow-4)   signoff_whole_first.rst
+flow-5         fb32aa2       GDS               +25.5   0     +3.1      104 / 87       0          25,713     this table
+timing-5       fb32aa2       timing            +29.8   0     +2.6      (flow-5)       (flow-5)   (flow-5)   this table
+whole-2        46fdf86       sign-off, all     +28.8   0     +2.6      (flow-5)       3 rules    (flow-5)   signoff_whole_second.rst
+G1             working tree  GDS               +20.2   0     +0.1      15 / 34        0          \-         supply_grid.rst
+G2             working tree  GDS               +14.2   0     +9.6      28 / 19        0          \-         supply_grid.rst
+G3             working tree  GDS               +21.9   0     -0.6      9 / 59         0          \-         supply_grid.rst
+G4             working tree  GDS               +25.5   0     +7.4      4 / 13         0          25,653     supply_grid.rst
+ir-G4          working tree  power and IR      \-      \-    \-        (G4)           (G4)       (G4)       supply_grid.rst
+F6a            working tree  GDS               +24.7   0     -0.0      4 / 10         0          25,653     supply_grid.rst
+F6b            working tree  GDS               +24.7   0     -0.1      4 / 10         0          \-         supply_grid.rst
+F6c            8fb4044       GDS               +24.6   0     +7.3      4 / 10         0          25,664     supply_grid.rst
+flow-6         8fb4044       GDS               +24.6   0     +7.3      4 / 10         0          25,664     this table
+flow-8         3d5e8c3       GDS               +29.5   0     +9.7      20 / 45        0          25,584     drc_pins.rst
+timing-8       3d5e8c3       sign-off, part    +34.3   0     +10.1     (flow-8)       pass       (flow-8)   this table
+ovf-1          working tree  global route      \-      \-    \-        36 / 32        \-         \-         this table
+ovf-2          working tree  detailed route    \-      \-    \-        119 / 110      stopped    \-         this table
+ovf-3          working tree  global route      \-      \-    \-        20 / 45        \-         \-         this table
+whole-3        9832005       stopped           \-      \-    \-        (flow-8)       pass       (flow-8)   this table
+flow-9         a776e0a       GDS               +29.5   0     +9.7      20 / 45        0          25,584     this table
+whole-4        a776e0a       sign-off, all     +34.3   0     +10.1     (flow-9)       pass       (flow-9)   signoff_whole_fourth.rst
+flow-11        3dfe69d       GDS               +29.5   0     +9.7      20 / 45        0          25,584     signoff_whole_fourth.rst
+whole-5        3dfe69d       sign-off, all     +34.3   0     +10.1     (flow-11)      pass       (flow-11)  signoff_whole_fourth.rst
+drc-11         3dfe69d       DRC, seed 2       \-      \-    \-        (flow-11)      pass       (flow-11)  this table
+flow-12a       working tree  GDS               +19.6   0     +10.4     25 / 68        0          25,700     scan_clock_tree.rst
+flow-12c       working tree  GDS               +27.2   0     +9.8      11 / 24        0          25,602     scan_clock_tree.rst
+flow-12        2346243       GDS               +27.2   0     +9.9      14 / 57        0          25,554     scan_clock_tree.rst
+timing-12      2346243       sign-off, part    +31.1   0     +10.1     (flow-12)      (flow-12)  (flow-12)  scan_clock_tree.rst
+ovf-4          working tree  detailed route    +21.7   0     +10.2     27 / 18        0          25,579     routing_overflow.rst
+flow-13        2346243       GDS               +27.2   0     +9.9      14 / 57        0          25,554     signoff_whole_sixth.rst
+whole-6        a754742       sign-off, all     +31.1   0     +10.1     (flow-13)      pass       (flow-13)  signoff_whole_sixth.rst
+flow-14        b78b271       GDS               +27.2   0     +9.9      14 / 57        0          25,554     release_1_0.rst
+rel-1          3450a33       release, all      +31.1   0     +10.1     (flow-14)      pass       (flow-14)  release_1_0.rst
+drc-14a        3450a33       DRC, seed 2       \-      \-    \-        (flow-14)      pass       (flow-14)  this table
+drc-14b        3450a33       DRC, seed 3       \-      \-    \-        (flow-14)      pass       (flow-14)  this table
+flow-15        9126edb       GDS               +27.2   0     +9.9      14 / 57        0          25,554     eco_runs.rst
+cones-1        working tree  cone compare      \-      \-    \-        \-             \-         \-         eco_runs.rst
+eco-1          working tree  ECO, GDS          \-      \-    \-        13 / 7         0          \-         eco_runs.rst
+eco-2          e663fcf       ECO, GDS          +28.3   0     +10.5     13 / 7         0          25,672     eco_runs.rst
+eco-whole-1    9126edb       sign-off, all     +31.9   0     +10.1     (eco-2)        pass       (eco-2)    eco_runs.rst
+whole-7        54c3e35       sign-off, 1.0     +31.1   0     +10.1     (flow-16)      pass       (flow-16)  release_1_1.rst
+rel-2          54c3e35       release, all      +31.9   0     +10.1     (eco-3)        pass       (eco-3)    release_1_1.rst
+whole-7b       54c3e35       sign-off, ECO     +31.9   0     +10.1     (eco-3)        pass       (eco-3)    release_1_1.rst
+flow-17        a1c8e11       GDS, ECO          +28.3   0     +10.5     (as eco-2)     0          25,672     spare_runs.rst
+plan-1         working tree  spare plan        \-      \-    \-        \-             \-         \-         spare_runs.rst
+plan-2..10     working tree  spare plan        \-      \-    \-        \-             \-         \-         spare_runs.rst
+spare-1        working tree  spare, ties       \-      \-    \-        \-             \-         \-         spare_runs.rst
+spare-2        working tree  spare, ties       \-      \-    \-        \-             432 mark.  \-         spare_runs.rst
+spare-3        9aa54a3       spare, GDS        +28.3   0     +10.5     none           0          26,168     spare_runs.rst
+spare-whole-1  9aa54a3       sign-off, all     +31.8   0     +10.0     (spare-3)      pass       (spare-3)  spare_runs.rst
+=============  ============  ================  ======  ====  ========  =============  =========  =========  ===========================
 
 flow-1 was run from the working tree at 18:44 on 2026-12-20, whose RTL equals commit 30b248b. flow-2 is the flow
 of ``make ci`` from a clean clone of commit 366a0e1, whose RTL equals a7cfb9e (the throughput fixes); it differs
@@ -316,3 +323,11 @@ the own checks and both proofs passed, and its ECO sign-off was killed for memor
 started beside it. rel-2 is ``signoff run signoff/poolet_rxe_eco.toml --release`` in that clone: SIGNOFF PASS, 30
 checks, record 30 of 30, in 61 minutes. whole-7b is whole-7's ECO sign-off run again alone in the same clone: SIGNOFF PASS, 30 checks, in 62 minutes. ci-15 is ``.ci/run`` from a clean clone of 54c3e35 with an empty HOME, beside
 whole-7: passed in 39 minutes (``release_1_1.rst``).
+
+flow-17 is ``make final eco-final`` in this checkout at a1c8e11 for release 1.2: its final DEF and netlist of 1.0 and
+1.1 have the sums that the release records now carry, and its stage reports equal flow-13's and eco-2's. plan-1 to
+plan-10 are runs of the spare plan alone; spare-1 and spare-2 are the first stage runs, stopped by shut-in pins and
+router markers; spare-3 is ``make spare-final`` at 9aa54a3, the layout of release 1.2, whose area column counts the
+standard cells with the spares and taps as the stage report gives it; spare-whole-1 is ``signoff run
+signoff/poolet_rxe_spare.toml --record`` on it: SIGNOFF PASS, 29 checks, in 61 minutes (``spare_runs.rst``). The
+stage runs no global route of 1.1 nets, so it has no overflow of its own.

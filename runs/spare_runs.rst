@@ -110,9 +110,11 @@ Checks of the released layout
   standard-cell area (up to 30.4 um), because it left out channel points only strictly inside a channel; it now
   counts the channel's edges too, as the plan does.
 
-The spare check fails, as it must, on a copy with one module removed and on one with a spare output wired to a
-design net (spare-check-cases, run on the placed database of plan-3 before the tie routing worked; not yet run on
-the released layout).
+The spare check fails, as it must, on copies of the released database made by ``make spare-check-cases``
+(spare-cases-1): with module m087 removed it fails on the module count, every kind's count and every radius (up to
+37.3 um), with a spare inverter's output wired to a design net it fails on ``spare_outputs_loaded 1 0``, and with a
+missing database or cut facts it fails as not run. The pending filter fails on a log with a failure that
+``signoff/pending`` does not list.
 
 DRC module windows
 ------------------

@@ -7,16 +7,24 @@ engine keeps each tile's compression metadata coherent with its payload sectors 
 pending. It is one flat level, `poolet_rxe`, in ASAP7: core 1.475 GHz, link 1.6 GHz, ring 250 MHz, scan
 100 MHz, with 4 metadata SRAMs (256x64) and 16 two-clock tile buffer SRAMs (128x64).
 
-Release 1.1 adds six status registers that measure how close the two credit loops run to their cover (the
-peaks of the live tile counts, and the cycles lost to tile and sector credits over a window). It was made as a
-functional ECO on the released 1.0 layout, the way a block already in chip assembly is changed.
+Release 1.2 gives the tape-out database a spread of spare cells, so that a later fix changes metal and vias only.
+It adds 176 spare modules of 24 cells (two scan flops, 20 logic gates, a tie-low and a tie-high cell) to the
+release 1.1 layout as a placement-preserving ECO: no 1.1 cell moves and no 1.1 wire is routed again. It changes no
+function. Release 1.1 added six status registers as a functional ECO on the released 1.0 layout.
 
-<img src="doc/images/eco.png" width="240" alt="release 1.1 ECO cells"> <img src="doc/images/layout.png" width="240" alt="routed poolet_rxe, release 1.0">
+<img src="doc/images/spare.png" width="240" alt="release 1.2 spare cells"> <img src="doc/images/layout.png" width="240" alt="routed poolet_rxe, release 1.0">
 
-Left, the 1,254 cells that the release 1.1 ECO added, in red over the placed cells of 1.0 (`make eco-image`,
-eco-2), most of them beside the core register block at the top of the buffer column. Right, the routed layout of
-release 1.0 (`make flow-layout-image`, flow-13): metadata banks and tracker on the left and centre, the buffer
-column of sixteen SRAMs on the right, 165.456 x 248.130 um.
+Left, the 4,224 spare cells of release 1.2 in red over the cells of release 1.1 (`make spare-image`, spare-3).
+Right, the routed layout of release 1.0 (`make flow-layout-image`, flow-13): metadata banks and tracker on the left
+and centre, the buffer column of sixteen SRAMs on the right, 165.456 x 248.130 um.
+
+**Release 1.2 is not released yet.** Its layout (spare-3, `make spare-final` at commit 9aa54a3) passed its record
+run, `signoff run signoff/poolet_rxe_spare.toml --record` (spare-whole-1): **SIGNOFF PASS** with every check in
+func, shift and capture at SS, TT and FF, the specification's five goals and the stage's own goals. Its netlist is
+proved equal to the release 1.1 RTL, and the own checks pass on its layout. Open: the release run
+(`signoff run --release`) and `make signoff` from a clean clone of the release commit, and the spare radius, which
+is missed in the full rows of the coherence pipeline (19.5 um against 15, listed in `signoff/pending`). Records:
+`runs/spare_runs.rst`; specification section Release 1.2 in `doc/spec.rst`.
 
 **Release 1.1 is commit 54c3e35**, and it is **signed off**. Its release run (`signoff run --release` of the
 ECO configuration `signoff/poolet_rxe_eco.toml`, rel-2) ended **SIGNOFF PASS** with every check in func, shift and
@@ -25,7 +33,9 @@ capture at SS, TT and FF, the specification's five goals and the ECO's own three
 own checks on both layouts and both equivalence proofs; its ECO sign-off was killed for memory when the release run
 was started beside it, and run again alone it ended SIGNOFF PASS too (whole-7b, `runs/release_1_1.rst`). The ECO keeps every 1.0 cell
 in place: 1,254 cells added, 149 removed, none moved or resized. Release 1.0 has no spare cells, so this is an
-all-layer ECO, and every mask can change. The commits after 54c3e35 change the records and the README only.
+all-layer ECO, and every mask can change. Its patches and ECO scripts are unchanged since 54c3e35, and `make
+release-checksums` holds the rebuilt 1.0 and 1.1 DEF and netlist to the sha256 sums in their release records
+(both pass on this checkout's rebuild).
 
 **Release 1.0 stays buildable and signed off.** The RTL (d824e93), bench, constraints and flow of release 1.0 are
 frozen, so `make final` still rebuilds the 1.0 database and GDS (commit 3450a33, layout flow-13; record
@@ -33,6 +43,28 @@ frozen, so `make final` still rebuilds the 1.0 database and GDS (commit 3450a33,
 `build/eco`, or a script of the ECO stage.
 
 ## Targets and results
+
+### Release 1.2
+
+Figures from spare-whole-1 (record run of `signoff/poolet_rxe_spare.toml` at commit 9aa54a3) and spare-3 (the
+stage), own checks from checks-spare-1 and spare-check-1 (`runs/spare_runs.rst`).
+
+| target | release 1.2 | run | release 1.1 |
+| --- | --- | --- | --- |
+| setup and hold at SS, TT and FF, every mode | sign-off +31.8 ps setup, +10.0 ps hold; flow slacks equal 1.1's within 0.1 ps | spare-whole-1; spare-3 | +31.9, +10.1 ps |
+| clock slew, skew, insertion | 33.4 ps slew; skew core 24.8, link 27.1, ring 2.8 ps; insertion 275.9, 249.4, 187.0 ps | spare-whole-1; checks-spare-1 | the same |
+| IR drop, power | 2.46%, 320.9 mW | spare-whole-1 | 2.46%, 320.9 mW |
+| the five goals of the specification | 6.509 and 6.706 ns, 1,001 and 1,000 sectors, 41,054.6 um2 | spare-whole-1 | the same |
+| cells added at most 176 x 24, none removed, moved or resized, only the tie nets rerouted | 4,224 added, 0, 0, 0, 352 nets rerouted; frozen 8 of 8 | spare-whole-1 | \- |
+| ports, pins, pin order, outline, placement, clock tree and netlist of 1.1 kept | kept but for `spare_*` | spare-whole-1 | \- |
+| each spare kind within 15 um of every point of the standard-cell area | **missed**: 14.6 to 19.5 um over the 15 kinds, the worst points in the coherence pipeline's full rows | spare-check-1 | \- |
+| spare inputs on their module's ties, at most 32 loads a tie, outputs open, dont-touch | pass (32 loads on each tie) | spare-check-1 | \- |
+| equivalence with the release 1.1 RTL, scan held off | proved in 22 s | equiv-spare-1 | proved |
+| scan shift, four-state after reset, SLVT share, utilization | 32 chains shift, 352 tied spare flops off the chains; four-state passes; 8.7%; 65.1% | checks-spare-1 | 9.0%, 63.9% |
+| DRC (kit deck), LVS, routing | nothing broken over 85 of 425 windows, 10 modules wholly and 67 partly inside them; LVS and routing pass, 0 router markers | spare-whole-1 | pass |
+| coverage, mutants (release 1.1 RTL and bench) | 100%; 100% of the judged draw | spare-whole-1 | the same |
+
+### Release 1.1
 
 Each figure names the run that gave it; `runs/runs.rst` lists the runs and `runs/` has a record of each. Release
 1.1 sign-off figures come from rel-2, the release run on 54c3e35 (`runs/release_1_1.rst`), which repeats
@@ -91,7 +123,37 @@ views back (`runs/handoff_views.rst`).
 
 ## What is closed and open
 
-Closed in this state:
+Closed in this state, release 1.2:
+
+- The specification's section on release 1.2 (module contents from the cone and netlist histograms, ties, lattice,
+  radius, count, how a later fix uses a spare), review findings P1 to P7 (the plan's S1 to S7; S1 to S6 were
+  already taken in the review table) with what covers each, and the spare map in the integration notes.
+- The spare stage (`make spare-final`, `spare/`): free-site map with the 1.1 wiring, lattice, windows, fill put
+  back before routing, ties of at most 32 loads, tie nets routed with every other net held, rounds that bar shut-in
+  windows; `make spare-handoff` (read back as views-4) and `make spare-image`.
+- `signoff/poolet_rxe_spare.toml` (`poolet_rxe-eco2`) passes its record run; the 1.2 netlist is proved equal to the
+  release 1.1 RTL; the own checks know tied spare flops (checks-cases) and pass on the 1.2 layout; the spare check
+  and its bad inputs (`make spare-check spare-check-cases`).
+- `make signoff` builds 1.0, the 1.1 ECO and the 1.2 spares, signs off 1.2 with the own checks, the spare check and
+  its proof, and holds 1.0 and 1.1 to their release sums; CI adds the spare stage, its proof and checks.
+
+Open for release 1.2:
+
+- The release itself: no `signoff run --release` of the 1.2 configuration has ended and no `make signoff` of the new
+  target has run from a clean clone; how long `make signoff` takes is therefore not yet measured.
+- The spare radius: 14.6 to 19.5 um over the kinds against 15 um, in the full rows of the coherence pipeline
+  (about x 57 to 82 um, y 147 to 163 um), where no window free of 1.1 M1 wiring and busy M2 tracks holds a module.
+  Three approaches were tried (rectangular gaps, packed windows, wiring-aware windows with the flops allowed 6 um
+  out); closing it needs spares placed before routing or a smaller module there (`signoff/pending`).
+- 176 modules and 4,224 cells, against the plan's estimate of about 75 and 1,750: the lattice pitch needed for a
+  15 um radius measured on each kind's own cells, with the denser boxes.
+- DRC of the module windows: one draw (seed 1) covered 10 modules wholly and 67 partly; the other 99 modules'
+  windows were never drawn and are unchecked by DRC. No further draw was run.
+- The own checks (checks-spare-1) ran on the first build of spare-3. make rebuilt the stage during spare-whole-1,
+  after `spare/module.json` gained the module count, with the same plan and stage report; the spare check and the
+  proof ran again on the rebuild with the same results, the own checks did not.
+
+Closed in release 1.1:
 
 - Release 1.1's specification: the six registers in the interface with each event defined on the design's own
   terms and a worked example for each, a section on release 1.1 in the specification, findings E1 to E6 of the
@@ -162,9 +224,10 @@ Open, or listed as weaknesses:
 | `model/` | the two Murphi protocol models (`make model`, outside CI) |
 | `constraints/` | SDC for `func`, `shift` and `capture` |
 | `eco/` | release 1.1: the RTL and bench patches, the ECO stage's scripts (`eco/eco.mk`) and its design file |
+| `spare/` | release 1.2: the spare module (`spare/module.json`) and the spare stage's scripts (`spare/spare.mk`) |
 | `flow/` | the layout flow in Tcl, one file a stage, driven by `flow/flow.mk` |
 | `scripts/` | the floorplan check, the slack check, the clock-tree and cell checks (`make checks`) and the CI steps |
-| `signoff/` | sign-off configurations of release 1.0 and of the ECO, and the specification's locked limits |
+| `signoff/` | sign-off configurations of releases 1.0, 1.1 and 1.2, the specification's locked limits, and the pending list |
 | `doc/` | specification, interface, integration notes, timing exceptions, core pipeline, protocol models, review table |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | everything that names a particular tool; see `tools/README.rst` |
@@ -182,19 +245,26 @@ synthesis to GDS (`make final`) with the floorplan and scan check on the placed 
 check of the routed design against `signoff/pending` (there is no pending row), the equivalence proof of the 1.0
 netlist against the frozen RTL and the own checks of its layout; then the ECO stage (`make eco-final`), its slack
 check, the proof of its netlist against the patched RTL, the placed-design check with the new chain lengths
-(`make eco-floorplan-check`) and the own checks of the ECO layout; and the unit benches. Sign-off's early
-constraint checks on the placed design (2 threads) start once placement is written. Coverage and mutants of the
-frozen 1.0 RTL and bench are left to `make signoff`, since neither changes. The last CI figures are in
-`runs/release_1_1.rst`.
+(`make eco-floorplan-check`); then the spare stage of release 1.2 (`make spare-final`) and its slack check, and
+`make release-checksums`, which holds the rebuilt 1.0 and 1.1 DEF and netlist to their release records. Once the
+function strands end, the 1.1 and 1.2 layouts are checked side by side: the proofs of both netlists against the
+patched RTL, the placed-design checks, the spare check (whose failures pass only where `signoff/pending` lists
+them, now the radius) and the own checks of both layouts; then the unit benches. Sign-off's early constraint checks
+on the placed design (2 threads) start once placement is written. Coverage and mutants of the frozen 1.0 RTL and
+bench are left to release 1.0's own record, since neither changes. The last CI figures are in
+`runs/release_1_1.rst`; ci-16 on the release 1.2 state is in `runs/runs.rst`.
 
 Other targets: `make unit` (unit benches), `make bench` (the top-level bench in Verilator), `make eco-bench` (the
 patched bench on the patched RTL), `make model` (protocol models, needs the Debian package rumur), `make synth
 floorplan place cts route final`, `make eco-synth eco-final` (the release 1.1 ECO on the 1.0 database), `make
 flow-images flow-layout-image flow-congestion eco-image`, `make handoff` and `make eco-handoff` (the views of 1.0
 and 1.1), `make capture-netlist capture-rtl capture-cases` (the capture monitors), `make checks-cases` (each own
-check on a bad input), and `make signoff` (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`), which builds the
-1.0 layout and the ECO and runs every sign-off check of both configurations, the own checks on both layouts and
-both equivalence proofs (outside CI; about two hours at 8 threads).
+check on a bad input), `make spare-final spare-check spare-check-cases spare-handoff spare-image spare-floorplan-check` (release 1.2),
+and `make signoff` (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`), which builds the 1.0 layout, the 1.1 ECO
+and the 1.2 spares, runs every sign-off check of the release 1.2 configuration, the own checks and the spare check
+on its layout and its equivalence proof, and holds 1.0 and 1.1 to the sums in their release records (outside CI;
+not yet timed: the whole sign-off run alone took 61 minutes in spare-whole-1, and the three builds about 30
+minutes). Run no two whole sign-off runs at once: two do not fit the machine's 47 GB.
 
 Tools needed: the sign-off command `signoff`, which is the project's sign-off (only SIGNOFF PASS is signed
 off); synthesis, place-and-route, simulation and equivalence tools as listed in `tools/README.rst`; Verilator,
