@@ -10,4 +10,6 @@ SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_RUN = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
 # A stage script of the layout flow, run to its end, with the tool's own options
 export PNR_HOOKS := $(abspath tools/pnr_hooks.tcl)
+export SPARE_HOOKS := $(abspath tools/spare_hooks.tcl)
+export ROUTER_MESSAGES := $(abspath tools/router_messages.py)
 PNR_RUN = $(PNR_TOOL) -exit
