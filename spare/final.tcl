@@ -1,6 +1,15 @@
 # The spliced layout read back: spares held, checks, extraction and the final views
 
 source $::env(FLOW_DIR)/setup.tcl
+
+# The tool's own options, where the chosen tool has any
+set tie_route_options {}
+proc marker_check {report} {
+    drt::check_drc -output_file $report
+}
+if {[info exists ::env(SPARE_HOOKS)] && $::env(SPARE_HOOKS) ne ""} {
+    source $::env(SPARE_HOOKS)
+}
 source $::env(FLOW_DIR)/report.tcl
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
@@ -33,7 +42,7 @@ puts "spare: $spares spare cells set dont-touch"
 check_placement
 
 # Router markers over the whole layout, and opens
-detailed_route -check_only -output_drc $results/reports/8_3_route_drc.rpt
+marker_check $results/reports/8_3_route_drc.rpt
 route_checks
 
 # M8 and M9 have no resistance in the platform's tables, which stops the drop analysis

@@ -14,8 +14,8 @@ define spare_stamp
 endef
 
 $(SPARE_STAMPS)/ties.sum: $(ECO_FINAL)/6_final.def spare/module.json spare/plan.py spare/avoid.py spare/place.tcl \
-    spare/hold_nets.py spare/route_ties.tcl spare/splice.py $(FLOW_COMMON) FORCE ; $(spare_stamp)
-$(SPARE_STAMPS)/final.sum: $(SPARE_STAMPS)/ties.sum spare/final.tcl flow/gds.py FORCE ; $(spare_stamp)
+    spare/hold_nets.py spare/route_ties.tcl spare/splice.py $(FLOW_COMMON) $(SPARE_HOOKS) $(ROUTER_MESSAGES) FORCE ; $(spare_stamp)
+$(SPARE_STAMPS)/final.sum: $(SPARE_STAMPS)/ties.sum spare/final.tcl flow/gds.py $(SPARE_HOOKS) FORCE ; $(spare_stamp)
 
 # Plan, placement and the routing of the tie nets, in rounds. The plan takes the free-site map, and each module's
 # window; the modules go in with fill and decap put back around them; the tie nets are routed in a scratch session
