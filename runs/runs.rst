@@ -325,7 +325,7 @@ checks, record 30 of 30, in 61 minutes. whole-7b is whole-7's ECO sign-off run a
 whole-7: passed in 39 minutes (``release_1_1.rst``).
 
 flow-17 is ``make final eco-final`` in this checkout at a1c8e11 for release 1.2: its final DEF and netlist of 1.0 and
-1.1 have the sums that the release records now carry, and its stage reports equal flow-13's and eco-2's. plan-1 to
+1.1 have the sums that the release records now carry, and its ECO stage report gives eco-2's slacks. plan-1 to
 plan-10 are runs of the spare plan alone; spare-1 and spare-2 are the first stage runs, stopped by shut-in pins and
 router markers; spare-3 is ``make spare-final`` at 9aa54a3, the layout of release 1.2, whose area column counts the
 standard cells with the spares and taps as the stage report gives it; spare-whole-1 is ``signoff run

@@ -8,7 +8,7 @@ locked and fill put back, ``spare/hold_nets.py`` and ``spare/route_ties.tcl`` ro
 session where every other net is held as special wiring, ``spare/splice.py`` splices their wiring back, and
 ``spare/final.tcl`` reads the result back, checks and extracts it. All runs start from this checkout's rebuild of
 1.0 and 1.1 (``make final eco-final`` on a1c8e11), whose final DEF and netlist have the sums now written in the
-release records of 1.0 and 1.1, and whose stage reports equal flow-13's and eco-2's.
+release records of 1.0 and 1.1, and whose ECO stage report gives eco-2's slacks and counts.
 
 What was tried
 --------------
