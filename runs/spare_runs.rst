@@ -63,6 +63,10 @@ The stage took about 15 minutes, 5 of them each round. make ran it a second time
 the layout, because the module count had been written into ``spare/module.json``, an input of the stage. The plan
 does not read that field, and the second run gave the same plan, the same counts and the same stage report.
 
+spare-4 is ``make spare-final`` again at commit 64819e7, after the router's own options and messages moved into the
+tool hooks: the same three rounds, and its final DEF has the same sha256 as spare-3's rebuild
+(``f19b863d...20244b5``), so the move changed nothing of the layout.
+
 Before and after, from the stage reports (1.1: eco-2, ``build/eco/reports/7_eco.rpt``; 1.2: spare-3,
 ``build/spare/reports/8_spare.rpt``) and the own checks (checks-eco-1; checks-spare-1 below):
 
