@@ -74,16 +74,20 @@ python3 scripts/check_slack.py build/spare/reports/8_spare.rpt signoff/pending
 make release-checksums
 make release-checksums-cases
 
+# The placed-design checks of both layouts, one after the other: their make targets share the ECO stage's
+# stamps, which two make runs at once would race to rewrite
+make eco-floorplan-check
+make spare-floorplan-check
+
 # The function strands hold 5 threads until they end, so they are judged here, before the checks of both layouts
 # take their place
 judge_strands function function_eco
 
-# Checks of 1.1 and 1.2 side by side: equivalence against the patched RTL, the placed-design check (with the
-# spare check on 1.2), and the own checks on each layout
+# Checks of 1.1 and 1.2 side by side: equivalence against the patched RTL, the spare check on 1.2, and the own
+# checks on each layout
 (
     make equiv EQUIV_NETLIST=build/eco/final/6_final.v EQUIV_STAGES=build/eco/1_synth.stages \
         EQUIV_DESIGN=eco/design.json EQUIV_DIR=build/equiv_eco
-    make eco-floorplan-check
     make -f scripts/checks.mk checks FLOW_RESULTS=build/eco/final CHECKS_OUT=build/checks_eco XPROP_RTL=build/eco/rtl
 ) > $logs/checks_eco.log 2>&1 &
 checks_eco_pid=$!
@@ -91,7 +95,6 @@ pids+=($checks_eco_pid)
 (
     make equiv EQUIV_NETLIST=build/spare/final/6_final.v EQUIV_STAGES=build/eco/1_synth.stages \
         EQUIV_DESIGN=eco/design.json EQUIV_DIR=build/equiv_spare
-    make spare-floorplan-check
     # the spare check's failures pass only where signoff/pending lists them as own rows
     make spare-check > build/ci/spare_check.log 2>&1 || true
     cat build/ci/spare_check.log
