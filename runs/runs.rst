@@ -331,3 +331,10 @@ router markers; spare-3 is ``make spare-final`` at 9aa54a3, the layout of releas
 standard cells with the spares and taps as the stage report gives it; spare-whole-1 is ``signoff run
 signoff/poolet_rxe_spare.toml --record`` on it: SIGNOFF PASS, 29 checks, in 61 minutes (``spare_runs.rst``). The
 stage runs no global route of 1.1 nets, so it has no overflow of its own.
+
+ci-16 is ``.ci/run`` from a clean clone of ea050c1 with an empty HOME and a bare environment, beside rel-3. It
+failed at 38 minutes: the 1.1 strand's ``make eco-floorplan-check`` and the 1.2 strand's ``make
+spare-floorplan-check`` ran at once and raced to rewrite the ECO stage's stamp files (``mv: cannot stat
+'build/eco/stamps/insert.sum.new'``). Everything else passed, the spare stage, its proof, its placed-design check,
+the spare check with its listed radius and the own checks on the 1.2 layout among them. d1b95f2 runs the two
+placed-design checks one after the other; ci-17 is ``.ci/run`` from a clean clone of d1b95f2.
