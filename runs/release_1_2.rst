@@ -22,7 +22,7 @@ Release run
 rel-3 is ``signoff run signoff/poolet_rxe_spare.toml --release -j 8`` in a clean clone of ea050c1, with the build
 folders of flow-17 and spare-3 copied in (their stamps are content sums, so make takes them as current). It is not
 the release run that the plan asks for, which follows a ``make signoff`` in the same clone: it was started so that
-the release bars are tried on this layout within the session. Its outcome is given below when it has ended.
+the release bars are tried on this layout within the session. It had not ended when this session's work landed, after 76 minutes (the machine was also running ci-17): the 24 checks that had ended all passed, lock, placement, size, grid, design, structure, frozen, parasitics, electrical, equiv, slack, corners, crossings, lvs, coverage, macros, bench, power, rtl, ir, gatesim, drc and mutants among them; the timing-constraint, clock, routing, goals and record checks were still running.
 
 1.0 and 1.1 still stand
 -----------------------
@@ -43,5 +43,5 @@ unchecked by DRC; no further draw was run.
 Not run
 -------
 
-``make signoff`` of the new target, its duration, and the release run after it; CI of this state is ci-16
-(``runs.rst``).
+``make signoff`` of the new target, its duration, and the release run after it. CI of this state is ci-17, which
+passed in 34 minutes from a clean clone of d1b95f2 with an empty HOME (``runs.rst``).

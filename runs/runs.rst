@@ -337,4 +337,5 @@ failed at 38 minutes: the 1.1 strand's ``make eco-floorplan-check`` and the 1.2 
 spare-floorplan-check`` ran at once and raced to rewrite the ECO stage's stamp files (``mv: cannot stat
 'build/eco/stamps/insert.sum.new'``). Everything else passed, the spare stage, its proof, its placed-design check,
 the spare check with its listed radius and the own checks on the 1.2 layout among them. d1b95f2 runs the two
-placed-design checks one after the other; ci-17 is ``.ci/run`` from a clean clone of d1b95f2.
+placed-design checks one after the other; ci-17 is ``.ci/run`` from a clean clone of d1b95f2 with an empty HOME,
+beside rel-3: CI PASSED in 34 minutes.

@@ -108,7 +108,7 @@ through the SRAMs rest on their typical-only views and are estimates, and so doe
 | utilization | 63.9% | checks-eco-1 | 63.6% |
 | cells | 101,715 synthesized (patched RTL), 125,768 routed | eco-2 | 101,231; 124,663 |
 | release bars (`signoff run --release`: main bench alone, nothing open, figures within 2% of the record) | SIGNOFF PASS, 30 checks, record 30 of 30 | rel-2 | 29 checks, record 26 of 26 (rel-1) |
-| CI (`make ci` from a clean clone, empty HOME) | passed in 39 minutes beside whole-7 | ci-15 | 32 min 52 s (ci-14) |
+| CI (`make ci` from a clean clone, empty HOME) | passed in 39 minutes beside whole-7 (release 1.2 state: ci-17, 34 minutes) | ci-15 | 32 min 52 s (ci-14) |
 
 Runs: **rel-2** is `signoff run signoff/poolet_rxe_eco.toml --release` and **whole-7** is `make signoff`, both in
 one clean clone of 54c3e35, whose flow and ECO rebuilt flow-13's and eco-2's DEF and netlist byte for byte; **ci-15**
@@ -139,8 +139,10 @@ Closed in this state, release 1.2:
 
 Open for release 1.2:
 
-- The release itself: no `signoff run --release` of the 1.2 configuration has ended and no `make signoff` of the new
-  target has run from a clean clone; how long `make signoff` takes is therefore not yet measured.
+- The release itself: no `make signoff` of the new target has run from a clean clone, so its duration is not yet
+  measured. rel-3, a `signoff run --release` of the 1.2 configuration in a clean clone with the rebuilt layouts
+  copied in, had passed every check that had ended (24) when this state landed, and was still running its timing,
+  routing, goals and record checks (`runs/release_1_2.rst`).
 - The spare radius: 14.6 to 19.5 um over the kinds against 15 um, in the full rows of the coherence pipeline
   (about x 57 to 82 um, y 147 to 163 um), where no window free of 1.1 M1 wiring and busy M2 tracks holds a module.
   Three approaches were tried (rectangular gaps, packed windows, wiring-aware windows with the flops allowed 6 um
@@ -252,7 +254,7 @@ patched RTL, the placed-design checks, the spare check (whose failures pass only
 them, now the radius) and the own checks of both layouts; then the unit benches. Sign-off's early constraint checks
 on the placed design (2 threads) start once placement is written. Coverage and mutants of the frozen 1.0 RTL and
 bench are left to release 1.0's own record, since neither changes. The last CI figures are in
-`runs/release_1_1.rst`; ci-16 on the release 1.2 state is in `runs/runs.rst`.
+`runs/release_1_1.rst`; ci-17 on the release 1.2 state passed in 34 minutes (`runs/runs.rst`).
 
 Other targets: `make unit` (unit benches), `make bench` (the top-level bench in Verilator), `make eco-bench` (the
 patched bench on the patched RTL), `make model` (protocol models, needs the Debian package rumur), `make synth
