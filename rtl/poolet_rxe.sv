@@ -119,6 +119,7 @@ module poolet_rxe #(
   logic         core_ready_link;
   logic         link_enable;
   logic [7:0]   sector_credits;
+  logic         sector_credit_wait;
   logic         outgoing_header_valid;
   tile_header_t outgoing_header;
   logic         outgoing_header_pop;
@@ -550,7 +551,8 @@ module poolet_rxe #(
     .sector_data(outgoing_data),
     .credits_returned(credits_returned),
     .slots_freed(arriving_slots_freed),
-    .arrivals_retired(arrivals_retired_link)
+    .arrivals_retired(arrivals_retired_link),
+    .sector_credit_wait(sector_credit_wait)
   );
 
   rxe_link_session u_link_session (
@@ -584,7 +586,8 @@ module poolet_rxe #(
     .link_enable(link_enable),
     .session_state(session_state),
     .sector_credits(sector_credits),
-    .quiet_entry(quiet_entry)
+    .quiet_entry(quiet_entry),
+    .sector_credit_wait(sector_credit_wait)
   );
 
   // Chains are stitched by the flow, which drives the scan outputs.

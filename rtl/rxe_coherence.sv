@@ -772,6 +772,14 @@ module rxe_coherence #(
   logic register_write;
   logic [15:0] register_value;
 
+  // release 1.1 status: live-count peaks, and the tile-credit wait counted over a window of core cycles
+  logic [6:0]  out_live_peak;
+  logic [6:0]  arr_live_peak;
+  logic        tile_credit_wait;
+  logic        tile_credit_waited;
+  logic [15:0] tile_credit_waits;
+  logic [15:0] core_window;
+
   assign register_access = reg_req && !reg_ack;
   assign register_write = register_access && reg_write;
 
@@ -787,6 +795,10 @@ module rxe_coherence #(
       REG_RESENDS: register_value = resends;
       REG_BANK_CONFLICTS: register_value = bank_conflicts;
       REG_SNOOP_HITS: register_value = snoop_hits;
+      REG_OUT_LIVE_PEAK: register_value = {9'd0, out_live_peak};
+      REG_ARR_LIVE_PEAK: register_value = {9'd0, arr_live_peak};
+      REG_TILE_CREDIT_WAITS: register_value = tile_credit_waits;
+      REG_CORE_WINDOW: register_value = core_window;
       default: register_value = 16'd0;
     endcase
   end
@@ -846,6 +858,50 @@ module rxe_coherence #(
       snoop_hits <= '0;
     end else begin
       snoop_hits <= saturate(snoop_hits, snoop_queue_hit || tracker_snoop_hit);
+    end
+  end
+
+  // Peaks: a write loads the live count as it stands, whatever the data
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_live_peak <= '0;
+      arr_live_peak <= '0;
+    end else begin
+      if ((register_write && reg_addr == REG_OUT_LIVE_PEAK) || out_live > out_live_peak) begin
+        out_live_peak <= out_live;
+      end
+      if ((register_write && reg_addr == REG_ARR_LIVE_PEAK) || arr_live > arr_live_peak) begin
+        arr_live_peak <= arr_live;
+      end
+    end
+  end
+
+  // Tile-credit wait: while the core runs, the oldest queued command could commit in every other respect (no
+  // rule 2 wait pending or found at commit, room in the outgoing header queue) and the live outgoing entries
+  // have reached the tile limit. Counted a cycle late from a registered copy.
+  assign tile_credit_wait = running
+                            && queue_count != '0
+                            && !waiting
+                            && !(l3_valid && l3_rule_two)
+                            && ohq_room
+                            && !(8'(out_live) < tile_limit);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tile_credit_waited <= 1'b0;
+    end else begin
+      tile_credit_waited <= tile_credit_wait;
+    end
+  end
+
+  // The window counts core cycles from reset or its last write and stops at 0xFFFF; the wait count stops with it
+  always_ff @(posedge clk) begin
+    if (!rst_n || (register_write && reg_addr == REG_CORE_WINDOW)) begin
+      core_window <= '0;
+      tile_credit_waits <= '0;
+    end else if (core_window != 16'hffff) begin
+      core_window <= core_window + 16'd1;
+      tile_credit_waits <= tile_credit_waits + 16'(tile_credit_waited);
     end
   end
 

@@ -35,7 +35,9 @@ module rxe_flit_pack #(
   // returns
   input  logic [2:0]            credits_returned,
   input  logic [7:0]            slots_freed,
-  input  logic [7:0]            arrivals_retired
+  input  logic [7:0]            arrivals_retired,
+  // traffic may go, a sector is owed and ready, and no sector credit is held
+  output logic                  sector_credit_wait
 );
 
   import rxe_pkg::*;
@@ -128,6 +130,8 @@ module rxe_flit_pack #(
   assign credits_now = (credit_waiting > RETURN_MAX) ? 3'd7 : credit_waiting[2:0];
   assign send_traffic = traffic_ok & (take_header | take_sector | (acks_now != 3'd0) | (credits_now != 3'd0));
   assign beat = send_sync | send_traffic;
+
+  assign sector_credit_wait = traffic_ok & sector_owed & sector_ready & (sector_credits == 8'd0);
 
   assign header_pop = take_header;
   assign header_drain = ~up;

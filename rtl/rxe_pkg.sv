@@ -94,8 +94,14 @@ package rxe_pkg;
   localparam logic [7:0] REG_RESENDS = 8'h15;
   localparam logic [7:0] REG_BANK_CONFLICTS = 8'h16;
   localparam logic [7:0] REG_SNOOP_HITS = 8'h17;
+  localparam logic [7:0] REG_OUT_LIVE_PEAK = 8'h18;
+  localparam logic [7:0] REG_ARR_LIVE_PEAK = 8'h19;
+  localparam logic [7:0] REG_TILE_CREDIT_WAITS = 8'h1A;
+  localparam logic [7:0] REG_CORE_WINDOW = 8'h1B;
   localparam logic [7:0] REG_LINK_STATUS = 8'h20;
   localparam logic [7:0] REG_LINK_RESTARTS = 8'h21;
+  localparam logic [7:0] REG_SECTOR_CREDIT_WAITS = 8'h22;
+  localparam logic [7:0] REG_LINK_WINDOW = 8'h23;
 
   localparam logic [15:0] ID_VALUE = 16'h5258;
 

@@ -38,6 +38,100 @@ package rxe_partner_pkg;
     int acks;
   endclass
 
+  // The engine's end-to-end credits as the partner has given them, counted at the adapter's ports: tiles and
+  // sectors the engine has launched against acknowledgements and sector credits driven back. The partner
+  // counts the link cycles in which it left the engine without a credit, and the stretches of them. The engine
+  // may run out a little before the port shows it and get a return a little after, so the partner also counts
+  // the stretches in which the engine came within a margin of its credit.
+  class rxe_credit_ledger;
+    localparam int TILE_MARGIN = 16;
+    localparam int SECTOR_MARGIN = 16;
+
+    int tiles_out;
+    int sectors_out;
+    int tile_credit_less;
+    int sector_credit_less;
+    int tile_stretches;
+    int sector_stretches;
+    int tile_near_stretches;
+    int sector_near_stretches;
+    int tile_sure;
+    int sector_sure;
+    int acks_withheld;
+    int credits_withheld;
+    bit tile_less_last;
+    bit sector_less_last;
+    bit tile_near_last;
+    bit sector_near_last;
+
+    function new();
+      session();
+      clear_tiles();
+      clear_sectors();
+    endfunction
+
+    function void session();
+      tiles_out = 0;
+      sectors_out = 0;
+      tile_less_last = 1'b0;
+      sector_less_last = 1'b0;
+      tile_near_last = 1'b0;
+      sector_near_last = 1'b0;
+    endfunction
+
+    function void clear_tiles();
+      tile_credit_less = 0;
+      tile_stretches = 0;
+      tile_near_stretches = 0;
+      tile_sure = 0;
+      acks_withheld = 0;
+    endfunction
+
+    function void clear_sectors();
+      sector_credit_less = 0;
+      sector_stretches = 0;
+      sector_near_stretches = 0;
+      sector_sure = 0;
+      credits_withheld = 0;
+    endfunction
+
+    function void launched(bit tile, bit sector);
+      if (tile) tiles_out++;
+      if (sector) sectors_out++;
+    endfunction
+
+    function void returned(int acks, int credits);
+      tiles_out -= acks;
+      sectors_out -= credits;
+    endfunction
+
+    // One link cycle. A sure cycle is one without a credit in which the bench knows that the engine has a
+    // command queued (tiles) or a sector owed and ready with an adapter credit (sectors), in this cycle and
+    // the one before.
+    function void cycle(int tile_limit, int slot_limit, bit command_queued, bit sector_waiting);
+      bit tile_less;
+      bit sector_less;
+      bit tile_near;
+      bit sector_near;
+      tile_less = tile_limit > 0 && tiles_out >= tile_limit;
+      sector_less = slot_limit > 0 && sectors_out >= slot_limit;
+      tile_near = tile_limit > 0 && tiles_out >= tile_limit - TILE_MARGIN;
+      sector_near = slot_limit > 0 && sectors_out >= slot_limit - SECTOR_MARGIN;
+      if (tile_near && !tile_near_last) tile_near_stretches++;
+      if (sector_near && !sector_near_last) sector_near_stretches++;
+      tile_near_last = tile_near;
+      sector_near_last = sector_near;
+      if (tile_less) tile_credit_less++;
+      if (sector_less) sector_credit_less++;
+      if (tile_less && !tile_less_last) tile_stretches++;
+      if (sector_less && !sector_less_last) sector_stretches++;
+      if (tile_less && tile_less_last && command_queued) tile_sure++;
+      if (sector_less && sector_less_last && sector_waiting) sector_sure++;
+      tile_less_last = tile_less;
+      sector_less_last = sector_less;
+    endfunction
+  endclass
+
   // The other die's engine, built alike, seen through its link session and headers
   class rxe_partner_engine;
     // sizes and knobs
@@ -52,6 +146,8 @@ package rxe_partner_pkg;
     bit early_commands;
     bit pack_ahead;
     bit hold_acks;
+    bit hold_credits;
+    rxe_credit_ledger ledger;
     rxe_random random;
 
     // link session
@@ -112,6 +208,8 @@ package rxe_partner_pkg;
       early_commands = 1'b0;
       pack_ahead = 1'b0;
       hold_acks = 1'b0;
+      hold_credits = 1'b0;
+      ledger = new();
       ack_delay = 3;
       sync_race = 1'b0;
       cycle = 0;
@@ -443,13 +541,16 @@ package rxe_partner_pkg;
         if (!can_send_sector()) blocked_sector_credit++;
         else if (tx_unacked.size() >= tile_limit()) blocked_tile_credit++;
       end
-      if (!header_tile && !sector_valid && credits_owed == 0 && (acks_owed == 0 || hold_acks)) return 1'b0;
+      if (hold_acks && acks_owed > 0) ledger.acks_withheld++;
+      if (hold_credits && credits_owed > 0) ledger.credits_withheld++;
+      if (!header_tile && !sector_valid && (credits_owed == 0 || hold_credits) && (acks_owed == 0 || hold_acks))
+        return 1'b0;
 
       if (stop_after_beats > 0) begin
         stop_after_beats--;
         if (stop_after_beats == 0) tx_stall = 1'b1;
       end
-      credits = credits_owed > 7 ? 7 : credits_owed;
+      credits = hold_credits ? 0 : credits_owed > 7 ? 7 : credits_owed;
       acks = hold_acks ? 0 : acks_owed > 7 ? 7 : acks_owed;
       credits_owed -= credits;
       acks_owed -= acks;

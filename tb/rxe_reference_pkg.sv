@@ -697,4 +697,166 @@ package rxe_reference_pkg;
     endfunction
   endclass
 
+  // Status registers of release 1.1. Each follows its own domain's reset, and the model holds what a read may
+  // return as a range: exact where the bench has stopped the events, wider where the ports cannot show the cycle.
+  typedef enum int {STATUS_CORE, STATUS_LINK} status_domain_t;
+  typedef enum int {STATUS_RW, STATUS_RO, STATUS_RC} status_access_t;
+
+  class rxe_status_register;
+    logic [7:0] address;
+    string name;
+    status_domain_t domain;
+    status_access_t access;
+    logic [15:0] reset_value;
+    int low;
+    int high;
+    // a window: the domain cycles between which it restarted last
+    bit window;
+    longint start_early;
+    longint start_late;
+
+    function new(logic [7:0] register_address, string register_name, status_domain_t register_domain,
+                 status_access_t register_access, bit is_window);
+      address = register_address;
+      name = register_name;
+      domain = register_domain;
+      access = register_access;
+      reset_value = 16'd0;
+      window = is_window;
+      low = 0;
+      high = 0;
+      start_early = 0;
+      start_late = 0;
+    endfunction
+  endclass
+
+  class rxe_status_model;
+    localparam int SATURATED = 16'hffff;
+    // A window reads 0 in the cycle its domain leaves reset or its write lands, and steps once a cycle after.
+    // The domain leaves reset on the second edge after its port rises.
+    localparam int RELEASE_EDGES = 2;
+
+    rxe_status_register registers[logic [7:0]];
+    rxe_status_register out_live_peak;
+    rxe_status_register arr_live_peak;
+    rxe_status_register tile_credit_waits;
+    rxe_status_register core_window;
+    rxe_status_register sector_credit_waits;
+    rxe_status_register link_window;
+
+    function new();
+      out_live_peak = add(REG_OUT_LIVE_PEAK, "OUT_LIVE_PEAK", STATUS_CORE, STATUS_RW, 1'b0);
+      arr_live_peak = add(REG_ARR_LIVE_PEAK, "ARR_LIVE_PEAK", STATUS_CORE, STATUS_RW, 1'b0);
+      tile_credit_waits = add(REG_TILE_CREDIT_WAITS, "TILE_CREDIT_WAITS", STATUS_CORE, STATUS_RO, 1'b0);
+      core_window = add(REG_CORE_WINDOW, "CORE_WINDOW", STATUS_CORE, STATUS_RC, 1'b1);
+      sector_credit_waits = add(REG_SECTOR_CREDIT_WAITS, "SECTOR_CREDIT_WAITS", STATUS_LINK, STATUS_RO, 1'b0);
+      link_window = add(REG_LINK_WINDOW, "LINK_WINDOW", STATUS_LINK, STATUS_RC, 1'b1);
+    endfunction
+
+    function rxe_status_register add(logic [7:0] address, string name, status_domain_t domain,
+                                     status_access_t access, bit window);
+      rxe_status_register register;
+      register = new(address, name, domain, access, window);
+      registers[address] = register;
+      return register;
+    endfunction
+
+    function bit holds(logic [7:0] address);
+      return registers.exists(address);
+    endfunction
+
+    function string name(logic [7:0] address);
+      return registers[address].name;
+    endfunction
+
+    // the domain's port rose after the edge counted as release_cycle
+    function void domain_reset(status_domain_t domain, longint release_cycle);
+      foreach (registers[address]) begin
+        if (registers[address].domain != domain) continue;
+        registers[address].low = int'(registers[address].reset_value);
+        registers[address].high = int'(registers[address].reset_value);
+        registers[address].start_early = release_cycle + RELEASE_EDGES;
+        registers[address].start_late = release_cycle + RELEASE_EDGES;
+      end
+    endfunction
+
+    // A ring write between the domain cycles first_cycle and last_cycle. A peak loads the live count, which
+    // the bench knows only where it is stable (live_low = live_high); the data is ignored. A window write
+    // restarts the window and clears its wait count. RO registers ignore writes.
+    function void written(logic [7:0] address, longint first_cycle, longint last_cycle, int live_low = 0,
+                          int live_high = 0);
+      rxe_status_register register;
+      register = registers[address];
+      case (register.access)
+        STATUS_RW: begin
+          register.low = live_low;
+          register.high = live_high;
+        end
+        STATUS_RC: begin
+          register.start_early = first_cycle;
+          register.start_late = last_cycle;
+          if (register == core_window) begin
+            tile_credit_waits.low = 0;
+            tile_credit_waits.high = 0;
+          end else begin
+            sector_credit_waits.low = 0;
+            sector_credit_waits.high = 0;
+          end
+        end
+        default: ;
+      endcase
+    endfunction
+
+    // A peak after traffic whose live counts the bench does not know: it may have risen up to the limit
+    function void peaks_open(int out_limit, int arr_limit);
+      if (out_live_peak.high < out_limit) out_live_peak.high = out_limit;
+      if (arr_live_peak.high < arr_limit) arr_live_peak.high = arr_limit;
+    endfunction
+
+    // live counts the bench knows, with the traffic stopped
+    function void live_known(int out_live, int arr_live);
+      if (out_live_peak.low < out_live) out_live_peak.low = out_live;
+      if (out_live_peak.high < out_live) out_live_peak.high = out_live;
+      if (arr_live_peak.low < arr_live) arr_live_peak.low = arr_live;
+      if (arr_live_peak.high < arr_live) arr_live_peak.high = arr_live;
+    endfunction
+
+    // wait cycles the bench has derived for a stretch of traffic, as a range
+    function void waits_add(status_domain_t domain, int low, int high);
+      rxe_status_register register;
+      register = domain == STATUS_CORE ? tile_credit_waits : sector_credit_waits;
+      register.low = register.low + low;
+      register.high = register.high + high;
+      if (register.low > SATURATED) register.low = SATURATED;
+      if (register.high > SATURATED) register.high = SATURATED;
+    endfunction
+
+    function void waits_set(status_domain_t domain, int low, int high);
+      rxe_status_register register;
+      register = domain == STATUS_CORE ? tile_credit_waits : sector_credit_waits;
+      register.low = low;
+      register.high = high;
+    endfunction
+
+    // what a read sampled between the domain cycles first_cycle and last_cycle may return
+    function void expected(logic [7:0] address, longint first_cycle, longint last_cycle, output int low,
+                           output int high);
+      rxe_status_register register;
+      longint elapsed_low;
+      longint elapsed_high;
+      register = registers[address];
+      if (!register.window) begin
+        low = register.low;
+        high = register.high;
+        return;
+      end
+      elapsed_low = first_cycle - register.start_late - 1;
+      elapsed_high = last_cycle - register.start_early + 1;
+      if (elapsed_low < 0) elapsed_low = 0;
+      low = elapsed_low > SATURATED ? SATURATED : int'(elapsed_low);
+      high = elapsed_high > SATURATED ? SATURATED : int'(elapsed_high);
+    endfunction
+
+  endclass
+
 endpackage
