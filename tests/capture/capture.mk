@@ -1,6 +1,6 @@
-# Capture run with the pulse monitors: on the release 1.1 routed netlist, on the patched RTL, and on a bad netlist
+# Capture run with the pulse monitors: on the routed netlist, on the RTL, and on a bad netlist
 
-CAPTURE_NETLIST ?= $(ECO_DIR)/final/6_final.v
+CAPTURE_NETLIST ?= $(BUILD)/flow/6_final.v
 CAPTURE_OUT ?= $(BUILD)/capture
 CAPTURE_RUN := +test=capture +seed=9
 # Random start of the netlist's flops. From X, the shift carries unknown values to cfg_out_valid, which the bench
@@ -15,10 +15,10 @@ export CAPTURE_START_SEED
 capture-netlist: $(CAPTURE_NETLIST)
 	bash tests/capture/run_capture.sh netlist $(CAPTURE_NETLIST) $(CAPTURE_OUT)/netlist $(CAPTURE_RUN)
 
-capture-rtl: eco-sources
+capture-rtl:
 	status=0; export CAPTURE_BUILD=$(abspath $(CAPTURE_OUT))/rtl_build; \
-	bash tests/capture/run_capture.sh rtl $(ECO_RTL_DIR) $(CAPTURE_OUT)/rtl $(CAPTURE_RUN) || status=1; \
-	bash tests/capture/run_capture.sh rtl $(ECO_RTL_DIR) $(CAPTURE_OUT)/rtl_shift $(CAPTURE_RUN) +shift_function || status=1; \
+	bash tests/capture/run_capture.sh rtl rtl $(CAPTURE_OUT)/rtl $(CAPTURE_RUN) || status=1; \
+	bash tests/capture/run_capture.sh rtl rtl $(CAPTURE_OUT)/rtl_shift $(CAPTURE_RUN) +shift_function || status=1; \
 	exit $$status
 
 # Each must fail in the monitor: one core pulse a trigger in a netlist copy, and a monitor told to expect three

@@ -2,7 +2,7 @@
 # Capture run of the main testbench with the pulse monitors, on a routed netlist or on an RTL folder.
 # Usage: tests/capture/run_capture.sh netlist NETLIST OUT_DIR [PLUSARG...]
 #        tests/capture/run_capture.sh rtl RTL_DIR OUT_DIR [PLUSARG...]
-# CAPTURE_RTL names the RTL folder whose package a netlist run reads (build/eco/rtl), CAPTURE_TB the bench (tb),
+# CAPTURE_RTL names the RTL folder whose package a netlist run reads (rtl), CAPTURE_TB the bench (tb),
 # CAPTURE_THREADS the threads (3), CAPTURE_BUILD the folder of the RTL build (OUT_DIR), which runs can share, and
 # CAPTURE_START_SEED the random start of a netlist's flops (from X when unset). The plusargs default to
 # +test=capture +seed=9.
@@ -22,7 +22,7 @@ plusargs=("$@")
 [ ${#plusargs[@]} -gt 0 ] || plusargs=(+test=capture +seed=9)
 threads=${CAPTURE_THREADS:-3}
 tb=${CAPTURE_TB:-$root/tb}
-rtl=${CAPTURE_RTL:-$root/build/eco/rtl}
+rtl=${CAPTURE_RTL:-$root/rtl}
 [ "$kind" = rtl ] && rtl=$source
 rm -f "$out/sim.log"
 
