@@ -63,7 +63,8 @@ domain leaves reset on the second rising edge of its clock after its reset port 
 bridge. The first cycle after a reset is the cycle that ends on the third rising edge, and it is the first
 in which the domain takes a transfer. The clocks must run while a reset is asserted, and a reset port should
 rise away from its clock's edge, or the release may come one cycle later. Outputs reach 0 on the first
-rising edge of their clock after the reset port falls. In test mode the bridges are bypassed and each reset
+rising edge of their clock after the reset port falls. At power-up, when the clock controllers start in an
+unknown state, they reach 0 by the third rising edge. In test mode the bridges are bypassed and each reset
 port drives its domain directly.
 
 The table gives, for each reset, the first transfer that each port takes. Edges are the rising edges of the
@@ -102,15 +103,16 @@ Bits   Field
 63     command valid: the command field carries a command
 62     sector valid: the data field carries a sector
 61:60  opcode: 00 TILE, 01 RESEND (``fab_out_`` only), 10 and 11 reserved
-59:42  zero
+59:42  zero in a command
 41:38  clear-color index
 37:35  sector count, 0 to 4 (0 is a clear tile, metadata only)
 34:32  compression mode
 31:0   tile address
 =====  ==================================================================
 
-A transfer with neither valid bit set carries nothing. The fabric must not send a sector count of 5 to 7, a
-reserved opcode or a RESEND on ``fab_in_``. Such a command is dropped and not counted.
+A transfer with neither valid bit set carries nothing. Without bit 63 the engine ignores bits 61:0. The fabric
+must not send a sector count of 5 to 7, a reserved opcode or a RESEND on ``fab_in_``. Such a command is dropped
+and not counted.
 
 Sector ownership
 ----------------
@@ -157,8 +159,10 @@ RESEND commands. A RESEND has the tile address alone, bits 41:32 zero, and no se
 send the tile again, because a local write may have missed the copy the partner holds. The engine starts a
 TILE command only once all of that tile's sectors are in the arriving buffer, so a tile is never cut short.
 Arriving tiles go out in the order their headers arrived. RESEND commands go out in the order their outgoing
-tiles were acknowledged, and their order against arriving tiles is free. No new tile or RESEND starts while
-the session is not UP, and a tile already started is finished.
+tiles were acknowledged, and their order against arriving tiles is free. When the core side sees the session
+leave UP, the transfer offered on ``fab_out_`` and up to two transfers already read behind it still go out,
+with the tiles and RESENDs they start, and a tile started earlier is finished. Nothing else starts until the
+session is UP again.
 
 A TILE command taken on ``fab_in_`` for a tile drops every RESEND for that tile that ``fab_out_`` has not
 offered by the edge that takes the command. A RESEND offered by that edge is not withdrawn, and the fabric
@@ -174,7 +178,8 @@ Adapter credits
 The engine launches a beat (``d2d_tx_valid`` high) only when it holds an adapter credit. It counts one
 credit for each cycle ``d2d_tx_credit`` is high and spends one for each beat. The count is 0 when the link
 domain leaves reset, and grants made while it is in reset are lost. A grant and a beat in one cycle both
-count.
+count. The engine holds at most 255 credits and loses grants beyond that, so the adapter keeps at most 255
+grants outstanding.
 
 Every beat on ``d2d_rx_`` is taken once the link domain is out of reset, whatever the session state, and gives
 one ``d2d_rx_credit`` pulse exactly one cycle after the beat is registered. Beats presented while the link
@@ -199,9 +204,10 @@ Bits   Field
        ``TILES_IN_FLIGHT``, the rest zero
 =====  =======================================================================
 
-A TILE beat carries a tile header and may carry a sector. A NONE beat carries no header, and may carry a
-sector of an earlier tile and returns. A SYNC beat carries no sector and no returns. A beat of the reserved
-kind is dropped and not counted, and its adapter credit is still returned.
+Bits that a beat's kind does not use are sent as 0 and ignored on receipt: ``heard`` outside SYNC, and bits 50:0
+of a NONE beat. A TILE beat carries a tile header and may carry a sector. A NONE beat carries no header, and may
+carry a sector of an earlier tile and returns. A SYNC beat carries no sector and no returns. A beat of the
+reserved kind is dropped and not counted, and its adapter credit is still returned.
 
 Link session
 ------------
@@ -223,9 +229,10 @@ UP      TILE and NONE beats                  for QUIET on SYNC(0). SYNC(1) is ig
 ======  ===================================  ==================================================
 
 The session also goes to QUIET on a link reset, whenever the core side is not ready, and when
-``LINK_CTRL.enable`` is 0, and it counts each entry in ``LINK_RESTARTS``. In QUIET every received beat is
-dropped, and outgoing tiles are discarded as they reach the link side. Beats other than SYNC received outside
-UP are dropped. Every dropped beat still gets its ``d2d_rx_credit``.
+``LINK_CTRL.enable`` is 0. ``LINK_RESTARTS`` counts the entries into QUIET since the link reset, and the reset's
+own QUIET is not counted. In QUIET every received beat is dropped, and outgoing tiles are discarded as they reach
+the link side. Beats other than SYNC received outside UP are dropped. Every dropped beat still gets its
+``d2d_rx_credit``.
 
 Credits and acknowledgements
 ----------------------------
@@ -272,7 +279,8 @@ Ownership errors
 RESEND
     A snoop that applies to an outgoing tile marks it stale, and when that tile is acknowledged the engine
     queues a RESEND for it on ``fab_out_`` and counts it in ``RESENDS``. A snoop that hits an arriving tile
-    cancels its metadata write, and its cache entry is invalidated instead.
+    cancels its metadata write, and the cache entry at the tile's index is invalidated instead, whatever tile
+    it holds and whether the copy was delivered or drained.
 
 Superseded copies
     A command taken for a tile supersedes the older copies of that tile. Older outgoing copies are no longer
@@ -322,8 +330,13 @@ outstanding on the ring.
 The mapped ranges are 0x00 to 0x03, the core registers 0x10 to 0x1F and the link registers 0x20 to 0x2F. An
 address in a mapped range that the table does not list reads as 0 and ignores writes. An access to a
 register whose domain is in reset, one that gets no answer within 64 ring cycles, and one to an address
-outside the mapped ranges get a response with error set and data 0. A write that gets an error response
-has no effect.
+outside the mapped ranges get a response with error set and data 0. An unlisted address in the core or link
+range gets the error response while that domain is in reset, as a listed one does.
+
+``core_clk`` and ``link_clk`` may stop outside reset, and the time-out fires only when the target domain's
+clock is stopped or far below its rate. A write answered by the time-out because its domain's clock stopped may
+still take effect once that clock runs again. A write that gets an error response for any other reason has no
+effect.
 
 The six registers marked release 1.1 are new in that release. Release 1.0 maps their addresses but does not
 list them, so there they read as 0 and ignore writes.
@@ -337,8 +350,11 @@ Addr  Name                     Domain  Access  Reset     Meaning
 0x02  ``OUT_TILE_LIMIT``       core    RW      80        at most this many unacknowledged outgoing tiles
                                                          (``TILES_IN_FLIGHT`` at reset)
 0x03  ``LINK_CTRL``            link    RW      0x0001    bit 0 enable: 0 holds the session in QUIET
-0x10  ``CORE_STATUS``          core    RO                bit 0 running, bit 1 restarting, bit 2 ``link_up``
-                                                         seen
+0x10  ``CORE_STATUS``          core    RO                bit 0 running, bit 1 restarting (steps 1 to 4 of
+                                                         *Poolet-RXE specification*, section Core
+                                                         restart), bit 2 ``link_up`` as the core now sees
+                                                         it. All three read 0 while the core waits for
+                                                         ``link_up`` after its restart
 0x11  ``OUT_LIVE``             core    RO                live outgoing tiles
 0x12  ``ARR_LIVE``             core    RO                live arriving tiles
 0x13  ``OWNERSHIP_ERRORS``     core    RC      0         arriving tiles dropped as ownership errors
@@ -346,8 +362,9 @@ Addr  Name                     Domain  Access  Reset     Meaning
 0x15  ``RESENDS``              core    RC      0         RESEND commands queued for ``fab_out_``,
                                                          including those dropped later by a newer
                                                          command
-0x16  ``BANK_CONFLICTS``       core    RC      0         cycles in which a lookup waited for a metadata
-                                                         bank
+0x16  ``BANK_CONFLICTS``       core    RC      0         cycles in which a lookup waited, for the other
+                                                         lookup on its bank or for room in the metadata
+                                                         write buffer
 0x17  ``SNOOP_HITS``           core    RC      0         snoops that marked a tile in flight or a pending
                                                          command
 0x18  ``OUT_LIVE_PEAK``        core    RW      0         largest ``OUT_LIVE`` since the core reset or the
@@ -362,7 +379,8 @@ Addr  Name                     Domain  Access  Reset     Meaning
                                                          (release 1.1)
 0x20  ``LINK_STATUS``          link    RO                bits 1:0 session state (0 QUIET, 1 LISTEN, 2
                                                          HEARD, 3 UP), bits 15:8 sector credits held
-0x21  ``LINK_RESTARTS``        link    RC      0         entries into QUIET
+0x21  ``LINK_RESTARTS``        link    RC      0         entries into QUIET since the link reset, not
+                                                         counting the reset's own QUIET
 0x22  ``SECTOR_CREDIT_WAITS``  link    RO      0         link cycles of the window in which a ready
                                                          sector waited for a sector credit (release 1.1)
 0x23  ``LINK_WINDOW``          link    RC      0         link cycles since the link reset or the last
@@ -371,7 +389,8 @@ Addr  Name                     Domain  Access  Reset     Meaning
 ====  =======================  ======  ======  ========  ==================================================
 
 RC counters saturate at 0xFFFF and a write of any value clears them. Writes to RO registers are ignored. A
-register keeps its value through a reset of any other domain.
+register keeps its value through a reset of any other domain. ``OUT_TILE_LIMIT`` holds bits 7:0, and
+``CORE_CTRL`` and ``LINK_CTRL`` bit 0. Their other bits read 0 and ignore writes.
 
 Live-count peaks
 ----------------
@@ -524,12 +543,15 @@ Core reset alone
     After the core leaves reset it clears its tables, sweeps the metadata cache for 256 core cycles and reports
     ready, and the sessions come up through LISTEN and HEARD. ``fab_in_ready`` stays low until then, so a
     transfer offered in the first cycle after the reset is not taken. Core registers are back at their reset
-    values.
+    values. The west edge forgets the sectors still owed by accepted commands, so after a core reset the
+    fabric starts again at a tile boundary and sends no sector owed to a command taken before the reset.
 
 Link reset alone
     ``d2d_tx_valid`` and ``d2d_rx_credit`` fall, and beats and grants are not taken. On the west edge the
     engine keeps taking transfers, and drops them, only while an accepted command still lacks sectors, then
-    holds ``fab_in_ready`` low. A tile already started on ``fab_out_`` is finished, and nothing new starts.
+    holds ``fab_in_ready`` low. When the core side sees the session leave UP, the transfer offered on
+    ``fab_out_`` and up to two transfers already read behind it still go out, with the tiles and RESENDs they
+    start, and a tile started earlier is finished. Nothing else starts until the session is UP again.
     Tiles in flight both ways are lost and no RESEND is sent for them. A beat in the first cycle after the
     reset is taken, credited and dropped, because the session is in QUIET. The partner leaves UP when it
     receives our SYNC(0), and the two sessions come up again once both cores have restarted.
@@ -564,8 +586,10 @@ gives the outcome on each side of a window between two port events and says wher
 | rule 2                         |                                                                                  |
 +--------------------------------+----------------------------------------------------------------------------------+
 | Snoop and retirement of the    | A snoop registered before the beat that acknowledges the tile applies. From that |
-| same outgoing tile             | beat on the order is free: a RESEND may follow or not. The engine treats a snoop |
-|                                | and a retirement in one cycle as snoop first.                                    |
+| same outgoing tile             | beat until the engine retires the copy the order is free, and a RESEND may       |
+|                                | follow or not. Retirement waits while the RESEND queue is full, so behind a      |
+|                                | stalled ``fab_out_`` it can come hundreds of cycles later. The engine treats a   |
+|                                | snoop and a retirement in one cycle as snoop first.                              |
 +--------------------------------+----------------------------------------------------------------------------------+
 | Snoop and an arriving tile     | A snoop registered before the tile's header beat does not apply. One registered  |
 |                                | from the tile's first transfer on ``fab_out_`` up to the cycle before the        |
