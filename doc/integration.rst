@@ -26,6 +26,8 @@ Clock         Frequency  Source              Pin    Notes
                                                     307.9 ps, with 27.3 ps of skew (run checks-13)
 ============  =========  ==================  =====  ======================================================
 
+``core_clk`` and ``link_clk`` may stop outside reset.
+
 Port budgets count from the clock at the block's registers, not at its clock pins. Each budget is taken against
 the register whose clock arrives nearest the mean of its domain, so the chip must balance its clock tree to the
 block's sinks, with the block's insertion delay as part of its own tree. The timing views carry that delay as
@@ -105,8 +107,10 @@ Reset alone       Effect
                   so the partner's goes down too. After the reset the core sweeps its metadata for 256 cycles
                   before ``fab_in_ready`` rises.
 ``link_rst_n``    The east edge stops. The west edge finishes or drops the tile in progress by its sector count
-                  and then holds ``fab_in_ready`` low, and a tile already started on ``fab_out_`` is finished.
-                  Tiles in flight both ways are lost.
+                  and then holds ``fab_in_ready`` low. On ``fab_out_`` the transfer offered and up to two
+                  transfers already read behind it still go out, with the tiles and RESENDs they start, and a
+                  tile started earlier is finished. Nothing else starts until the session is UP again. Tiles
+                  in flight both ways are lost.
 ``ring_rst_n``    Only the ring node is reset. Traffic goes on with the configuration it had.
 ================  =========================================================================================
 
@@ -137,8 +141,10 @@ Partner engine
 The engine on the other die must run the same link session, with the same SYNC and count encodings. Both
 engines of a link are built alike, or each advertises its sizes in its SYNC beats (128 arriving sector slots
 and its ``TILES_IN_FLIGHT``), and each sender then keeps within the smaller of its own and the partner's
-sizes. Arriving sector slots are fixed at 128 in this design. The arriving header queue has room for exactly
-the advertised tile count, so a partner that keeps more tiles unacknowledged overflows it.
+sizes. Arriving sector slots are fixed at 128 in this design. A partner may advertise 1 to 255 sector slots.
+One that, like this engine, starts a tile only with all of its sectors buffered needs at least 4. The arriving
+header queue has room for exactly the advertised tile count, so a partner that keeps more tiles unacknowledged
+overflows it.
 
 Full throughput needs the round trip, as the specification defines it, to stay within 85 ns. In the
 testbench's workload run the loop measured 84.74 ns with 121 link cycles (75.63 ns) of delay added between
@@ -150,10 +156,11 @@ rather than 1,000 (see *Poolet-RXE specification*, section Measured loop cover),
 L2 fabric
 =========
 
-* The fabric must complete every tile whose command it has sent. A restart, or clearing
-  ``CORE_CTRL.west_enable``, closes ``fab_in_`` only at a tile boundary where no accepted command still lacks
-  sectors. A fabric that keeps sending the next command ahead of the last sectors of the tile before it must
-  let one such boundary through, or the restart never proceeds.
+* The fabric must complete every tile whose command it has sent, except across a core reset. After a core reset
+  it starts again at a tile boundary and sends no sector owed to a command taken before the reset, because the
+  engine has forgotten them. A restart, or clearing ``CORE_CTRL.west_enable``, closes ``fab_in_`` only at a tile
+  boundary where no accepted command still lacks sectors. A fabric that keeps sending the next command ahead of
+  the last sectors of the tile before it must let one such boundary through, or the restart never proceeds.
 * A RESEND on ``fab_out_`` asks the fabric to send that tile again from its local copy. A command for the
   tile that the fabric sends on ``fab_in_`` at or after the edge at which the RESEND is first offered
   answers it, and the fabric must not send the tile again for that RESEND. The engine drops by itself every
@@ -171,7 +178,9 @@ The node answers to ``RING_NODE_ID`` (default 0), which must be unique on its ri
 outstanding on the ring at a time. A request that reaches the node while it is still busy passes on
 unchanged, so the master sees its own request come back instead of a response. The ring master must expect
 an error response when the target domain is in reset, when the target does not answer within 64 ring
-cycles, and for an unmapped address.
+cycles, and for an unmapped address. The time-out fires only when ``core_clk`` or ``link_clk`` is stopped or
+far below its rate. A write answered by the time-out because its domain's clock stopped may still take effect
+once that clock runs again.
 
 Status registers
 ================

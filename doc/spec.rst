@@ -116,10 +116,11 @@ Coherence rules
    written once the fabric has taken its last sector. The entry then retires and is acknowledged.
 4. A snoop that hits an outgoing entry marks it stale. When a stale entry retires, the engine sends a
    ``RESEND`` command for the tile on ``fab_out_``.
-5. A snoop that hits an arriving entry cancels that tile's metadata write, and the cached entry is
-   invalidated when the arriving entry retires. A snoop registered at the edge before the entry's
-   retirement edge, or at any later edge, no longer applies. For a delivered tile with no earlier
-   completion pending, that is the edge at which the fabric takes the tile's last transfer.
+5. A snoop that hits an arriving entry cancels that tile's metadata write, and the cache entry at the tile's
+   index is invalidated when the arriving entry retires, whatever tile it holds and whether the copy was
+   delivered or drained. A snoop registered at the edge before the entry's retirement edge, or at any later
+   edge, no longer applies. For a delivered tile with no earlier completion pending, that is the edge at which
+   the fabric takes the tile's last transfer.
 6. An arriving tile whose address hits a live outgoing entry is an ownership error. It is drained without any
    ``fab_out_`` transfer, acknowledged and counted, so sectors and metadata are delivered together or not at
    all. An outgoing command counts as owned from the cycle it enters the command queue, so an arriving tile
@@ -259,7 +260,9 @@ The core side restarts after a core reset and whenever ``link_up`` falls.
    ``CORE_CTRL.west_enable`` closes the west edge the same way. A fabric that always sends the next command
    ahead of the last sectors of the tile before it never reaches such a boundary, so it must let one through
    (see *Poolet-RXE integration notes*).
-2. ``rxe_fabric_out`` finishes the tile it has started and starts nothing new. Queued ``RESEND`` commands are
+2. ``rxe_fabric_out`` still sends the transfer offered on ``fab_out_`` and up to two transfers already read
+   behind it, with the tiles and RESENDs they start, and finishes the tiles in progress. Step 3 waits until
+   they have gone. Nothing else starts until ``link_up`` rises again, and queued ``RESEND`` commands are
    dropped.
 3. Once ``link_up`` is low, both tracker tables, the command queue and the delivery and resend queues are
    cleared. The arriving header queue and tile buffer are drained by moving their read pointers to their write
