@@ -724,8 +724,10 @@ count can still be settling when CLEAR comes, and a count taken then would
 leave retirement out of step with the partner for good.
 
 ``restart_drain`` is high from STOP to the end of SWEEP. The fabric output
-side finishes the tile it has started, starts nothing new, drops its queued
-deliveries and RESENDs and drains the arriving header queue and tile buffer.
+side finishes the transfer it offers and up to two transfers already read
+behind it, with the tiles and RESENDs they start, starts nothing else, drops
+its queued deliveries and RESENDs and drains the arriving header queue and
+tile buffer.
 ``deliver_done`` pulses that come in STOP still retire their entries, and the
 sweep then discards what they wrote. ``arrivals_retired`` is never cleared by
 a restart. It is reset only by the core reset, and the link side works with
