@@ -10,6 +10,7 @@ const
   COMMANDS: 2;
   QUEUE: 2;
   CHANNEL: 3;
+  ACKS_PER_BEAT: 1;
   RESEND_QUEUE: 2;
   WRITES: 4;
   CONFLICT_WRITES: 0;
@@ -23,6 +24,7 @@ const
   FIX_YOUNGEST: true;
   FIX_STALE_CLEAR: true;
   FIX_HEARD_ANSWER: true;
+  FIX_ACKS_FIRST: true;
 
 type
   engine_t: 0..1;
@@ -103,6 +105,7 @@ type
     acks_received: count_t;
     slots_used: 0..SLOTS;
     outgoing_queue: array[0..QUEUE-1] of header_t;
+    acks_ahead: array[0..QUEUE-1] of 0..ENTRIES;
     outgoing_queue_count: 0..QUEUE;
     arriving_queue: array[0..QUEUE-1] of arriving_header_t;
     arriving_queue_count: 0..QUEUE;
@@ -280,6 +283,7 @@ begin
     en.acks_received := 0;
     en.slots_used := 0;
     undefine en.outgoing_queue;
+    undefine en.acks_ahead;
     en.outgoing_queue_count := 0;
     undefine en.arriving_queue;
     en.arriving_queue_count := 0;
@@ -313,11 +317,27 @@ end;
 
 -- returns ride on every beat that carries anything
 procedure take_returns(e: engine_t; var beat: beat_t);
+var acks: 0..ENTRIES;
 begin
-  beat.acks := engine[e].acks_to_return;
+  acks := engine[e].acks_to_return;
+  if acks > ACKS_PER_BEAT then
+    acks := ACKS_PER_BEAT;
+  end;
+  beat.acks := acks;
   beat.credits := engine[e].credits_to_return;
-  engine[e].acks_to_return := 0;
+  engine[e].acks_to_return := engine[e].acks_to_return - acks;
   engine[e].credits_to_return := 0;
+  if FIX_ACKS_FIRST then
+    for i := 0 to QUEUE - 1 do
+      if i < engine[e].outgoing_queue_count then
+        if engine[e].acks_ahead[i] > acks then
+          engine[e].acks_ahead[i] := engine[e].acks_ahead[i] - acks;
+        else
+          engine[e].acks_ahead[i] := 0;
+        end;
+      end;
+    end;
+  end;
 end;
 
 procedure honour_returns(e: engine_t; beat: beat_t);
@@ -584,9 +604,11 @@ ruleset e: engine_t do
     end;
   end;
 
+  -- a header leaves only in a beat that carries every acknowledgement owed when it was issued
   rule "send tile beat"
     engine[e].session = UP & engine[e].outgoing_queue_count > 0 & engine[e].credits > 0
     & has_room(other(e))
+    & (!FIX_ACKS_FIRST | engine[e].acks_ahead[0] <= ACKS_PER_BEAT)
   ==>
   var beat: beat_t;
   begin
@@ -598,8 +620,14 @@ ruleset e: engine_t do
     engine[e].credits := engine[e].credits - 1;
     for i := 0 to QUEUE - 2 do
       engine[e].outgoing_queue[i] := engine[e].outgoing_queue[i + 1];
+      if FIX_ACKS_FIRST & i + 1 < engine[e].outgoing_queue_count then
+        engine[e].acks_ahead[i] := engine[e].acks_ahead[i + 1];
+      else
+        undefine engine[e].acks_ahead[i];
+      end;
     end;
     undefine engine[e].outgoing_queue[QUEUE - 1];
+    undefine engine[e].acks_ahead[QUEUE - 1];
     engine[e].outgoing_queue_count := engine[e].outgoing_queue_count - 1;
   end;
 
@@ -666,6 +694,9 @@ ruleset e: engine_t do
     engine[e].cache[h.tile].data := h.data;
     engine[e].held[h.tile] := h.data;
     engine[e].outgoing_queue[engine[e].outgoing_queue_count] := h;
+    if FIX_ACKS_FIRST then
+      engine[e].acks_ahead[engine[e].outgoing_queue_count] := engine[e].acks_to_return;
+    end;
     engine[e].outgoing_queue_count := engine[e].outgoing_queue_count + 1;
 
     for i := 0 to COMMANDS - 2 do
