@@ -21,6 +21,7 @@ const
   FIX_REPLAY: true;
   FIX_QUEUE_SNOOP: true;
   FIX_YOUNGEST: true;
+  FIX_STAMP_HOLD: true;
 
 type
   tile_t: 0..TILES-1;
@@ -76,6 +77,8 @@ type
   queued_header_t: record
     header: header_t;
     stamp: count_t;
+    -- checking only: a copy of its tile retired by an acknowledgement of a later beat
+    overtaken: boolean;
   end;
 
   arriving_t: record
@@ -207,6 +210,11 @@ begin
   return distance >= 1 & distance <= NEWER_SPAN;
 end;
 
+function caught_up(retired: count_t; stamp: count_t): boolean;
+begin
+  return (retired + COUNTS - stamp) % COUNTS < COUNTS / 2;
+end;
+
 function buffer_count(b: state_t): 0..BUFFER;
 var n: 0..BUFFER;
 begin
@@ -303,6 +311,8 @@ var found: boolean;
 var h: header_t;
 var ok: boolean;
 var hit0: boolean;
+var retiring: boolean;
+var retiring_tile: tile_t;
 begin
   n := s;
 
@@ -333,7 +343,7 @@ begin
     & buffer_count(s) < ALMOST_FULL
     & !(s.l3.valid & (s.l3.hit | s.outgoing_count = ENTRIES));
   arr_ready := s.header_count > 0
-    & (s.retired + COUNTS - s.header_queue[0].stamp) % COUNTS < COUNTS / 2
+    & caught_up(s.retired, s.header_queue[0].stamp)
     & s.arriving_count < ENTRIES & buffer_count(s) < ALMOST_FULL;
   out_grant := out_ready & (!arr_ready | s.arriving_lost_last = false);
   arr_grant := arr_ready & !out_grant;
@@ -364,14 +374,20 @@ begin
   -- outgoing retirement, T2 then T1
   undefine n.t1;
   n.t1.valid := false;
+  retiring := false;
+  retiring_tile := 0;
   if s.t1.valid then
     ok := s.t1.stale | s.outgoing_match[s.t1.slot];
     assert ok | !s.t1.snooped "snoop lost: no RESEND for a tile written after its command";
     assert !ok | s.t1.snooped "RESEND without a snoop on the tile";
   end;
-  if s.retired != s.acks_received then
+  -- an acknowledgement of a later beat waits until the header at its stamp has been searched
+  if s.retired != s.acks_received
+     & (!FIX_STAMP_HOLD | s.header_count = 0 | !caught_up(s.retired, s.header_queue[0].stamp)) then
     assert s.outgoing_count > 0 "acknowledgement with no live outgoing entry";
     slot := s.outgoing_head;
+    retiring := true;
+    retiring_tile := s.outgoing[slot].tile;
     n.t1.valid := true;
     n.t1.slot := slot;
     n.t1.tile := s.outgoing[slot].tile;
@@ -661,7 +677,8 @@ begin
     n.x1.read := s.bank[h.tile];
 
     -- checking: ownership and the youngest live entry as the pop edge leaves them
-    n.arriving[slot].owned := queue_has(n, h.tile) | outgoing_has(n, h.tile);
+    n.arriving[slot].owned := queue_has(n, h.tile) | outgoing_has(n, h.tile) | s.header_queue[0].overtaken
+      | (retiring & retiring_tile = h.tile & caught_up(s.retired, s.header_queue[0].stamp));
     found := false;
     youngest_slot := 0;
     for k := 1 to ENTRIES - 1 do
@@ -702,7 +719,18 @@ begin
     end;
     n.header_queue[n.header_count].header := h;
     n.header_queue[n.header_count].stamp := n.acks_received;
+    n.header_queue[n.header_count].overtaken := false;
     n.header_count := n.header_count + 1;
+  end;
+
+  -- checking: the retirement at this edge is beyond the stamp of a queued header of its tile
+  if retiring then
+    for i := 0 to HEADER_QUEUE - 1 do
+      if i < n.header_count & n.header_queue[i].header.tile = retiring_tile
+         & caught_up(s.retired, n.header_queue[i].stamp) then
+        n.header_queue[i].overtaken := true;
+      end;
+    end;
   end;
 
   -- checking: a snoop loaded at this edge applies to every command and entry that it finds
