@@ -21,10 +21,12 @@ MODEL_RUNS := \
   messages_no_youngest:messages:FIX_YOUNGEST=false:version_reused_for_other_data \
   messages_no_stale_clear:messages:FIX_STALE_CLEAR=false:older_data_delivered_over_newer \
   messages_no_heard_answer:messages:FIX_HEARD_ANSWER=false:every_state_can_reach_quiescence \
+  messages_no_acks_first:messages:FIX_ACKS_FIRST=false:ownership_error_without_a_conflicting_write \
   pipeline_no_bypass:pipeline:FIX_BYPASS=false:version_repeated \
   pipeline_no_replay:pipeline:FIX_REPLAY=false:version_repeated \
   pipeline_no_queue_snoop:pipeline:FIX_QUEUE_SNOOP=false:snoop_lost \
-  pipeline_no_youngest:pipeline:FIX_YOUNGEST=false:reference_differs_from_the_youngest_live_entry
+  pipeline_no_youngest:pipeline:FIX_YOUNGEST=false:reference_differs_from_the_youngest_live_entry \
+  pipeline_no_stamp_hold:pipeline:FIX_STAMP_HOLD=false:ownership_check_disagrees
 
 .PHONY: model
 model: model/messages.m model/pipeline.m
