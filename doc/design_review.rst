@@ -11,7 +11,7 @@ come from the workload run of the built design. Both are closed, T1 on the judge
 Tests are testbench runs named by their ``+test=`` argument. The models are those of *Protocol models*, and
 a fix-off run is the model run with that one fix switched off, which must report the fault. The status gives
 the last result of each. In the last runs every bench run passes, the workload run gives 1,001 outgoing and
-1,000 arriving sectors per 1,000 core cycles at the 84.74 ns loop, and ``make model`` passes all 15 of its runs, each fix-off run with its counterexample. The unit
+1,000 arriving sectors per 1,000 core cycles at the 84.74 ns loop, and ``make model`` passes all 17 of its runs, each fix-off run with its counterexample. The unit
 benches pass, among them those of the coherence pipeline, ``rxe_fabric_out``, the clock controller, the ring
 node and the count crossing. The layout figures come from the routed runs of the run records, and are not
 sign-off figures unless a sign-off run is named.

@@ -16,11 +16,13 @@ Message model
 -------------
 
 Each engine has a link side and a core side. The link side has the session state, its sector credits, the
-returns it still owes, the cumulative count of acknowledgements received, the outgoing header queue and the
-arriving header queue with each header's acknowledgement stamp. The core side has the command queue, both
-tracker tables, the RESEND queue, the metadata cache and the count of acknowledgements that have crossed
-from the link. Each direction of the link is an in-order channel of beats (TILE with its one sector and its
-returns, NONE, SYNC with the heard bit).
+returns it still owes, the cumulative count of acknowledgements received, the outgoing header queue with the
+acknowledgements still owed ahead of each header, and the arriving header queue with each header's
+acknowledgement stamp. The core side has the command queue, both tracker tables, the RESEND queue, the
+metadata cache and the count of acknowledgements that have crossed from the link. Each direction of the link
+is an in-order channel of beats (TILE with its one sector and its returns, NONE, SYNC with the heard bit). A
+beat carries at most ``ACKS_PER_BEAT`` acknowledgements and the rest wait for later beats. A TILE header
+leaves only in a beat that carries every acknowledgement that was owed when the header was issued.
 
 The environment does the rest. The fabric of each die holds the tile's data as a number that grows with
 every local write. A local write reaches the engine as a snoop in the same step. The fabric sends a tile
@@ -56,6 +58,9 @@ else is.
    * - beats in flight per direction
      - 3
      - adapter credit
+   * - acknowledgements per beat
+     - 1
+     - 7
    * - version, newer span
      - mod 8, 1 to 3
      - mod 256, 1 to 127
@@ -67,7 +72,9 @@ else is.
      - unbounded
 
 The version span is the scaled form of rule 9. It holds because a tile never has more copies in flight than
-there are tracker entries, and 80 entries fit in a span of 127.
+there are tracker entries, and 80 entries fit in a span of 127. One acknowledgement a beat is the smallest cap
+at which a header can have acknowledgements owed ahead of it that its own beat cannot carry, because two
+tracker entries let an engine owe two at once.
 
 Properties
 ~~~~~~~~~~
@@ -106,6 +113,8 @@ command queue with its issue count and L1 to L3, both tracker tables as circular
 youngest, stale, drain and reference fields, the arriving header queue with stamps, X1 and X2, the snoop
 key and the registered match bits, the T1 and R1 retirement registers, the rule 2 wait with its retirement
 count, and the metadata bank with its write buffer, last-write register and the arbiter's last-loser bit.
+Outgoing retirement waits while the oldest queued header has reached its stamp, so an acknowledgement of a
+later beat retires nothing before that header has been taken.
 The inputs at each edge are a command, a snoop, an arriving header, a ``deliver_done`` pulse and an
 acknowledgement, each present or not.
 
@@ -138,7 +147,8 @@ Properties
 ~~~~~~~~~~
 
 The model keeps, for checking only, an atomic copy of the metadata cache that changes at the commit edge and
-at R2, and it marks every command and entry that a snoop finds at the edge where the snoop key is loaded.
+at R2, and it marks every command and entry that a snoop finds at the edge where the snoop key is loaded. It
+also marks a queued header when an outgoing entry of its tile retires beyond the header's stamp.
 
 .. list-table::
    :header-rows: 1
@@ -152,8 +162,10 @@ at R2, and it marks every command and entry that a snoop finds at the edge where
        is cancelled exactly when a snoop found the arriving entry
    * - youngest live entry (second review case 5)
      - at A3 the reference comes from the youngest live arriving entry of the tile as the pop edge left the
-       table, or from the atomic cache when there is none, and the ownership check matches the queue and
-       table at the pop edge
+       table, or from the atomic cache when there is none
+   * - ownership as of the header's own beat
+     - at A3 the ownership check matches the command queue and the outgoing table at the pop edge, with a
+       copy that an acknowledgement of a later beat retired before the header was taken counted as live
    * - no overflow
      - queue, table, write buffer and header queue never overflow, and no lookup is granted while the buffer
        is almost full
@@ -176,28 +188,28 @@ their first error is always the same one.
      - time (s)
      - result
    * - messages
-     - 654,921
-     - 2,405,098
-     - 26
+     - 581,869
+     - 2,144,676
+     - 11
      - no error
    * - messages, one conflicting write, 3 writes
-     - 1,511,617
-     - 5,346,220
-     - 40
+     - 1,414,617
+     - 5,037,108
+     - 30
      - no error
    * - messages, two tiles, 3 writes
-     - 2,300,007
-     - 8,606,572
-     - 70
+     - 2,233,935
+     - 8,447,728
+     - 54
      - no error
    * - pipeline
-     - 2,439,134
-     - 6,808,528
-     - 60
+     - 2,423,822
+     - 6,784,716
+     - 35
      - no error
 
-The times include the liveness pass of the message model. ``make model`` takes about 13 minutes in all,
-mostly compiling the fifteen checkers and running the counterexamples on one thread.
+The times include the liveness pass of the message model. ``make model`` takes about 9 minutes in all,
+mostly compiling the seventeen checkers and running the counterexamples on one thread.
 
 What the models leave out
 -------------------------
@@ -205,7 +217,9 @@ What the models leave out
 The message model has one sector per tile, so it does not cover a tile cut short by a reset in the middle of
 its sectors, and it restarts the core side in one step. It does not model the adapter credits, the Gray
 crossings (it steps the crossed acknowledgement count by one, as rule 11 requires) or the register ring. It
-stops after four local writes and one reset.
+stops after four local writes and one reset. Sector credits are not capped per beat, since their order
+decides nothing. It checks an arriving header in one step, so the late search that the stamp hold prevents is
+covered by the pipeline model alone.
 
 The pipeline model has one bank, so it covers conflicts on a bank but not two tiles folding to one index. It
 always has ``ohq_room``, ``deliver_room`` and ``resend_room``, and the restart sequencer stays in RUN, so
@@ -256,6 +270,12 @@ column.
    * - HEARD answers SYNC(1)
      - see below
      - every state can reach quiescence
+   * - a TILE header leaves only in a beat that carries every acknowledgement owed when it was issued
+     - see below
+     - ownership error without a conflicting write
+   * - outgoing retirement waits while the oldest queued header has reached its stamp
+     - see below
+     - ownership check disagrees
 
 Two faults were found in the rules as they stood and are fixed in the models.
 
@@ -272,6 +292,26 @@ SYNC(1). B receives A's SYNC(0) and goes to HEARD, and before its own timer send
 SYNC(1) and goes to UP. UP sends no SYNC, so A waits in HEARD for ever. The rule is: HEARD, on receiving
 SYNC(1), sends one SYNC(1) ahead of anything else and goes to UP, as LISTEN does.
 
+The last two fixes keep the acknowledgement stamp of rule 10 exact. The first case needs a beat that carries
+fewer acknowledgements than are owed. The second needs a conflicting write, after which the interface still
+fixes the outcome.
+
+*A header can overtake acknowledgements owed ahead of it.* Die A sends T twice (data 1 and 2). Die B
+delivers both copies, so it holds the newest data. It writes T (data 3), and its command is accepted while the
+two arriving entries have still to retire. The entries retire and B owes two acknowledgements, but the beat
+that carries B's header carries only one of them. A retires one outgoing entry, meets its second copy of T
+still live and drains B's update as an ownership error. The rule is: a TILE header leaves only in a beat that
+carries every acknowledgement owed when the header was issued. Acknowledgements of later retirements may
+follow it, because rule 2 holds a header until every arrival of its tile has retired.
+
+*A late search misses a copy that a later beat acknowledged.* Our engine has one outgoing copy of tile 0. Two
+headers for tile 0 arrive on consecutive edges, both stamped before the acknowledgement of that copy, which
+comes in a later beat. The first header is taken at once and drained as an ownership error. The second waits
+one edge, since one header is taken per edge, the acknowledgement retires our copy at that edge, and the
+second header is delivered although it too is an ownership error by its own beat. A full arriving table
+holds a header in the same way for as long as ``fab_out_`` is stalled. The rule is: outgoing retirement waits
+while the oldest queued header has reached its stamp, and goes on once that header has been taken.
+
 Decisions
 ~~~~~~~~~
 
@@ -284,3 +324,10 @@ Decisions
   tracks them itself.
 * A die writes a tile only when it holds the newest data and no copy of the tile is on its way to it. Rule 6
   catches the writes that break this, and the models show that it never fires otherwise.
+* The acknowledgements that a header must not overtake are counted when the header is issued, after any
+  rule 2 wait, and not when its command is accepted. In the first trace above B's command is accepted before
+  its arriving entries retire, so a count taken at acceptance would let the header leave with one
+  acknowledgement and fail the same way.
+* An arriving header's ownership is judged as of its own beat, whatever the backlog in front of it. The
+  pipeline model gets this by holding outgoing retirement rather than by keeping retired entries in the
+  search. The hold delays our tile credits only while a header that has reached its stamp waits.
