@@ -381,7 +381,7 @@ begin
     assert ok | !s.t1.snooped "snoop lost: no RESEND for a tile written after its command";
     assert !ok | s.t1.snooped "RESEND without a snoop on the tile";
   end;
-  -- an acknowledgement of a later beat waits until the header at its stamp has been searched
+  -- an acknowledgement of a later beat waits until the header at its stamp has been taken
   if s.retired != s.acks_received
      & (!FIX_STAMP_HOLD | s.header_count = 0 | !caught_up(s.retired, s.header_queue[0].stamp)) then
     assert s.outgoing_count > 0 "acknowledgement with no live outgoing entry";
