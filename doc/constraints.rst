@@ -120,11 +120,13 @@ argument from the structure of the logic. Where nothing covers a guarantee, the 
      - ``core_clk`` and ``link_clk`` to ``ring_clk``: max 500 ps, no hold check.
      - ``core_clk`` or ``link_clk`` rising: the target's acknowledge, read data and the reset bridges'
        second stage. ``ring_clk`` rising: synchronizers, then the ring node's response register.
-     - Four-phase handshake. The target loads its read data only while it has not yet acknowledged, so the
-       data is stable while the acknowledge is high. The in-reset level crosses through a synchronizer.
-     - Run ``+test=ring +seed=8`` (every read answer compared, including a domain in reset).
-       ``reg_ring_tb`` uses modelled targets, so no assertion checks that the RTL targets hold their read
-       data while acknowledging.
+     - Four-phase handshake. The target loads its read data only as it raises its acknowledge, and the data
+       has no reset, so it is stable while the ring node's synchronized acknowledge is high, also after a
+       reset of the target's domain has cleared the acknowledge itself. The in-reset level crosses through a
+       synchronizer.
+     - Run ``+test=ring +seed=8`` (every read answer compared, including a domain in reset), with
+       ``+test=ring_reset_reads`` for reads racing a reset of their domain. ``reg_ring_tb`` uses modelled
+       targets, so no assertion checks that the RTL targets hold their read data while acknowledging.
    * - E10
      - shift
      - Case analysis 1 on ``dft_test_mode`` and ``dft_scan_en``, 0 on ``core_clk``, ``link_clk`` and

@@ -47,12 +47,18 @@ module rxe_link_regs (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reg_ack <= 1'b0;
-      reg_rdata <= '0;
     end else if (access) begin
       reg_ack <= 1'b1;
-      reg_rdata <= read_value;
     end else if (!reg_req) begin
       reg_ack <= 1'b0;
+    end
+  end
+
+  // Read data has no reset. The ring node sees the acknowledge through a synchronizer, so it may still take
+  // the data for a couple of ring cycles after a link reset has cleared reg_ack.
+  always_ff @(posedge clk) begin
+    if (access) begin
+      reg_rdata <= read_value;
     end
   end
 

@@ -144,7 +144,7 @@ reason = "a header entry is written in the edge before the write count that show
 scheme = "qualified"
 from = ["u_coherence.reg_rdata", "u_link_regs.reg_rdata"]
 to = ["u_reg_ring.response_data"]
-reason = "the target holds its read data while it acknowledges, and the ring node captures it when the synchronized acknowledge rises"
+reason = "the target loads its read data as it raises its acknowledge and holds it until the next request, through a reset of its domain too, so the data is stable whenever the ring node captures it on its synchronized acknowledge"
 
 [[crossing]]
 scheme = "qualified"

@@ -109,6 +109,8 @@ module poolet_rxe_tb;
   string status_order[6] = '{"status_peaks", "tile_credit_waits", "sector_credit_waits", "status_resets",
                              "status_first_access", "status_windows"};
   string status_tests[$];
+  string ring_order[1] = '{"ring_reset_reads"};
+  string ring_tests[$];
   bit verbose = 1'b0;
   // +shift_function: the RTL's shift-mode clocking is checked at the ports (see test_capture)
   bit shift_function = 1'b0;
@@ -2430,6 +2432,90 @@ module poolet_rxe_tb;
     check_idle_registers("ring");
   endtask
 
+  // ------------------------------------------------------------------ ring accesses racing a reset
+
+  // The reset port of one fast domain low for `length` cycles of its clock (two is the shortest the
+  // integration notes allow), from `offset` cycles after its next edge
+  task automatic reset_pulse(string domain, int offset, int length);
+    if (domain == "core") begin
+      repeat (offset + 1) @(posedge core_clk);
+      #(0.25);
+      core_rst_n = 1'b0;
+      repeat (length) @(posedge core_clk);
+      #(0.3);
+      core_rst_n = 1'b1;
+    end else begin
+      repeat (offset + 1) @(posedge link_clk);
+      #(0.2);
+      link_rst_n = 1'b0;
+      repeat (length) @(posedge link_clk);
+      #(0.25);
+      link_rst_n = 1'b1;
+    end
+  endtask
+
+  // A ring access queued just after a ring edge, and a reset pulse of its target's domain `delay` ring
+  // cycles later. With a delay of 6 or 7 the pulse meets the acknowledge on its way back.
+  task automatic ring_access_reset(string domain, bit write, logic [7:0] address, logic [15:0] value, int delay,
+                                   int offset, int length, output logic [15:0] data, output bit error);
+    logic [15:0] response;
+    bit response_error;
+    @(posedge ring_clk);
+    #(1.0);
+    fork
+      ring_access(write, address, value, response, response_error);
+      begin
+        repeat (delay) @(posedge ring_clk);
+        reset_pulse(domain, offset, length);
+      end
+    join
+    data = response;
+    error = response_error;
+  endtask
+
+  // Ring reads racing a reset of their target's domain, the pulse swept across the acknowledge's way back:
+  // the response carries the register's value or an error with data 0. Then a read in the ring's first cycle
+  // after the reset port rises.
+  task automatic test_ring_reset_reads();
+    string domains[2];
+    int lengths[3];
+    logic [7:0] address;
+    logic [15:0] value;
+    logic [15:0] data;
+    bit error;
+    int errors_seen;
+    domains = '{"core", "link"};
+    lengths = '{2, 8, 11};
+    foreach (domains[d]) begin
+      address = domains[d] == "core" ? REG_OUT_TILE_LIMIT : REG_LINK_CTRL;
+      value = domains[d] == "core" ? 16'(engine_tiles) : 16'h0001;
+      errors_seen = 0;
+      restart_begin();
+      foreach (lengths[l]) begin
+        for (int delay = 6; delay <= 7; delay++) begin
+          for (int offset = 0; offset <= 5; offset++) begin
+            ring_access_reset(domains[d], 1'b0, address, 16'h0000, delay, offset, lengths[l], data, error);
+            errors_seen += error;
+            if (!error && data != value)
+              fail($sformatf("read racing a %s reset of %0d cycles, %0d ring and %0d %s cycles after it was queued: data %04h without an error, expected %04h",
+                             domains[d], lengths[l], delay, offset, domains[d], data, value));
+          end
+        end
+        reset_pulse(domains[d], 0, lengths[l]);
+        ring_access(1'b0, address, 16'h0000, data, error);
+        if (!error && data != value)
+          fail($sformatf("a read in the first ring cycle after a %s reset of %0d cycles: data %04h, error %0d",
+                         domains[d], lengths[l], data, error));
+      end
+      note($sformatf("reads racing a %s reset: %0d of %0d got an error response", domains[d], errors_seen,
+                     2 * 6 * $size(lengths)));
+      restart_end(6000.0, {"reads racing a ", domains[d], " reset"});
+    end
+    traffic(500.0);
+    wait_quiet(4000.0, "reads racing resets");
+    check_idle_registers("reads racing resets");
+  endtask
+
   // ------------------------------------------------------------------ capture and shift
 
   realtime last_scan_edge_ns = -1.0;
@@ -3766,6 +3852,11 @@ module poolet_rxe_tb;
         default: watchdog_ns += 15000.0;
       endcase
     end
+    // further ring cases run after the ring run's own, each when its +test= argument is given
+    if (test_name == "ring") foreach (ring_order[i]) if ($test$plusargs({"test=", ring_order[i]})) begin
+      ring_tests.push_back(ring_order[i]);
+      watchdog_ns += 30000.0;
+    end
     if (test_name == "backpressure") begin
       partner.advertised_slots = 24;
       partner.advertised_tiles = 10;
@@ -3783,7 +3874,13 @@ module poolet_rxe_tb;
       "resets": test_resets();
       "session": test_session();
       "backpressure": test_backpressure();
-      "ring": test_ring();
+      "ring": begin
+        test_ring();
+        foreach (ring_tests[i]) begin
+          note($sformatf("test %s", ring_tests[i]));
+          test_ring_reset_reads();
+        end
+      end
       "capture": test_capture();
       "tables": test_tables();
       "timing": test_timing();
