@@ -81,7 +81,7 @@
       "+test=resets +seed=63",
       "+test=session +seed=6",
       "+test=backpressure +seed=7",
-      "+test=ring +test=ring_reset_reads +seed=8",
+      "+test=ring +test=ring_reset_writes +test=ring_reset_reads +seed=8",
       "+test=capture +seed=9",
       "+test=tables +seed=10",
       "+test=timing +seed=11",

@@ -112,9 +112,12 @@ argument from the structure of the logic. Where nothing covers a guarantee, the 
      - ``ring_clk`` rising: the ring node's request, write flag, address and data. ``core_clk`` or
        ``link_clk`` rising: the request synchronizer, then the target's registers.
      - Four-phase handshake. Address, direction and write data are set before the request rises and held
-       until the acknowledge falls (``[[crossing]]`` qualified, ``u_reg_ring.access_*``).
+       until the acknowledge falls (``[[crossing]]`` qualified, ``u_reg_ring.access_*``). A target takes a
+       request only after it has seen the request low since its own reset, so a request left high across a
+       short reset starts no access after it.
      - ``reg_ring_tb``, "request record changed while pending" and "request raised while acknowledge is
-       high". Run ``+test=ring +seed=8``.
+       high". Run ``+test=ring +seed=8``, with ``+test=ring_reset_writes`` for writes racing a reset of their
+       domain.
    * - E9
      - func
      - ``core_clk`` and ``link_clk`` to ``ring_clk``: max 500 ps, no hold check.

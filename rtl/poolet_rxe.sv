@@ -145,6 +145,8 @@ module poolet_rxe #(
   logic [15:0] ring_core_wdata;
   logic        ring_core_ack;
   logic        ring_core_in_reset;
+  logic        core_req_synced;
+  logic        core_req_armed;
   logic        core_reg_req;
   logic        core_reg_ack;
   logic [15:0] core_reg_rdata;
@@ -154,6 +156,8 @@ module poolet_rxe #(
   logic [15:0] ring_link_wdata;
   logic        ring_link_ack;
   logic        ring_link_in_reset;
+  logic        link_req_synced;
+  logic        link_req_armed;
   logic        link_reg_req;
   logic        link_reg_ack;
   logic [15:0] link_reg_rdata;
@@ -236,14 +240,32 @@ module poolet_rxe #(
 
   // Request and acknowledge cross through synchronizers. Write, address and
   // data are held by the ring node from before the request rises until the
-  // acknowledge has fallen, and read data by the target while it
-  // acknowledges, so they are sampled only when stable.
-  rxe_sync u_core_req_sync (
+  // acknowledge has fallen, and read data by the target from its acknowledge
+  // until the next request, through a reset of its domain too, so they are
+  // sampled only when stable.
+  //
+  // A request left high across a short reset of the target's domain must not
+  // start an access after it, because the ring node may already have
+  // answered it with an error. So the request synchronizers reset to 1, and
+  // a target takes a request only after seeing it low since its reset.
+  rxe_sync #(
+    .RESET_VALUE(1'b1)
+  ) u_core_req_sync (
     .clk(core_clock),
     .rst_n(core_reset_n),
     .d(ring_core_req),
-    .q(core_reg_req)
+    .q(core_req_synced)
   );
+
+  always_ff @(posedge core_clock) begin
+    if (!core_reset_n) begin
+      core_req_armed <= 1'b0;
+    end else if (!core_req_synced) begin
+      core_req_armed <= 1'b1;
+    end
+  end
+
+  assign core_reg_req = core_req_synced & core_req_armed;
 
   rxe_sync u_core_ack_sync (
     .clk(ring_clock),
@@ -252,12 +274,24 @@ module poolet_rxe #(
     .q(ring_core_ack)
   );
 
-  rxe_sync u_link_req_sync (
+  rxe_sync #(
+    .RESET_VALUE(1'b1)
+  ) u_link_req_sync (
     .clk(link_clock),
     .rst_n(link_reset_n),
     .d(ring_link_req),
-    .q(link_reg_req)
+    .q(link_req_synced)
   );
+
+  always_ff @(posedge link_clock) begin
+    if (!link_reset_n) begin
+      link_req_armed <= 1'b0;
+    end else if (!link_req_synced) begin
+      link_req_armed <= 1'b1;
+    end
+  end
+
+  assign link_reg_req = link_req_synced & link_req_armed;
 
   rxe_sync u_link_ack_sync (
     .clk(ring_clock),

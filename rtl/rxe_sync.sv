@@ -1,6 +1,7 @@
 // Two-flop synchronizer
 module rxe_sync #(
-  parameter int WIDTH = 1
+  parameter int WIDTH = 1,
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -13,8 +14,8 @@ module rxe_sync #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      first_stage <= '0;
-      second_stage <= '0;
+      first_stage <= RESET_VALUE;
+      second_stage <= RESET_VALUE;
     end else begin
       first_stage <= d;
       second_stage <= first_stage;

@@ -109,7 +109,7 @@ module poolet_rxe_tb;
   string status_order[6] = '{"status_peaks", "tile_credit_waits", "sector_credit_waits", "status_resets",
                              "status_first_access", "status_windows"};
   string status_tests[$];
-  string ring_order[1] = '{"ring_reset_reads"};
+  string ring_order[2] = '{"ring_reset_writes", "ring_reset_reads"};
   string ring_tests[$];
   bit verbose = 1'b0;
   // +shift_function: the RTL's shift-mode clocking is checked at the ports (see test_capture)
@@ -2455,7 +2455,8 @@ module poolet_rxe_tb;
   endtask
 
   // A ring access queued just after a ring edge, and a reset pulse of its target's domain `delay` ring
-  // cycles later. With a delay of 6 or 7 the pulse meets the acknowledge on its way back.
+  // cycles later. With a delay of 4 the pulse meets the request as it rises, with 5 as it crosses, and with
+  // 6 or 7 the acknowledge on its way back.
   task automatic ring_access_reset(string domain, bit write, logic [7:0] address, logic [15:0] value, int delay,
                                    int offset, int length, output logic [15:0] data, output bit error);
     logic [15:0] response;
@@ -2471,6 +2472,73 @@ module poolet_rxe_tb;
     join
     data = response;
     error = response_error;
+  endtask
+
+  // After a reset, the written register holds its reset value or, where the write was done, the value
+  // written. A write that got an error response has no effect.
+  task automatic reset_write_outcome(string where, logic [7:0] address, logic [15:0] reset_value,
+                                     logic [15:0] written, bit error, bit done_after);
+    logic [15:0] data;
+    bit read_error;
+    ring_access(1'b0, address, 16'h0000, data, read_error);
+    if (read_error) fail($sformatf("%s: the read back got an error response", where));
+    else if (error && data != reset_value)
+      fail($sformatf("%s: the write got an error response, and the register reads %04h after the reset, expected %04h",
+                     where, data, reset_value));
+    else if (!error && done_after && data != written)
+      fail($sformatf("%s: the write was done after the reset, and the register reads %04h, expected %04h", where,
+                     data, written));
+    else if (!error && data != written && data != reset_value)
+      fail($sformatf("%s: the register reads %04h after a write of %04h and a reset to %04h", where, data,
+                     written, reset_value));
+    if (verbose) note($sformatf("%s: error %0d, reads %04h", where, error, data));
+    if (data != reset_value) ring_write(address, reset_value);
+  endtask
+
+  // Ring writes racing a reset of their target's domain: OUT_TILE_LIMIT for the core (7 written, reset to
+  // TILES_IN_FLIGHT) and LINK_CTRL for the link (0 written, reset to 1), each pulse swept across the
+  // request's rise and crossing in steps of one domain cycle. After each length, a write whose frame enters
+  // the node in the ring's first cycle after the reset port rises lands after the reset if it is done.
+  task automatic test_ring_reset_writes();
+    string domains[2];
+    int lengths[3];
+    logic [7:0] address;
+    logic [15:0] reset_value;
+    logic [15:0] written;
+    logic [15:0] data;
+    bit error;
+    int errors_seen;
+    string where;
+    domains = '{"core", "link"};
+    lengths = '{2, 4, 11};
+    foreach (domains[d]) begin
+      address = domains[d] == "core" ? REG_OUT_TILE_LIMIT : REG_LINK_CTRL;
+      reset_value = domains[d] == "core" ? 16'(engine_tiles) : 16'h0001;
+      written = domains[d] == "core" ? 16'd7 : 16'h0000;
+      errors_seen = 0;
+      restart_begin();
+      foreach (lengths[l]) begin
+        for (int delay = 4; delay <= 5; delay++) begin
+          for (int offset = 0; offset <= 5; offset++) begin
+            where = $sformatf("write racing a %s reset of %0d cycles, %0d ring and %0d %s cycles after it was queued",
+                              domains[d], lengths[l], delay, offset, domains[d]);
+            ring_access_reset(domains[d], 1'b1, address, written, delay, offset, lengths[l], data, error);
+            errors_seen += error;
+            reset_write_outcome(where, address, reset_value, written, error, 1'b0);
+          end
+        end
+        reset_pulse(domains[d], 0, lengths[l]);
+        ring_access(1'b1, address, written, data, error);
+        reset_write_outcome($sformatf("write in the first ring cycle after a %s reset of %0d cycles", domains[d],
+                                      lengths[l]), address, reset_value, written, error, 1'b1);
+      end
+      note($sformatf("writes racing a %s reset: %0d of %0d got an error response", domains[d], errors_seen,
+                     2 * 6 * $size(lengths)));
+      restart_end(6000.0, {"writes racing a ", domains[d], " reset"});
+    end
+    traffic(500.0);
+    wait_quiet(4000.0, "writes racing resets");
+    check_idle_registers("writes racing resets");
   endtask
 
   // Ring reads racing a reset of their target's domain, the pulse swept across the acknowledge's way back:
@@ -3878,7 +3946,8 @@ module poolet_rxe_tb;
         test_ring();
         foreach (ring_tests[i]) begin
           note($sformatf("test %s", ring_tests[i]));
-          test_ring_reset_reads();
+          if (ring_tests[i] == "ring_reset_writes") test_ring_reset_writes();
+          else test_ring_reset_reads();
         end
       end
       "capture": test_capture();
