@@ -85,7 +85,7 @@
       "+test=capture +seed=9",
       "+test=tables +seed=10",
       "+test=timing +seed=11",
-      "+test=status_peaks +test=tile_credit_waits +test=sector_credit_waits +test=status_resets +test=status_first_access +test=status_windows +seed=12"
+      "+test=status_peaks +test=tile_credit_waits +test=rule_two_waits +test=sector_credit_waits +test=status_resets +test=status_first_access +test=status_windows +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

@@ -430,9 +430,10 @@ Tile-credit wait
       tile count and ``TILES_IN_FLIGHT``.
 
     The command need not be in L3. Near the tile limit the issue check holds commands back, so the lookup
-    stages may be empty, and such a cycle counts too. The limit holds commits and not the west port, which
-    stops only once the command queue has filled behind the held command, so a short wait shows here and
-    never at ``fab_in_ready``.
+    stages may be empty, and such a cycle counts too. A head held back this way whose tile has a live
+    arriving entry is in a rule 2 wait all the same, and its cycles do not count. The limit holds commits and
+    not the west port, which stops only once the command queue has filled behind the held command, so a short
+    wait shows here and never at ``fab_in_ready``.
 
 Sector-credit wait
     A link cycle is a sector-credit wait when the packer would send a sector but holds no sector credit. These

@@ -775,6 +775,8 @@ module rxe_coherence #(
   // release 1.1 status: live-count peaks, and the tile-credit wait counted over a window of core cycles
   logic [6:0]  out_live_peak;
   logic [6:0]  arr_live_peak;
+  logic [1:0]  head_searched;
+  logic        head_rule_two;
   logic        tile_credit_wait;
   logic        tile_credit_waited;
   logic [15:0] tile_credit_waits;
@@ -876,13 +878,28 @@ module rxe_coherence #(
     end
   end
 
+  // At the tile limit the issue check keeps the head out of the lookup, so its rule 2 hit is never found
+  // there. The outgoing search still runs on the head in every cycle with nothing issued, and the head cannot
+  // commit for the two edges that its result takes, so that result tells whether the head waits under rule 2.
+  always_ff @(posedge clk) begin
+    if (!rst_n || clearing) begin
+      head_searched <= '0;
+    end else begin
+      head_searched <= {head_searched[0], issued == 2'd0 && queue_count != '0};
+    end
+  end
+
+  assign head_rule_two = head_searched[1] && tracker_out_hit;
+
   // Tile-credit wait: while the core runs, the oldest queued command could commit in every other respect (no
-  // rule 2 wait pending or found at commit, room in the outgoing header queue) and the live outgoing entries
-  // have reached the tile limit. Counted a cycle late from a registered copy.
+  // rule 2 wait pending, found at commit or found by the search of a held-back head, room in the outgoing
+  // header queue) and the live outgoing entries have reached the tile limit. Counted a cycle late from a
+  // registered copy.
   assign tile_credit_wait = running
                             && queue_count != '0
                             && !waiting
                             && !(l3_valid && l3_rule_two)
+                            && !head_rule_two
                             && ohq_room
                             && !(8'(out_live) < tile_limit);
 

@@ -106,8 +106,8 @@ module poolet_rxe_tb;
   // ------------------------------------------------------------------ bench state
 
   string test_name = "workload";
-  string status_order[6] = '{"status_peaks", "tile_credit_waits", "sector_credit_waits", "status_resets",
-                             "status_first_access", "status_windows"};
+  string status_order[7] = '{"status_peaks", "tile_credit_waits", "rule_two_waits", "sector_credit_waits",
+                             "status_resets", "status_first_access", "status_windows"};
   string status_tests[$];
   string ring_order[2] = '{"ring_reset_writes", "ring_reset_reads"};
   string ring_tests[$];
@@ -3633,6 +3633,42 @@ module poolet_rxe_tb;
     status_check(REG_TILE_CREDIT_WAITS, "link reset while waiting");
   endtask
 
+  // A head that the issue check holds back at the tile limit, and whose tile has a live arriving entry, waits
+  // under rule 2 and not for a tile credit. With OUT_TILE_LIMIT 1 and that credit held by the partner, the
+  // command for an arriving tile that the fabric holds in mid-delivery is never looked up. No cycle counts.
+  task automatic test_rule_two_waits();
+    rxe_tile arriving;
+    rxe_tile held;
+    ring_write(REG_OUT_TILE_LIMIT, 16'd1);
+    out_tile_limit = 1;
+    partner.hold_acks = 1'b1;
+    send_outgoing(1, 1);
+    fill_to_limit(1, "rule 2 at the tile limit");
+    arriving = make_tile(boundary_tile(1'b1), 2);
+    out_ready_budget = 1;
+    send_in(arriving);
+    wait_started(arriving, "rule 2 at the tile limit");
+    held = make_tile(arriving.fields.tile, 1);
+    send_out(held);
+    wait_accepted(held, "rule 2 at the tile limit");
+    wait_core(100);
+    status.live_known(1, 1);
+    window_write(REG_CORE_WINDOW);
+    wait_core(600);
+    status.waits_set(STATUS_CORE, 0, 0);
+    status_check(REG_TILE_CREDIT_WAITS, "rule 2 at the tile limit");
+    status_check(REG_CORE_WINDOW, "rule 2 at the tile limit");
+    if (held.header_ns != 0.0) fail("rule 2 at the tile limit: the held command's header left");
+    out_ready_budget = -1;
+    partner.hold_acks = 1'b0;
+    wait_quiet(6000.0, "rule 2 at the tile limit");
+    if (held.version != arriving.version + 8'd1 || held.fresh)
+      fail($sformatf("rule 2 at the tile limit: outgoing version %0d after arriving version %0d", held.version,
+                     arriving.version));
+    ring_write(REG_OUT_TILE_LIMIT, 16'(engine_tiles));
+    out_tile_limit = engine_tiles;
+  endtask
+
   // Sector-credit waits are the packer's own (release 1.1, E4): traffic allowed, a sector owed and ready, and
   // no sector credit, in session UP only.
   task automatic test_sector_credit_waits();
@@ -3960,6 +3996,7 @@ module poolet_rxe_tb;
             case (status_tests[i])
               "status_peaks": test_status_peaks();
               "tile_credit_waits": test_tile_credit_waits();
+              "rule_two_waits": test_rule_two_waits();
               "sector_credit_waits": test_sector_credit_waits();
               "status_resets": test_status_resets();
               "status_first_access": test_status_first_access();
