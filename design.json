@@ -81,11 +81,11 @@
       "+test=resets +seed=63",
       "+test=session +seed=6",
       "+test=backpressure +seed=7",
-      "+test=ring +seed=8",
+      "+test=ring +test=ring_reset_writes +test=ring_reset_reads +seed=8",
       "+test=capture +seed=9",
       "+test=tables +seed=10",
       "+test=timing +seed=11",
-      "+test=status_peaks +test=tile_credit_waits +test=sector_credit_waits +test=status_resets +test=status_first_access +test=status_windows +seed=12"
+      "+test=status_peaks +test=tile_credit_waits +test=rule_two_waits +test=sector_credit_waits +test=status_resets +test=status_first_access +test=status_windows +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

@@ -106,9 +106,11 @@ module poolet_rxe_tb;
   // ------------------------------------------------------------------ bench state
 
   string test_name = "workload";
-  string status_order[6] = '{"status_peaks", "tile_credit_waits", "sector_credit_waits", "status_resets",
-                             "status_first_access", "status_windows"};
+  string status_order[7] = '{"status_peaks", "tile_credit_waits", "rule_two_waits", "sector_credit_waits",
+                             "status_resets", "status_first_access", "status_windows"};
   string status_tests[$];
+  string ring_order[2] = '{"ring_reset_writes", "ring_reset_reads"};
+  string ring_tests[$];
   bit verbose = 1'b0;
   // +shift_function: the RTL's shift-mode clocking is checked at the ports (see test_capture)
   bit shift_function = 1'b0;
@@ -2430,6 +2432,158 @@ module poolet_rxe_tb;
     check_idle_registers("ring");
   endtask
 
+  // ------------------------------------------------------------------ ring accesses racing a reset
+
+  // The reset port of one fast domain low for `length` cycles of its clock (two is the shortest the
+  // integration notes allow), from `offset` cycles after its next edge
+  task automatic reset_pulse(string domain, int offset, int length);
+    if (domain == "core") begin
+      repeat (offset + 1) @(posedge core_clk);
+      #(0.25);
+      core_rst_n = 1'b0;
+      repeat (length) @(posedge core_clk);
+      #(0.3);
+      core_rst_n = 1'b1;
+    end else begin
+      repeat (offset + 1) @(posedge link_clk);
+      #(0.2);
+      link_rst_n = 1'b0;
+      repeat (length) @(posedge link_clk);
+      #(0.25);
+      link_rst_n = 1'b1;
+    end
+  endtask
+
+  // A ring access queued just after a ring edge, and a reset pulse of its target's domain `delay` ring
+  // cycles later. With a delay of 4 the pulse meets the request as it rises, with 5 as it crosses, and with
+  // 6 or 7 the acknowledge on its way back.
+  task automatic ring_access_reset(string domain, bit write, logic [7:0] address, logic [15:0] value, int delay,
+                                   int offset, int length, output logic [15:0] data, output bit error);
+    logic [15:0] response;
+    bit response_error;
+    @(posedge ring_clk);
+    #(1.0);
+    fork
+      ring_access(write, address, value, response, response_error);
+      begin
+        repeat (delay) @(posedge ring_clk);
+        reset_pulse(domain, offset, length);
+      end
+    join
+    data = response;
+    error = response_error;
+  endtask
+
+  // After a reset, the written register holds its reset value or, where the write was done, the value
+  // written. A write that got an error response has no effect.
+  task automatic reset_write_outcome(string where, logic [7:0] address, logic [15:0] reset_value,
+                                     logic [15:0] written, bit error, bit done_after);
+    logic [15:0] data;
+    bit read_error;
+    ring_access(1'b0, address, 16'h0000, data, read_error);
+    if (read_error) fail($sformatf("%s: the read back got an error response", where));
+    else if (error && data != reset_value)
+      fail($sformatf("%s: the write got an error response, and the register reads %04h after the reset, expected %04h",
+                     where, data, reset_value));
+    else if (!error && done_after && data != written)
+      fail($sformatf("%s: the write was done after the reset, and the register reads %04h, expected %04h", where,
+                     data, written));
+    else if (!error && data != written && data != reset_value)
+      fail($sformatf("%s: the register reads %04h after a write of %04h and a reset to %04h", where, data,
+                     written, reset_value));
+    if (verbose) note($sformatf("%s: error %0d, reads %04h", where, error, data));
+    if (data != reset_value) ring_write(address, reset_value);
+  endtask
+
+  // Ring writes racing a reset of their target's domain: OUT_TILE_LIMIT for the core (7 written, reset to
+  // TILES_IN_FLIGHT) and LINK_CTRL for the link (0 written, reset to 1), each pulse swept across the
+  // request's rise and crossing in steps of one domain cycle. After each length, a write whose frame enters
+  // the node in the ring's first cycle after the reset port rises lands after the reset if it is done.
+  task automatic test_ring_reset_writes();
+    string domains[2];
+    int lengths[3];
+    logic [7:0] address;
+    logic [15:0] reset_value;
+    logic [15:0] written;
+    logic [15:0] data;
+    bit error;
+    int errors_seen;
+    string where;
+    domains = '{"core", "link"};
+    lengths = '{2, 4, 11};
+    foreach (domains[d]) begin
+      address = domains[d] == "core" ? REG_OUT_TILE_LIMIT : REG_LINK_CTRL;
+      reset_value = domains[d] == "core" ? 16'(engine_tiles) : 16'h0001;
+      written = domains[d] == "core" ? 16'd7 : 16'h0000;
+      errors_seen = 0;
+      restart_begin();
+      foreach (lengths[l]) begin
+        for (int delay = 4; delay <= 5; delay++) begin
+          for (int offset = 0; offset <= 5; offset++) begin
+            where = $sformatf("write racing a %s reset of %0d cycles, %0d ring and %0d %s cycles after it was queued",
+                              domains[d], lengths[l], delay, offset, domains[d]);
+            ring_access_reset(domains[d], 1'b1, address, written, delay, offset, lengths[l], data, error);
+            errors_seen += error;
+            reset_write_outcome(where, address, reset_value, written, error, 1'b0);
+          end
+        end
+        reset_pulse(domains[d], 0, lengths[l]);
+        ring_access(1'b1, address, written, data, error);
+        reset_write_outcome($sformatf("write in the first ring cycle after a %s reset of %0d cycles", domains[d],
+                                      lengths[l]), address, reset_value, written, error, 1'b1);
+      end
+      note($sformatf("writes racing a %s reset: %0d of %0d got an error response", domains[d], errors_seen,
+                     2 * 6 * $size(lengths)));
+      restart_end(6000.0, {"writes racing a ", domains[d], " reset"});
+    end
+    traffic(500.0);
+    wait_quiet(4000.0, "writes racing resets");
+    check_idle_registers("writes racing resets");
+  endtask
+
+  // Ring reads racing a reset of their target's domain, the pulse swept across the acknowledge's way back:
+  // the response carries the register's value or an error with data 0. Then a read in the ring's first cycle
+  // after the reset port rises.
+  task automatic test_ring_reset_reads();
+    string domains[2];
+    int lengths[3];
+    logic [7:0] address;
+    logic [15:0] value;
+    logic [15:0] data;
+    bit error;
+    int errors_seen;
+    domains = '{"core", "link"};
+    lengths = '{2, 8, 11};
+    foreach (domains[d]) begin
+      address = domains[d] == "core" ? REG_OUT_TILE_LIMIT : REG_LINK_CTRL;
+      value = domains[d] == "core" ? 16'(engine_tiles) : 16'h0001;
+      errors_seen = 0;
+      restart_begin();
+      foreach (lengths[l]) begin
+        for (int delay = 6; delay <= 7; delay++) begin
+          for (int offset = 0; offset <= 5; offset++) begin
+            ring_access_reset(domains[d], 1'b0, address, 16'h0000, delay, offset, lengths[l], data, error);
+            errors_seen += error;
+            if (!error && data != value)
+              fail($sformatf("read racing a %s reset of %0d cycles, %0d ring and %0d %s cycles after it was queued: data %04h without an error, expected %04h",
+                             domains[d], lengths[l], delay, offset, domains[d], data, value));
+          end
+        end
+        reset_pulse(domains[d], 0, lengths[l]);
+        ring_access(1'b0, address, 16'h0000, data, error);
+        if (!error && data != value)
+          fail($sformatf("a read in the first ring cycle after a %s reset of %0d cycles: data %04h, error %0d",
+                         domains[d], lengths[l], data, error));
+      end
+      note($sformatf("reads racing a %s reset: %0d of %0d got an error response", domains[d], errors_seen,
+                     2 * 6 * $size(lengths)));
+      restart_end(6000.0, {"reads racing a ", domains[d], " reset"});
+    end
+    traffic(500.0);
+    wait_quiet(4000.0, "reads racing resets");
+    check_idle_registers("reads racing resets");
+  endtask
+
   // ------------------------------------------------------------------ capture and shift
 
   realtime last_scan_edge_ns = -1.0;
@@ -3479,6 +3633,42 @@ module poolet_rxe_tb;
     status_check(REG_TILE_CREDIT_WAITS, "link reset while waiting");
   endtask
 
+  // A head that the issue check holds back at the tile limit, and whose tile has a live arriving entry, waits
+  // under rule 2 and not for a tile credit. With OUT_TILE_LIMIT 1 and that credit held by the partner, the
+  // command for an arriving tile that the fabric holds in mid-delivery is never looked up. No cycle counts.
+  task automatic test_rule_two_waits();
+    rxe_tile arriving;
+    rxe_tile held;
+    ring_write(REG_OUT_TILE_LIMIT, 16'd1);
+    out_tile_limit = 1;
+    partner.hold_acks = 1'b1;
+    send_outgoing(1, 1);
+    fill_to_limit(1, "rule 2 at the tile limit");
+    arriving = make_tile(boundary_tile(1'b1), 2);
+    out_ready_budget = 1;
+    send_in(arriving);
+    wait_started(arriving, "rule 2 at the tile limit");
+    held = make_tile(arriving.fields.tile, 1);
+    send_out(held);
+    wait_accepted(held, "rule 2 at the tile limit");
+    wait_core(100);
+    status.live_known(1, 1);
+    window_write(REG_CORE_WINDOW);
+    wait_core(600);
+    status.waits_set(STATUS_CORE, 0, 0);
+    status_check(REG_TILE_CREDIT_WAITS, "rule 2 at the tile limit");
+    status_check(REG_CORE_WINDOW, "rule 2 at the tile limit");
+    if (held.header_ns != 0.0) fail("rule 2 at the tile limit: the held command's header left");
+    out_ready_budget = -1;
+    partner.hold_acks = 1'b0;
+    wait_quiet(6000.0, "rule 2 at the tile limit");
+    if (held.version != arriving.version + 8'd1 || held.fresh)
+      fail($sformatf("rule 2 at the tile limit: outgoing version %0d after arriving version %0d", held.version,
+                     arriving.version));
+    ring_write(REG_OUT_TILE_LIMIT, 16'(engine_tiles));
+    out_tile_limit = engine_tiles;
+  endtask
+
   // Sector-credit waits are the packer's own (release 1.1, E4): traffic allowed, a sector owed and ready, and
   // no sector credit, in session UP only.
   task automatic test_sector_credit_waits();
@@ -3766,6 +3956,11 @@ module poolet_rxe_tb;
         default: watchdog_ns += 15000.0;
       endcase
     end
+    // further ring cases run after the ring run's own, each when its +test= argument is given
+    if (test_name == "ring") foreach (ring_order[i]) if ($test$plusargs({"test=", ring_order[i]})) begin
+      ring_tests.push_back(ring_order[i]);
+      watchdog_ns += 30000.0;
+    end
     if (test_name == "backpressure") begin
       partner.advertised_slots = 24;
       partner.advertised_tiles = 10;
@@ -3783,7 +3978,14 @@ module poolet_rxe_tb;
       "resets": test_resets();
       "session": test_session();
       "backpressure": test_backpressure();
-      "ring": test_ring();
+      "ring": begin
+        test_ring();
+        foreach (ring_tests[i]) begin
+          note($sformatf("test %s", ring_tests[i]));
+          if (ring_tests[i] == "ring_reset_writes") test_ring_reset_writes();
+          else test_ring_reset_reads();
+        end
+      end
       "capture": test_capture();
       "tables": test_tables();
       "timing": test_timing();
@@ -3794,6 +3996,7 @@ module poolet_rxe_tb;
             case (status_tests[i])
               "status_peaks": test_status_peaks();
               "tile_credit_waits": test_tile_credit_waits();
+              "rule_two_waits": test_rule_two_waits();
               "sector_credit_waits": test_sector_credit_waits();
               "status_resets": test_status_resets();
               "status_first_access": test_status_first_access();
