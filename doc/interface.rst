@@ -529,10 +529,11 @@ Core reset alone
 Link reset alone
     ``d2d_tx_valid`` and ``d2d_rx_credit`` fall, and beats and grants are not taken. On the west edge the
     engine keeps taking transfers, and drops them, only while an accepted command still lacks sectors, then
-    holds ``fab_in_ready`` low. A tile already started on ``fab_out_`` is finished, and nothing new starts.
-    Tiles in flight both ways are lost and no RESEND is sent for them. A beat in the first cycle after the
-    reset is taken, credited and dropped, because the session is in QUIET. The partner leaves UP when it
-    receives our SYNC(0), and the two sessions come up again once both cores have restarted.
+    holds ``fab_in_ready`` low. It does so even when the outgoing path is full. A tile already started on
+    ``fab_out_`` is finished, and nothing new starts. Tiles in flight both ways are lost and no RESEND is sent
+    for them. A beat in the first cycle after the reset is taken, credited and dropped, because the session is
+    in QUIET. The partner leaves UP when it receives our SYNC(0), and the two sessions come up again once both
+    cores have restarted.
 
 Ring reset alone
     ``cfg_out_valid`` falls and words on ``cfg_in_`` are not taken or forwarded until the node leaves reset.

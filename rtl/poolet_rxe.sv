@@ -356,6 +356,7 @@ module poolet_rxe #(
     .snoop_tile(snoop_tile),
     .out_cmd_room(out_cmd_room),
     .west_open(west_open),
+    .restart_drain(restart_drain),
     .west_idle(west_idle),
     .sector_write(out_sector_write),
     .sector_data(out_sector_data),

@@ -21,6 +21,7 @@ module rxe_fabric_in (
   output logic [31:0]           snoop_tile,
   input  logic                  out_cmd_room,
   input  logic                  west_open,
+  input  logic                  restart_drain,
   output logic                  west_idle,
   // outgoing tile buffer
   output logic                  sector_write,
@@ -45,10 +46,12 @@ module rxe_fabric_in (
   logic         tile_command;
   logic         sector_present;
   logic [2:0]   command_sectors;
+  logic         sector_owned;
   logic [9:0]   owed;
   logic [9:0]   owed_with;
   logic [9:0]   owed_next;
   logic         within_tile;
+  logic         room;
   logic         ready_next;
 
   // input registers
@@ -86,11 +89,12 @@ module rxe_fabric_in (
 
   // sector ownership
   // A sector with no command lacking sectors is a protocol error and is
-  // dropped.
+  // dropped. In a restart every sector is dropped, because its tile is lost.
   assign owed_with = owed + 10'(command_sectors);
-  assign sector_write = sector_present & ((owed != '0) | (command_sectors != 3'd0));
+  assign sector_owned = sector_present & ((owed != '0) | (command_sectors != 3'd0));
+  assign sector_write = sector_owned & ~restart_drain;
   assign sector_data = data;
-  assign owed_next = owed_with - 10'(sector_write);
+  assign owed_next = owed_with - 10'(sector_owned);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -104,8 +108,12 @@ module rxe_fabric_in (
   // With one sector owed, a transfer under the current ready may end the
   // tile, so ready is withheld for a cycle rather than risk taking the first
   // transfer of a new tile.
+  // A restart takes the owed sectors without room. The command queue stops
+  // in a restart and the outgoing buffer may show no room after a link reset,
+  // and neither is emptied until this edge is idle.
   assign within_tile = (owed_next > 10'd1) | ((owed_next == 10'd1) & ~fab_in_ready);
-  assign ready_next = out_cmd_room & (buffer_free >= FREE_MARGIN) & (west_open | within_tile);
+  assign room = out_cmd_room & (buffer_free >= FREE_MARGIN);
+  assign ready_next = (west_open | within_tile) & (room | restart_drain);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -109,6 +109,8 @@ module poolet_rxe_tb;
   string status_order[6] = '{"status_peaks", "tile_credit_waits", "sector_credit_waits", "status_resets",
                              "status_first_access", "status_windows"};
   string status_tests[$];
+  string restart_order[1] = '{"restart_mid_tile"};
+  string restart_tests[$];
   bit verbose = 1'b0;
   // +shift_function: the RTL's shift-mode clocking is checked at the ports (see test_capture)
   bit shift_function = 1'b0;
@@ -1939,6 +1941,53 @@ module poolet_rxe_tb;
     wait_quiet(4000.0, "after the half tile");
   endtask
 
+  // ------------------------------------------------------------------ restart cases of the resets run
+
+  // The adapter grants nothing, so the outgoing path fills and fab_in_ready falls inside a tile of four
+  // sectors. Fifty cycles on, the fabric offers only that tile's owed sectors, and a restart begins. The west
+  // edge must take them, drop them and let the restart go on.
+  task automatic restart_mid_tile(bit link_reset, string where);
+    int low_cycles;
+    int owed;
+    tx_grant_hold = 1'b1;
+    for (int i = 0; i < 80; i++) send_out(make_tile(boundary_tile(1'b0), 4));
+    low_cycles = 0;
+    for (int i = 0; i < 4000 && low_cycles < 50; i++) begin
+      wait_core(1);
+      low_cycles = seen_in_ready ? 0 : low_cycles + 1;
+    end
+    owed = west_lacking.size() > 0 ? west_lacking[0].sectors() - west_lacking[0].received : 0;
+    note($sformatf("%s: fab_in_ready low for %0d cycles with %0d sectors owed", where, low_cycles, owed));
+    if (low_cycles < 50 || owed == 0) fail($sformatf("%s: set-up, fab_in_ready did not stay low inside a tile", where));
+
+    restart_begin();
+    wait_core(1);
+    fabric_queue.delete();
+    if (link_reset) begin
+      @(posedge link_clk);
+      #(0.2);
+      link_rst_n = 1'b0;
+      repeat (5) @(posedge link_clk);
+      #(0.25);
+      link_rst_n = 1'b1;
+    end else begin
+      ring_write(REG_LINK_CTRL, 16'd0);
+      ring_write(REG_LINK_CTRL, 16'd1);
+    end
+    tx_grant_hold = 1'b0;
+    restart_end(6000.0, where);
+    if (west_lacking.size() != 0) fail($sformatf("%s: the owed sectors were not taken", where));
+    wait_quiet(4000.0, where);
+    check_idle_registers(where);
+  endtask
+
+  task automatic test_restart_mid_tile();
+    restart_mid_tile(1'b1, "link reset with fab_in held in mid-tile");
+    restart_mid_tile(1'b0, "link disabled with fab_in held in mid-tile");
+    traffic(300.0);
+    wait_quiet(4000.0, "after the restarts in mid-tile");
+  endtask
+
   // ------------------------------------------------------------------ session
 
   task automatic wait_session_state(logic [1:0] state, realtime timeout_ns, string where);
@@ -3766,6 +3815,9 @@ module poolet_rxe_tb;
         default: watchdog_ns += 15000.0;
       endcase
     end
+    // Directed restart cases ride in the resets run after its own cases, each when its +test= argument is given
+    foreach (restart_order[i]) if ($test$plusargs({"test=", restart_order[i]})) restart_tests.push_back(restart_order[i]);
+    foreach (restart_tests[i]) watchdog_ns += 15000.0;
     if (test_name == "backpressure") begin
       partner.advertised_slots = 24;
       partner.advertised_tiles = 10;
@@ -3780,7 +3832,13 @@ module poolet_rxe_tb;
       "latency": test_latency();
       "same_tile": test_same_tile();
       "ownership": test_ownership();
-      "resets": test_resets();
+      "resets": begin
+        test_resets();
+        foreach (restart_tests[i]) begin
+          note($sformatf("test %s", restart_tests[i]));
+          test_restart_mid_tile();
+        end
+      end
       "session": test_session();
       "backpressure": test_backpressure();
       "ring": test_ring();

@@ -20,6 +20,7 @@ module fabric_in_tb;
   logic [31:0]  snoop_tile;
   logic         out_cmd_room = 1'b1;
   logic         west_open = 1'b0;
+  logic         restart_drain = 1'b0;
   logic         west_idle;
   logic         sector_write;
   logic [511:0] sector_data;
@@ -40,6 +41,7 @@ module fabric_in_tb;
     .snoop_tile(snoop_tile),
     .out_cmd_room(out_cmd_room),
     .west_open(west_open),
+    .restart_drain(restart_drain),
     .west_idle(west_idle),
     .sector_write(sector_write),
     .sector_data(sector_data),
@@ -169,6 +171,7 @@ module fabric_in_tb;
   bit  open_earlier = 1'b0;
   int  taken = 0;
   int  taken_closed = 0;
+  bit  buffer_full = 1'b0;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -215,6 +218,10 @@ module fabric_in_tb;
         room_low_pushes++;
       end
     end
+    if (sector_write && restart_drain) begin
+      errors++;
+      $error("sector written in a restart");
+    end
     if (sector_write) begin
       held++;
       if (expected_sectors.size() == 0) begin
@@ -237,7 +244,7 @@ module fabric_in_tb;
     if (held > 0 && ($urandom_range(1, 100) <= free_percent)) begin
       held--;
     end
-    buffer_free <= 8'(128 - held_before);
+    buffer_free <= buffer_full ? 8'd0 : 8'(128 - held_before);
 
     // at most three pushes after room falls
     if (out_cmd_room) begin
@@ -316,6 +323,37 @@ module fabric_in_tb;
     end
   endtask
 
+  // A restart closes the edge with neither command room nor buffer room. The
+  // owed sectors are still taken, and dropped rather than written.
+  task automatic restart_and_wait(string what);
+    int waited;
+    waited = 0;
+    ahead = 1'b0;
+    @(posedge clk);
+    west_open <= 1'b0;
+    restart_drain <= 1'b1;
+    out_cmd_room <= 1'b0;
+    buffer_full = 1'b1;
+    while (!west_idle) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 200) begin
+        errors++;
+        $error("%s: west_idle never rose", what);
+        break;
+      end
+    end
+    repeat (20) @(posedge clk);
+    if (!west_idle || fab_in_ready) begin
+      errors++;
+      $error("%s: ready rose in the restart while idle", what);
+    end
+    expected_sectors.delete();
+    restart_drain <= 1'b0;
+    out_cmd_room <= 1'b1;
+    buffer_full = 1'b0;
+  endtask
+
   initial begin
     repeat (4) @(posedge clk);
     rst_n <= 1'b1;
@@ -341,6 +379,14 @@ module fabric_in_tb;
     repeat (60) begin
       phase($urandom_range(5, 40), 1'b1, 100, 100, 1'b0);
       close_and_wait("short close");
+    end
+    valid_percent = 90;
+
+    // restarts in mid-tile with the command queue and the buffer full
+    valid_percent = 100;
+    repeat (20) begin
+      phase($urandom_range(5, 40), 1'b1, 100, 100, 1'b0);
+      restart_and_wait("restart");
     end
     valid_percent = 90;
 
