@@ -78,7 +78,7 @@
       "+test=latency +seed=2",
       "+test=same_tile +seed=3",
       "+test=ownership +seed=4",
-      "+test=resets +test=restart_mid_tile +seed=63",
+      "+test=resets +test=restart_mid_tile +test=link_reset_in_restart +seed=63",
       "+test=session +seed=6",
       "+test=backpressure +seed=7",
       "+test=ring +seed=8",

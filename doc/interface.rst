@@ -533,7 +533,8 @@ Link reset alone
     ``fab_out_`` is finished, and nothing new starts. Tiles in flight both ways are lost and no RESEND is sent
     for them. A beat in the first cycle after the reset is taken, credited and dropped, because the session is
     in QUIET. The partner leaves UP when it receives our SYNC(0), and the two sessions come up again once both
-    cores have restarted.
+    cores have restarted. Our core side restarts once more after the reset, even when it had just restarted
+    or was waiting for the session, and the session stays in QUIET until that restart is over.
 
 Ring reset alone
     ``cfg_out_valid`` falls and words on ``cfg_in_`` are not taken or forwarded until the node leaves reset.

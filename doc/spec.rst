@@ -261,14 +261,22 @@ The core side restarts after a core reset and whenever ``link_up`` falls.
    (see *Poolet-RXE integration notes*).
 2. ``rxe_fabric_out`` finishes the tile it has started and starts nothing new. Queued ``RESEND`` commands are
    dropped.
-3. Once ``link_up`` is low, both tracker tables, the command queue and the delivery and resend queues are
-   cleared. The arriving header queue and tile buffer are drained by moving their read pointers to their write
-   pointers.
+3. Once ``link_up`` is low and the link side requests no restart, both tracker tables, the command queue and
+   the delivery and resend queues are cleared. The arriving header queue and tile buffer are drained by moving
+   their read pointers to their write pointers.
 4. The metadata cache is swept in 256 cycles with ``fab_in_ready`` low.
 5. ``core_ready`` rises. When ``link_up`` rises, ``fab_in_ready`` may rise.
 
 A core reset alone starts at step 3, because the west logic is reset with it. Tiles that were in flight when
 a restart began are dropped without ``RESEND``, in both directions (decision D3).
+
+A link reset returns the link side's counts of the arriving header queue and tile buffer to zero, while the
+core keeps its read counts. So from its reset the session raises a restart request. The core answers it while
+it waits before step 3, draining, and stays there until the request falls. A core that is past step 3, or
+waits for ``link_up`` after step 5, goes back to wait before step 3. The session leaves QUIET only once it
+has seen ``core_ready`` low after the answer. The sweep that follows outlasts the 255 core cycles in which a
+drained read count crosses back to the link side, so no such step is taken for a freed slot once the session
+is UP.
 
 After a core reset alone every step takes a fixed number of core cycles. Counting core edges from the one after
 ``core_rst_n`` rises, the domain leaves reset on edge 2, the west edge reports idle on edge 3, the restart

@@ -92,6 +92,8 @@ module poolet_rxe #(
   logic [7:0]                partner_tiles_core;
   logic                      core_ready;
   logic                      restart_drain;
+  logic                      restart_ack;
+  logic                      restart_request_core;
 
   // core side of the buffers
   logic         out_sector_write;
@@ -117,6 +119,8 @@ module poolet_rxe #(
   logic         link_up;
   logic         quiet_entry;
   logic         core_ready_link;
+  logic         restart_request;
+  logic         restart_ack_link;
   logic         link_enable;
   logic [7:0]   sector_credits;
   logic         sector_credit_wait;
@@ -290,6 +294,20 @@ module poolet_rxe #(
     .q(link_up_sync)
   );
 
+  rxe_sync u_restart_request_sync (
+    .clk(core_clock),
+    .rst_n(core_reset_n),
+    .d(restart_request),
+    .q(restart_request_core)
+  );
+
+  rxe_sync u_restart_ack_sync (
+    .clk(link_clock),
+    .rst_n(link_reset_n),
+    .d(restart_ack),
+    .q(restart_ack_link)
+  );
+
   rxe_sync #(
     .WIDTH(8)
   ) u_partner_tiles_sync (
@@ -396,8 +414,10 @@ module poolet_rxe #(
     .fab_out_busy(fab_out_busy),
     .link_up(link_up_core),
     .partner_tiles(partner_tiles_core),
+    .restart_request(restart_request_core),
     .core_ready(core_ready),
     .restart_drain(restart_drain),
+    .restart_ack(restart_ack),
     .reg_req(core_reg_req),
     .reg_write(ring_core_write),
     .reg_addr(ring_core_addr),
@@ -560,6 +580,7 @@ module poolet_rxe #(
     .clk(link_clock),
     .rst_n(link_reset_n),
     .core_ready(core_ready_link),
+    .restart_ack(restart_ack_link),
     .enable(link_enable),
     .sync_seen(sync_seen),
     .sync_heard(sync_heard),
@@ -572,7 +593,8 @@ module poolet_rxe #(
     .partner_slots(partner_slots),
     .partner_tiles(partner_tiles),
     .link_up(link_up),
-    .quiet_entry(quiet_entry)
+    .quiet_entry(quiet_entry),
+    .restart_request(restart_request)
   );
 
   rxe_link_regs u_link_regs (

@@ -42,8 +42,10 @@ module rxe_coherence #(
   // session and restart
   input  logic link_up,
   input  logic [7:0] partner_tiles,
+  input  logic restart_request,
   output logic core_ready,
   output logic restart_drain,
+  output logic restart_ack,
   // core registers, four-phase handshake, request already synchronized
   input  logic reg_req,
   input  logic reg_write,
@@ -253,11 +255,18 @@ module rxe_coherence #(
   assign clearing = state == STATE_CLEAR;
 
   // restart sequencer
+  // A link reset returns the arriving counts to zero while ours keep their
+  // values, so the link side requests a restart. The core answers from STOP
+  // and stays there, draining, until the request falls. A core already past
+  // its drain, or waiting in READY, goes back to STOP for it. The clear and
+  // sweep that follow outlast the 255 core cycles in which a drained read
+  // count crosses back, so the link side sees settled counts before
+  // core_ready rises.
   always_comb begin
     state_next = state;
     case (state)
       STATE_STOP: begin
-        if (west_idle && !fab_out_busy && !link_up) begin
+        if (west_idle && !fab_out_busy && !link_up && !restart_request) begin
           state_next = STATE_CLEAR;
         end
       end
@@ -270,7 +279,9 @@ module rxe_coherence #(
         end
       end
       STATE_READY: begin
-        if (link_up) begin
+        if (restart_request) begin
+          state_next = STATE_STOP;
+        end else if (link_up) begin
           state_next = STATE_RUN;
         end
       end
@@ -290,11 +301,13 @@ module rxe_coherence #(
       state <= STATE_STOP;
       core_ready <= 1'b0;
       restart_drain <= 1'b1;
+      restart_ack <= 1'b0;
       west_open <= 1'b0;
     end else begin
       state <= state_next;
       core_ready <= state_next == STATE_READY || state_next == STATE_RUN;
       restart_drain <= state_next == STATE_STOP || state_next == STATE_CLEAR || state_next == STATE_SWEEP;
+      restart_ack <= state_next == STATE_STOP && restart_request;
       west_open <= state_next == STATE_RUN && west_enable;
     end
   end

@@ -3,11 +3,13 @@
 // and for the core to be ready. Both engines then trade SYNC beats until each
 // has heard the other, and only then count credits and take tiles. A SYNC
 // with heard clear in UP means the partner restarted, so this side restarts
-// too.
+// too. After its own reset the session asks the core to restart again, since
+// the arriving counts that the core reads have started again from zero.
 module rxe_link_session (
   input  logic              clk,
   input  logic              rst_n,
   input  logic              core_ready,
+  input  logic              restart_ack,
   input  logic              enable,
   // received SYNC
   input  logic              sync_seen,
@@ -23,7 +25,8 @@ module rxe_link_session (
   output logic [7:0]        partner_slots,
   output logic [7:0]        partner_tiles,
   output logic              link_up,
-  output logic              quiet_entry
+  output logic              quiet_entry,
+  output logic              restart_request
 );
 
   import rxe_pkg::*;
@@ -104,13 +107,20 @@ module rxe_link_session (
     end
   end
 
-  // After UP the core must be seen to restart (core_ready low) before the
-  // session may rise again.
+  // After UP or a reset of this side, the core must be seen to restart
+  // (core_ready low) before the session may rise again.
+  // A reset also returns the arriving counts to zero while the core keeps its
+  // read counts, and the core may be past its drain or waiting in READY. The
+  // request asks it to drain again and stays up until the core answers from
+  // STOP. Only a core_ready low seen after that answer counts, because the
+  // synchronizer starts low after the reset.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      restart_owed <= 1'b0;
+      restart_request <= 1'b1;
+      restart_owed <= 1'b1;
     end else begin
-      restart_owed <= leaving_up | (restart_owed & core_ready);
+      restart_request <= restart_request & ~restart_ack;
+      restart_owed <= leaving_up | (restart_owed & (core_ready | restart_request));
     end
   end
 

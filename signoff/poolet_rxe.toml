@@ -133,6 +133,11 @@ scheme = "synchroniser"
 from = ["u_coherence.core_ready", "u_link_session.link_up", "u_link_session.partner_tiles", "u_coherence.reg_ack", "u_link_regs.reg_ack", "u_reg_ring.core_req", "u_reg_ring.link_req", "u_core_occ.u_clock_mux.func_on", "u_link_occ.u_clock_mux.func_on"]
 reason = "levels and handshake signals. partner_tiles changes only before link_up rises in a session, and the tile limit taken from it is used only once the core has seen link_up"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link_session.restart_request", "u_coherence.restart_ack"]
+reason = "four-phase handshake by which the link side, after its own reset, asks the core to restart and the core answers from STOP; each is a level from one register into a two-flop synchronizer"
+
 # Data held stable while a synchronized qualifier enables its capture
 [[crossing]]
 scheme = "qualified"

@@ -109,7 +109,7 @@ module poolet_rxe_tb;
   string status_order[6] = '{"status_peaks", "tile_credit_waits", "sector_credit_waits", "status_resets",
                              "status_first_access", "status_windows"};
   string status_tests[$];
-  string restart_order[1] = '{"restart_mid_tile"};
+  string restart_order[2] = '{"restart_mid_tile", "link_reset_in_restart"};
   string restart_tests[$];
   bit verbose = 1'b0;
   // +shift_function: the RTL's shift-mode clocking is checked at the ports (see test_capture)
@@ -148,6 +148,8 @@ module poolet_rxe_tb;
   int unexpected_restarts = 0;
   int partner_restarts_seen = 0;
   bit partner_held = 1'b0;
+  // the partner sends a SYNC in every cycle it can while its session is not UP
+  bit partner_sync_eager = 1'b0;
 
   // west fabric
   rxe_tile fabric_queue[$];
@@ -819,6 +821,7 @@ module poolet_rxe_tb;
 
     // partner side
     partner.step();
+    if (partner_sync_eager && !partner.is_up()) partner.sync_timer = 0;
     while ((beat = to_partner.pop_due(link_cycles)) != null) if (!partner_held) partner.receive(beat.header, beat.payload);
     reopen_arrivals();
     if (partner.restarts != partner_restarts_seen) begin
@@ -1986,6 +1989,79 @@ module poolet_rxe_tb;
     restart_mid_tile(1'b0, "link disabled with fab_in held in mid-tile");
     traffic(300.0);
     wait_quiet(4000.0, "after the restarts in mid-tile");
+  endtask
+
+  // arriving tiles of one to three sectors, delivered, so that the arriving counts stand away from zero
+  task automatic arriving_counts_away(string where);
+    for (int i = 0; i < 21; i++) send_in(make_tile(boundary_tile(1'b1), 1 + int'(random.below(3))));
+    wait_quiet(4000.0, where);
+  endtask
+
+  task automatic link_reset_pulse(int cycles);
+    @(posedge link_clk);
+    #(0.2);
+    link_rst_n = 1'b0;
+    repeat (cycles) @(posedge link_clk);
+    #(0.25);
+    link_rst_n = 1'b1;
+  endtask
+
+  // five arriving tiles of one sector once the sessions are up: each is delivered with its data, nothing else
+  // is offered on fab_out, and every credit comes home
+  task automatic five_arriving(string where);
+    int delivered;
+    delivered = engine.delivered_tiles;
+    for (int i = 0; i < 5; i++) send_in(make_tile(boundary_tile(1'b1), 1));
+    wait_quiet(4000.0, where);
+    if (engine.delivered_tiles - delivered != 5)
+      fail($sformatf("%s: %0d of five arriving tiles delivered", where, engine.delivered_tiles - delivered));
+    check_idle_registers(where);
+  endtask
+
+  // A link reset while the core side restarts or waits in READY. The link side's arriving counts start again
+  // from zero, so the core must drain again before the sessions come up.
+  task automatic test_link_reset_in_restart();
+    arriving_counts_away("before a core reset");
+    restart_begin();
+    @(posedge core_clk);
+    #(0.25);
+    core_rst_n = 1'b0;
+    repeat (4) @(posedge core_clk);
+    #(0.3);
+    core_rst_n = 1'b1;
+    wait_core(280);
+    link_reset_pulse(4);
+    restart_end(6000.0, "link reset at the end of the sweep");
+    five_arriving("link reset at the end of the sweep");
+
+    arriving_counts_away("before the link is disabled");
+    restart_begin();
+    ring_write(REG_LINK_CTRL, 16'd0);
+    wait_core(5000);
+    link_reset_pulse(4);
+    restart_end(6000.0, "link reset in READY");
+    five_arriving("link reset in READY");
+
+    // A link reset inside the sweep, with the partner waiting in HEARD and sending SYNC(1) as often as it
+    // can, so that the session rises as soon as it may. A tile held on fab_out keeps the core in STOP while
+    // the partner restarts. The drain after the reset moves the arriving buffer's read count back by about
+    // 250, and its crossing steps once per core cycle, longer than the 256 link cycles of QUIET.
+    restart_begin();
+    out_ready_hold = 1'b1;
+    send_in(make_tile(boundary_tile(1'b1), 1));
+    for (int i = 0; i < 2000 && !seen_out_valid; i++) wait_core(1);
+    ring_write(REG_LINK_CTRL, 16'd0);
+    for (int i = 0; i < 4000 && partner.state != SESSION_HEARD; i++) wait_link(1);
+    if (!seen_out_valid || partner.state != SESSION_HEARD)
+      fail("link reset inside the sweep: set-up, no tile held on fab_out or partner not in HEARD");
+    ring_write(REG_LINK_CTRL, 16'd1);
+    partner_sync_eager = 1'b1;
+    out_ready_hold = 1'b0;
+    wait_core(100);
+    link_reset_pulse(2);
+    restart_end(6000.0, "link reset inside the sweep");
+    partner_sync_eager = 1'b0;
+    five_arriving("link reset inside the sweep");
   endtask
 
   // ------------------------------------------------------------------ session
@@ -3817,7 +3893,7 @@ module poolet_rxe_tb;
     end
     // Directed restart cases ride in the resets run after its own cases, each when its +test= argument is given
     foreach (restart_order[i]) if ($test$plusargs({"test=", restart_order[i]})) restart_tests.push_back(restart_order[i]);
-    foreach (restart_tests[i]) watchdog_ns += 15000.0;
+    foreach (restart_tests[i]) watchdog_ns += restart_tests[i] == "restart_mid_tile" ? 15000.0 : 25000.0;
     if (test_name == "backpressure") begin
       partner.advertised_slots = 24;
       partner.advertised_tiles = 10;
@@ -3836,7 +3912,8 @@ module poolet_rxe_tb;
         test_resets();
         foreach (restart_tests[i]) begin
           note($sformatf("test %s", restart_tests[i]));
-          test_restart_mid_tile();
+          if (restart_tests[i] == "restart_mid_tile") test_restart_mid_tile();
+          else test_link_reset_in_restart();
         end
       end
       "session": test_session();

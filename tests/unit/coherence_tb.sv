@@ -28,6 +28,7 @@ module coherence_tb;
   logic              fab_out_busy;
   logic              link_up;
   logic [7:0]        partner_tiles;
+  logic              restart_request;
   logic              reg_req;
   logic              reg_write;
   logic [7:0]        reg_addr;
@@ -47,6 +48,7 @@ module coherence_tb;
   logic [31:0]       resend_tile;
   logic              core_ready;
   logic              restart_drain;
+  logic              restart_ack;
   logic              reg_ack;
   logic [15:0]       reg_rdata;
 
@@ -80,8 +82,10 @@ module coherence_tb;
     .fab_out_busy(fab_out_busy),
     .link_up(link_up),
     .partner_tiles(partner_tiles),
+    .restart_request(restart_request),
     .core_ready(core_ready),
     .restart_drain(restart_drain),
+    .restart_ack(restart_ack),
     .reg_req(reg_req),
     .reg_write(reg_write),
     .reg_addr(reg_addr),
@@ -719,6 +723,55 @@ module coherence_tb;
     acknowledge_all();
   endtask
 
+  // The link side's restart request holds the core in STOP, answered, until
+  // it falls, and sends a core waiting in READY back to STOP
+  task automatic hold_in_stop(input string what);
+    longint start;
+    tick(2);
+    if (core_ready || !restart_drain || !restart_ack) begin
+      fail($sformatf("%s: no answer from STOP to the restart request", what));
+    end
+    tick(100);
+    if (core_ready || !restart_ack) begin
+      fail($sformatf("%s: left STOP while the restart request stood", what));
+    end
+    check_register(REG_CORE_STATUS, 16'h0002);
+    restart_request = 1'b0;
+    start = cycle;
+    tick(2);
+    if (restart_ack) begin
+      fail($sformatf("%s: answer still up after the request fell", what));
+    end
+    while (!core_ready && cycle - start < 5000) begin
+      tick();
+    end
+    if (cycle - start < 256) begin
+      fail($sformatf("%s: core ready %0d cycles after the request fell", what, cycle - start));
+    end
+    wait_running();
+    check_register(REG_CORE_STATUS, 16'h0005);
+  endtask
+
+  task automatic requested_restart();
+    // link_up falls with the request already up
+    restart_request = 1'b1;
+    link_up = 1'b0;
+    hold_in_stop("request with link_up falling");
+
+    // the request comes while the core waits in READY
+    link_up = 1'b0;
+    tick(4);
+    while (!core_ready) begin
+      tick();
+    end
+    tick(20);
+    restart_request = 1'b1;
+    hold_in_stop("request in READY");
+    push_command(32'h0000_1010);
+    expect_header(32'h0000_1010, 1'b1, 8'd0);
+    acknowledge_all();
+  endtask
+
   // random outgoing traffic against arriving traffic on other rows
   task automatic random_traffic(input int commands);
     logic [31:0] outgoing_tiles [8];
@@ -811,6 +864,7 @@ module coherence_tb;
     fab_out_busy = 1'b0;
     link_up = 1'b0;
     partner_tiles = 8'(TILES);
+    restart_request = 1'b0;
     reg_req = 1'b0;
     reg_write = 1'b0;
     reg_addr = '0;
@@ -850,6 +904,7 @@ module coherence_tb;
     check_register(REG_ARR_LIVE, 16'd0);
 
     restart();
+    requested_restart();
     random_traffic(600);
     check_register(REG_OUT_LIVE, 16'd0);
     check_register(REG_ARR_LIVE, 16'd0);

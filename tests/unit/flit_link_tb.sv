@@ -87,6 +87,11 @@ module flit_link_tb;
     logic               link_up;
     logic               quiet_entry;
     logic [7:0]         sector_credits;
+    logic               restart_request;
+    // the bench's core answers a restart request at once and is ready again a cycle later
+    logic               core_stopped = 1'b1;
+
+    always @(posedge link_clk) core_stopped <= restart_request;
 
     rxe_header_queue #(
       .DEPTH(64),
@@ -175,7 +180,8 @@ module flit_link_tb;
     rxe_link_session u_session (
       .clk(link_clk),
       .rst_n(link_rst_n),
-      .core_ready(1'b1),
+      .core_ready(~core_stopped),
+      .restart_ack(core_stopped),
       .enable(1'b1),
       .sync_seen(sync_seen),
       .sync_heard(sync_heard),
@@ -188,7 +194,8 @@ module flit_link_tb;
       .partner_slots(partner_slots),
       .partner_tiles(partner_tiles),
       .link_up(link_up),
-      .quiet_entry(quiet_entry)
+      .quiet_entry(quiet_entry),
+      .restart_request(restart_request)
     );
 
     rxe_header_queue #(

@@ -9,6 +9,7 @@ module link_session_tb;
   logic       clk = 1'b0;
   logic       rst_n = 1'b0;
   logic       core_ready = 1'b0;
+  logic       restart_ack = 1'b0;
   logic       enable = 1'b1;
   logic       sync_seen = 1'b0;
   logic       sync_heard = 1'b0;
@@ -22,11 +23,13 @@ module link_session_tb;
   logic [7:0] partner_tiles;
   logic       link_up;
   logic       quiet_entry;
+  logic       restart_request;
 
   rxe_link_session dut (
     .clk(clk),
     .rst_n(rst_n),
     .core_ready(core_ready),
+    .restart_ack(restart_ack),
     .enable(enable),
     .sync_seen(sync_seen),
     .sync_heard(sync_heard),
@@ -39,7 +42,8 @@ module link_session_tb;
     .partner_slots(partner_slots),
     .partner_tiles(partner_tiles),
     .link_up(link_up),
-    .quiet_entry(quiet_entry)
+    .quiet_entry(quiet_entry),
+    .restart_request(restart_request)
   );
 
   always #(HALF) clk = ~clk;
@@ -127,6 +131,10 @@ module link_session_tb;
     // QUIET: SYNC(0) at once and every 32 cycles, and no exit before the
     // core is ready
     expect_state(SESSION_QUIET, "after reset");
+    if (!restart_request) begin
+      errors++;
+      $error("no restart request after reset");
+    end
     repeat (400) @(posedge clk);
     expect_state(SESSION_QUIET, "core not ready");
     check_schedule("QUIET", 1'b0);
@@ -136,6 +144,23 @@ module link_session_tb;
       errors++;
       $error("advertisement taken in QUIET");
     end
+
+    // after the reset the core must answer the restart request and then be
+    // seen to restart, even where it was ready all along
+    core_ready <= 1'b1;
+    repeat (20) @(posedge clk);
+    expect_state(SESSION_QUIET, "restart request not answered");
+    restart_ack <= 1'b1;
+    repeat (2) @(posedge clk);
+    if (restart_request) begin
+      errors++;
+      $error("restart request not cleared by the answer");
+    end
+    restart_ack <= 1'b0;
+    repeat (20) @(posedge clk);
+    expect_state(SESSION_QUIET, "core restart not seen after the answer");
+    core_ready <= 1'b0;
+    repeat (5) @(posedge clk);
 
     // with the core ready the dwell is already over, so LISTEN follows
     core_ready <= 1'b1;
@@ -183,6 +208,10 @@ module link_session_tb;
     entered = quiet_entries;
     receive_sync(1'b0, 8'd128, 8'd68);
     expect_state(SESSION_QUIET, "SYNC(0) in UP");
+    if (restart_request) begin
+      errors++;
+      $error("restart request after a partner restart");
+    end
     if (quiet_entries != entered + 1) begin
       errors++;
       $error("quiet_entry pulses: %0d", quiet_entries - entered);
