@@ -550,12 +550,14 @@ Core reset alone
 Link reset alone
     ``d2d_tx_valid`` and ``d2d_rx_credit`` fall, and beats and grants are not taken. On the west edge the
     engine keeps taking transfers, and drops them, only while an accepted command still lacks sectors, then
-    holds ``fab_in_ready`` low. When the core side sees the session leave UP, the transfer offered on
-    ``fab_out_`` and up to two transfers already read behind it still go out, with the tiles and RESENDs they
-    start, and a tile started earlier is finished. Nothing else starts until the session is UP again.
-    Tiles in flight both ways are lost and no RESEND is sent for them. A beat in the first cycle after the
-    reset is taken, credited and dropped, because the session is in QUIET. The partner leaves UP when it
-    receives our SYNC(0), and the two sessions come up again once both cores have restarted.
+    holds ``fab_in_ready`` low. It does so even when the outgoing path is full. When the core side sees the
+    session leave UP, the transfer offered on ``fab_out_`` and up to two transfers already read behind it still
+    go out, with the tiles and RESENDs they start, and a tile started earlier is finished. Nothing else starts
+    until the session is UP again. Tiles in flight both ways are lost and no RESEND is sent for them. A beat in
+    the first cycle after the reset is taken, credited and dropped, because the session is in QUIET. The partner
+    leaves UP when it receives our SYNC(0), and the two sessions come up again once both cores have restarted.
+    Our core side restarts once more after the reset, even when it had just restarted or was waiting for the
+    session, and the session stays in QUIET until that restart is over.
 
 Ring reset alone
     ``cfg_out_valid`` falls and words on ``cfg_in_`` are not taken or forwarded until the node leaves reset.
