@@ -77,6 +77,10 @@ module rxe_flit_pack #(
   logic [63:0]  beat_header;
   logic         stage_valid;
   logic [63:0]  stage_header;
+  logic         head_held;
+  logic [7:0]   acks_ahead;
+  logic [7:0]   ahead_now;
+  logic         header_clear;
 
   // adapter credits
   // The counter saturates, so an adapter that grants without limit never
@@ -119,7 +123,7 @@ module rxe_flit_pack #(
   // reaches the beat decision a cycle after core_ready has fallen, so traffic
   // stops on the synchronized level itself.
   assign traffic_ok = can_send & settled & ~sync_request & core_ready;
-  assign take_header = traffic_ok & header_valid;
+  assign take_header = traffic_ok & header_valid & header_clear;
   assign owed_with = owed + (take_header ? 10'(header.fields.sectors) : 10'd0);
   assign sector_owed = (owed != '0) | (take_header & (header.fields.sectors != 3'd0));
 
@@ -199,6 +203,28 @@ module rxe_flit_pack #(
       ack_backlog <= ack_waiting - 8'(acks_sent);
       credit_backlog <= credit_waiting - 8'(credits_sent);
     end
+  end
+
+  // acknowledgements ahead of the head header
+  // A header leaves only in a beat that also carries every acknowledgement
+  // owed when it reached the head of the queue, so that the partner never
+  // sees it ahead of the acknowledgement of an arrival retired before its
+  // command. In its first cycle at the head it is judged on the registered
+  // backlog with room for a step of two, which keeps the crossed count off
+  // the pop and the sector read.
+  assign ahead_now = head_held ? acks_ahead : ack_waiting;
+  assign header_clear = head_held ? (acks_ahead <= RETURN_MAX) : (ack_backlog <= RETURN_MAX - 8'd2);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_held <= 1'b0;
+    end else begin
+      head_held <= settled & header_valid & ~take_header;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    acks_ahead <= ahead_now - 8'(acks_sent);
   end
 
   // header word
