@@ -217,6 +217,8 @@ module rxe_coherence #(
   // retirement
   logic [7:0]   out_retired;
   logic [7:0]   retired_count;
+  logic         retire_ready;
+  logic         retire_hold;
   logic         out_retire;
   logic [6:0]   done_pending;
   logic         arr_retire;
@@ -492,7 +494,7 @@ module rxe_coherence #(
   assign stamp_distance = ahq_ack_stamp - out_retired;
   assign stamp_reached = (stamp_distance == 8'd0)
                          || stamp_distance[7]
-                         || (out_retire && stamp_distance == 8'd1);
+                         || (retire_ready && stamp_distance == 8'd1);
   assign arr_index = fold(ahq_header.fields.tile);
   assign arr_request = running
                        && ahq_valid
@@ -589,9 +591,16 @@ module rxe_coherence #(
   assign deliver_drain = skid_drain[0];
 
   // outgoing retirement and RESEND
-  assign out_retire = (acks_seen != out_retired)
-                      && (out_live != 7'd0)
-                      && (2'(resend_valid[0]) + 2'(resend_valid[1]) + 2'(tracker_out_retired_valid) < 2'd2);
+  // Retirement stops at the stamp of the arriving header at the head of the
+  // queue until that header is searched, however long fab_out holds it back,
+  // so the search sees our copies as the acknowledgements of its own and
+  // earlier beats leave them. Headers behind it carry larger stamps, and the
+  // acknowledgements of later beats cross after the header itself.
+  assign retire_ready = (acks_seen != out_retired)
+                        && (out_live != 7'd0)
+                        && (2'(resend_valid[0]) + 2'(resend_valid[1]) + 2'(tracker_out_retired_valid) < 2'd2);
+  assign retire_hold = ahq_valid && (stamp_distance == 8'd0);
+  assign out_retire = retire_ready && !retire_hold;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
