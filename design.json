@@ -77,7 +77,7 @@
       "+test=workload +seed=1",
       "+test=latency +seed=2",
       "+test=same_tile +seed=3",
-      "+test=ownership +seed=4",
+      "+test=ownership +test=acks_ahead +test=acks_split +test=acks_backlog +seed=4",
       "+test=resets +seed=63",
       "+test=session +seed=6",
       "+test=backpressure +seed=7",

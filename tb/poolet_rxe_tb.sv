@@ -109,6 +109,8 @@ module poolet_rxe_tb;
   string status_order[6] = '{"status_peaks", "tile_credit_waits", "sector_credit_waits", "status_resets",
                              "status_first_access", "status_windows"};
   string status_tests[$];
+  string acks_order[3] = '{"acks_ahead", "acks_split", "acks_backlog"};
+  string acks_tests[$];
   bit verbose = 1'b0;
   // +shift_function: the RTL's shift-mode clocking is checked at the ports (see test_capture)
   bit shift_function = 1'b0;
@@ -223,7 +225,13 @@ module poolet_rxe_tb;
   int session_acks_back = 0;
   int session_sectors_sent = 0;
   int session_credits_back = 0;
+  int session_acks_sent = 0;
   int out_tile_limit = 255;
+
+  // acknowledgements the engine had sent this session up to and including the beat of a watched header
+  bit watch_tx_armed = 1'b0;
+  logic [31:0] watch_tx_tile = '0;
+  int watch_tx_acks = 0;
 
   // release 1.1 status registers, and the sectors the engine has launched since reset, against those the
   // west edge took (sector_base drops those a restart discarded)
@@ -680,6 +688,7 @@ module poolet_rxe_tb;
     session_acks_back = 0;
     session_sectors_sent = 0;
     session_credits_back = 0;
+    session_acks_sent = 0;
   endfunction
 
   function automatic void tx_beat(logic [63:0] header, logic [511:0] payload);
@@ -717,8 +726,13 @@ module poolet_rxe_tb;
     end else if (kind == 2'b11) begin
       fail($sformatf("d2d_tx reserved header kind: %016h", header));
     end else begin
+      session_acks_sent += int'(header[H_ACKS_LSB +: 3]);
       if (kind == KIND_TILE) begin
         fields = header[TILE_FIELD_BITS-1:0];
+        if (watch_tx_armed && fields.tile == watch_tx_tile) begin
+          watch_tx_armed = 1'b0;
+          watch_tx_acks = session_acks_sent;
+        end
         tile = new(tx_uid++, fields);
         if (tile.sectors() > MAX_SECTORS) fail($sformatf("d2d_tx sector count %0d", tile.sectors()));
         expected = engine.outgoing_header(header, link_edge_ns);
@@ -1718,6 +1732,164 @@ module poolet_rxe_tb;
       if (aliases[i].started_ns == 0.0)
         fail($sformatf("tile sent back after a full command queue: %s was not delivered", fields_text(aliases[i].fields)));
     ring_expect(REG_OWNERSHIP_ERRORS, 16'd0, "OWNERSHIP_ERRORS after the full command queue");
+  endtask
+
+  // Tiles stepped by a boundary column from base, each checked to have a metadata index of its own, apart from
+  // that of the tile the case sends both ways
+  function automatic logic [31:0] column_tile(logic [31:0] base, int number, logic [31:0] shared_tile);
+    logic [31:0] tile;
+    tile = base + 32'(number) * 32'd1920;
+    for (int i = 0; i < number; i++)
+      if (meta_index(base + 32'(i) * 32'd1920) == meta_index(tile))
+        fail($sformatf("bench: %08h shares a metadata index with %08h", tile, base + 32'(i) * 32'd1920));
+    if (meta_index(tile) == meta_index(shared_tile))
+      fail($sformatf("bench: %08h shares a metadata index with %08h", tile, shared_tile));
+    return tile;
+  endfunction
+
+  task automatic wait_partner_owes(int acks, string where);
+    for (int i = 0; i < 4000 && partner.acks_owed < acks; i++) wait_link(1);
+    if (partner.acks_owed < acks) fail($sformatf("%s: the partner owes %0d acknowledgements, expected %0d", where,
+                                                 partner.acks_owed, acks));
+  endtask
+
+  task automatic wait_partner_sent(string where);
+    for (int i = 0; i < 4000 && !partner.tx_idle(); i++) wait_link(1);
+    if (!partner.tx_idle()) fail($sformatf("%s: the partner never sent its tiles", where));
+  endtask
+
+  // The partner sends tiles that the fabric takes while our adapter grants nothing, so that the engine owes
+  // more acknowledgements than one beat carries, the last for the partner's copy of a tile. Our fabric then
+  // writes that tile and sends it. When the adapter grants again, the header must not leave ahead of any of
+  // those acknowledgements, or the partner finds its copy unacknowledged and drops our update.
+  task automatic test_acks_ahead();
+    logic [31:0] address;
+    rxe_tile tile;
+    rxe_tile ours;
+    int owed;
+    int acks_before;
+    int errors_before;
+    int count;
+
+    // the engine spends the adapter credits it holds on the acknowledgements of the first tiles
+    address = 32'h0010_6200;
+    tx_grant_hold = 1'b1;
+    count = 0;
+    for (int i = 0; i < 40 && tx_held_credits > 0; i++) begin
+      tile = make_tile(column_tile(32'h0010_6000, count, address), 1);
+      send_in(tile);
+      count++;
+      for (int k = 0; k < 4000 && !tile.done; k++) wait_core(1);
+      wait_link(20);
+    end
+    if (tx_held_credits > 0) fail($sformatf("bench: the engine still holds %0d adapter credits", tx_held_credits));
+
+    // ten more, the last the tile we send back, all owed
+    for (int i = 0; i < 9; i++) begin
+      send_in(make_tile(column_tile(32'h0010_6000, count, address), 1));
+      count++;
+    end
+    tile = make_tile(address, 1);
+    send_in(tile);
+    wait_partner_sent("acknowledgements ahead");
+    for (int i = 0; i < 4000 && !(tile.done && to_partner.beats.size() == 0); i++) wait_core(1);
+    wait_core(40);
+    owed = partner.tx_unacked.size();
+    note($sformatf("acknowledgements ahead: the engine owes %0d, one beat carries 7", owed));
+    if (owed < 10) fail($sformatf("bench: the engine owes %0d acknowledgements, expected at least 10", owed));
+
+    // our update of the tile waits at the head of the outgoing header queue
+    ours = make_tile(address, 1);
+    send_out(ours);
+    wait_accepted(ours, "acknowledgements ahead");
+    wait_core(40);
+    errors_before = partner.ownership_errors;
+    acks_before = session_acks_sent;
+    watch_tx_tile = address;
+    watch_tx_armed = 1'b1;
+    tx_grant_hold = 1'b0;
+    wait_quiet(3000.0, "acknowledgements ahead");
+    if (watch_tx_armed) fail("acknowledgements ahead: our header never left");
+    else if (watch_tx_acks - acks_before < owed)
+      fail($sformatf("acknowledgements ahead: our header left with %0d of the %0d acknowledgements owed before its command",
+                     watch_tx_acks - acks_before, owed));
+    if (partner.ownership_errors != errors_before)
+      fail("acknowledgements ahead: the partner dropped our update as an ownership error");
+    if (ours.version != tile.version + 8'd1 || ours.fresh)
+      fail($sformatf("acknowledgements ahead: our version %0d after the partner's %0d", ours.version, tile.version));
+  endtask
+
+  // Our ten tiles reach a partner whose transmit side is stalled, so it owes ten acknowledgements. It then
+  // updates the last of them and lets the header overtake: the header beat carries 7 and the other 3, among
+  // them the one for our copy, follow in the next beat. Tiles ahead of it wait behind a stalled fab_out, so
+  // every acknowledgement has crossed before the header is searched. Counting its own beat and the earlier
+  // ones, our copy is unacknowledged, so the update is an ownership error.
+  task automatic test_acks_split();
+    logic [31:0] address;
+    logic [15:0] errors_before;
+    rxe_tile theirs;
+    int ahead;
+
+    address = 32'h0000_6600;
+    ahead = engine_tiles >= 16 ? 14 : engine_tiles - 2;
+    ring_read(REG_OWNERSHIP_ERRORS, errors_before);
+    out_ready_hold = 1'b1;
+    for (int i = 0; i < ahead; i++) send_in(make_tile(column_tile(32'h0010_6a00, i, address), 1));
+    wait_partner_sent("split acknowledgements: tiles ahead");
+    partner.tx_stall = 1'b1;
+    for (int i = 0; i < 9; i++) send_out(make_tile(column_tile(32'h0000_6800, i, address), 1));
+    send_out(make_tile(address, 1));
+    wait_partner_owes(10, "split acknowledgements");
+    theirs = make_tile(address, 1);
+    send_in(theirs);
+    partner.header_before_acks = 1'b1;
+    watch_armed = 1'b1;
+    partner.tx_stall = 1'b0;
+    wait_partner_sent("split acknowledgements");
+    for (int i = 0; i < 4000 && partner.acks_owed > 0; i++) wait_link(1);
+    partner.header_before_acks = 1'b0;
+    if (watch_header[H_KIND_LSB +: 2] != KIND_TILE || watch_header[31:0] != address ||
+        watch_header[H_ACKS_LSB +: 3] != 3'd7 || partner.acks_owed != 0)
+      fail($sformatf("bench: the partner's update went in %016h, owing %0d more", watch_header, partner.acks_owed));
+    wait_link(100);
+    out_ready_hold = 1'b0;
+    wait_quiet(4000.0, "split acknowledgements");
+    if (theirs.started_ns != 0.0) fail("split acknowledgements: the update reached fab_out");
+    ring_expect(REG_OWNERSHIP_ERRORS, errors_before + 16'd1, "OWNERSHIP_ERRORS after split acknowledgements");
+  endtask
+
+  // fab_out holds about 20 arriving tiles back (fewer where the engine has fewer tiles in flight) when the
+  // partner sends its copy of a tile whose copy from us it has not acknowledged, and acknowledges ours in the
+  // next beat. Later acknowledgements must not retire our copy before that header is searched, so the tile is
+  // an ownership error however long it waits.
+  task automatic test_acks_backlog();
+    logic [31:0] address;
+    logic [15:0] errors_before;
+    rxe_tile ours;
+    rxe_tile theirs;
+    int ahead;
+
+    address = 32'h0000_6e00;
+    ahead = engine_tiles >= 24 ? 20 : engine_tiles - 2;
+    ring_read(REG_OWNERSHIP_ERRORS, errors_before);
+    out_ready_hold = 1'b1;
+    for (int i = 0; i < ahead; i++) send_in(make_tile(column_tile(32'h0010_7000, i, address), 1));
+    wait_partner_sent("acknowledgement behind a backlog: tiles ahead");
+    partner.hold_acks = 1'b1;
+    ours = make_tile(address, 1);
+    send_out(ours);
+    wait_partner_owes(1, "acknowledgement behind a backlog");
+    theirs = make_tile(address, 1);
+    send_in(theirs);
+    for (int i = 0; i < 4000 && theirs.header_ns == 0.0; i++) wait_link(1);
+    if (theirs.header_ns == 0.0) fail("bench: the partner never sent its copy");
+    partner.hold_acks = 1'b0;
+    for (int i = 0; i < 4000 && partner.acks_owed > 0; i++) wait_link(1);
+    wait_link(100);
+    out_ready_hold = 1'b0;
+    wait_quiet(4000.0, "acknowledgement behind a backlog");
+    if (theirs.started_ns != 0.0) fail("acknowledgement behind a backlog: the tile reached fab_out");
+    ring_expect(REG_OWNERSHIP_ERRORS, errors_before + 16'd1, "OWNERSHIP_ERRORS after an acknowledgement behind a backlog");
   endtask
 
   // ------------------------------------------------------------------ resets
@@ -3766,6 +3938,9 @@ module poolet_rxe_tb;
         default: watchdog_ns += 15000.0;
       endcase
     end
+    // The acknowledgement cases share the ownership run in the same way.
+    foreach (acks_order[i]) if ($test$plusargs({"test=", acks_order[i]})) acks_tests.push_back(acks_order[i]);
+    if (test_name == "ownership") watchdog_ns += 10000.0 * acks_tests.size();
     if (test_name == "backpressure") begin
       partner.advertised_slots = 24;
       partner.advertised_tiles = 10;
@@ -3779,7 +3954,17 @@ module poolet_rxe_tb;
       "workload": test_workload();
       "latency": test_latency();
       "same_tile": test_same_tile();
-      "ownership": test_ownership();
+      "ownership": begin
+        test_ownership();
+        foreach (acks_tests[i]) begin
+          note($sformatf("test %s", acks_tests[i]));
+          case (acks_tests[i])
+            "acks_ahead": test_acks_ahead();
+            "acks_split": test_acks_split();
+            default: test_acks_backlog();
+          endcase
+        end
+      end
       "resets": test_resets();
       "session": test_session();
       "backpressure": test_backpressure();

@@ -147,6 +147,7 @@ package rxe_partner_pkg;
     bit pack_ahead;
     bit hold_acks;
     bit hold_credits;
+    bit header_before_acks;
     rxe_credit_ledger ledger;
     rxe_random random;
 
@@ -182,6 +183,8 @@ package rxe_partner_pkg;
     rxe_return scheduled[$];
     int credits_owed;
     int acks_owed;
+    rxe_tile head_tile;
+    int head_acks_ahead;
     longint deliver_cycle;
     int slots_used;
     int tiles_unacked;
@@ -209,6 +212,7 @@ package rxe_partner_pkg;
       pack_ahead = 1'b0;
       hold_acks = 1'b0;
       hold_credits = 1'b0;
+      header_before_acks = 1'b0;
       ledger = new();
       ack_delay = 3;
       sync_race = 1'b0;
@@ -251,6 +255,8 @@ package rxe_partner_pkg;
       scheduled.delete();
       credits_owed = 0;
       acks_owed = 0;
+      head_tile = null;
+      head_acks_ahead = 0;
       deliver_cycle = 0;
       slots_used = 0;
       tiles_unacked = 0;
@@ -467,6 +473,7 @@ package rxe_partner_pkg;
     function bit transmit(output logic [63:0] header, output logic [511:0] payload, output rxe_tile started);
       bit sector_valid;
       bit header_tile;
+      bit header_clear;
       int credits;
       int acks;
       rxe_tile tile;
@@ -513,9 +520,17 @@ package rxe_partner_pkg;
         sector_valid = 1'b1;
       end
 
-      // a new tile's header: with its first sector, or alone when it has none
+      // A new tile's header, with its first sector or alone when it has none. Like the engine, the partner lets
+      // it leave only in a beat that carries every acknowledgement it owed when the tile came to the head, unless
+      // the bench lets headers overtake them or withholds acknowledgements altogether.
+      acks = hold_acks ? 0 : acks_owed > 7 ? 7 : acks_owed;
+      if (tx_queue.size() > 0 && tx_queue[0] != head_tile) begin
+        head_tile = tx_queue[0];
+        head_acks_ahead = acks_owed;
+      end
+      header_clear = header_before_acks || hold_acks || head_acks_ahead <= acks;
       header_tile = 1'b0;
-      if (tx_queue.size() > 0 && tx_unacked.size() < tile_limit()) begin
+      if (tx_queue.size() > 0 && tx_unacked.size() < tile_limit() && header_clear) begin
         tile = tx_queue[0];
         if (tile.sectors() == 0) header_tile = 1'b1;
         else if (!sector_valid && tx_lacking.size() == 0 && can_send_sector()) begin
@@ -551,9 +566,9 @@ package rxe_partner_pkg;
         if (stop_after_beats == 0) tx_stall = 1'b1;
       end
       credits = hold_credits ? 0 : credits_owed > 7 ? 7 : credits_owed;
-      acks = hold_acks ? 0 : acks_owed > 7 ? 7 : acks_owed;
       credits_owed -= credits;
       acks_owed -= acks;
+      head_acks_ahead = head_acks_ahead > acks ? head_acks_ahead - acks : 0;
       if (header_tile) begin
         tile = tx_queue.pop_front();
         assign_version(tile);
