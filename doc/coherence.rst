@@ -381,6 +381,10 @@ compare of the crossed count started the metadata bank arbitration path, which
 then had -10.9 ps of slack at placement, and +31.8 ps with the register. It
 costs one core cycle on the return of our outgoing tile credits.
 
+Retirement also stops while the retired count equals the stamp of the header
+at the head of the arriving header queue, until that header issues (see
+`Acknowledgement-stamp hold`_).
+
 .. list-table:: Outgoing retirement
    :header-rows: 1
 
@@ -459,6 +463,17 @@ very edge of the retirement that reaches its stamp, because the search it
 loads at that edge no longer sees the retired entry. A tile that the partner
 returns right after acknowledging ours is therefore searched only after our
 entry for it has retired, and is not taken for an ownership error.
+
+The hold works the other way too. Once the retired count has reached the
+stamp of the header at the head of the queue, no outgoing entry retires until
+that header issues, because an acknowledgement of a later beat would otherwise
+take our copy out of the table before the search. Headers behind the head carry
+stamps at least as large. A header still crossing is safe as well: the
+acknowledgements of later beats step the acknowledgement crossing at least two
+link cycles after its own write count, and pass one more register (the
+registered ``acks_received``) before they can retire anything. The hold lasts
+while the head waits for the delivery skid, the arriving table or its bank, so
+a stalled ``fab_out_`` also holds back outgoing retirement.
 
 Snoops
 ------
@@ -683,6 +698,9 @@ Stalls
    * - RESEND skid without room
      - outgoing retirement
      - acknowledgements wait
+   * - retired count at the stamp of the arriving header at the queue head
+     - outgoing retirement
+     - acknowledgements wait until that header issues
 
 Restart sequencer
 -----------------

@@ -242,8 +242,17 @@ once the fabric has taken its last sector (or, for a clear tile, its command) an
 once it has been drained. Returns go in the count fields of TILE and NONE beats, up to 7 of each in a beat.
 When there is nothing else to send, the engine sends a NONE beat for them.
 
+A TILE header never leaves ahead of an acknowledgement that was owed when its command was taken on
+``fab_in_``. It goes in the beat that carries the last of them or in a later beat, and the engine sends NONE
+beats first where more than 7 are owed. The partner must keep the same rule, because an arriving tile is
+checked against the acknowledgements of its own beat and the earlier beats only (section Versions and
+drops). Otherwise a partner that takes our tile, updates it and sends it back can send the update ahead of
+the acknowledgement of our copy, and the update is drained as an ownership error.
+
 Each acknowledgement received retires the oldest unacknowledged outgoing tile, and each sector credit
-received allows one more sector.
+received allows one more sector. An acknowledgement retires its tile only once every arriving TILE header of
+an earlier beat has been checked, so while ``fab_out_`` holds arriving tiles back, ``OUT_LIVE`` can stay above
+the count of tiles unacknowledged at the port and outgoing commands can wait at the tile limit.
 
 Versions and drops
 ==================

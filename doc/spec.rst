@@ -141,8 +141,15 @@ The following rules complete them.
    1 to 127. A ``fresh`` tile is always newer.
 10. The arriving header queue stores with each TILE header the cumulative count, modulo 256, of
     acknowledgements received up to and including its beat. The core side does not search that header until
-    it has retired that many outgoing entries. Without this, a tile that the partner took, updated and sent
-    back could overtake its own acknowledgement and be dropped as an ownership error.
+    it has retired that many outgoing entries, and retires no more until the header has been searched, so a
+    header that waits behind ``fab_out_`` is not overtaken by the acknowledgements of later beats. Without
+    the first half, a tile that the partner took, updated and sent back could overtake its own
+    acknowledgement and be dropped as an ownership error. That also needs each sender to keep the
+    acknowledgement order given in *Poolet-RXE interface*, section Credits and acknowledgements. The packer
+    keeps it by sending a header only in a beat that carries every acknowledgement owed when the header
+    reached the head of the outgoing queue. An arrival retired before the command is among them, because its
+    count crosses from the retirement edge and the command spends at least five core edges in the coherence
+    pipeline before its header is queued.
 11. A count that crosses between the clocks (acknowledgements received, arrivals retired, buffer and queue
     pointers) crosses as a Gray counter that steps by at most one per source cycle toward a pending total kept
     in the source domain. A header that returns several acknowledgements at once therefore never changes more
@@ -182,8 +189,9 @@ D3
     the dies can disagree for good.
 D4
     A die writes a tile only when it holds the newest data and no copy of that tile is on its way to it.
-    Under this ownership rule 6 never fires. With one write that breaks it, sectors and metadata still stay
-    together, but the two dies may keep different data for that tile.
+    Under this ownership rule, with both engines keeping the acknowledgement order of rule 10, rule 6 never
+    fires. With one write that breaks it, sectors and metadata still stay together, but the two dies may keep
+    different data for that tile.
 D5
     The stale bit that removes an arriving entry's reference is set two edges after its snoop key is loaded,
     so a check in between can still use that reference. Under D4 either outcome is safe, and the pipeline
