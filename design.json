@@ -77,8 +77,8 @@
       "+test=workload +seed=1",
       "+test=latency +seed=2",
       "+test=same_tile +seed=3",
-      "+test=ownership +seed=4",
       "+test=resets +test=restart_mid_tile +test=link_reset_in_restart +seed=63",
+      "+test=ownership +test=acks_ahead +test=acks_split +test=acks_backlog +seed=4",
       "+test=session +seed=6",
       "+test=backpressure +seed=7",
       "+test=ring +test=ring_reset_writes +test=ring_reset_reads +seed=8",
