@@ -86,10 +86,12 @@ argument from the structure of the logic. Where nothing covers a guarantee, the 
        counts of the arriving ones, the retired count), outgoing header entries and ``core_ready``.
        ``link_clk`` rising: two-flop synchronizers, or the header queue's head register.
      - Gray counts that step by one code per core cycle, into two-flop synchronizers. A header entry is
-       written an edge before its count steps, and the head register loads it only once the synchronized
-       count has passed it. ``core_ready`` is a level into a synchronizer. In capture, the two controllers'
-       pulses have no fixed alignment, so these paths are not captured at speed, and they keep the
-       functional bound.
+       written in the same edge that steps the Gray write count showing it. The head register loads the
+       entry only once that count has passed the synchronizer, at least two link periods after the write,
+       and the 500 ps bound has let the entry settle by then. The slot is written again only after the read
+       count has crossed back. ``core_ready`` is a level into a synchronizer. In capture, the two
+       controllers' pulses have no fixed alignment, so these paths are not captured at speed, and they keep
+       the functional bound.
      - ``count_crossing_tb``, "Gray register changed" (one bit a cycle), "destination count went back" and
        "jumped". ``header_queue_tb``, "entry N" (order and data at 677.9 and 625 ps). ``tile_buffer_tb``,
        "wrong data" and "write count seen by the reader". ``flit_link_tb``, "acknowledgement count went from".
@@ -209,8 +211,10 @@ argument from the structure of the logic. Where nothing covers a guarantee, the 
      - ``scan_clk`` rising: the ring node's request, address and data, and the muxes' ``scan_on``.
        ``core_clk`` or ``link_clk`` rising: the request synchronizers, the targets' acknowledgements and
        read data, the muxes' ``func_on``.
-     - As E8 and E9, with the ring on ``scan_clk``. Each mux's status flops cross into the other side's clock
-       through a two-flop synchronizer (``[[crossing]]`` reset, ``scan_on``, and synchroniser, ``func_on``).
+     - As E8 and E9, with the ring on ``scan_clk``. Each mux's status flop crosses into the other side's clock
+       through a two-flop synchronizer whose reset is tied off. ``scan_on`` enters it through an AND with
+       ``dft_test_mode``, which is static in a test session (``[[crossing]]`` synchroniser, ``func_on``, and
+       synchroniser gated by ``dft_test_mode``, ``scan_on``).
      - As E8 and E9, run in functional mode only. ``occ_tb`` enters and leaves test mode at random phases
        ("clk_out rose ... with no source edge", pulse widths).
 

@@ -84,10 +84,11 @@ modes = ["capture"]
 reason = "in test mode the reset bridges pass the reset ports straight through, and the tester holds them inactive during capture"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["u_core_occ.u_clock_mux.scan_on", "u_link_occ.u_clock_mux.scan_on"]
 modes = ["capture"]
-reason = "the clock mux's scan-side status clears the functional side's status synchronizer"
+gated_by = ["dft_test_mode"]
+reason = "the clock mux's scan-side status enters the functional side's two-flop synchronizer, whose reset is tied off, through an AND with dft_test_mode, which is static for a whole test session"
 
 # Port resets: asserted asynchronously, released through the two-flop bridge of their own domain
 [[crossing]]
@@ -138,7 +139,7 @@ reason = "levels and handshake signals. partner_tiles changes only before link_u
 scheme = "qualified"
 from = ["u_outgoing_headers.entries", "u_arriving_headers.entries"]
 to = ["u_outgoing_headers.head_data", "u_arriving_headers.head_data"]
-reason = "a header entry is written in the edge before the write count that shows it steps, and the read side loads it only once the synchronized write count has passed it"
+reason = "a header entry is written in the same write edge that steps the Gray write count showing it. The read side loads it into the head register only once that count has passed the two-flop synchronizer, at least two read periods after the write, and the entry's path is bounded at 500 ps, so the entry has settled. The slot is not written again until the read count has crossed back"
 
 [[crossing]]
 scheme = "qualified"
