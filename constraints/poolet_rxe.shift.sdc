@@ -1,18 +1,20 @@
 # Poolet-RXE scan shift mode (ps, fF)
 
 # Mode select
-# Shift: the tester holds test mode and scan enable high, so every controller and the ring mux pass scan_clk to
-# every flop and SRAM, and the reset ports reach the flops directly through the bridge bypass.
+# Test mode is static for a whole test session. The tester raises it once at entry and lowers it at exit, both
+# while scan_clk is low, and the muxes keep scan_clk off the flops until their handover is done. While it is high,
+# every controller and the ring mux pass scan_clk to every flop and SRAM, and the reset ports reach the flops
+# directly through the bridge bypass. Scan enable is not held here: it falls before each capture and rises after
+# it, so it is timed below with the other south inputs.
 set_case_analysis 1 [get_ports dft_test_mode]
-# Scan enable high: every SDFH takes SI.
-set_case_analysis 1 [get_ports dft_scan_en]
 # The functional clocks are not driven while shifting. Holding them low leaves only the functional-side enable
 # synchronizers and the trigger synchronizers of the controllers without a clock, and those never switch.
 set_case_analysis 0 [get_ports {core_clk link_clk ring_clk}]
 
 # Clock mux select
-# Functional side of each glitch-free mux held closed: its clock gate's enable and test pins are 0, so only the
-# scan side drives the OR (core and link controllers, ring test mux).
+# Functional side of each glitch-free mux held closed. Its clock gate's test pin is tied low, and its enable is low
+# whenever the scan side passes scan_clk, whichever way scan enable stands, because each side opens only once it
+# has seen the other side off. Only the scan side then drives the OR (core and link controllers, ring test mux).
 set_case_analysis 0 [get_pins {u_core_occ.u_clock_mux.u_func_gate.u_cell/ENA u_core_occ.u_clock_mux.u_func_gate.u_cell/SE}]
 # Link controller, functional side closed as above.
 set_case_analysis 0 [get_pins {u_link_occ.u_clock_mux.u_func_gate.u_cell/ENA u_link_occ.u_clock_mux.u_func_gate.u_cell/SE}]
@@ -45,8 +47,10 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # South, scan and test on scan_clk
+# Scan enable reaches the SE pin of every scan flop and the scan-side gate enable of the core and link
+# controllers. Its budget at those pins keeps every flop and both gates on the same scan_clk edge when it moves.
 set scan_outside [at_mean_arrival scan_clk]
-set south_inputs [get_ports {dft_trigger dft_scan_in[*]}]
+set south_inputs [get_ports {dft_scan_en dft_trigger dft_scan_in[*]}]
 set south_outputs [get_ports {dft_scan_out[*]}]
 set_input_delay {*}$scan_outside -max 4000 $south_inputs
 set_input_delay {*}$scan_outside -min 0 $south_inputs

@@ -21,6 +21,31 @@ below the 625 ps link period less skew, two successive changes land at least 125
 and at most one bit is in flight at any edge. The crossings that carry only levels and handshakes take the
 same bound for simplicity.
 
+Scan enable
+===========
+
+``dft_scan_en`` is held by case analysis in ``func`` and ``capture``, where it does not move, but not in
+``shift``. It falls before every capture and rises after it, so in ``shift`` it is an input on ``scan_clk``
+with the south budget, like ``dft_scan_in``, and the timer checks it at these pins:
+
+* the ``SE`` pin of every scan flop, so that a change of scan enable takes effect at every flop on the same
+  ``scan_clk`` edge,
+* the enable of the scan-side clock gate in ``u_core_occ`` and ``u_link_occ``, as a clock-gating setup and hold
+  check, so that a ``scan_clk`` pulse passes whole or not at all,
+* the ``D`` pin of each controller's ``scan_on`` flop, which is clocked from the port.
+
+The ring mux's scan-side gate is enabled by ``dft_test_mode`` alone, so scan enable does not reach it. Scan
+enable also enters each controller's synchronizer on its functional clock, which has no clock in ``shift``, so no
+mode bounds that wire.
+
+Timing scan enable adds no path between registers. The kit's scan flop has a check on ``D`` without a condition
+beside the ones that name ``SE``, so the functional paths into ``D`` pins, between domains too, are timed on
+``scan_clk`` in ``shift`` however scan enable is held, and the flow repairs their hold. They are real only into the
+ring flops, which capture on ``scan_clk`` while scan enable is low. A core or link flop gets a ``scan_clk`` edge
+only while its controller's scan gate, and so scan enable, is high. Timing them anyway is only pessimistic and
+needs no exception. No clock gate has its enable or test pin held at 1 in any mode, because the timer passes no
+rising edge through such a gate and would leave its registers untimed.
+
 Exceptions
 ==========
 
@@ -129,24 +154,27 @@ argument from the structure of the logic. Where nothing covers a guarantee, the 
        data while acknowledging.
    * - E10
      - shift
-     - Case analysis 1 on ``dft_test_mode`` and ``dft_scan_en``, 0 on ``core_clk``, ``link_clk`` and
-       ``ring_clk``.
+     - Case analysis 1 on ``dft_test_mode``, 0 on ``core_clk``, ``link_clk`` and ``ring_clk``.
      - Held, no edge.
-     - The tester holds test mode and scan enable high. The functional clocks are taken as stopped. Where
-       they run (the integration notes ask for ``core_clk`` and ``link_clk`` throughout a test), they clock
-       only the controllers' synchronizers, because the functional side of each mux is shut (E11).
+     - Test mode is static for a whole test session. The capture sequence of the integration notes never
+       moves it, it changes only at entry and exit while ``scan_clk`` is low, and after entry the muxes keep
+       ``scan_clk`` off the flops until their handover is done. The functional clocks are taken as stopped.
+       Where they run (the integration notes ask for ``core_clk`` and ``link_clk`` throughout a test), they
+       clock only the controllers' synchronizers, because the functional side of each mux is shut (E11).
      - Run ``+test=capture +seed=9``: in shift, with ``core_clk`` and ``link_clk`` running, "an output
        changed ... away from a scan_clk edge" never fires, on the RTL and in sign-off's gatesim on both
-       netlists.
+       netlists. ``occ_tb`` enters test mode 16 times at random phases and leaves it while ``scan_clk`` is
+       low.
    * - E11
      - shift
      - Case analysis 0 on ``ENA`` and ``SE`` of the functional-side clock gate in ``u_core_occ``,
        ``u_link_occ`` and ``u_ring_clock_mux`` (``u_func_gate.u_cell``).
      - Held, no edge.
      - ``SE`` is tied low. Ring mux: ``ENA`` is an AND with ``~dft_test_mode``. Core and link controllers:
-       ``ENA`` is ``func_request & ~scan_seen_on``. With scan enable high the trigger's edge detector is
-       blocked, test mode has passed the controller's synchronizer, and the scan side is on and seen, so the
-       enable is 0 from the second functional edge after entry.
+       ``ENA`` is ``func_request & ~scan_seen_on``, and the scan-side gate opens only while ``func_seen_on``
+       is low, so a ``scan_clk`` edge reaches the tree only while this enable is 0, whichever way scan enable
+       stands. The functional side opens only for the capture pulses, after a trigger that the tester raises
+       at least one ``scan_clk`` cycle after scan enable has fallen.
      - Ring: structure. Core and link: ``occ_tb``, "functional pulses in shift" and "trigger during shift"
        (functional clock running). Run ``+test=capture +seed=9`` as in E10.
    * - E12
@@ -173,8 +201,10 @@ argument from the structure of the logic. Where nothing covers a guarantee, the 
      - capture
      - Case analysis 1 on ``dft_test_mode``, 0 on ``dft_scan_en`` and ``ring_clk``.
      - Held, no edge.
-     - The tester holds test mode high and scan enable low around the pulses. ``ring_clk`` is not used in
-       test mode, because the ring flops capture on ``scan_clk``.
+     - Test mode is static in a test session (E10). Scan enable falls at least one ``scan_clk`` cycle before
+       the trigger rises and rises at least one cycle after it, so it is still around the pulses. Its own
+       edges are timed against ``scan_clk`` in shift. ``ring_clk`` is not used in test mode, because the ring
+       flops capture on ``scan_clk``.
      - Run ``+test=capture +seed=9``.
    * - E15
      - capture

@@ -58,7 +58,7 @@ proc report_stage {name} {
                 [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] $levels $cells $wires]
         }
     }
-    # Shift mode, where the stage loaded it: hold of scan paths on scan_clk
+    # Shift mode, where the stage loaded it: hold of scan paths on scan_clk, then both checks from the scan enable
     if {[info exists ::shift_mode]} {
         foreach corner {shift_slow shift_fast} {
             set paths [find_timing_paths -path_delay min -corner $corner -group_path_count 1 -sort_by_slack]
@@ -67,6 +67,16 @@ proc report_stage {name} {
             lassign [path_makeup $path] levels cells wires
             lappend summary [format "%s hold scan_clk slack %.1f ps from %s to %s, %d levels, cells %.0f ps, wires %.0f ps" \
                 $corner [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+                [get_full_name [get_property $path endpoint]] $levels $cells $wires]
+        }
+        foreach {corner side} {shift_slow max shift_fast min} {
+            set paths [find_timing_paths -from [get_ports dft_scan_en] -path_delay $side -corner $corner \
+                -group_path_count 1 -sort_by_slack]
+            if {![llength $paths]} continue
+            set path [lindex $paths 0]
+            lassign [path_makeup $path] levels cells wires
+            lappend summary [format "%s %s scan_clk slack %.1f ps from dft_scan_en to %s, %d levels, cells %.0f ps, wires %.0f ps" \
+                $corner [expr {$side eq "max" ? "setup" : "hold"}] [get_property $path slack] \
                 [get_full_name [get_property $path endpoint]] $levels $cells $wires]
         }
     }

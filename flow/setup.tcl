@@ -38,8 +38,9 @@ proc read_design {database} {
 }
 
 # Shift mode at both corners, for hold repair on the scan paths that the functional constraints leave untimed
-# (scan inputs, and paths between clock domains that share scan_clk while shifting). The constraints are read
-# again once the scenes exist and the clocks are propagated, since the port budgets follow the tree.
+# (scan inputs, the scan-enable tree, and paths between clock domains that share scan_clk while shifting). The
+# constraints are read again once the scenes exist and the clocks are propagated, since the port budgets follow
+# the tree.
 proc add_shift_mode {} {
     read_sdc -mode shift $::env(FLOW_SHIFT_SDC)
     foreach corner {slow fast} {
@@ -77,11 +78,11 @@ proc buffer_bare_ports {} {
     puts "ports: $count buffered beyond buffer_ports"
 }
 
-# Design rules with the test pins free. Scan enable and test mode are held by case analysis in every mode, and
-# scan_clk is held low in the functional one, so the timer computes no slew on their nets and repair leaves them
-# alone, yet all three switch on the tester (scan_clk runs from the south edge to all three clock muxes). The case
-# analysis is lifted for the repair and the functional constraints are read again after it. The slew margin allows
-# for the difference between the flow's wire estimates and extracted wires at the slow corner.
+# Design rules with the test pins free. The functional constraints, under which this repair runs, hold scan enable
+# and test mode by case analysis and scan_clk low, so the timer computes no slew on their nets and repair leaves
+# them alone, yet all three switch on the tester (scan_clk runs from the south edge to all three clock muxes). The
+# case analysis is lifted for the repair and the functional constraints are read again after it. The slew margin
+# allows for the difference between the flow's wire estimates and extracted wires at the slow corner.
 proc repair_design_rules {} {
     unset_case_analysis [get_ports {dft_scan_en dft_test_mode scan_clk}]
     repair_design -slew_margin 20
