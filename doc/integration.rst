@@ -7,10 +7,10 @@ west edge faces the render backend's L2 fabric, about a millimetre away, and its
 die-to-die adapter. The ports, encodings and registers are in *Poolet-RXE interface*, the sizes and budgets in
 *Poolet-RXE specification*, and every timing exception with its reason in *Poolet-RXE timing exceptions*.
 
-The block is signed off as release 1.0. Its whole sign-off run (whole-6, on the layout flow-13) ended SIGNOFF
-PASS in all three modes. Figures below name the run that gave them. Release 1.1 adds six status registers
-(section Status registers) as an ECO on that layout. Its runs are recorded in ``runs/eco_runs.rst`` and
-``runs/release_1_1.rst``. Release 1.2 adds spare cells for later metal-only fixes (section Spare cells).
+The block is delivered as release 2.0, a new layout of every mask built by the flow from the RTL that carries
+release 1.1's status registers (section Status registers) and the mends of release 2.0 (*Poolet-RXE
+specification*, section Release 2.0). The README gives its sign-off verdict. Figures below name the run that
+gave them, and those of layout runs before release 2.0 are estimates for it.
 
 Clocks
 ======
@@ -325,48 +325,6 @@ the outside registers clocked later by the views' insertion delay, the port arcs
 within 5 ps on inputs at SS, and read 24 to 29 ps better on outputs, because the block's own timing derates its
 clock tree and the views' insertion figure carries no derate. The chip must add its own OCV on the block's clock
 pins.
-
-Spare cells
-===========
-
-Release 1.2 places 176 spare modules of 24 cells each over the standard-cell area, so that a fix made after the
-base layers are fixed changes only metal and vias. Every point of that area has a spare of each of the 15 logic
-kinds within 15 um, in Manhattan distance to the nearest cell of the kind, except in the full rows of the
-coherence pipeline, where the farthest kind is 19.5 um away. The contents, the spread and the steps
-of a fix are in *Poolet-RXE specification*, section Release 1.2.
-
-``make spare-handoff`` writes the spare map beside the release 1.2 views, as ``spare_map.csv``. It has a header
-line and one line for each spare and tie cell, 4,224 in all:
-
-===========================  =============================================================================
-Column                       Contents
-===========================  =============================================================================
-``module``                   module name, ``m001`` upward
-``cell``                     instance name in the netlist and the layout, ``spare_<module>_<cell>``
-``master``                   library cell
-``kind``                     one of the 15 logic kinds (``scan_flop``, ``inverter``, ``buffer``, ``ao32``
-                             and so on), or ``tie_low`` and ``tie_high`` for the tie cells
-``x_um``, ``y_um``           lower-left corner in um, in the block's own coordinates as in its DEF
-``width_um``, ``height_um``  size in um
-``orient``                   orientation of the row, ``N`` or ``FS``
-===========================  =============================================================================
-
-A line reads, for example, ``m001,spare_m001_ff0,SDFHx1_ASAP7_75t_R,scan_flop,1.188,2.430,1.350,0.270,FS``. The
-map is written from the same plan as the layout, so a fix can pick its spares from the map and find them in the
-database by name.
-
-The rules for using a spare are these:
-
-* Spare and tie cells are never moved, resized or removed, and the base layers stay as they are. In the routed
-  database every spare cell, tie cell and tie net is dont-touch, and in the DEF the spare cells are FIXED.
-* A spare input is taken off its tie net by removing the tie wiring to that pin. Inputs that the fix does not
-  use stay on their tie nets, and an unused output stays open.
-* Every tie cell already drives 32 loads, the fanout limit. A tie net takes a new load only after a fix has taken
-  one off it, so an input that must change level needs a tie net from which a used input has left, in its own
-  module or a neighbour.
-* A spare flop that is used must be clocked and stitched into a scan chain as the specification describes, or
-  else listed as a non-scan flop. From then on the project's checks treat it as an ordinary flop.
-* Spare cells keep their names, so the sign-off tables still know them by the ``spare_`` prefix.
 
 Open items
 ==========

@@ -864,303 +864,49 @@ filled, so a short wait would never show at the port. The sector counter is defi
 because header-only, NONE and SYNC beats go without a sector credit. Both events are counted a cycle late from
 a registered copy, as ``BANK_CONFLICTS`` is, so each counter's adder starts from a flop.
 
-How it is made
---------------
+How it was made
+---------------
 
-Release 1.1 is a functional ECO on the released 1.0 layout, made the way a block already in chip assembly is
-changed. The frozen RTL, bench, constraints and flow stay as they are, so the flow still rebuilds the 1.0 layout
-from them. The change is a patch to the RTL (``eco/rtl.patch``) and one to the bench, which make applies to
-copies under ``build/eco``. The ECO stage then works on the rebuilt 1.0 database:
+Release 1.1 was made as a functional ECO on the released 1.0 layout: a patch to the frozen RTL and bench, and an
+ECO stage that copied the new cones into the rebuilt 1.0 database with every 1.0 cell locked (``eco/``, with its
+sign-off configuration ``signoff/poolet_rxe_eco.toml``; these run at commit 5df932b). From release 2.0 on, the
+registers are part of ``rtl/`` and the flow lays them out with the rest of the design.
 
-1. The patched copy is synthesized with the release's synthesis script.
-2. The registers whose fan-in cone differs from 1.0 are the new ones and the read data registers of the two
-   register blocks. Their cones are copied into the routed database, matched by register name, because gate
-   and net names differ between the two netlists. Gates of the replaced cones that nothing reads any more are
-   removed.
-3. Every cell of 1.0 is locked in place. The new cells are placed in free sites near their fan-in and
-   legalized.
-4. Each new flop is clocked from a leaf net of its domain's tree close to it, and stitched as a scan flop into
-   a chain of its domain next to it. Its clock and scan-enable pins go on the nearest net with fewer than 32
-   loads. The clock tree builder fills some leaf nets to 32, and the scan enable is held by case analysis in
-   every mode, so the timer would not report either net as overloaded.
-5. With the shift mode added as in the main flow, design rules are repaired with the test pins free, and then
-   setup on every endpoint and hold in both modes at both corners, with the flow's own margins. The new cones
-   load ``acks_seen``, where the worst setup path of 1.0 starts, and the new scan links lie on hold paths that
-   only shift mode times.
-6. The new and changed nets are routed incrementally, and the layout is filled, extracted and written to GDS.
-
-Release 1.0 has no spare cells, so the new logic takes free sites and its wires may use any routing layer. It is
-an all-layer ECO, and every mask can change.
-
-The testbench's reference model gains the six registers. The bench patch checks them exactly in directed runs
-in which the events are stopped, and in the workload run against bounds from the partner model's own count of
-cycles without credit. The ECO's netlist must be proved equal to the patched RTL, and the 1.0 netlist still to
-the frozen RTL. Coverage and mutants are measured on the patched RTL with the patched main bench alone, at the
-bars of release 1.0, and the own checks run on the ECO's layout with the new flops in the clock trees and the
-new chain lengths. The ECO has a sign-off configuration of its own, ``signoff/poolet_rxe_eco.toml``, with the
-same locked limits. It starts from the 1.0 database and keeps its pins, pin order, outline and placement, and
-only the removed cells and the added flops are excepted, each with its reason. Its goals bound the cells added
-and moved and the nets rerouted. Release 1.1 needs SIGNOFF PASS of both configurations, the ECO's and still
-that of 1.0. The directed runs are named in *Poolet-RXE design review* (E1 to E6). The ECO's runs are recorded
-in ``runs/eco_runs.rst`` and the release in ``runs/release_1_1.rst``, with their layout figures.
+The reference model knows the six registers. The bench checks them exactly in directed cases in which the events
+are stopped, and in the workload run against bounds from the partner model's own count of cycles without credit.
+The directed cases are named in *Poolet-RXE design review* (E1 to E6).
 
 Release 1.2
 ===========
 
-Release 1.1 was an all-layer ECO, because release 1.0 has no spare cells and the new cones had to take free
-sites. Any later fix would be the same. Release 1.2 spreads spare cells over the block before its database goes
-to tape-out, so that a fix made after the base layers are fixed changes only metal and vias. It changes no
-function. The RTL and bench are those of release 1.1, and no cell count of the design includes the spares as
-logic.
+Release 1.2 added 176 spare modules of 24 cells to the release 1.1 layout as a placement-preserving ECO, so that a
+later fix could change metal and vias only (``spare/``, with ``signoff/poolet_rxe_spare.toml``; these run at commit
+5df932b). It passed its record run but was never released, and its radius goal was missed in the full rows of the
+coherence pipeline. The release 2.0 layout is a new layout of every mask and has no spare cells.
 
-The spare module
-----------------
+Release 2.0
+===========
 
-A spare module is a cluster of 24 cells placed together, 22 logic cells and two tie cells. Every input of a logic
-cell is on a tie net of its own module, every output is left open, and every cell is set dont-touch, so that no
-later repair takes, moves or resizes it. A module covers 10.42 um of row and 2.81 um2.
+Release 2.0 is a new layout of every mask, built by the flow from RTL that carries the registers of release 1.1
+and the mends below. The outline, floorplan, pins and limits are those of release 1.0. What each mend does at the
+ports is in *Poolet-RXE interface*.
 
-We chose the mix from two histograms. The 620 gates of release 1.1's new cones (112 registers besides) show what
-a small functional fix needs. The release 1.0 synthesized netlist (101,211 cells) shows what the rest of the logic
-is made of, and so what a fix that rebuilds part of an existing cone will need. Every master below ends in
-``_ASAP7_75t_R``.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 12 8 8 56
-
-   * - Cells
-     - Master
-     - Kind
-     - Tie
-     - Reason
-   * - ``ff0``, ``ff1``
-     - SDFHx1
-     - ``scan_flop``
-     - low
-     - The scan flop that the registers use (19,489 in the netlist after the scan swap), so a new register can
-       join a chain like any other.
-   * - ``inv0`` to ``inv3``
-     - INVx1
-     - ``inverter``
-     - low, high
-     - The most common gate of the cones (182 inverters, 158 of them INVx1) and the second of the netlist
-       (21,309). ``inv0`` and ``inv1`` are tied low, ``inv2`` and ``inv3`` high.
-   * - ``buf0``, ``buf1``
-     - BUFx4
-     - ``buffer``
-     - low, high
-     - The netlist's usual buffer (1,092), for a new net that is long or heavily loaded. ``buf0`` is tied low,
-       ``buf1`` high.
-   * - ``ao32_0``, ``ao32_1``
-     - AO32x1
-     - ``ao32``
-     - low
-     - The most common gate of the netlist (23,196) and the second of the cones (81).
-   * - ``oa332_0``
-     - OA332x1
-     - ``oa332``
-     - high
-     - Third in the cones (51), 3,391 in the netlist.
-   * - ``and2_0``, ``and2_1``
-     - AND2x2
-     - ``and2``
-     - high
-     - 35 in the cones, 1,384 in the netlist.
-   * - ``oa211_0``
-     - OA211x2
-     - ``oa211``
-     - high
-     - 31 in the cones.
-   * - ``or2_0``
-     - OR2x2
-     - ``or2``
-     - low
-     - 23 in the cones.
-   * - ``and3_0``
-     - AND3x1
-     - ``and3``
-     - high
-     - 21 in the cones.
-   * - ``oai22_0``
-     - OAI22x1
-     - ``oai22``
-     - high
-     - 19 in the cones, 692 in the netlist.
-   * - ``nor2_0``
-     - NOR2x1
-     - ``nor2``
-     - low
-     - 16 in the cones, 1,085 in the netlist.
-   * - ``nand2_0``
-     - NAND2x1
-     - ``nand2``
-     - high
-     - 14 in the cones, 462 in the netlist.
-   * - ``ao221_0``
-     - AO221x1
-     - ``ao221``
-     - low
-     - Rare in the cones but the third gate of the netlist (6,146).
-   * - ``ao22_0``
-     - AO22x1
-     - ``ao22``
-     - high
-     - 4,041 in the netlist.
-   * - ``xnor2_0``
-     - XNOR2x2
-     - ``xnor2``
-     - low
-     - The only exclusive-or, for a fix to a compare or a parity (609 XNOR2x2 and 423 XOR2x2 in the netlist).
-   * - ``tielo0``
-     - TIELOx1
-     - ``tie_low``
-     - \-
-     - Drives ``spare_<module>_lo0``.
-   * - ``tiehi0``
-     - TIEHIx1
-     - ``tie_high``
-     - \-
-     - Drives ``spare_<module>_hi0``.
-
-Every gate of the cones that the module leaves out occurs fewer than 20 times there (OR3x1 16, AND4x1 13, OAI21x1
-13, AOI21x1 12, AO21x1 12 and rarer ones), and a fix can make each from the module. An AO22 with one input left on
-its tie-high net is an AO21, and an inverter after it gives the AOI21. An OA332 with its second and third groups
-left on tie-high is an OR3, and an AND3 fed by an AND2 is an AND4.
-
-All spares are RVT. That flavour holds 551 of the 732 cone cells and 88,686 of the netlist's 101,211, so a fix
-will mostly replace or extend RVT logic, and the spares add nothing to the SLVT share. Drives are those the
-histograms use most.
-
-Ties
-----
-
-The 64 tied inputs of a module are split evenly, so that one tie cell of each level drives exactly 32 loads, the
-fanout limit of the constraints. Every module holds both levels, so a fix finds either constant next to the cell
-that it uses.
-
-======================  ==========  =====  ===================================================================
-Net                     Driver      Loads  Pins
-======================  ==========  =====  ===================================================================
-``spare_<module>_lo0``  ``tielo0``  32     CLK, D, SE and SI of both flops, ``inv0``, ``inv1``, ``buf0``, both
-                                           AO32, OR2, NOR2, AO221 and XNOR2
-``spare_<module>_hi0``  ``tiehi0``  32     ``inv2``, ``inv3``, ``buf1``, OA332, both AND2, OA211, AND3, OAI22,
-                                           NAND2 and AO22
-======================  ==========  =====  ===================================================================
-
-A spare flop has all four inputs tied low and its QN output open. It is on no clock tree and in no scan chain,
-and it never toggles. The project's clock-tree, floorplan and chain checks recognize a spare flop by its name, and
-only while every one of its pins is on a tie net, so an ordinary flop without a clock or a scan flop off the
-chains still fails them.
-
-Modules are named ``m001``, ``m002`` and so on in order of place, from the bottom of the core up. Every spare
-and tie cell is ``spare_<module>_<cell>`` (``spare_m012_ao32_1``, ``spare_m012_tiehi0``), so the sign-off tables
-can name all of them by one pattern.
-
-Spread and radius
------------------
-
-The goal is that every point of the standard-cell area has a spare of each of the 15 logic kinds within 15 um,
-measured as Manhattan distance to the nearest cell of that kind and not to a module's centre. The standard-cell
-area is the placement rows less the channels narrower than 12 um between two macros or between a macro and the
-core edge. These are the pin channels of the buffer column, where no fix will place logic.
-
-A module can only go where release 1.1 left room. A site counts as free when no cell but fill or decap covers it,
-no M1 signal wire runs over it and fewer than 4 M2 wires pass over it, so that the pins of a spare keep a way in.
-The routed 1.1 layout has 816,683 sites free of cells, and 778,999 of them are free of wiring too. The scan flop
-has M2 shapes of its own (the scan enable runs across the whole cell on M2), so it may only sit where no 1.1 M2
-wire comes within one track of those shapes or within two sites of their ends. Such rows are scarce, so a flop may
-lie up to 6 um outside its module's window.
-
-Each module is aimed at a point of a staggered lattice of pitch 11 um. Its rows are 11 um apart, its points 22 um
-apart in a row, every odd row is offset by 11 um, and rows and columns start on the core's edges. Every point of
-the core is then within 11 um of a lattice point. For example, a point halfway between two lattice points of one
-row is 11 um from each of them and 11 um from the point of the row above it. The other 4 um of the radius are
-left for the move to a gap and for the spread of the kinds inside a module. The rows are fullest, and fixes most
-likely, in three boxes, where a finer lattice of 8.5 um is used instead:
-
-* the core register block (the counters of ``u_coherence`` and ``reg_rdata``),
-* the link register block (``u_link_regs``),
-* the coherence pipeline (the queue, skid, accept and key registers of ``u_coherence``).
-
-Each box spans the 10th to the 90th percentile of its registers' places in each direction.
-
-A lattice point takes its module into the nearest window whose free runs hold every cell, trying a window of 4 um
-by 6 rows first, then 6 um by 8 rows, 8 um by 10 rows and 10 um by 14 rows. The cells are packed widest first,
-the flops before the rest. Modules are then added at the worst-covered point until each kind is within 14.25 um
-everywhere. A module added this way that does not bring its point closer is taken back, and the point is given
-up. Last, each module that the others make redundant is taken out again.
-
-The router then checks each module. A module with a pin that the router cannot reach, or one that a router marker
-names, has its window barred, and the plan is made again. The stage allows five such rounds. The released layout
-needed two: the first barred 8 windows, and the second plan routed with no marker.
-
-Count and area
---------------
-
-=====================  ====================================================================
-Item                   Value
-=====================  ====================================================================
-modules                176 (133 on the lattice, 33 on the finer lattice, 10 added)
-cells                  4,224 (176 x 24), 3.4% of release 1.1's 125,768
-area                   495 um2; core utilization 65.1% by the own cell check
-worst reach            14.6 to 19.5 um over the 15 kinds (nand2 the farthest)
-=====================  ====================================================================
-
-The first estimate was about 75 modules. The 11 um lattice, the denser boxes and a radius measured on each kind's
-own cells take more than twice that, and 495 um2 is still small against the 1.1 layout.
-
-The radius is met everywhere except in the full rows of the coherence pipeline, between about x = 57 and 82 um and
-y = 147 and 163 um. There no window that is free of 1.1 M1 wiring and busy M2 tracks holds a whole module, so 14
-kinds are up to 19.5 um away. Closing that region needs spares placed before routing, or a smaller module there.
-The miss is listed as pending.
-
-How it is made
---------------
-
-The frozen sources, the release 1.1 patches and the ECO scripts stay as they are, so make still rebuilds the 1.0
-database and the 1.1 ECO on it. The spare stage works on the rebuilt 1.1 database:
-
-1. The planning script reads the routed 1.1 DEF, builds the free-site map and picks each module's window.
-2. Fill and decap are removed only under the modules. The modules are created locked, so they are FIXED in the
-   DEF, and every 1.1 cell is locked while they go in.
-3. Fill and decap are put back around the modules with the flow's fill list, before any routing, because decap
-   placed after routing can break spacing to wires.
-4. The ties are connected, and every spare cell and tie net is set dont-touch.
-5. The tie nets are routed in a scratch session read from the DEF, in which every other net is special wiring and
-   so held by the router. Their wiring is then spliced into the placed DEF, so no wire of 1.1 moves.
-6. The spliced DEF is read back, checked for router markers and opens, extracted and written out with the GDS.
-
-With no 1.1 wire moved, no 1.1 path should change beyond the noise of extraction. If one leaves its margin all
-the same, repair may add buffers named ``spare_repair_*``, which are listed apart. No 1.1 cell is resized.
-
-Release 1.2 has its own sign-off configuration, ``signoff/poolet_rxe_spare.toml``, with the same locked limits
-and the release 1.1 RTL and bench. Its frozen table starts from the 1.1 database as make rebuilds it, and keeps
-ports, pins, pin order, outline, placement, clock tree and netlist, with only ``spare_*`` excepted. Its goals are
-derived from the module. At most modules times 24 cells are added (4,224 for 176 modules) plus any repair buffers,
-none is removed, moved or resized, and only the tie nets are rerouted, two per module. The 1.2 netlist must be
-proved equal to the release 1.1 RTL with scan held off, because the spares add nothing an output can see.
-
-The project's spare check holds the final layout to the module, with these rules:
-
-* the number of modules agrees with ``spare/module.json``, and every module holds each cell of the mix,
-* every kind is within the radius of every point of a 0.5 um grid over the standard-cell area,
-* every spare input is on a tie net of its own module and no spare output is loaded,
-* no tie cell drives more than 32 loads,
-* every spare and tie cell is dont-touch in the database.
-
-It is seen to fail on a layout with one module removed and on one with a spare output wired.
-
-Using a spare
--------------
-
-A later fix that must keep the base layers takes the spares nearest the logic it changes, from the spare map
-(*Poolet-RXE integration notes*, section Spare cells, which also gives the rules). For each input that the fix
-needs, the tie wiring to that pin is removed, so the pin leaves its tie net, and the new connection is wired in
-metal. Inputs that the fix does not need stay on their tie nets, and the output is wired to its new loads. Cells
-and base layers stay as they are.
-
-A spare flop that becomes a register joins a clock leaf net of its domain with fewer than 32 loads, and is
-stitched into a scan chain. Its SI comes from a neighbour on the chain, its QN goes to the next SI, and SE goes on
-``dft_scan_en``. A flop that cannot be stitched is listed as a non-scan flop. Once any pin of a spare flop leaves
-its tie net, the project's checks treat it as an ordinary flop, so it must be clocked and chained like every other.
+* A restart with ``fab_in_`` held in mid-tile. In a restart the west edge takes the sectors still owed without
+  asking for command-queue or buffer room, and drops them, so the restart no longer waits on an edge that waits
+  on the restart (section Core restart, step 1).
+* A link reset during the core's restart or while it waits in READY. From its own reset the session asks the
+  core for a restart and stays in QUIET until the core has answered from STOP. The core leaves READY for STOP on
+  the request, so the clear and the 256-cycle sweep that follow drain the arriving queue and outlast the 255 steps
+  of the read-count crossing before the session can rise (sections Link session and Core restart).
+* Acknowledgements ahead of a returned tile. A TILE header leaves only in a beat that carries every
+  acknowledgement owed when it reached the head of the outgoing queue, and a partner must keep the same order.
+  Outgoing entries stop retiring at the stamp of the arriving header at the head of its queue, so every header is
+  judged against the acknowledgements of its own and earlier beats, whatever the backlog behind ``fab_out_``
+  (rule 10 and decision D4). Both cases are in the protocol models.
+* A ring access racing a reset of its domain. The request synchronizers reset to 1, and a target takes a request
+  only after it has seen it low since its reset, so a request answered with an error is never carried out after
+  the reset. The link register block keeps its read data through a link reset, as the core block does.
+* ``TILE_CREDIT_WAITS`` leaves out a head command held at the tile limit whose tile still has a live arriving
+  entry, since rule 2 holds it.
+* ``dft_scan_en`` is timed in shift with the south budget at every scan flop and at the scan-side clock gates
+  (*Poolet-RXE timing exceptions*).
