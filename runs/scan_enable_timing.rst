@@ -132,11 +132,32 @@ after detailed routing. The scan-enable tree counts the buffers and inverters fr
 pins. The repair put six hold buffers on it, and the other differences in the counts are the repairs' own
 scatter between two placements.
 
+Crossing check
+--------------
+
+Sign-off's crossing check no longer runs on this configuration (``--only crossings`` on flow-18, 93 s)::
+
+    ERROR crossings    2 of 3 items passed, 93 s
+            error run: mode shift: no clock of the SDC reaches a register
+            note: dft_scan_en is taken as 0, so paths along the scan chains are not searched
+            note: scan_clk is taken as 0, so paths along the scan chains are not searched
+
+With scan enable held at 1, the check skipped shift as a mode that only shifts the chains. With it free, the
+check holds it at 0 and then also holds ``scan_clk`` and every ``dft_scan_in`` at 0, so shift has no clock left
+and the check stops before it reaches ``capture``. Shift runs on ``scan_clk`` alone, so it has no crossing to
+find. The same check with a copy of the configuration whose shift mode reads the constraints of 03e964e passed on
+flow-18 (``build/signoff/crossings_held``)::
+
+    PASS  crossings    17 of 17 items passed, 98 s
+            note: mode shift only shifts scan chains, and was not searched
+
+It found the two ``scan_on`` crossings of capture under the new synchroniser entry gated by ``dft_test_mode``
+(``synchroniser/u_core_occ.u_clock_mux.scan_on pass 2 crossings``), and the header queues' qualified entry passed
+with its new reason. The failure of the committed configuration is not on ``signoff/pending``.
+
 Not checked
 -----------
 
-Sign-off's crossing check did not run, so the two crossing entries changed beside this work (``scan_on`` as a
-synchroniser gated by ``dft_test_mode``, and the header queue's reason) are not yet judged on a layout. Scan
-enable's third load, each controller's synchronizer on its functional clock, is bounded in no mode. The release
-1.1 ECO and release 1.2 spare configurations read the same shift constraints, and their layouts were never
-repaired for scan enable.
+Scan enable's third load, each controller's synchronizer on its functional clock, is bounded in no mode. The
+release 1.1 ECO and release 1.2 spare configurations read the same shift constraints, and their layouts were
+never repaired for scan enable.
