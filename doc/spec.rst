@@ -600,6 +600,17 @@ partner model returning sector credits per slot, as the engine does, the frozen 
 999.0 and 1,000 in seed 1. The losses that remain follow the partner's tile credits rather than the slots, as
 the fourth round of the run record *Workload throughput* shows.
 
+The 1,000 figure therefore holds for the workload's mix only: tiles of one to three sectors, the partner's fabric
+taking a sector in nearly every cycle, and the west edge loaded as the workload loads it. It does not hold with
+both directions offered at full rate and the partner's fabric taking one sector per core cycle. Measured on the
+release 1.1 RTL in that setting (trial-mixes), with a 10,000-cycle window after 4,000 cycles of warm-up, arriving gave 983.6
+for tiles of one to three sectors, 986.8 for tiles of two, 983.2 for the boundary-column strides and 978 for tiles
+of zero to four sectors (outgoing 999.9, and 906 for zero to four), and 996.9 with the arriving direction alone.
+Every arriving header waits for its acknowledgement stamp, and the arriving lookup loses half of its bank
+conflicts to outgoing lookups; each holds an arriving slot a few cycles longer than the 2.6 cycles of margin that
+128 slots leave over 85 ns. These figures were not repeated on release 2.0, whose retirement hold (rule 10) adds
+to the first cause.
+
 Header bit budget
 -----------------
 

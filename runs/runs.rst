@@ -73,6 +73,12 @@ spare-1        working tree  spare, ties       \-      \-    \-        \-       
 spare-2        working tree  spare, ties       \-      \-    \-        \-             432 mark.  \-         spare_runs.rst
 spare-3        9aa54a3       spare, GDS        +28.3   0     +10.5     none           0          26,168     spare_runs.rst
 spare-whole-1  9aa54a3       sign-off, all     +31.8   0     +10.0     (spare-3)      pass       (spare-3)  spare_runs.rst
+flow-18m       03e964e       GDS               +19.8   0     +10.1     \- / 51        0          25,633     this table
+flow-18r       03e964e       GDS               (18m)   0     (18m)     (18m)          0          (18m)      scan_enable_timing.rst
+flow-18a       working tree  route (stopped)   \-      \-    \-        \-             133        \-          scan_enable_timing.rst
+flow-18        fd0fd51       GDS               +28.3   0     +9.9      \-             0          \-          scan_enable_timing.rst
+timing-18      fd0fd51       timing            +28.3   0     +9.9      (flow-18)      (flow-18)  (flow-18)  scan_enable_timing.rst
+flow-19        e37e232       GDS               +26.0   0     +7.7      18,373 / 69    0          25,779     release_2_0.rst
 =============  ============  ================  ======  ====  ========  =============  =========  =========  ===========================
 
 flow-1 was run from the working tree at 18:44 on 2026-12-20, whose RTL equals commit 30b248b. flow-2 is the flow
@@ -339,3 +345,27 @@ spare-floorplan-check`` ran at once and raced to rewrite the ECO stage's stamp f
 the spare check with its listed radius and the own checks on the 1.2 layout among them. d1b95f2 runs the two
 placed-design checks one after the other; ci-17 is ``.ci/run`` from a clean clone of d1b95f2 with an empty HOME,
 beside rel-3: CI PASSED in 34 minutes.
+
+rel-3, the release run of the 1.2 configuration started in a clean clone of ea050c1, ended with its session
+before its timing, routing, goals and record checks had finished, so release 1.2 has no release run.
+
+Release 2.0 is a new layout of the RTL that carries release 1.1's registers and the mends of seven defects.
+flow-18m is ``make final`` at 03e964e, the first commit with the 1.1 patches applied to ``rtl/`` and ``tb/``: the
+release 1.1 design laid out afresh by the flow, as the reference for the runs that follow. flow-18r, flow-18a,
+flow-18 and timing-18 are the scan-enable runs (``scan_enable_timing.rst``); flow-18r repeats flow-18m byte for
+byte at four threads, flow-18a stopped in detailed routing, and timing-18 is sign-off's slack, electrical, sdc,
+constrained and exceptions checks on flow-18, all passing in 84 minutes. crossings-held is sign-off's crossing
+check on flow-18 with a copy of the configuration whose shift mode holds scan enable at 1: 17 of 17. bench-restart,
+bench-acks and bench-ring are the defect cases before and after each mend (``restart_mends.rst``,
+``acknowledgement_order.rst``, ``ring_status_mends.rst``), and model-18 is ``make model`` with the per-beat
+acknowledgement cap, 17 runs as expected (``doc/protocol_models.rst``). trial-mixes are simulations of release
+1.1's RTL with both fabrics at full rate and four tile-size mixes, whose figures the specification quotes as
+they were measured with the defect, and which were not repeated here.
+
+flow-19 is ``make final`` at e37e232, the merged mends: the layout of release 2.0. Its overflow is at the first
+routes and after the repairs. ci-18 is ``.ci/run`` from a clean clone of c55dfee with an empty HOME, beside
+whole-8, running when this table was written. Its flow rebuilt flow-19's final DEF and netlist byte for byte, the netlist proved equal to
+the RTL in 14 s, and the own checks passed (skew core 32.0, link 23.9 ps in capture; 32 chains of 680 and 681
+flops). whole-8 is ``signoff run signoff/poolet_rxe.toml -j 8 --record`` on flow-19 in this checkout, running when
+this table was written.
+
