@@ -176,3 +176,16 @@ Only the capture run of seed 9 ran with the monitors, and neither CI nor ``make 
 controller, which switches ``ring_clk`` to ``scan_clk`` in test mode, has no monitor. Of the monitor's checks only
 the pulse count was seen to fail on a bad input. A functional edge in shift, a missed scan edge and a stray edge
 were not provoked. The netlist-level sign-off simulation of the release 1.1 configuration was not run here.
+
+Release 2.0
+-----------
+
+cap20-netlist is ``make capture-netlist capture-cases`` on flow-19's routed netlist (release 2.0), from the random
+start of seed 1. Both controllers gave exactly two full-rate pulses on each of the 12 triggers (core spacing
+0.6779 ns, link 0.6250 ns), and neither gave a functional edge while shifting::
+
+    CAPTURE core shifting: 0 functional edges, 818 scan edges of 818 scan_clk edges
+    CAPTURE link shifting: 0 functional edges, 818 scan edges of 818 scan_clk edges
+    PASS capture monitors, netlist +test=capture +seed=9
+    CASE one_pulse: failed as expected
+    CASE three_expected: failed as expected
