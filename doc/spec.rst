@@ -600,16 +600,32 @@ partner model returning sector credits per slot, as the engine does, the frozen 
 999.0 and 1,000 in seed 1. The losses that remain follow the partner's tile credits rather than the slots, as
 the fourth round of the run record *Workload throughput* shows.
 
-The 1,000 figure therefore holds for the workload's mix only: tiles of one to three sectors, the partner's fabric
-taking a sector in nearly every cycle, and the west edge loaded as the workload loads it. It does not hold with
-both directions offered at full rate and the partner's fabric taking one sector per core cycle. Measured on the
-release 1.1 RTL in that setting (trial-mixes), with a 10,000-cycle window after 4,000 cycles of warm-up, arriving gave 983.6
-for tiles of one to three sectors, 986.8 for tiles of two, 983.2 for the boundary-column strides and 978 for tiles
-of zero to four sectors (outgoing 999.9, and 906 for zero to four), and 996.9 with the arriving direction alone.
-Every arriving header waits for its acknowledgement stamp, and the arriving lookup loses half of its bank
-conflicts to outgoing lookups; each holds an arriving slot a few cycles longer than the 2.6 cycles of margin that
-128 slots leave over 85 ns. These figures were not repeated on release 2.0, whose retirement hold (rule 10) adds
-to the first cause.
+With both directions offered at full rate, both fabrics filling every transfer and the partner's fabric taking
+one sector per core cycle, the figure depends on the mix and on whether the fabric sends a command ahead of its
+first sector (``make throughput-mixes``: the loop set as above, random tile addresses or the boundary-column
+strides, a 10,000-cycle window after 4,000 cycles, seeds 1 to 8). For release 2.0 (mix-20):
+
+=========================  =================  =====================  =====================
+tile sizes                 commands           outgoing, mean (low)   arriving, mean (low)
+=========================  =================  =====================  =====================
+one to three sectors       ahead of sectors   1,000.0 (1,000.0)      1,000.0 (1,000.0)
+one to three sectors       with sectors       1,000.0 (1,000.0)      999.3 (998.8)
+two sectors                ahead of sectors   1,000.0 (1,000.0)      1,000.0 (1,000.0)
+two sectors                with sectors       1,000.0 (1,000.0)      999.8 (999.5)
+boundary-column strides    ahead of sectors   1,000.0 (1,000.0)      1,000.0 (1,000.0)
+boundary-column strides    with sectors       1,000.0 (1,000.0)      999.2 (998.4)
+zero to four sectors       ahead of sectors   997.5 (994.8)          998.4 (997.1)
+zero to four sectors       with sectors       970.3 (967.8)          988.4 (985.8)
+arriving alone             either             \-                     1,000.0 (1,000.0)
+=========================  =================  =====================  =====================
+
+So the 1,000 figure holds in both directions for tiles of one to three sectors and of two sectors, including the
+boundary columns, when the fabric sends commands ahead of their sectors, and misses by up to 0.8 arriving when it
+sends each command with its first sector. Tiles of zero to four sectors, which also average two, miss in both
+directions. Release 1.1's RTL gives the same picture within the seed spread (mix-11: 999.0, 999.9, 999.5 and
+990.7 arriving with commands sent with their sectors). The likely cause, not isolated by a run of ours, is that every arriving header waits
+for its acknowledgement stamp, and the arriving lookup loses half of its bank conflicts to outgoing lookups. Each
+holds an arriving slot a few cycles longer than the 2.6 cycles of margin that 128 slots leave over 85 ns.
 
 Header bit budget
 -----------------

@@ -358,9 +358,9 @@ constrained and exceptions checks on flow-18, all passing in 84 minutes. crossin
 check on flow-18 with a copy of the configuration whose shift mode holds scan enable at 1: 17 of 17. bench-restart,
 bench-acks and bench-ring are the defect cases before and after each mend (``restart_mends.rst``,
 ``acknowledgement_order.rst``, ``ring_status_mends.rst``), and model-18 is ``make model`` with the per-beat
-acknowledgement cap, 17 runs as expected (``doc/protocol_models.rst``). trial-mixes are simulations of release
-1.1's RTL with both fabrics at full rate and four tile-size mixes, whose figures the specification quotes as
-they were measured with the defect, and which were not repeated here.
+acknowledgement cap, 17 runs as expected (``doc/protocol_models.rst``). mix-20 and mix-11 are ``make throughput-mixes`` with both directions at full rate over seeds 1 to 8, on release
+2.0's RTL and on release 1.1's (03e964e), with the bench's mix arguments (specification, section Measured loop
+cover).
 
 flow-19 is ``make final`` at e37e232, the merged mends: the layout of release 2.0. Its overflow is at the first
 routes and after the repairs. ci-18 is ``.ci/run`` from a clean clone of c55dfee with an empty HOME, beside

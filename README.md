@@ -48,6 +48,7 @@ estimates, and so does the IR drop. `runs/runs.rst` lists every run, and `runs/r
 | latency west to east at most 9.0674 ns, east to west at most 9.1203 ns | 6.513 ns and 6.696 ns | ci-18 bench | 6.509, 6.706 |
 | bench, coverage, mutants | 12 runs pass (the seven defects' cases among them); coverage and mutant bars met | ci-18 | pass |
 | each defect's test fails before its mend and passes after | 10 cases: see `runs/restart_mends.rst`, `runs/acknowledgement_order.rst`, `runs/ring_status_mends.rst` | bench-restart, bench-acks, bench-ring | \- |
+| throughput with both directions at full rate (mixes averaging two sectors) | **missed** for some mixes: 1,000 both ways with commands ahead of sectors for tiles of 1 to 3 or 2 sectors; arriving 999.2 to 999.8 with commands sent with sectors; 970.3 / 988.4 for tiles of 0 to 4 | mix-20 | mix-11: the same within the seed spread |
 | protocol models with the per-beat acknowledgement cap | 17 runs as expected; the sending rule and the retirement hold each fail when switched off | model-18 (`doc/protocol_models.rst`) | 15 runs |
 
 ## What is closed and open
@@ -74,13 +75,15 @@ Closed in release 2.0:
 
 Open, or listed as weaknesses:
 
-- **Arriving throughput with both directions loaded is missed.** The judged workload run gives 1,000 arriving,
-  with no margin (999.4 before rounding on release 2.0's acknowledgement-order branch), but with both directions
-  at full rate and the partner's fabric taking one sector per core cycle, release 1.1's RTL gave 978 to 987
-  arriving over four mixes averaging two sectors (trial-mixes, not repeated on release 2.0). The cause, from trial
-  builds: every arriving header waits for its acknowledgement stamp, and the arriving lookup loses half of its
-  bank conflicts to outgoing lookups. No mend was made in this release; the specification (section Measured loop
-  cover) states which mix the 1,000 figure holds for and gives the others.
+- **Throughput with both directions at full rate is missed for some mixes.** With both fabrics filling every
+  transfer and the partner's fabric taking one sector per core cycle (`make throughput-mixes`, mix-20, seeds 1 to
+  8), tiles of one to three or of two sectors give 1,000 both ways when the fabric sends commands ahead of their
+  sectors, but 998.4 to 1,000 arriving when it sends each command with its first sector; tiles of zero to four
+  sectors give 970.3 outgoing and 988.4 arriving (mean). Release 1.1's RTL gives the same within the seed spread
+  (mix-11). The likely cause, not isolated by a run here: every arriving header waits for its acknowledgement stamp, and the
+  arriving lookup loses half of its bank conflicts to outgoing lookups. No mend was made in this release; the
+  specification (section Measured loop cover) gives the figure for each mix. The judged workload run gives 1,001
+  and 1,000.
 - Sign-off of release 2.0: whole-8 had not ended when this state landed. Its crossing check is listed in
   `signoff/pending` as a fault of the command: with scan enable free in shift it holds `scan_clk` at 0 and stops
   (`runs/scan_enable_timing.rst`); the same check with shift's scan enable held passed 17 of 17 (crossings-held).
