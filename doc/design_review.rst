@@ -22,6 +22,10 @@ and the ECO stage. For each finding the table names the test or run that covers 
 runs are in the run records, ``runs/eco_runs.rst`` for the ECO and ``runs/release_1_1.rst`` for the release,
 not in this table.
 
+M1 and M2 come from a review of the release 2.0 mends (*Poolet-RXE specification*, section Release 2.0), which
+worked reset and restart phases, acknowledgement counts and ring accesses at reset edges through the mended RTL
+in simulation. Neither is fixed in release 2.0.
+
 P1 to P7 come from a review of the release 1.2 plan (*Poolet-RXE specification*, section Release 1.2), which
 worked concrete cases through the project's own checks, the release 1.1 layout and the run records. The fixes are
 in the spare stage, the project's checks and the release 1.2 sign-off configuration, and the results of the runs
@@ -415,3 +419,20 @@ that cover them are in the run records.
        release run.
      - the release record
      - The results are in the run records.
+   * - M1
+     - A ring write still takes effect after an error response. The write's request rises in the ring cycle in
+       which a core or link reset of two to four cycles ends, after the target has re-armed. The target carries
+       it out, and the node, whose in-reset flag lags the reset by up to two ring edges, aborts it with an error.
+       16 of 120 writes in the sweep (56 before the ring mend).
+     - serious
+     - None in release 2.0. Proposed: the target answers an unarmed request with a refusal that crosses like
+       the read data, and the node answers with an error only for a refusal or the time-out.
+     - a sweep of writes 3 to 7 ring cycles after queueing, resets of 2 and 4 cycles, both domains
+     - Open, listed in the README.
+   * - M2
+     - The 64-cycle ring time-out fires with both fast clocks running, for a request left raised across a reset
+       shorter than about one ring cycle (6 of 120 writes). The write has no effect.
+     - minor
+     - The interface and integration notes state it. The refusal of M1 would remove it.
+     - the same sweep
+     - Documented; open with M1.

@@ -342,10 +342,12 @@ register whose domain is in reset, one that gets no answer within 64 ring cycles
 outside the mapped ranges get a response with error set and data 0. An unlisted address in the core or link
 range gets the error response while that domain is in reset, as a listed one does.
 
-``core_clk`` and ``link_clk`` may stop outside reset, and the time-out fires only when the target domain's
-clock is stopped or far below its rate. A write answered by the time-out because its domain's clock stopped may
-still take effect once that clock runs again. A write that gets an error response for any other reason has no
-effect.
+``core_clk`` and ``link_clk`` may stop outside reset. The time-out fires when the target domain's clock is
+stopped or far below its rate, and for a request left raised across a reset of the target's domain shorter than
+about one ring cycle. A write answered by the time-out because its domain's clock stopped may still take effect
+once that clock runs again. A write that gets an error response for any other reason has no effect, with one
+known exception in release 2.0: a write whose request rises in the ring cycle in which a short reset of its
+domain ends can be carried out and still get an error response.
 
 The six registers marked release 1.1 are new in that release. Release 1.0 maps their addresses but does not
 list them, so there they read as 0 and ignore writes.
@@ -668,8 +670,8 @@ gives the outcome on each side of a window between two port events and says wher
 | Ring access to a domain in     | Error response with data 0, and a write has no effect.                           |
 | reset                          |                                                                                  |
 +--------------------------------+----------------------------------------------------------------------------------+
-| Ring access while its domain   | Either the access is done or it gets an error response. The order is free.       |
-| enters or leaves reset         |                                                                                  |
+| Ring access while its domain   | Either the access is done or it gets an error response. The order is free. In    |
+| enters or leaves reset         | release 2.0 a write can be done and still get the error response (Registers).    |
 +--------------------------------+----------------------------------------------------------------------------------+
 | Ring write to an RC counter in | The order is free, so the counter ends at 0 or 1.                                |
 | the cycle it counts            |                                                                                  |

@@ -931,8 +931,10 @@ ports is in *Poolet-RXE interface*.
   judged against the acknowledgements of its own and earlier beats, whatever the backlog behind ``fab_out_``
   (rule 10 and decision D4). Both cases are in the protocol models.
 * A ring access racing a reset of its domain. The request synchronizers reset to 1, and a target takes a request
-  only after it has seen it low since its reset, so a request answered with an error is never carried out after
-  the reset. The link register block keeps its read data through a link reset, as the core block does.
+  only after it has seen it low since its reset, so a request left raised across the reset is not carried out
+  after it. A write whose request rises in the ring cycle in which a short reset ends can still be carried out and
+  get an error response, because the node judges the reset by a flag that lags it by up to two ring edges (open
+  in release 2.0). The link register block keeps its read data through a link reset, as the core block does.
 * ``TILE_CREDIT_WAITS`` leaves out a head command held at the tile limit whose tile still has a live arriving
   entry, since rule 2 holds it.
 * ``dft_scan_en`` is timed in shift with the south budget at every scan flop and at the scan-side clock gates

@@ -65,6 +65,22 @@ Sign-off
 whole-8 is ``signoff run signoff/poolet_rxe.toml -j 8 --record`` on flow-19, in this checkout. It was running
 when this record was written.
 
+Review of the mends
+-------------------
+
+review-20 is a review of the mends on the merged RTL, in simulation with cases of its own that are not in the
+bench (they stay on a branch of their own). It could not break the restart and session handshake (47 phases of a
+link reset after a core reset, a core reset after a link reset and two link resets, each followed by five
+arriving tiles delivered with their data), the acknowledgement order or the status count. It found the ring mend
+incomplete (*Poolet-RXE design review*, M1 and M2)::
+
+    BENCH FAIL ... the write got an error response, and the register reads 0007 after the reset, expected 0050
+    review: 6 ring writes answered by the time-out with both fast clocks running
+
+16 of 120 writes failed on the mended RTL and 56 on release 1.1's. The window, a request that rises in the ring
+cycle in which a reset of two to four cycles ends, lies between the delays that ``ring_reset_writes`` sweeps.
+It came after flow-19 and whole-8 had started, so release 2.0 carries it as an open fault.
+
 Not run
 -------
 

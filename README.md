@@ -63,8 +63,8 @@ Closed in release 2.0:
 - Acknowledgement order: a TILE header leaves only with every acknowledgement owed when it reached the queue
   head, the interface states the rule for a partner, and a header is judged against its own and earlier beats
   whatever the backlog (`acks_ahead`, `acks_split`, `acks_backlog`; both protocol models).
-- Ring accesses racing a reset of their domain: done or answered with an error and no effect
-  (`ring_reset_writes`); a link read racing a link reset returns its value (`ring_reset_reads`); the read-data
+- Ring accesses racing a reset of their domain: a request left raised across the reset is not carried out after
+  it (`ring_reset_writes`), though one window stays open (below); a link read racing a link reset returns its value (`ring_reset_reads`); the read-data
   crossing's reason holds.
 - `TILE_CREDIT_WAITS` leaves out a head in a rule 2 wait (`rule_two_waits`).
 - `dft_scan_en` is timed in shift with the south budget, its tree repaired by the flow (`runs/scan_enable_timing.rst`).
@@ -84,6 +84,15 @@ Open, or listed as weaknesses:
   arriving lookup loses half of its bank conflicts to outgoing lookups. No mend was made in this release; the
   specification (section Measured loop cover) gives the figure for each mix. The judged workload run gives 1,001
   and 1,000.
+- **A ring write racing a short reset can still take effect after an error response** (the ring mend is
+  incomplete). Found by a review of the mends after flow-19 (`runs/release_2_0.rst`): a write queued so that its
+  request rises in the ring cycle in which a core or link reset of two to four cycles ends is carried out, and
+  the node, which judges the reset by an in-reset flag that lags it by up to two ring edges, still answers with an
+  error (16 of 120 writes in the review's sweep, against 56 before the mend). The bench's `ring_reset_writes`
+  sweep does not reach that window. The same mend makes the 64-cycle time-out fire, with both clocks running,
+  for a request left raised across a reset shorter than about one ring cycle (that write has no effect). The
+  interface and integration notes say both. A fix (the target answers an unarmed request with a refusal, and the
+  node answers with an error only on a refusal or the time-out) needs a new layout and sign-off.
 - Sign-off of release 2.0: whole-8 had not ended when this state landed. Its crossing check is listed in
   `signoff/pending` as a fault of the command: with scan enable free in shift it holds `scan_clk` at 0 and stops
   (`runs/scan_enable_timing.rst`); the same check with shift's scan enable held passed 17 of 17 (crossings-held).
