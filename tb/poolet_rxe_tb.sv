@@ -1054,8 +1054,68 @@ module poolet_rxe_tb;
     return tile;
   endfunction
 
+  // Throughput mixes, measured outside sign-off by extra arguments of the workload run. +mix= sets every tile's
+  // sector count (0_to_4, 1_to_3 or 2), and addresses are random unless +stride= lists boundary-column strides
+  // (240,1920). +arriving_alone leaves the west edge idle, and +headers_with_sectors keeps both fabrics from
+  // sending commands ahead of their first sector. +warmup= and +window= are in core cycles.
+  string mix = "";
+  string mix_stride_text = "random";
+  int unsigned mix_strides[$];
+  bit arriving_alone = 1'b0;
+  bit headers_with_sectors = 1'b0;
+  int warmup_cycles = 4000;
+  int window_cycles = 10000;
+  logic [15:0] mix_counts_open[3];
+
+  function automatic void mix_arguments();
+    string strides;
+    int start;
+    void'($value$plusargs("mix=%s", mix));
+    if (mix == "") return;
+    if (!(mix inside {"0_to_4", "1_to_3", "2"})) fail($sformatf("unknown mix %s", mix));
+    if ($value$plusargs("stride=%s", strides)) begin
+      mix_stride_text = strides;
+      start = 0;
+      for (int i = 0; i <= strides.len(); i++) begin
+        if (i == strides.len() || strides[i] == ",") begin
+          if (i > start) mix_strides.push_back(strides.substr(start, i - 1).atoi());
+          start = i + 1;
+        end
+      end
+      if (mix_strides.size() == 0) fail($sformatf("bad stride list %s", strides));
+      foreach (mix_strides[i]) if (mix_strides[i] == 0) fail($sformatf("bad stride list %s", strides));
+    end
+    arriving_alone = $test$plusargs("arriving_alone");
+    headers_with_sectors = $test$plusargs("headers_with_sectors");
+    void'($value$plusargs("warmup=%d", warmup_cycles));
+    void'($value$plusargs("window=%d", window_cycles));
+  endfunction
+
+  function automatic logic [31:0] mix_address(bit arriving);
+    logic [31:0] tile;
+    int unsigned stride;
+    if (mix_strides.size() == 0) begin
+      do tile = random.next64()[31:0];
+      while (meta_index(tile)[7] != arriving);
+      return tile;
+    end
+    stride = mix_strides[random.below(mix_strides.size())];
+    do tile = (arriving ? 32'h0010_00ef : 32'h0000_0000) + stride * random.below(512);
+    while (meta_index(tile)[7] != arriving);
+    return tile;
+  endfunction
+
   function automatic rxe_tile random_tile(bit arriving);
-    return make_tile(boundary_tile(arriving), int'(random.below(5)));
+    logic [31:0] address;
+    int sectors;
+    if (mix == "") return make_tile(boundary_tile(arriving), int'(random.below(5)));
+    address = mix_address(arriving);
+    case (mix)
+      "1_to_3": sectors = 1 + int'(random.below(3));
+      "2": sectors = 2;
+      default: sectors = int'(random.below(5));
+    endcase
+    return make_tile(address, sectors);
   endfunction
 
   // keeps both sides busy while fill_on is set
@@ -1217,6 +1277,24 @@ module poolet_rxe_tb;
     mean_ns = loop_samples > 0 ? loop_sum_ns / loop_samples : 0.0;
   endtask
 
+  // Status counts around a mix's window are read, never written, so that the checks after the drain still
+  // count from reset
+  task automatic mix_counts(output logic [15:0] counts[3]);
+    ring_read(REG_BANK_CONFLICTS, counts[0]);
+    ring_read(REG_TILE_CREDIT_WAITS, counts[1]);
+    ring_read(REG_CORE_WINDOW, counts[2]);
+  endtask
+
+  // a mix's rates to one decimal, and the status counts of its window, read while the traffic still runs
+  task automatic mix_figures(realtime loop_ns, int sectors_in_window, int sectors_out_window, longint window);
+    logic [15:0] counts[3];
+    mix_counts(counts);
+    $display("MIX mix=%s stride=%s alone=%0d ahead=%0d seed=%0d loop_ns=%0.2f window=%0d outgoing=%0.1f arriving=%0.1f bank_conflicts=%0d tile_credit_waits=%0d core_window=%0d",
+             mix, mix_stride_text, arriving_alone, !headers_with_sectors, seed, loop_ns, window,
+             real'(sectors_in_window) * 1000.0 / real'(window), real'(sectors_out_window) * 1000.0 / real'(window),
+             counts[0] - mix_counts_open[0], counts[1] - mix_counts_open[1], counts[2] - mix_counts_open[2]);
+  endtask
+
   task automatic test_workload();
     realtime loop_ns;
     realtime next_loop_ns;
@@ -1256,12 +1334,19 @@ module poolet_rxe_tb;
 
     // sustained traffic both ways, with local writes to tiles in flight; commands run ahead of their sectors
     // in spare command fields, as a fabric must send them to fill every sector slot
-    pack_ahead = 1'b1;
-    partner.pack_ahead = 1'b1;
-    fill_outgoing = 1'b1;
+    pack_ahead = !headers_with_sectors;
+    partner.pack_ahead = !headers_with_sectors;
+    fill_outgoing = !arriving_alone;
     fill_arriving = 1'b1;
     random_snoop_percent = 1;
-    #(2000.0);
+    if (mix == "") begin
+      #(2000.0);
+    end else begin
+      // the partner's fabric takes one sector per core cycle, as ours does
+      partner.fabric_cycles = core_period_ns / link_period_ns;
+      wait_core(warmup_cycles);
+      mix_counts(mix_counts_open);
+    end
     in_start = sectors_in;
     out_start = sectors_out;
     cycle_start = core_cycles;
@@ -1275,7 +1360,8 @@ module poolet_rxe_tb;
     out_idle_cycles = 0;
     out_stall_cycles = 0;
     out_empty_cycles = 0;
-    #(6000.0);
+    if (mix == "") #(6000.0);
+    else wait_core(window_cycles);
     window = core_cycles - cycle_start;
     note($sformatf("partner: %0d link cycles without a sector credit, %0d without a tile credit, %0d without an adapter credit",
                    partner.blocked_sector_credit, partner.blocked_tile_credit, rx_pool_empty_cycles));
@@ -1284,12 +1370,15 @@ module poolet_rxe_tb;
                    in_idle_cycles, in_stall_cycles, in_empty_cycles, out_idle_cycles, out_empty_cycles));
     outgoing_rate = int'(real'(sectors_in - in_start) * 1000.0 / real'(window) + 0.5);
     arriving_rate = int'(real'(sectors_out - out_start) * 1000.0 / real'(window) + 0.5);
+    if (mix != "") mix_figures(loop_ns, sectors_in - in_start, sectors_out - out_start, window);
     fill_outgoing = 1'b0;
     fill_arriving = 1'b0;
     random_snoop_percent = 0;
-    $display("FIGURE outgoing_sectors_per_kcycle %0d", outgoing_rate);
-    $display("FIGURE arriving_sectors_per_kcycle %0d", arriving_rate);
-    $display("FIGURE window_core_cycles %0d", window);
+    if (mix == "") begin
+      $display("FIGURE outgoing_sectors_per_kcycle %0d", outgoing_rate);
+      $display("FIGURE arriving_sectors_per_kcycle %0d", arriving_rate);
+      $display("FIGURE window_core_cycles %0d", window);
+    end
     // Sign-off judges the two rates against the throughput goals from these FIGURE lines.
     wait_quiet(4000.0, "workload drain");
     check_idle_registers("workload");
@@ -1302,6 +1391,12 @@ module poolet_rxe_tb;
     // reads come after the measured window, so its stimulus is that of release 1.0.
     ledger_note("workload");
     waits_from_ledger();
+    // In a mix the partner's fabric runs at the core rate and holds the engine near its sector credit for long
+    // stretches, which the ledger's bounds do not cover, so the two wait counts are printed and not checked.
+    if (mix != "") begin
+      status.waits_set(STATUS_CORE, 0, 16'hffff);
+      status.waits_set(STATUS_LINK, 0, 16'hffff);
+    end
     status.peaks_open(engine_tiles, engine_tiles);
     status_expect(REG_TILE_CREDIT_WAITS, "workload", tile_waits);
     status_expect(REG_CORE_WINDOW, "workload", core_window);
@@ -4223,6 +4318,7 @@ module poolet_rxe_tb;
     verbose = $test$plusargs("verbose");
     shift_function = $test$plusargs("shift_function");
     void'($value$plusargs("loop_ns=%f", loop_target_ns));
+    mix_arguments();
     random_seed = 64'(seed) * 64'd2654435761 + 64'd17;
     random = new(random_seed);
     engine = new();
@@ -4264,6 +4360,7 @@ module poolet_rxe_tb;
     // The acknowledgement cases share the ownership run in the same way.
     foreach (acks_order[i]) if ($test$plusargs({"test=", acks_order[i]})) acks_tests.push_back(acks_order[i]);
     if (test_name == "ownership") watchdog_ns += 10000.0 * acks_tests.size();
+    if (mix != "") watchdog_ns += (warmup_cycles + window_cycles) * core_period_ns;
     if (test_name == "backpressure") begin
       partner.advertised_slots = 24;
       partner.advertised_tiles = 10;
@@ -4328,7 +4425,7 @@ module poolet_rxe_tb;
     if (test_name != "capture") begin
       if (partner.dropped_beats > 0 && unexpected_restarts == 0 && test_name inside {"workload", "latency", "same_tile", "ownership", "backpressure", "tables", "timing"})
         fail($sformatf("partner dropped %0d beats outside UP", partner.dropped_beats));
-      if (engine.sent_tiles == 0 && test_name != "ring") fail("no tile went out");
+      if (engine.sent_tiles == 0 && test_name != "ring" && !arriving_alone) fail("no tile went out");
       $display("BENCH tiles out %0d, tiles delivered %0d, RESENDs %0d, sectors in %0d, sectors out %0d",
                engine.sent_tiles, engine.delivered_tiles, fab_out_resends, sectors_in, sectors_out);
     end

@@ -185,7 +185,8 @@ package rxe_partner_pkg;
     int acks_owed;
     rxe_tile head_tile;
     int head_acks_ahead;
-    longint deliver_cycle;
+    real deliver_cycle;
+    real fabric_cycles;
     int slots_used;
     int tiles_unacked;
     int tiles_received;
@@ -215,6 +216,7 @@ package rxe_partner_pkg;
       header_before_acks = 1'b0;
       ledger = new();
       ack_delay = 3;
+      fabric_cycles = 1.0;
       sync_race = 1'b0;
       cycle = 0;
       restarts = 0;
@@ -422,14 +424,18 @@ package rxe_partner_pkg;
       rx_live.push_back(tile);
     endfunction
 
-    // The partner's fabric takes a whole tile's sectors one a cycle, and each frees its slot as it goes.
+    // The partner's fabric takes a whole tile's sectors one every fabric_cycles link cycles, and each frees its
+    // slot as it goes.
     function void finish_tile(rxe_tile tile);
+      longint taken;
       if (deliver_cycle < cycle) deliver_cycle = cycle;
+      taken = longint'($ceil(deliver_cycle));
       for (int i = 0; i < tile.sectors(); i++) begin
-        schedule_return(deliver_cycle + ack_delay, 1, 0);
-        deliver_cycle++;
+        taken = longint'($ceil(deliver_cycle));
+        schedule_return(taken + ack_delay, 1, 0);
+        deliver_cycle += fabric_cycles;
       end
-      schedule_return(deliver_cycle + ack_delay - (tile.sectors() > 0 ? 1 : 0), 0, 1);
+      schedule_return(taken + ack_delay, 0, 1);
       tiles_unacked--;
       if (tile.deliver) cache.write(tile.fields, tile.version);
       foreach (rx_live[i]) if (rx_live[i] == tile) begin

@@ -37,3 +37,56 @@ bench: bench-build
 	done < tb/runs.txt; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# Throughput mixes: extra arguments of the workload run over several seeds, outside sign-off and CI. Each mix
+# runs after the same loop calibration as the judged run, with a warm-up of 4,000 and a window of 10,000 core
+# cycles, once with commands sent ahead of their sectors (ahead) and once with each command on its own first
+# sector (with). The summary gives each rate's mean and range over the seeds.
+MIX_SEEDS ?= 1 2 3 4 5 6 7 8
+MIXES ?= one_to_three two columns arriving_alone zero_to_four
+MIX_HEADERS ?= ahead with
+MIX_one_to_three := +mix=1_to_3
+MIX_two := +mix=2
+MIX_columns := +mix=1_to_3 +stride=240,1920
+MIX_arriving_alone := +mix=1_to_3 +arriving_alone
+MIX_zero_to_four := +mix=0_to_4
+MIX_ahead :=
+MIX_with := +headers_with_sectors
+MIX_DIR := $(TB_BUILD)/mixes
+MIX_LOGS := $(foreach mix,$(MIXES),$(foreach headers,$(MIX_HEADERS),$(foreach seed,$(MIX_SEEDS),\
+  $(MIX_DIR)/$(mix).$(headers).seed$(seed).log)))
+
+.PHONY: throughput-mixes throughput-mix-runs
+
+# a run that fails or prints no MIX line leaves no log, so the target fails
+$(MIX_DIR)/%.log: $(TB_BUILD)/$(TB_TOP)
+	@mkdir -p $(MIX_DIR)
+	@$(TB_BUILD)/$(TB_TOP) +test=workload +seed=$(subst .seed,,$(suffix $*)) $(MIX_$(basename $(basename $*))) \
+	  $(MIX_$(subst .,,$(suffix $(basename $*)))) $(TB_PERIOD) > $@.part 2>&1; \
+	if grep -v "^- " $@.part | tail -n 1 | grep -q '^BENCH PASS' && grep -q '^MIX ' $@.part \
+	    && ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' $@.part; then \
+	  mv $@.part $@; \
+	else \
+	  echo "FAIL  $* $$(grep -m1 'BENCH FAIL\|%Error' $@.part)"; exit 1; \
+	fi
+
+throughput-mix-runs: $(MIX_LOGS)
+
+throughput-mixes: bench-build
+	@rm -rf $(MIX_DIR)
+	@$(MAKE) --no-print-directory -j $(TB_THREADS) throughput-mix-runs
+	@printf '%-16s %-7s %5s  %-26s %-26s %9s %10s\n' mix headers seeds "outgoing mean (range)" \
+	  "arriving mean (range)" conflicts "tile waits"
+	@for mix in $(MIXES); do for headers in $(MIX_HEADERS); do \
+	  cat $(foreach seed,$(MIX_SEEDS),$(MIX_DIR)/$$mix.$$headers.seed$(seed).log) | grep '^MIX ' | \
+	  awk -v name=$$mix -v headers=$$headers '{ for (i = 2; i <= NF; i++) { split($$i, pair, "="); \
+	    value[pair[1]] = pair[2] } \
+	    n++; out += value["outgoing"]; arr += value["arriving"]; bank += value["bank_conflicts"]; \
+	    waits += value["tile_credit_waits"]; \
+	    if (n == 1 || value["outgoing"] < out_low) out_low = value["outgoing"]; \
+	    if (n == 1 || value["outgoing"] > out_high) out_high = value["outgoing"]; \
+	    if (n == 1 || value["arriving"] < arr_low) arr_low = value["arriving"]; \
+	    if (n == 1 || value["arriving"] > arr_high) arr_high = value["arriving"] } \
+	    END { printf "%-16s %-7s %5d  %6.1f (%6.1f to %6.1f)  %6.1f (%6.1f to %6.1f) %9.0f %10.0f\n", \
+	      name, headers, n, out / n, out_low, out_high, arr / n, arr_low, arr_high, bank / n, waits / n }'; \
+	done; done
