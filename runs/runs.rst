@@ -360,7 +360,8 @@ bench-acks and bench-ring are the defect cases before and after each mend (``res
 ``acknowledgement_order.rst``, ``ring_status_mends.rst``), and model-18 is ``make model`` with the per-beat
 acknowledgement cap, 17 runs as expected (``doc/protocol_models.rst``). mix-20 and mix-11 are ``make throughput-mixes`` with both directions at full rate over seeds 1 to 8, on release
 2.0's RTL and on release 1.1's (03e964e), with the bench's mix arguments (specification, section Measured loop
-cover).
+cover). The mix arguments came to main at 9a58816, after whole-8 had started; the judged workload run prints the
+same log with and without them, line for line (checked on the build of mix-20).
 
 flow-19 is ``make final`` at e37e232, the merged mends: the layout of release 2.0. Its overflow is at the first
 routes and after the repairs. ci-18 is ``.ci/run`` from a clean clone of c55dfee with an empty HOME, beside

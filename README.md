@@ -153,7 +153,8 @@ checks on the placed design (2 threads) start once placement is written. ci-18 i
 
 Other targets: `make unit` (unit benches), `make bench` (the top-level bench in Verilator; its optimized build
 takes about half an hour, `TB_MAKEFLAGS='-MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"'` about two
-minutes), `make model` (protocol models, needs the Debian package rumur), `make synth floorplan place cts route
+minutes), `make model` (protocol models, needs the Debian package rumur), `make throughput-mixes` (the workload with
+both directions at full rate over five tile-size mixes and seeds 1 to 8, outside sign-off and CI), `make synth floorplan place cts route
 final`, `make flow-images flow-layout-image flow-congestion`, `make handoff` (the hand-off views), `make
 capture-netlist capture-rtl capture-cases` (the capture monitors), `make checks-cases` (each own check on a bad
 input), and `make signoff` (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`), which rebuilds the layout through
