@@ -62,8 +62,19 @@ arriving 1,000 sectors per 1,000 core cycles and latencies of 6.513 and 6.696 ns
 Sign-off
 --------
 
-whole-8 is ``signoff run signoff/poolet_rxe.toml -j 8 --record`` on flow-19, in this checkout. It was running
-when this record was written.
+whole-8 is ``signoff run signoff/poolet_rxe.toml -j 8 --record`` on flow-19, in this checkout at c55dfee, in 55
+minutes::
+
+    PASS  slack        60 of 60 items passed, 1036 s
+    PASS  electrical   28 of 28 items passed, 1031 s
+    PASS  clocks       18 of 18 items passed, 3260 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  mutants      2 of 2 items passed, 1531 s
+    ERROR crossings    (mode shift: no clock of the SDC reaches a register)
+    SIGNOFF FAIL poolet_rxe (not signed off): 27 passed; failed: crossings
+
+Setup +31.0 ps and hold +7.4 ps at worst over every mode and corner, power 322.4 mW. The crossing check's row in
+``signoff/pending`` did not turn the verdict to OPEN, because the check ends in an error.
 
 Review of the mends
 -------------------

@@ -1,28 +1,32 @@
 name,figure,value
 poolet_rxe,bench_arriving_sectors_per_kcycle,1000
 poolet_rxe,bench_capture_trigger_to_pulse_link_cycles,4
-poolet_rxe,bench_latency_in_ns,6.706
-poolet_rxe,bench_latency_out_ns,6.509
-poolet_rxe,bench_loop_ns,84.74
+poolet_rxe,bench_core_window_cycles,17394
+poolet_rxe,bench_latency_in_ns,6.696
+poolet_rxe,bench_latency_out_ns,6.513
+poolet_rxe,bench_link_window_cycles,18994
+poolet_rxe,bench_loop_ns,84.8
 poolet_rxe,bench_outgoing_sectors_per_kcycle,1001
 poolet_rxe,bench_partner_delay_cycles,117
+poolet_rxe,bench_sector_credit_waits,0
 poolet_rxe,bench_shift_core_output_changes,1
 poolet_rxe,bench_shift_link_output_changes,808
 poolet_rxe,bench_shift_output_changes,809
+poolet_rxe,bench_tile_credit_waits,8
 poolet_rxe,bench_window_core_cycles,8851
-poolet_rxe,cell_area_um2,18046
+poolet_rxe,cell_area_um2,18270.7
 poolet_rxe,core_area_um2,40165.9
 poolet_rxe,die_area_um2,41054.6
-poolet_rxe,excepted_endpoints,21974
-poolet_rxe,exceptions,64
-poolet_rxe,hold_slack_ns,0.010105
+poolet_rxe,excepted_endpoints,22594
+poolet_rxe,exceptions,63
+poolet_rxe,hold_slack_ns,0.007357
 poolet_rxe,max_delays_ns,4.5
 poolet_rxe,period_ns,0.6779
-poolet_rxe,power_mw,320.726
-poolet_rxe,setup_slack_ns,0.031092
-poolet_rxe,synth_cells,101211
-poolet_rxe,timed_endpoints,138260
-poolet_rxe,wire_length_um,962485
+poolet_rxe,power_mw,322.389
+poolet_rxe,setup_slack_ns,0.030988
+poolet_rxe,synth_cells,101668
+poolet_rxe,timed_endpoints,160618
+poolet_rxe,wire_length_um,989276
 poolet_rxe-eco1,bench_arriving_sectors_per_kcycle,1000
 poolet_rxe-eco1,bench_capture_trigger_to_pulse_link_cycles,4
 poolet_rxe-eco1,bench_core_window_cycles,17141

@@ -19,10 +19,13 @@ specification's section Release 2.0 (`doc/spec.rst`) lists what each mend does.
 The routed layout of release 2.0 (`make flow-layout-image`, flow-19): metadata banks and tracker on the left and
 centre, the buffer column of sixteen SRAMs on the right, 165.456 x 248.130 um.
 
-**Release 2.0 is not signed off yet.** Its whole sign-off run, `signoff run signoff/poolet_rxe.toml --record`
-on flow-19 (whole-8), was still running when this state landed; CI (ci-18) was too. Sign-off's crossing check
-cannot run on the shift mode now that `dft_scan_en` is timed there, a fault of the command listed in
-`signoff/pending` with the check that stands in for it.
+**Release 2.0 is not signed off.** Its whole sign-off run, `signoff run signoff/poolet_rxe.toml --record` on
+flow-19 (whole-8, run at commit c55dfee, whose RTL, constraints and flow are this commit's), ended **SIGNOFF FAIL** with 27 checks passing in
+func, shift and capture at SS, TT and FF, the five goals among them, and one failing: the crossing check, which
+cannot run on the shift mode now that `dft_scan_en` is timed there. That is a fault of the command, listed in
+`signoff/pending` with the check that stands in for it; the verdict is FAIL rather than OPEN because the check
+ends in an error. A review of the mends found one serious fault still open (a ring write racing a short reset,
+below).
 
 Earlier releases: **1.1 is commit 54c3e35** and is signed off (a functional ECO on the 1.0 layout); **1.0 is
 commit 3450a33**, signed off. Release 1.2 (spare cells on the 1.1 layout) passed its record run but was never
@@ -33,12 +36,15 @@ run at commit 5df932b. Release 2.0 has no spare cells.
 ## Targets and results
 
 Figures from flow-19 (`make final` at commit e37e232, whose RTL, constraints and flow are those of this commit),
-and ci-18 (`.ci/run` from a clean clone of c55dfee). Timing marked "flow" is the layout tool's own
+whole-8, and ci-18 (`.ci/run` from a clean clone of c55dfee). Timing marked "flow" is the layout tool's own
 extracted timing, not sign-off. Figures that pass through the SRAMs rest on their typical-only views and are
 estimates, and so does the IR drop. `runs/runs.rst` lists every run, and `runs/release_2_0.rst` records this one.
 
 | target (specification) | release 2.0 | run | release 1.1 |
 | --- | --- | --- | --- |
+| sign-off setup and hold, every mode and corner | +31.0 ps setup, +7.4 ps hold; slack 60 of 60, electrical 28 of 28, clocks 18 of 18 | whole-8 | +31.9, +10.1 |
+| power (workload run, TT), IR drop, DRC, LVS | 322.4 mW; IR passes; DRC (85 of 425 windows) and LVS pass | whole-8 | 320.9 mW |
+| crossings | **fails**: the check stops on the shift mode (listed as a tool fault); 17 of 17 with shift's scan enable held | whole-8; crossings-held | pass |
 | setup at SS, flow | core +26.0 ps, link +54.5 ps, ring +226.4 ps | flow-19 | +28.3, +30.4, +275.1 |
 | hold at FF, flow | +7.7 ps worst (ring input `cfg_in_data`), core +10.4, link +9.6, shift +9.6 | flow-19 | +10.5 |
 | `dft_scan_en` timed in shift with the south budget (0 to 4 ns) | setup +4,109 ps at SS, hold +36.7 ps at FF, at every SE pin and both scan-side clock gates | flow-19 | not timed |
@@ -93,12 +99,11 @@ Open, or listed as weaknesses:
   for a request left raised across a reset shorter than about one ring cycle (that write has no effect). The
   interface and integration notes say both. A fix (the target answers an unarmed request with a refusal, and the
   node answers with an error only on a refusal or the time-out) needs a new layout and sign-off.
-- Sign-off of release 2.0: whole-8 had not ended when this state landed. Its crossing check is listed in
+- Sign-off of release 2.0: whole-8 ended SIGNOFF FAIL on the crossing check alone, listed in
   `signoff/pending` as a fault of the command: with scan enable free in shift it holds `scan_clk` at 0 and stops
   (`runs/scan_enable_timing.rst`); the same check with shift's scan enable held passed 17 of 17 (crossings-held).
 - Release 2.0 was not built and signed off by `make signoff` from a clean clone, and no `signoff run --release`
-  has run on it; its record run ran in this checkout on flow-19, which ci-18 rebuilt byte for byte from a clean
-  clone.
+  has run on it; whole-8 ran in this checkout on flow-19, which ci-18 rebuilt byte for byte from a clean clone.
 - The layout has no spare cells, so a later fix changes every mask again.
 - Weaknesses of the mends, found by reasoning or listed by their runs and not covered by a test: a second link
   reset within a few cycles of the core's answer to the session's restart request (the sweep's margin over the
