@@ -141,21 +141,22 @@ argument from the structure of the logic. Where nothing covers a guarantee, the 
      - Four-phase handshake. Address, direction and write data are set before the request rises and held
        until the acknowledge falls (``[[crossing]]`` qualified, ``u_reg_ring.access_*``). A target takes a
        request only after it has seen the request low since its own reset, so a request left high across a
-       short reset starts no access after it.
+       short reset starts no access after it; it refuses that request instead (E9).
      - ``reg_ring_tb``, "request record changed while pending" and "request raised while acknowledge is
        high". Run ``+test=ring +seed=8``, with ``+test=ring_reset_writes`` for writes racing a reset of their
        domain.
    * - E9
      - func
      - ``core_clk`` and ``link_clk`` to ``ring_clk``: max 500 ps, no hold check.
-     - ``core_clk`` or ``link_clk`` rising: the target's acknowledge, read data and the reset bridges'
-       second stage. ``ring_clk`` rising: synchronizers, then the ring node's response register.
+     - ``core_clk`` or ``link_clk`` rising: the target's acknowledge and refusal, read data and the reset
+       bridges' second stage. ``ring_clk`` rising: synchronizers, then the ring node's response register.
      - Four-phase handshake. The target loads its read data only as it raises its acknowledge, and the data
        has no reset, so it is stable while the ring node's synchronized acknowledge is high, also after a
-       reset of the target's domain has cleared the acknowledge itself. The in-reset level crosses through a
-       synchronizer.
+       reset of the target's domain has cleared the acknowledge itself. The refusal and the in-reset level
+       are each a level from one register into a two-flop synchronizer.
      - Run ``+test=ring +seed=8`` (every read answer compared, including a domain in reset), with
-       ``+test=ring_reset_reads`` for reads racing a reset of their domain. ``reg_ring_tb`` uses modelled
+       ``+test=ring_reset_reads`` for reads racing a reset of their domain. ``reg_ring_tb``, "refused access",
+       with modelled targets that refuse a request raised across their reset. ``reg_ring_tb`` uses modelled
        targets, so no assertion checks that the RTL targets hold their read data while acknowledging.
    * - E10
      - shift
@@ -244,8 +245,8 @@ argument from the structure of the logic. Where nothing covers a guarantee, the 
      - capture
      - ``scan_clk`` to ``core_clk`` and ``link_clk``, and back: max 500 ps, no hold check.
      - ``scan_clk`` rising: the ring node's request, address and data, and the muxes' ``scan_on``.
-       ``core_clk`` or ``link_clk`` rising: the request synchronizers, the targets' acknowledgements and
-       read data, the muxes' ``func_on``.
+       ``core_clk`` or ``link_clk`` rising: the request synchronizers, the targets' acknowledgements,
+       refusals and read data, the muxes' ``func_on``.
      - As E8 and E9, with the ring on ``scan_clk``. Each mux's status flop crosses into the other side's clock
        through a two-flop synchronizer whose reset is tied off. ``scan_on`` enters it through an AND with
        ``dft_test_mode``, which is static in a test session (``[[crossing]]`` synchroniser, ``func_on``, and

@@ -241,198 +241,21 @@ that cover them are in the run records.
      - resets (tile half received when the link resets)
      - Passes (resets).
    * - M1
-     - A RESEND brought old data back. A local write marked copy C1 of tile T stale, and the fabric sent T
-       again as C2 before C1 was acknowledged. The partner took both, updated T and sent it back. C1 then
-       retired stale, the RESEND made the fabric send its older copy of T, and the partner's update was
-       lost.
-     - serious
-     - Rule 12. An accepted command clears the stale flags of older entries and queued commands for its
-       tile and drops the RESENDs for it not yet offered on fab_out.
-     - message model, fabric_out unit bench and same_tile (stale copy sent again, then the partner's update
-       returned)
-     - Passes. The fix-off model run shows the counterexample. ``rxe_fabric_out`` now drops the RESENDs it
-       holds, and its unit bench checks the drop. same_tile passes but treats a RESEND that the rule drops as
-       optional, so it does not check the drop. The pipeline model does not include the rule.
-   * - M2
-     - The link session could stop in HEARD. Engine B went UP on A's SYNC(1) before its own periodic
-       SYNC(1) left, and in UP it sent no more SYNC beats, so A waited in HEARD for ever and no tile moved.
-     - serious
-     - An engine that goes UP from LISTEN or HEARD on SYNC(1) sends one SYNC(1) ahead of anything else.
-     - message model and session (the partner answers SYNC(0) at once with SYNC(0) and SYNC(1))
-     - Passes. The fix-off model run shows the counterexample, and session passes.
-   * - T1
-     - Under load a tile credit is held 14.83 ns from its header at our port to the beat with its
-       acknowledgement, against 8.67 ns for one credit alone, while a sector credit is held 8.93 ns. That
-       is about 11 core cycles more than a sector, where the floor of 66 assumed 4. At 68 entries the
-       workload run gives 977 outgoing and 962 arriving sectors per 1,000 core cycles.
-     - serious
-     - ``TILES_IN_FLIGHT`` raised to 80 after the header queues were cut.
-     - workload at 68, 72, 76 and 80 entries, seeds 1 to 3, and the design as built, seeds 1 to 4
-     - Closed on the judged seed. At 85.48 ns, the first loop at or above 85 ns, the design as built gave 1,000 to 1,001 outgoing and 997 to 999 arriving. The
-       arriving side is bound by the 128 sector slots, held about 1.4 ns longer under load than the loop of
-       one credit alone. Starting a tile on fab_out with one sector buffered, or giving the arriving lookup
-       every bank conflict, leaves arriving at 997 to 999, so neither is the main cause. A third round
-       measured the loop piece by piece: the buffer hold grows 0.4 ns under load and the rest is spread over
-       the acknowledgement-stamp wait, bank conflicts, clear tiles and the partner's send. Crossing the
-       acknowledgement count a cycle sooner removed nearly all stamp waits and moved the eight-seed mean
-       from 998.5 to 999.1, within the spread, so the frozen RTL stays. A fourth round set the loop to the
-       largest within 85 ns (84.74 ns), as the requirement reads, and had the partner model return sector
-       credits per slot, as the engine does. The workload run then gives 1,000 arriving on the judged seed,
-       and 997 to 1,000 over seeds 1 to 8 (mean 999.0). The remaining losses follow the partner's tile
-       credits in stretches of small and clear tiles. A trial of the acknowledgement crossing, combined
-       with the clear-tile and bank-priority variants, gave no gain over 24 seeds and was not taken.
-   * - T2
-     - Bank conflicts between the outgoing and arriving metadata lookups (404 cycles in the workload window)
-       fill the command queue, and the west edge stalls for about 20 cycles. Outgoing stays at 996 to 998
-       even at 80 entries.
-     - moderate
-     - The command queue grew from 8 to 12 entries, with room still signalled at three free.
-     - workload (outgoing figure at 80 entries)
-     - Closed. The outgoing figure is 1,000 to 1,001 over seeds 1 to 4, and 16 entries do no better. The
-       arriving figure still misses its goal (T1).
-   * - E1
-     - The plan counted tile-credit waits at the west port. The tile limit holds only commits in the
-       coherence pipeline (a commit needs ``OUT_LIVE`` below the limit), behind a 12-entry command queue whose
-       room flag falls at 10, so the port stops only once a wait has lasted long enough to fill the queue. A
-       shorter wait, which is the workload's whole loss pattern, read as 0, and a link reset alone counted the
-       whole restart.
-     - serious
-     - The wait is counted at the commit. The oldest queued command could commit in every other respect and
-       is held only by the tile limit, while the core is in RUN, and the count is taken a cycle late from a
-       registered copy.
-     - tile_credit_waits (the partner withholds tile credits) and workload (the count within bounds from the
-       partner model's own count of credit-less cycles)
-     - Fix in the RTL patch. The results of these runs are in the run records.
-   * - E2
-     - The plan's ECO stage repaired only the new paths, under the functional constraints. The new links
-       from a flop's output to the next scan input would then be timed first at sign-off, where the worst
-       hold is already a scan path (+10.1 ps at FF in whole-6), and 1.0 once missed shift hold by 77 ps when
-       it was repaired against the functional constraints alone (timing-1). The new cones also load
-       ``acks_seen``, the start of the worst setup path (+31.1 ps in whole-6).
-     - serious
-     - The ECO adds the shift mode and repairs setup on every endpoint and hold in both modes at both
-       corners, with the flow's margins.
-     - the ECO run record ``runs/eco_runs.rst`` (slack before and after the ECO in each mode) and sign-off's
-       slack check of the ECO configuration
-     - Fix in the ECO stage. The results of these runs are in the run records.
-   * - E3
-     - New scan-enable and clock pins were invisible to the ECO's repair. The scan enable is held by case
-       analysis in every mode, so the timer computes no slew on it, and the tree builder fills some leaf nets
-       to 32 loads. Both failed sign-off's electrical check on earlier layouts of release 1.0, with 467
-       scan-enable pins over the slew limit (timing-2) and a clock net with 33 loads (whole-1).
-     - serious
-     - Each new clock and scan-enable pin goes on the nearest net with fewer than 32 loads, and design rules
-       are repaired with the test pins free before routing.
-     - sign-off's electrical and clocks checks of the ECO configuration
-     - Fix in the ECO stage. The results of these runs are in the run records.
-   * - E4
-     - "A beat ready with no sector credit" did not match the packer. Header-only, NONE and SYNC beats go
-       without a sector credit, and the session holds none while it comes up, so the literal counter counted
-       cycles in which nothing waited for one.
-     - minor
-     - The wait is the packer's own, a sector owed and ready with no sector credit while traffic may go,
-       which needs session UP.
-     - sector_credit_waits (the partner withholds sector credits)
-     - Fix in the RTL patch. The results of this run are in the run records.
-   * - E5
-     - The plan had a write win over an event in the same cycle and asked for exact checks. The interface
-       already makes that order free for RC counters, and the write lands through a synchronizer in a cycle
-       the ports do not show, so no bench could hold the design to it.
-     - minor
-     - The interface's order-free rule applies to the window writes, and a peak loaded as its live count
-       changes takes the count before or after. The bench checks exactly only in directed cases in which the
-       events are stopped, and holds the workload run to bounds.
-     - the bench patch (status_peaks, status_windows, tile_credit_waits, sector_credit_waits, status_resets,
-       status_first_access and the workload's bounds)
-     - Fix in the interface and the bench patch. The results of these runs are in the run records.
-   * - E6
-     - A 16-bit wait counter saturates within about 0.5 ms at the workload's rate, and without an elapsed
-       count a wait count cannot be turned into a fraction.
-     - minor
-     - A window register in each fast domain counts core or link cycles on 16 bits. A write to it starts a
-       new window, and its saturation stops its wait counter.
-     - status_windows (a window read after saturation)
-     - Fix in the RTL patch. The results of this run are in the run records.
-   * - P1
-     - Tied spare flops failed the project's own checks. The clock-tree check takes every flop clock pin outside
-       the controllers as a sink, so the 160 tied flops of 80 modules read as 160 unclocked sinks in each mode.
-       The floorplan check and the chain tracer count every scan flop and failed with 21,745 of 21,905 on
-       chains, and the floorplan check runs in CI.
-     - serious
-     - The checks know a spare flop by its name, and only while every one of its pins is on a tie net.
-     - checks-cases (an ordinary flop without a clock and a scan flop off the chains still fail) and the own
-       checks on the 1.2 layout
-     - Fix in the checks. The results of these runs are in the run records.
-   * - P2
-     - The plan's repair fallback broke the frozen netlist. A buffer that repair adds gets a generated name and
-       rewires a 1.1 pin, and incremental routing at some 80 sites moves neighbouring wires and clock trunks,
-       close to the worst hold path (+10.1 ps at FF) and the leaf net with the worst clock slew (33.4 ps).
-     - serious
-     - The tie nets are routed with every other net held, so no 1.1 wire moves. A repair buffer, if any, is
-       named ``spare_repair_*`` and listed apart, and the nets rerouted are bounded by the tie nets.
-     - frozen table and goals of ``signoff/poolet_rxe_spare.toml``, and sign-off's slack check of that
-       configuration
-     - Fix in the spare stage. The results of these runs are in the run records.
-   * - P3
-     - Spares beside full rows scattered and missed the radius. Legalization splits a module over the nearest
-       gaps (the 1.1 ECO moved 307 cells by up to 21 um beside the core register block), and a square grid of
-       20 um leaves points 20 um from any module in Manhattan distance. The register blocks, where fixes are
-       most likely, were the least covered.
-     - serious
-     - Windows come from a free-site map and each module is placed whole in one gap. The lattice is staggered
-       and denser over the two register blocks and the coherence pipeline, and the radius is measured in
-       Manhattan distance to the cells of each kind.
-     - ``make spare-check`` on the 1.2 layout, and on its two bad inputs (a layout with one module removed and
-       one with a spare output wired)
-     - Fix in the spare stage. Modules stay whole and the two bad inputs fail, but the radius is missed in the
-       full rows of the coherence pipeline (19.5 um at worst against 15), listed as pending.
-   * - P4
-     - The cell count and its goal disagreed. The draft mix had 23 cells, so 80 modules would add 1,840 cells
-       against a goal of 1,600 before any repair buffer, and a module was taken as 3.75 um2 where the draft mix
-       came to about 2.2.
-     - serious
-     - The goal is derived from the final mix, modules times 24 cells plus any repair buffers named, and the
-       area and utilization are restated in the specification.
-     - goals of the 1.2 configuration
-     - Fix in the sign-off configuration. The results of this run are in the run records.
-   * - P5
-     - The DRC plan implied full coverage. Three draws of 85 of the 425 windows cover about half of them, so
-       about half the module sites go unchecked, and decap put back after routing can break spacing to wires.
-     - serious
-     - Fill and decap go back before the tie nets are routed. The release record lists the module windows that
-       each draw covered, and lists those never drawn as unchecked.
-     - DRC draws of the 1.2 layout and the release record
-     - Fix in the spare stage and the release record. The results are in the run records.
-   * - P6
-     - A module of the draft had about 50 tied inputs, which on one tie-low cell broke the fanout limit of 32.
-     - minor
-     - No tie cell drives more than 32 loads. The final module splits its 64 tied inputs into 32 on one
-       tie-low cell and 32 on one tie-high cell.
-     - ``make spare-check`` and sign-off's electrical check of the 1.2 configuration
-     - Fix in the spare stage. The results of these runs are in the run records.
-   * - P7
-     - A third whole sign-off run lengthens ``make signoff``, and in release 1.1 two whole runs started together
-       were killed for memory. The new configuration also had no recorded figures to compare a release run
-       against.
-     - minor
-     - Whole runs are serialized, and the 1.2 configuration's figures are recorded (``--record``) before its
-       release run.
-     - the release record
-     - The results are in the run records.
-   * - M1
      - A ring write still takes effect after an error response. The write's request rises in the ring cycle in
        which a core or link reset of two to four cycles ends, after the target has re-armed. The target carries
        it out, and the node, whose in-reset flag lags the reset by up to two ring edges, aborts it with an error.
        16 of 120 writes in the sweep (56 before the ring mend).
      - serious
-     - None in release 2.0. Proposed: the target answers an unarmed request with a refusal that crosses like
-       the read data, and the node answers with an error only for a refusal or the time-out.
-     - a sweep of writes 3 to 7 ring cycles after queueing, resets of 2 and 4 cycles, both domains
-     - Open, listed in the README.
+     - The target refuses a request that it saw raised across its own reset; the refusal crosses back like the
+       acknowledge, and once the request is raised the node ends the access only on the acknowledge, the
+       refusal or the time-out.
+     - ``ring_reset_writes``: writes with the reset 3 to 7 ring cycles after queueing, resets of 2, 4 and 11
+       cycles, both domains (180 writes); ``reg_ring_tb``
+     - Fix in the RTL. The results are in the run records.
    * - M2
      - The 64-cycle ring time-out fires with both fast clocks running, for a request left raised across a reset
        shorter than about one ring cycle (6 of 120 writes). The write has no effect.
      - minor
-     - The interface and integration notes state it. The refusal of M1 would remove it.
-     - the same sweep
-     - Documented; open with M1.
+     - The refusal of M1 answers such a request as soon as the target is out of reset.
+     - the same sweep, with every write answered within 48 ring cycles
+     - Fix in the RTL. The results are in the run records.

@@ -178,9 +178,11 @@ The node answers to ``RING_NODE_ID`` (default 0), which must be unique on its ri
 outstanding on the ring at a time. A request that reaches the node while it is still busy passes on
 unchanged, so the master sees its own request come back instead of a response. The ring master must expect
 an error response when the target domain is in reset, when the target does not answer within 64 ring
-cycles, and for an unmapped address. The time-out fires when ``core_clk`` or ``link_clk`` is stopped or far
-below its rate, and for a request left raised across a reset of its domain shorter than about one ring cycle. A write answered by the time-out because its domain's clock stopped may still take effect
-once that clock runs again.
+cycles, and for an unmapped address. An access whose request was raised before a reset of its domain gets the
+error response once the domain is out of reset, and a write so answered has no effect. The time-out fires when
+``core_clk`` or ``link_clk`` is stopped or far below its rate, and when such a reset lasts longer than the
+time-out. A write answered by the time-out because its domain's clock stopped may still take effect once that
+clock runs again.
 
 Status registers
 ================

@@ -342,12 +342,16 @@ register whose domain is in reset, one that gets no answer within 64 ring cycles
 outside the mapped ranges get a response with error set and data 0. An unlisted address in the core or link
 range gets the error response while that domain is in reset, as a listed one does.
 
+A request that its target domain sees raised across a reset of that domain is refused once the domain is out
+of reset, and the access gets the error response then. Once a request is raised, only the target's answer, its
+refusal or the time-out ends the access, so an access that the target carries out is answered without error,
+whenever a reset of its domain comes.
+
 ``core_clk`` and ``link_clk`` may stop outside reset. The time-out fires when the target domain's clock is
-stopped or far below its rate, and for a request left raised across a reset of the target's domain shorter than
-about one ring cycle. A write answered by the time-out because its domain's clock stopped may still take effect
-once that clock runs again. A write that gets an error response for any other reason has no effect, with one
-known exception in release 2.0: a write whose request rises in the ring cycle in which a short reset of its
-domain ends can be carried out and still get an error response.
+stopped or far below its rate, and when a reset of the target's domain that begins after the request is raised
+lasts longer than the time-out. A write answered by the time-out because its domain's clock stopped may still
+take effect once that clock runs again. A write that gets an error response for any other reason has no
+effect.
 
 The six registers marked release 1.1 are new in that release. Release 1.0 maps their addresses but does not
 list them, so there they read as 0 and ignore writes.
@@ -670,8 +674,8 @@ gives the outcome on each side of a window between two port events and says wher
 | Ring access to a domain in     | Error response with data 0, and a write has no effect.                           |
 | reset                          |                                                                                  |
 +--------------------------------+----------------------------------------------------------------------------------+
-| Ring access while its domain   | Either the access is done or it gets an error response. The order is free. In    |
-| enters or leaves reset         | release 2.0 a write can be done and still get the error response (Registers).    |
+| Ring access while its domain   | Either the access is done or it gets an error response, and a write that gets    |
+| enters or leaves reset         | the error response has no effect. The order is free.                             |
 +--------------------------------+----------------------------------------------------------------------------------+
 | Ring write to an RC counter in | The order is free, so the counter ends at 0 or 1.                                |
 | the cycle it counts            |                                                                                  |

@@ -478,7 +478,8 @@ Crossings
 
 Payload crosses inside the tile buffer SRAMs. Pointers and counts cross as Gray counters through two-flop
 synchronizers, and header queues are flop arrays with Gray pointers. Configuration registers live in the
-domain that uses them, and the ring node reaches them through a four-phase request and acknowledge handshake.
+domain that uses them, and the ring node reaches them through a four-phase request and acknowledge handshake,
+in which the target refuses a request that it saw raised across its own reset.
 Every crossing is constrained by ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``. A Gray
 bus is bounded at 500 ps, below the faster period less skew (625 - 60 = 565 ps), so that of two successive
 steps, launched at least one source period apart, the first has landed before the second can. Only one bit
@@ -932,9 +933,13 @@ ports is in *Poolet-RXE interface*.
   (rule 10 and decision D4). Both cases are in the protocol models.
 * A ring access racing a reset of its domain. The request synchronizers reset to 1, and a target takes a request
   only after it has seen it low since its reset, so a request left raised across the reset is not carried out
-  after it. A write whose request rises in the ring cycle in which a short reset ends can still be carried out and
-  get an error response, because the node judges the reset by a flag that lags it by up to two ring edges (open
-  in release 2.0). The link register block keeps its read data through a link reset, as the core block does.
+  after it. The target refuses such a request once its synchronizer holds a real sample, two cycles after the
+  reset; the refusal is a register of the target's domain that crosses back through a two-flop synchronizer like
+  the acknowledge, and stays until the request falls. Once it has raised a request, the node ends the access only
+  on the acknowledge, the refusal or the 64-cycle time-out, since its in-reset flag lags the reset by up to two
+  ring edges. A write that is carried out is therefore never answered with an error, and a short reset is
+  answered by the refusal, not by the time-out. The link register block keeps its read data through a link
+  reset, as the core block does.
 * ``TILE_CREDIT_WAITS`` leaves out a head command held at the tile limit whose tile still has a live arriving
   entry, since rule 2 holds it.
 * ``dft_scan_en`` is timed in shift with the south budget at every scan flop and at the scan-side clock gates

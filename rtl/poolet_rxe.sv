@@ -151,6 +151,9 @@ module poolet_rxe #(
   logic        ring_core_in_reset;
   logic        core_req_synced;
   logic        core_req_armed;
+  logic [1:0]  core_req_settled;
+  logic        core_req_refused;
+  logic        ring_core_refused;
   logic        core_reg_req;
   logic        core_reg_ack;
   logic [15:0] core_reg_rdata;
@@ -162,6 +165,9 @@ module poolet_rxe #(
   logic        ring_link_in_reset;
   logic        link_req_synced;
   logic        link_req_armed;
+  logic [1:0]  link_req_settled;
+  logic        link_req_refused;
+  logic        ring_link_refused;
   logic        link_reg_req;
   logic        link_reg_ack;
   logic [15:0] link_reg_rdata;
@@ -231,6 +237,7 @@ module poolet_rxe #(
     .core_addr(ring_core_addr),
     .core_wdata(ring_core_wdata),
     .core_ack(ring_core_ack),
+    .core_refused(ring_core_refused),
     .core_rdata(core_reg_rdata),
     .core_in_reset(ring_core_in_reset),
     .link_req(ring_link_req),
@@ -238,6 +245,7 @@ module poolet_rxe #(
     .link_addr(ring_link_addr),
     .link_wdata(ring_link_wdata),
     .link_ack(ring_link_ack),
+    .link_refused(ring_link_refused),
     .link_rdata(link_reg_rdata),
     .link_in_reset(ring_link_in_reset)
   );
@@ -248,10 +256,14 @@ module poolet_rxe #(
   // until the next request, through a reset of its domain too, so they are
   // sampled only when stable.
   //
-  // A request left high across a short reset of the target's domain must not
-  // start an access after it, because the ring node may already have
-  // answered it with an error. So the request synchronizers reset to 1, and
-  // a target takes a request only after seeing it low since its reset.
+  // A request left high across a reset of the target's domain must not start
+  // an access after it: the ring node cannot tell a short reset that is over
+  // from one still to come. So the request synchronizers reset to 1, and a
+  // target takes a request only after seeing it low since its reset. Once the
+  // synchronizer holds its first real sample (two cycles after the reset), a
+  // request seen high without that is refused: the refusal, a level from one
+  // register, crosses back like the acknowledge and stays until the request
+  // falls, and the ring node answers the access with an error.
   rxe_sync #(
     .RESET_VALUE(1'b1)
   ) u_core_req_sync (
@@ -263,9 +275,17 @@ module poolet_rxe #(
 
   always_ff @(posedge core_clock) begin
     if (!core_reset_n) begin
+      core_req_settled <= 2'b00;
       core_req_armed <= 1'b0;
-    end else if (!core_req_synced) begin
-      core_req_armed <= 1'b1;
+      core_req_refused <= 1'b0;
+    end else begin
+      core_req_settled <= {core_req_settled[0], 1'b1};
+      if (!core_req_synced) begin
+        core_req_armed <= 1'b1;
+        core_req_refused <= 1'b0;
+      end else if (core_req_settled[1] & ~core_req_armed) begin
+        core_req_refused <= 1'b1;
+      end
     end
   end
 
@@ -276,6 +296,13 @@ module poolet_rxe #(
     .rst_n(ring_reset_n),
     .d(core_reg_ack),
     .q(ring_core_ack)
+  );
+
+  rxe_sync u_core_refused_sync (
+    .clk(ring_clock),
+    .rst_n(ring_reset_n),
+    .d(core_req_refused),
+    .q(ring_core_refused)
   );
 
   rxe_sync #(
@@ -289,9 +316,17 @@ module poolet_rxe #(
 
   always_ff @(posedge link_clock) begin
     if (!link_reset_n) begin
+      link_req_settled <= 2'b00;
       link_req_armed <= 1'b0;
-    end else if (!link_req_synced) begin
-      link_req_armed <= 1'b1;
+      link_req_refused <= 1'b0;
+    end else begin
+      link_req_settled <= {link_req_settled[0], 1'b1};
+      if (!link_req_synced) begin
+        link_req_armed <= 1'b1;
+        link_req_refused <= 1'b0;
+      end else if (link_req_settled[1] & ~link_req_armed) begin
+        link_req_refused <= 1'b1;
+      end
     end
   end
 
@@ -302,6 +337,13 @@ module poolet_rxe #(
     .rst_n(ring_reset_n),
     .d(link_reg_ack),
     .q(ring_link_ack)
+  );
+
+  rxe_sync u_link_refused_sync (
+    .clk(ring_clock),
+    .rst_n(ring_reset_n),
+    .d(link_req_refused),
+    .q(ring_link_refused)
   );
 
   rxe_sync #(

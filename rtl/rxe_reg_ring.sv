@@ -2,8 +2,10 @@
 // on cfg_out one ring cycle later, except for read and write frames with this
 // node's id, which are taken off the ring. The access runs locally (ID), or
 // by a four-phase handshake in the core or link domain, and its response frame
-// goes out in the first free slot. A target in reset, a silent target (64 ring
-// cycles) and an unmapped address all get an error response with data zero.
+// goes out in the first free slot. A target already in reset when the access
+// is issued, a target that refuses the request (one it saw raised across its
+// own reset), a silent target (64 ring cycles) and an unmapped address all get
+// an error response with data zero.
 module rxe_reg_ring #(
   parameter logic [4:0] RING_NODE_ID = 5'd0
 ) (
@@ -18,6 +20,7 @@ module rxe_reg_ring #(
   output logic [7:0]  core_addr,
   output logic [15:0] core_wdata,
   input  logic        core_ack,
+  input  logic        core_refused,
   input  logic [15:0] core_rdata,
   input  logic        core_in_reset,
   output logic        link_req,
@@ -25,6 +28,7 @@ module rxe_reg_ring #(
   output logic [7:0]  link_addr,
   output logic [15:0] link_wdata,
   input  logic        link_ack,
+  input  logic        link_refused,
   input  logic [15:0] link_rdata,
   input  logic        link_in_reset
 );
@@ -71,6 +75,7 @@ module rxe_reg_ring #(
 
   target_t     data_target;
   logic        port_ack;
+  logic        port_refused;
   logic [15:0] port_rdata;
   logic        port_in_reset;
   logic        timed_out;
@@ -125,6 +130,7 @@ module rxe_reg_ring #(
   assign core_selected = access_target == TARGET_CORE;
   assign link_selected = access_target == TARGET_LINK;
   assign port_ack = core_selected ? core_ack : link_ack;
+  assign port_refused = core_selected ? core_refused : link_refused;
   assign port_rdata = core_selected ? core_rdata : link_rdata;
   assign port_in_reset = core_selected ? core_in_reset : link_in_reset;
   assign timed_out = wait_count == 6'(TIMEOUT_CYCLES - 1);
@@ -174,23 +180,28 @@ module rxe_reg_ring #(
         end
 
         // A target in reset is answered here, before any request. Otherwise
-        // the previous handshake on this port must have finished (ack low)
-        // before a new request is raised.
+        // the previous handshake on this port must have finished (acknowledge
+        // and refusal low) before a new request is raised.
         NODE_ISSUE: begin
           wait_count <= wait_count + 1'b1;
           if (port_in_reset || timed_out) begin
             response_error <= 1'b1;
             state <= NODE_RESPOND_HEADER;
-          end else if (!port_ack) begin
+          end else if (!port_ack && !port_refused) begin
             core_req <= core_selected;
             link_req <= link_selected;
             state <= NODE_WAIT;
           end
         end
 
+        // Once the request is raised, only the target's answer or the time-out
+        // ends the access. The in-reset flag lags the target's reset, so a
+        // short reset may already be over and the target may still carry the
+        // access out; a request that the target saw raised across its reset
+        // is refused, and that refusal is the error.
         NODE_WAIT: begin
           wait_count <= wait_count + 1'b1;
-          if (port_in_reset || timed_out) begin
+          if (port_refused || timed_out) begin
             core_req <= 1'b0;
             link_req <= 1'b0;
             response_error <= 1'b1;

@@ -40,12 +40,50 @@ across the request, resets of 2, 4 and 11 cycles       register reads 0007 after
 Both ring cases also make an access in the first cycle after each reset. The twelve sign-off runs took 4.7 s
 together after the change.
 
+Refusal of a request raised across a reset
+------------------------------------------
+
+Run ``bench-ring2``, built the same way: the ring run (``+test=ring +test=ring_reset_writes
++test=ring_reset_reads +seed=8``) on release 2.0's first RTL (commit 8ab5470) and on the RTL with the refusal,
+with the same bench.
+
+The mend above left one window. A write whose request rose in the ring cycle in which a core or link reset of two
+to four cycles ended reached a target that had already re-armed, so the target carried it out, while the node,
+whose in-reset flag lags the reset by up to two ring edges, dropped the request and answered with an error. And a
+request left raised across a reset shorter than about one ring cycle was never answered by the target, so it ran
+into the 64-cycle time-out with both clocks running. Now a target that sees a request high, once its request
+synchronizer holds a real sample after the reset (two flops counting the cycles since the reset), and has not
+seen it low since that reset, refuses it. The refusal is a register of the target's domain, crosses back through
+a two-flop synchronizer of its own and stays until the request falls. Once it has raised a request, the node ends
+the access only on the acknowledge, the refusal or the time-out; the in-reset flag is read only before the
+request is raised.
+
+The ``ring_reset_writes`` sweep now starts the pulse 3 to 7 ring cycles after the write is queued (3 and 6 to 7
+are new), at offsets of 0 to 5 domain cycles, with resets of 2, 4 and 11 cycles in both domains: 180 writes. Each
+write and each racing read must also be answered within 48 ring cycles.
+
+=====================================================  =============================================  ==========
+case (run)                                             before                                         after
+=====================================================  =============================================  ==========
+``ring_reset_writes`` (ring run): 180 writes           ``BENCH FAIL``, 24 failures (13 core, 11       BENCH PASS
+                                                       link): 17 writes answered with an error that
+                                                       took effect (reset pulse 3 ring cycles after
+                                                       queueing, lengths 2 and 4), 7 answered after
+                                                       70 ring cycles by the time-out
+=====================================================  =============================================  ==========
+
+After the change, 39 of the 90 writes in each domain got an error response, each without effect, and all 72
+racing reads completed with their value. The unit bench ``reg_ring_tb`` now models targets that refuse a request
+raised across their reset, and adds three cases: a reset that ends while the access waits (refused, error within
+30 cycles, no access), a reset longer than the time-out (error after 64 cycles, no access), and an in-reset flag
+that rises while the access waits for a target that carries it out (answered without error). With the node's old
+rule (the in-reset flag ends a waiting access) the bench fails at the second case.
+
 Not covered
 -----------
 
-After the change all 72 racing reads completed with the right value, so the error path of a read racing a reset
-is not exercised. A reset shorter than about one ring cycle (the two-cycle minimum among them) now leaves a
-request raised across it waiting for the 64-ring-cycle time-out and its error response, which the interface
-allows. The ring's own two-cycle reset has no case of its own. The rule 2 exclusion relies on the outgoing search
+All 72 racing reads completed with the right value, so the error path of a read racing a reset is not exercised
+at the top; ``reg_ring_tb`` takes it with modelled targets. The ring's own two-cycle reset has no case of its
+own. No case resets the ring and a fast domain together while an access waits. The rule 2 exclusion relies on the outgoing search
 running on the head in every cycle with nothing issued. Mutants of the new flops were not run apart from
 sign-off's draw.

@@ -131,7 +131,7 @@ reason = "Gray counts that step by at most one code per source cycle, bounded by
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_coherence.core_ready", "u_link_session.link_up", "u_link_session.partner_tiles", "u_coherence.reg_ack", "u_link_regs.reg_ack", "u_reg_ring.core_req", "u_reg_ring.link_req", "u_core_occ.u_clock_mux.func_on", "u_link_occ.u_clock_mux.func_on"]
+from = ["u_coherence.core_ready", "u_link_session.link_up", "u_link_session.partner_tiles", "u_coherence.reg_ack", "u_link_regs.reg_ack", "core_req_refused", "link_req_refused", "u_reg_ring.core_req", "u_reg_ring.link_req", "u_core_occ.u_clock_mux.func_on", "u_link_occ.u_clock_mux.func_on"]
 reason = "levels and handshake signals. partner_tiles changes only before link_up rises in a session, and the tile limit taken from it is used only once the core has seen link_up"
 
 [[crossing]]

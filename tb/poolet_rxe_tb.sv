@@ -2847,14 +2847,18 @@ module poolet_rxe_tb;
   endtask
 
   // A ring access queued just after a ring edge, and a reset pulse of its target's domain `delay` ring
-  // cycles later. With a delay of 4 the pulse meets the request as it rises, with 5 as it crosses, and with
-  // 6 or 7 the acknowledge on its way back.
+  // cycles later. With a delay of 3 the pulse comes before the request rises, with 4 it meets the request as
+  // it rises, with 5 as it crosses, and with 6 or 7 the acknowledge on its way back. `cycles` gives the ring
+  // cycles from queueing to the response.
   task automatic ring_access_reset(string domain, bit write, logic [7:0] address, logic [15:0] value, int delay,
-                                   int offset, int length, output logic [15:0] data, output bit error);
+                                   int offset, int length, output logic [15:0] data, output bit error,
+                                   output int cycles);
     logic [15:0] response;
     bit response_error;
+    int start;
     @(posedge ring_clk);
     #(1.0);
+    start = ring_cycles;
     fork
       ring_access(write, address, value, response, response_error);
       begin
@@ -2864,6 +2868,7 @@ module poolet_rxe_tb;
     join
     data = response;
     error = response_error;
+    cycles = ring_cycles - start;
   endtask
 
   // After a reset, the written register holds its reset value or, where the write was done, the value
@@ -2888,9 +2893,13 @@ module poolet_rxe_tb;
   endtask
 
   // Ring writes racing a reset of their target's domain: OUT_TILE_LIMIT for the core (7 written, reset to
-  // TILES_IN_FLIGHT) and LINK_CTRL for the link (0 written, reset to 1), each pulse swept across the
-  // request's rise and crossing in steps of one domain cycle. After each length, a write whose frame enters
-  // the node in the ring's first cycle after the reset port rises lands after the reset if it is done.
+  // TILES_IN_FLIGHT) and LINK_CTRL for the link (0 written, reset to 1), each pulse swept from before the
+  // request rises to the acknowledge's way back in steps of one domain cycle. A write that gets an error
+  // response must have no effect, and with both clocks running every write is answered well inside the
+  // 64-cycle time-out. After each length, a write whose frame enters the node in the ring's first cycle after
+  // the reset port rises lands after the reset if it is done.
+  localparam int RACE_RESPONSE_CYCLES = 48;
+
   task automatic test_ring_reset_writes();
     string domains[2];
     int lengths[3];
@@ -2899,7 +2908,9 @@ module poolet_rxe_tb;
     logic [15:0] written;
     logic [15:0] data;
     bit error;
+    int cycles;
     int errors_seen;
+    int writes;
     string where;
     domains = '{"core", "link"};
     lengths = '{2, 4, 11};
@@ -2908,14 +2919,18 @@ module poolet_rxe_tb;
       reset_value = domains[d] == "core" ? 16'(engine_tiles) : 16'h0001;
       written = domains[d] == "core" ? 16'd7 : 16'h0000;
       errors_seen = 0;
+      writes = 0;
       restart_begin();
       foreach (lengths[l]) begin
-        for (int delay = 4; delay <= 5; delay++) begin
+        for (int delay = 3; delay <= 7; delay++) begin
           for (int offset = 0; offset <= 5; offset++) begin
             where = $sformatf("write racing a %s reset of %0d cycles, %0d ring and %0d %s cycles after it was queued",
                               domains[d], lengths[l], delay, offset, domains[d]);
-            ring_access_reset(domains[d], 1'b1, address, written, delay, offset, lengths[l], data, error);
+            ring_access_reset(domains[d], 1'b1, address, written, delay, offset, lengths[l], data, error, cycles);
             errors_seen += error;
+            writes++;
+            if (cycles > RACE_RESPONSE_CYCLES)
+              fail($sformatf("%s: answered after %0d ring cycles with both clocks running", where, cycles));
             reset_write_outcome(where, address, reset_value, written, error, 1'b0);
           end
         end
@@ -2925,7 +2940,7 @@ module poolet_rxe_tb;
                                       lengths[l]), address, reset_value, written, error, 1'b1);
       end
       note($sformatf("writes racing a %s reset: %0d of %0d got an error response", domains[d], errors_seen,
-                     2 * 6 * $size(lengths)));
+                     writes));
       restart_end(6000.0, {"writes racing a ", domains[d], " reset"});
     end
     traffic(500.0);
@@ -2943,6 +2958,7 @@ module poolet_rxe_tb;
     logic [15:0] value;
     logic [15:0] data;
     bit error;
+    int cycles;
     int errors_seen;
     domains = '{"core", "link"};
     lengths = '{2, 8, 11};
@@ -2954,8 +2970,11 @@ module poolet_rxe_tb;
       foreach (lengths[l]) begin
         for (int delay = 6; delay <= 7; delay++) begin
           for (int offset = 0; offset <= 5; offset++) begin
-            ring_access_reset(domains[d], 1'b0, address, 16'h0000, delay, offset, lengths[l], data, error);
+            ring_access_reset(domains[d], 1'b0, address, 16'h0000, delay, offset, lengths[l], data, error, cycles);
             errors_seen += error;
+            if (cycles > RACE_RESPONSE_CYCLES)
+              fail($sformatf("read racing a %s reset of %0d cycles, %0d ring and %0d %s cycles after it was queued: answered after %0d ring cycles with both clocks running",
+                             domains[d], lengths[l], delay, offset, domains[d], cycles));
             if (!error && data != value)
               fail($sformatf("read racing a %s reset of %0d cycles, %0d ring and %0d %s cycles after it was queued: data %04h without an error, expected %04h",
                              domains[d], lengths[l], delay, offset, domains[d], data, value));

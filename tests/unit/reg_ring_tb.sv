@@ -34,8 +34,11 @@ module reg_ring_tb;
   logic [7:0]  target_addr [TARGETS];
   logic [15:0] target_wdata [TARGETS];
   logic        target_ack [TARGETS];
+  logic        target_refused [TARGETS];
   logic [15:0] target_rdata [TARGETS];
   logic        target_in_reset [TARGETS];
+  logic        flag_lag [TARGETS];
+  logic        node_in_reset [TARGETS];
   int          target_delay [TARGETS];
   logic [15:0] target_regs [TARGETS][256];
   int          target_accesses [TARGETS];
@@ -54,15 +57,17 @@ module reg_ring_tb;
     .core_addr(target_addr[A_CORE]),
     .core_wdata(target_wdata[A_CORE]),
     .core_ack(target_ack[A_CORE]),
+    .core_refused(target_refused[A_CORE]),
     .core_rdata(target_rdata[A_CORE]),
-    .core_in_reset(target_in_reset[A_CORE]),
+    .core_in_reset(node_in_reset[A_CORE]),
     .link_req(target_req[A_LINK]),
     .link_write(target_write[A_LINK]),
     .link_addr(target_addr[A_LINK]),
     .link_wdata(target_wdata[A_LINK]),
     .link_ack(target_ack[A_LINK]),
+    .link_refused(target_refused[A_LINK]),
     .link_rdata(target_rdata[A_LINK]),
-    .link_in_reset(target_in_reset[A_LINK])
+    .link_in_reset(node_in_reset[A_LINK])
   );
 
   rxe_reg_ring node_b (
@@ -77,16 +82,24 @@ module reg_ring_tb;
     .core_addr(target_addr[B_CORE]),
     .core_wdata(target_wdata[B_CORE]),
     .core_ack(target_ack[B_CORE]),
+    .core_refused(target_refused[B_CORE]),
     .core_rdata(target_rdata[B_CORE]),
-    .core_in_reset(target_in_reset[B_CORE]),
+    .core_in_reset(node_in_reset[B_CORE]),
     .link_req(target_req[B_LINK]),
     .link_write(target_write[B_LINK]),
     .link_addr(target_addr[B_LINK]),
     .link_wdata(target_wdata[B_LINK]),
     .link_ack(target_ack[B_LINK]),
+    .link_refused(target_refused[B_LINK]),
     .link_rdata(target_rdata[B_LINK]),
-    .link_in_reset(target_in_reset[B_LINK])
+    .link_in_reset(node_in_reset[B_LINK])
   );
+
+  // The node's in-reset flag is the target's reset, or a lagging copy of a
+  // reset that is already over (flag_lag).
+  for (genvar target = 0; target < TARGETS; target++) begin : g_flag
+    assign node_in_reset[target] = target_in_reset[target] | flag_lag[target];
+  end
 
   int errors = 0;
   int cycle = 0;
@@ -96,26 +109,30 @@ module reg_ring_tb;
   // target models
   // Each target answers a request after target_delay cycles and drops its
   // acknowledge the same number of cycles after the request falls. A target
-  // in reset holds its acknowledge low. The request record must not change
-  // while the request is high.
+  // in reset holds its acknowledge low; after the reset it takes a request
+  // only once it has seen the request low, and refuses one that is still
+  // high, until the request falls. The request record must not change while
+  // the request is high.
   for (genvar target = 0; target < TARGETS; target++) begin : g_target
     int count = 0;
     logic req_last = 1'b0;
+    logic armed = 1'b1;
     logic write_held;
     logic [7:0] addr_held;
     logic [15:0] wdata_held;
 
     initial begin
       target_ack[target] = 1'b0;
+      target_refused[target] = 1'b0;
       target_rdata[target] = '0;
     end
 
     always @(posedge clk) begin
       req_last <= target_req[target];
       if (target_req[target] && !req_last) begin
-        if (target_ack[target]) begin
+        if (target_ack[target] || target_refused[target]) begin
           errors++;
-          $error("target %0d: request raised while acknowledge is high", target);
+          $error("target %0d: request raised while acknowledge or refusal is high", target);
         end
         write_held <= target_write[target];
         addr_held <= target_addr[target];
@@ -127,8 +144,13 @@ module reg_ring_tb;
 
       if (target_in_reset[target]) begin
         target_ack[target] <= 1'b0;
+        target_refused[target] <= 1'b0;
         target_rdata[target] <= 16'h0bad;
+        armed <= 1'b0;
         count <= 0;
+      end else if (!armed) begin
+        armed <= ~target_req[target];
+        target_refused[target] <= target_req[target];
       end else if (target_req[target] != target_ack[target]) begin
         if (count + 1 >= target_delay[target]) begin
           count <= 0;
@@ -317,6 +339,7 @@ module reg_ring_tb;
   logic [7:0] addr;
   logic [4:0] node;
   int start;
+  int accesses_before;
   logic [7:0] mapped [10];
 
   initial begin
@@ -325,6 +348,7 @@ module reg_ring_tb;
     ring_in_data = '0;
     for (int target = 0; target < TARGETS; target++) begin
       target_in_reset[target] = 1'b0;
+      flag_lag[target] = 1'b0;
       target_delay[target] = 3;
       target_accesses[target] = 0;
       for (int index = 0; index < 256; index++) begin
@@ -393,12 +417,17 @@ module reg_ring_tb;
     access(1'b0, NODE_A, REG_CORE_CTRL, 16'h0000, 0, 200);
     target_delay[A_CORE] = 3;
 
-    // target enters reset while the access waits
+    // target enters reset while the access waits and leaves it before the
+    // time-out: the target refuses the request, and the node answers with an
+    // error at once; the access never reaches the target
     target_delay[A_LINK] = 40;
+    accesses_before = target_accesses[A_LINK];
     fork
       begin
         repeat (12) @(negedge clk);
         target_in_reset[A_LINK] = 1'b1;
+        repeat (6) @(negedge clk);
+        target_in_reset[A_LINK] = 1'b0;
       end
       begin
         start = cycle;
@@ -407,11 +436,57 @@ module reg_ring_tb;
     join
     if (cycle - start > 30) begin
       errors++;
-      $error("reset of the target answered after %0d cycles", cycle - start);
+      $error("refused access answered after %0d cycles", cycle - start);
+    end
+    if (target_accesses[A_LINK] != accesses_before) begin
+      errors++;
+      $error("a refused access reached its target");
+    end
+    target_delay[A_LINK] = 3;
+    access(1'b0, NODE_A, REG_LINK_CTRL, 16'h0000, 0, 40);
+
+    // a reset that outlasts the time-out: error after 64 cycles, no access,
+    // and the next access is carried out
+    target_delay[A_LINK] = 40;
+    accesses_before = target_accesses[A_LINK];
+    fork
+      begin
+        repeat (12) @(negedge clk);
+        target_in_reset[A_LINK] = 1'b1;
+      end
+      begin
+        start = cycle;
+        access(1'b0, NODE_A, REG_LINK_STATUS, 16'h0000, 0, 90, 1'b1);
+      end
+    join
+    if (cycle - start < 64 || cycle - start > 76) begin
+      errors++;
+      $error("access across a long reset answered after %0d cycles", cycle - start);
+    end
+    if (target_accesses[A_LINK] != accesses_before) begin
+      errors++;
+      $error("an access timed out across a reset reached its target");
     end
     target_in_reset[A_LINK] = 1'b0;
     target_delay[A_LINK] = 3;
     access(1'b0, NODE_A, REG_LINK_CTRL, 16'h0000, 0, 40);
+
+    // the in-reset flag of a reset that ended before the request reached the
+    // target rises while the access waits: the target carries the access
+    // out, and the node answers it without error
+    target_delay[B_CORE] = 6;
+    fork
+      begin
+        wait (target_req[B_CORE] === 1'b1);
+        @(negedge clk);
+        flag_lag[B_CORE] = 1'b1;
+        repeat (3) @(negedge clk);
+        flag_lag[B_CORE] = 1'b0;
+      end
+      access(1'b1, NODE_B, REG_CORE_CTRL, 16'h0c0c, 0, 40);
+    join
+    access(1'b0, NODE_B, REG_CORE_CTRL, 16'h0000, 0, 40);
+    target_delay[B_CORE] = 3;
 
     // idle words fill the ring while responses wait for a slot
     idle_fill = 1'b1;
