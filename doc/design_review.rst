@@ -24,7 +24,7 @@ not in this table.
 
 M1 and M2 come from a review of the release 2.0 mends (*Poolet-RXE specification*, section Release 2.0), which
 worked reset and restart phases, acknowledgement counts and ring accesses at reset edges through the mended RTL
-in simulation. Neither is fixed in release 2.0.
+in simulation. Both are fixed in release 2.0's final RTL, by the refusal of a request raised across a reset.
 
 P1 to P7 come from a review of the release 1.2 plan (*Poolet-RXE specification*, section Release 1.2), which
 worked concrete cases through the project's own checks, the release 1.1 layout and the run records. The fixes are

@@ -604,7 +604,8 @@ the fourth round of the run record *Workload throughput* shows.
 With both directions offered at full rate, both fabrics filling every transfer and the partner's fabric taking
 one sector per core cycle, the figure depends on the mix and on whether the fabric sends a command ahead of its
 first sector (``make throughput-mixes``: the loop set as above, random tile addresses or the boundary-column
-strides, a 10,000-cycle window after 4,000 cycles, seeds 1 to 8). For release 2.0 (mix-20):
+strides, a 10,000-cycle window after 4,000 cycles, seeds 1 to 8). For release 2.0 (mix-20, on the RTL of e37e232;
+the later ring refusal touches no data path):
 
 =========================  =================  =====================  =====================
 tile sizes                 commands           outgoing, mean (low)   arriving, mean (low)

@@ -80,6 +80,8 @@ flow-18        fd0fd51       GDS               +28.3   0     +9.9      \-       
 timing-18      fd0fd51       timing            +28.3   0     +9.9      (flow-18)      (flow-18)  (flow-18)  scan_enable_timing.rst
 flow-19        e37e232       GDS               +26.0   0     +7.7      18,373 / 69    0          25,779     release_2_0.rst
 whole-8        c55dfee       sign-off, all     +31.0   0     +7.4      (flow-19)      pass       (flow-19)  release_2_0.rst
+flow-21        c594822       GDS               +18.0   0     +9.7      23,036 / 76    0          25,992     release_2_0.rst
+whole-9        c594822       sign-off, all     +23.1   0     +9.6      (flow-21)      pass       (flow-21)  release_2_0.rst
 =============  ============  ================  ======  ====  ========  =============  =========  =========  ===========================
 
 flow-1 was run from the working tree at 18:44 on 2026-12-20, whose RTL equals commit 30b248b. flow-2 is the flow
@@ -372,3 +374,9 @@ flops). whole-8 is ``signoff run signoff/poolet_rxe.toml -j 8 --record`` on flow
 55 minutes, 27 checks passing and the crossing check failing (listed in ``signoff/pending`` as a fault of the
 command). Its figures are in ``signoff.csv``. ci-19 is ``.ci/run`` from a clean clone of 5a623eb, beside whole-8.
 
+flow-21 is ``make final`` at c594822, the ring refusal that mends M1 and M2 (bench-ring2, ``ring_status_mends.rst``):
+the layout of release 2.0. whole-9 is ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of c594822, whose
+flow rebuilt flow-21 byte for byte: SIGNOFF OPEN with 26 checks passing and the crossing check open on its
+``signoff/pending`` row, then the own checks and the equivalence proof passing, 93 minutes. Its figures are in
+``signoff.csv``. crossings-held-21 is the crossing check on flow-21 with shift's scan enable held: 18 of 18. ci-20
+is ``.ci/run`` from a clean clone of c594822 with an empty HOME, beside whole-9: CI PASSED in 49 minutes.

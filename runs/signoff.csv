@@ -14,19 +14,19 @@ poolet_rxe,bench_shift_link_output_changes,808
 poolet_rxe,bench_shift_output_changes,809
 poolet_rxe,bench_tile_credit_waits,8
 poolet_rxe,bench_window_core_cycles,8851
-poolet_rxe,cell_area_um2,18270.7
+poolet_rxe,cell_area_um2,18483.9
 poolet_rxe,core_area_um2,40165.9
 poolet_rxe,die_area_um2,41054.6
-poolet_rxe,excepted_endpoints,22594
+poolet_rxe,excepted_endpoints,22646
 poolet_rxe,exceptions,63
-poolet_rxe,hold_slack_ns,0.007357
+poolet_rxe,hold_slack_ns,0.009642
 poolet_rxe,max_delays_ns,4.5
 poolet_rxe,period_ns,0.6779
-poolet_rxe,power_mw,322.389
-poolet_rxe,setup_slack_ns,0.030988
-poolet_rxe,synth_cells,101668
-poolet_rxe,timed_endpoints,160618
-poolet_rxe,wire_length_um,989276
+poolet_rxe,power_mw,322.462
+poolet_rxe,setup_slack_ns,0.023066
+poolet_rxe,synth_cells,101855
+poolet_rxe,timed_endpoints,160689
+poolet_rxe,wire_length_um,1.03378e+06
 poolet_rxe-eco1,bench_arriving_sectors_per_kcycle,1000
 poolet_rxe-eco1,bench_capture_trigger_to_pulse_link_cycles,4
 poolet_rxe-eco1,bench_core_window_cycles,17141

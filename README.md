@@ -11,21 +11,21 @@ Release 2.0 is a new layout of every mask, built by the flow from RTL that carri
 registers and mends of seven defects of the delivered design: a restart that never ended with `fab_in_` held in
 mid-tile, a link reset during the core's restart that delivered a stale tile or stalled the arriving path,
 acknowledgements that a TILE header overtook (an update dropped as an ownership error), ring accesses racing a
-reset of their domain, a wrong `TILE_CREDIT_WAITS` count, and `dft_scan_en` untimed in every mode. The
+reset of their domain, a wrong `TILE_CREDIT_WAITS` count, and `dft_scan_en` untimed in every mode. Ring targets
+refuse a request raised across their own reset, which closes the last window of the ring mend. The
 specification's section Release 2.0 (`doc/spec.rst`) lists what each mend does.
 
 <img src="doc/images/layout.png" width="240" alt="routed poolet_rxe, release 2.0">
 
-The routed layout of release 2.0 (`make flow-layout-image`, flow-19): metadata banks and tracker on the left and
+The routed layout of release 2.0 (`make flow-layout-image`, flow-21): metadata banks and tracker on the left and
 centre, the buffer column of sixteen SRAMs on the right, 165.456 x 248.130 um.
 
-**Release 2.0 is not signed off.** Its whole sign-off run, `signoff run signoff/poolet_rxe.toml --record` on
-flow-19 (whole-8, run at commit c55dfee, whose RTL, constraints and flow are this commit's), ended **SIGNOFF FAIL** with 27 checks passing in
-func, shift and capture at SS, TT and FF, the five goals among them, and one failing: the crossing check, which
-cannot run on the shift mode now that `dft_scan_en` is timed there. That is a fault of the command, listed in
-`signoff/pending` with the check that stands in for it; the verdict is FAIL rather than OPEN because the check
-ends in an error. A review of the mends found one serious fault still open (a ring write racing a short reset,
-below).
+**Release 2.0 is not signed off.** Its whole sign-off, `make signoff SIGNOFF_FLAGS=--record` in a clean clone
+of commit c594822 (whole-9; its RTL, constraints and flow are this commit's), ended **SIGNOFF OPEN**: 26 checks
+pass in func, shift and capture at SS, TT and FF, the five goals among them, and the only item left is the
+crossing check, which stops on the shift mode now that `dft_scan_en` is timed there. That is a fault of the
+command, listed in `signoff/pending` with the check that stands in for it (18 of 18 with shift's scan enable
+held). The own checks and the equivalence proof of the routed netlist passed in the same run.
 
 Earlier releases: **1.1 is commit 54c3e35** and is signed off (a functional ECO on the 1.0 layout); **1.0 is
 commit 3450a33**, signed off. Release 1.2 (spare cells on the 1.1 layout) passed its record run but was never
@@ -35,26 +35,27 @@ run at commit 5df932b. Release 2.0 has no spare cells.
 
 ## Targets and results
 
-Figures from flow-19 (`make final` at commit e37e232, whose RTL, constraints and flow are those of this commit),
-whole-8, and ci-18 (`.ci/run` from a clean clone of c55dfee). Timing marked "flow" is the layout tool's own
-extracted timing, not sign-off. Figures that pass through the SRAMs rest on their typical-only views and are
-estimates, and so does the IR drop. `runs/runs.rst` lists every run, and `runs/release_2_0.rst` records this one.
+Figures from flow-21 (`make final` at commit c594822, whose RTL, constraints and flow are those of this commit),
+whole-9 (sign-off in a clean clone of c594822) and ci-20 (`.ci/run` from a clean clone of c594822). Timing marked
+"flow" is the layout tool's own extracted timing, not sign-off. Figures that pass through the SRAMs rest on their
+typical-only views and are estimates, and so does the IR drop. `runs/runs.rst` lists every run, and
+`runs/release_2_0.rst` records this one.
 
 | target (specification) | release 2.0 | run | release 1.1 |
 | --- | --- | --- | --- |
-| sign-off setup and hold, every mode and corner | +31.0 ps setup, +7.4 ps hold; slack 60 of 60, electrical 28 of 28, clocks 18 of 18 | whole-8 | +31.9, +10.1 |
-| power (workload run, TT), IR drop, DRC, LVS | 322.4 mW; IR passes; DRC (85 of 425 windows) and LVS pass | whole-8 | 320.9 mW |
-| crossings | **fails**: the check stops on the shift mode (listed as a tool fault); 17 of 17 with shift's scan enable held | whole-8; crossings-held | pass |
-| setup at SS, flow | core +26.0 ps, link +54.5 ps, ring +226.4 ps | flow-19 | +28.3, +30.4, +275.1 |
-| hold at FF, flow | +7.7 ps worst (ring input `cfg_in_data`), core +10.4, link +9.6, shift +9.6 | flow-19 | +10.5 |
-| `dft_scan_en` timed in shift with the south budget (0 to 4 ns) | setup +4,109 ps at SS, hold +36.7 ps at FF, at every SE pin and both scan-side clock gates | flow-19 | not timed |
-| router violations, global-route overflow | 0; 69 tracks after the repairs, no edge short of tracks | flow-19 | 0; 7 |
-| cells, utilization, SLVT | 126,740 routed, 21,806 registers; 64%; 10.0% | flow-19 | 125,768; 63.9%; 9.0% |
-| throughput, 1,000 sectors per 1,000 core cycles each way | outgoing 1,001, arriving 1,000 on the judged workload run | ci-18 bench | 1,001 and 1,000 |
-| latency west to east at most 9.0674 ns, east to west at most 9.1203 ns | 6.513 ns and 6.696 ns | ci-18 bench | 6.509, 6.706 |
-| bench, coverage, mutants | 12 runs pass (the seven defects' cases among them); coverage and mutant bars met | ci-18 | pass |
-| each defect's test fails before its mend and passes after | 10 cases: see `runs/restart_mends.rst`, `runs/acknowledgement_order.rst`, `runs/ring_status_mends.rst` | bench-restart, bench-acks, bench-ring | \- |
-| throughput with both directions at full rate (mixes averaging two sectors) | **missed** for some mixes: 1,000 both ways with commands ahead of sectors for tiles of 1 to 3 or 2 sectors; arriving 999.2 to 999.8 with commands sent with sectors; 970.3 / 988.4 for tiles of 0 to 4 | mix-20 | mix-11: the same within the seed spread |
+| sign-off setup and hold, every mode and corner | +23.1 ps setup, +9.6 ps hold; slack 60 of 60, electrical 28 of 28, clocks 18 of 18 | whole-9 | +31.9, +10.1 |
+| power (workload run, TT), IR drop, DRC, LVS | 322.5 mW; IR 2.98%, passes; DRC (85 of 425 windows) and LVS pass | whole-9 | 320.9 mW |
+| crossings | **open**: the check stops on the shift mode (listed as a tool fault); 18 of 18 with shift's scan enable held | whole-9; crossings-held-21 | pass |
+| setup at SS, flow | core +19.7 ps, link +18.0 ps, ring +120.7 ps | flow-21 | +28.3, +30.4, +275.1 |
+| hold at FF, flow | +9.7 ps worst (link), core +9.9, ring +10.8, shift +9.7 | flow-21 | +10.5 |
+| `dft_scan_en` timed in shift with the south budget (0 to 4 ns) | setup +4,212 ps at SS, hold +103.6 ps at FF, at every SE pin and both scan-side clock gates | flow-21 | not timed |
+| router violations, global-route overflow | 0; 76 tracks after the repairs, no edge short of tracks | flow-21 | 0; 7 |
+| cells, utilization, SLVT | 127,344 routed, 21,816 registers; 65%; 9.0% | flow-21 | 125,768; 63.9%; 9.0% |
+| throughput, 1,000 sectors per 1,000 core cycles each way | outgoing 1,001, arriving 1,000 on the judged workload run | whole-9 bench | 1,001 and 1,000 |
+| latency west to east at most 9.0674 ns, east to west at most 9.1203 ns | 6.513 ns and 6.696 ns | whole-9 bench | 6.509, 6.706 |
+| bench, coverage, mutants | 12 runs pass on the RTL and both netlists (the defects' cases among them); lines 1,274 of 1,274, branches 549 of 552; mutants 30 of 30 and 20 of 20 | whole-9 | pass |
+| each defect's test fails before its mend and passes after | 10 cases: see `runs/restart_mends.rst`, `runs/acknowledgement_order.rst`, `runs/ring_status_mends.rst` | bench-restart, bench-acks, bench-ring, bench-ring2 | \- |
+| throughput with both directions at full rate (mixes averaging two sectors) | **missed** for some mixes: 1,000 both ways with commands ahead of sectors for tiles of 1 to 3 or 2 sectors; arriving 999.2 to 999.8 with commands sent with sectors; 970.3 / 988.4 for tiles of 0 to 4 | mix-20 (RTL of e37e232) | mix-11: the same within the seed spread |
 | protocol models with the per-beat acknowledgement cap | 17 runs as expected; the sending rule and the retirement hold each fail when switched off | model-18 (`doc/protocol_models.rst`) | 15 runs |
 
 ## What is closed and open
@@ -70,8 +71,10 @@ Closed in release 2.0:
   head, the interface states the rule for a partner, and a header is judged against its own and earlier beats
   whatever the backlog (`acks_ahead`, `acks_split`, `acks_backlog`; both protocol models).
 - Ring accesses racing a reset of their domain: a request left raised across the reset is not carried out after
-  it (`ring_reset_writes`), though one window stays open (below); a link read racing a link reset returns its value (`ring_reset_reads`); the read-data
-  crossing's reason holds.
+  it but refused, and once a request is raised only the acknowledge, the refusal or the time-out ends it, so a
+  write that is carried out is never answered with an error and a short reset no longer runs into the time-out
+  (`ring_reset_writes`, 180 writes, M1 and M2 of the design review); a link read racing a link reset returns its
+  value (`ring_reset_reads`); the read-data crossing's reason holds.
 - `TILE_CREDIT_WAITS` leaves out a head in a rule 2 wait (`rule_two_waits`).
 - `dft_scan_en` is timed in shift with the south budget, its tree repaired by the flow (`runs/scan_enable_timing.rst`).
 - The two crossing reasons of the clock muxes' `scan_on` and the header queue follow the RTL, in the sign-off
@@ -90,35 +93,29 @@ Open, or listed as weaknesses:
   arriving lookup loses half of its bank conflicts to outgoing lookups. No mend was made in this release; the
   specification (section Measured loop cover) gives the figure for each mix. The judged workload run gives 1,001
   and 1,000.
-- **A ring write racing a short reset can still take effect after an error response** (the ring mend is
-  incomplete). Found by a review of the mends after flow-19 (`runs/release_2_0.rst`): a write queued so that its
-  request rises in the ring cycle in which a core or link reset of two to four cycles ends is carried out, and
-  the node, which judges the reset by an in-reset flag that lags it by up to two ring edges, still answers with an
-  error (16 of 120 writes in the review's sweep, against 56 before the mend). The bench's `ring_reset_writes`
-  sweep does not reach that window. The same mend makes the 64-cycle time-out fire, with both clocks running,
-  for a request left raised across a reset shorter than about one ring cycle (that write has no effect). The
-  interface and integration notes say both. A fix (the target answers an unarmed request with a refusal, and the
-  node answers with an error only on a refusal or the time-out) needs a new layout and sign-off.
-- Sign-off of release 2.0: whole-8 ended SIGNOFF FAIL on the crossing check alone, listed in
-  `signoff/pending` as a fault of the command: with scan enable free in shift it holds `scan_clk` at 0 and stops
-  (`runs/scan_enable_timing.rst`); the same check with shift's scan enable held passed 17 of 17 (crossings-held).
-- Release 2.0 was not built and signed off by `make signoff` from a clean clone, and no `signoff run --release`
-  has run on it; whole-8 ran in this checkout on flow-19, which ci-18 rebuilt byte for byte from a clean clone.
+- Sign-off of release 2.0: whole-9 ended SIGNOFF OPEN on the crossing check alone, listed in `signoff/pending`
+  as a fault of the command: with scan enable free in shift it holds `scan_clk` at 0 and stops
+  (`runs/scan_enable_timing.rst`); the same check with shift's scan enable held passed 18 of 18
+  (crossings-held-21). whole-9 ran in a clean clone outside the project's parent folder, so it compared no lock;
+  `signoff lock` in this checkout at c594822 passed. No `signoff run --release` has run on release 2.0, and the
+  hand-off views were not written from flow-21.
 - The layout has no spare cells, so a later fix changes every mask again.
 - Weaknesses of the mends, found by reasoning or listed by their runs and not covered by a test: a second link
   reset within a few cycles of the core's answer to the session's restart request (the sweep's margin over the
-  255 crossing steps then shrinks to a few cycles); a reset shorter than about one ring cycle makes a request
-  raised across it wait for the 64-cycle time-out; the error path of a read racing a reset is never taken by the
-  ring cases; after a time-out against a stopped clock, a late acknowledge could be taken for the next access to
+  255 crossing steps then shrinks to a few cycles); the error path of a read racing a reset is never taken by the
+  top-level ring cases (the unit bench takes it with modelled targets); no case resets the ring and a fast domain
+  together while an access waits; the review's own cases of the first mends were not run again on c594822; after a time-out against a stopped clock, a late acknowledge could be taken for the next access to
   that domain; the retirement hold of rule 10 stops outgoing retirement while an arriving header waits at the
   head of its queue, which couples the two directions.
 - `dft_scan_en`'s path into each controller's functional-side synchronizer is bounded in no mode; functional `D`
   paths are timed on `scan_clk` in shift, which is pessimistic.
 - At `TILES_IN_FLIGHT` 16 (outside sign-off) the timing and status runs fail, because they expect more than 16
   tiles held; the defects' cases pass there.
-- Global-route overflow: 69 tracks after the repairs (flow-19), all with free tracks; detailed routing is clean.
+- Global-route overflow: 76 tracks after the repairs (flow-21), all with free tracks; detailed routing is clean.
 - The size is 1.5 times the planned 82,000 placed cells; LVS on ASAP7 traces metal to pins only (no LVS deck), and
   DRC draws 85 of the 425 windows a run.
+- Three branch points of the RESEND queue's two-deep hold (`rtl/rxe_coherence.sv` lines 657 to 660) are not
+  reached by the bench; the coverage bar is met (549 of 552).
 - Mutant survivors that no port shows are argued from the RTL in `runs/bench_release.rst`, not proved. The top
   bench's snoop window (10 ns) cannot tell whether a snoop in the same cycle as an arriving tile's last transfer
   applies.
@@ -153,8 +150,8 @@ bench, coverage and mutant checks on the RTL and bench (5 threads). The flow str
 flow from synthesis to GDS (`make final`) with the floorplan and scan check on the placed design (`make flow-ci`),
 the slack check of the routed design against `signoff/pending`, the equivalence proof of the routed netlist
 against the RTL, the own checks of the layout (`make checks`) and the unit benches. Sign-off's early constraint
-checks on the placed design (2 threads) start once placement is written. ci-18 is its run on release 2.0
-(`runs/runs.rst`).
+checks on the placed design (2 threads) start once placement is written. ci-20 is its run on release 2.0
+(`runs/runs.rst`), 49 minutes beside a whole sign-off run.
 
 Other targets: `make unit` (unit benches), `make bench` (the top-level bench in Verilator; its optimized build
 takes about half an hour, `TB_MAKEFLAGS='-MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"'` about two
