@@ -300,3 +300,51 @@ because the final database of the spare stage was read back from its DEF. The ca
 1.1's byte for byte. The func SDC differs in the reference register of the core clock's port budgets only
 (``u_coherence.u_tracker.out_tile[22][31]`` again, as in 1.0), which stands at the same mean arrival. Every port
 slack of the four sessions (SS and FF, block and wrapper) is within 0.1 ps of the 1.1 views read in the same way.
+
+Release 2.0 (views-4)
+---------------------
+
+views-4 reads back the views that ``make handoff`` wrote from flow-21's final database (handoff-21, 47 s, at
+commit 036b120, whose layout files are c594822's), with the same script and the commands of views-1 for the ``ss``
+and ``ff`` sessions, ten minutes in all. The folder holds the same eleven files. The abstract agrees with both
+Liberty files: 165.456 x 248.130 um, 2,455 LEF pins, 2,453 Liberty pins, no mismatch.
+
+The view's insertion is 265.1 ps on ``core_clk`` and 223.5 ps on ``link_clk`` at SS, and 170.6 and 148.1 ps at FF,
+33 and 18 ps more than in views-2 at SS (release 1.0's layout). The cause was not traced; the layout's clock
+trees were built again from release 2.0's netlist. The block's budgets take their registers at 251.0 ps (``core_clk``) and 207.7 ps (``link_clk``) at SS.
+Slack in ps, with the columns of the first table:
+
+========================  ====  ========  =========  ========  ========  ========  =========
+port                      dir   check     block      block     view      view      view less
+                                          no driver  driver    aligned   balanced  block
+========================  ====  ========  =========  ========  ========  ========  =========
+``fab_in_data[458]``      in    setup SS  +189.2     +167.5    +440.2    +175.1    -14.1
+``fab_out_ready``         in    setup SS  +33.2      +24.3     +283.8    +18.7     -14.5
+``d2d_rx_header[30]``     in    setup SS  +278.9     +268.4    +486.6    +263.1    -15.8
+``d2d_tx_credit``         in    setup SS  +209.3     +193.4    +416.9    +193.4    -15.9
+``fab_out_data[250]``     out   setup SS  +159.2     +159.2    -69.9     +195.2    +36.0
+``fab_in_ready``          out   setup SS  +142.7     +142.7    -85.6     +179.5    +36.8
+``d2d_tx_payload[308]``   out   setup SS  +195.3     +195.3    +6.7      +230.2    +34.9
+``d2d_rx_credit``         out   setup SS  +212.1     +212.1    +22.5     +246.0    +33.9
+``fab_in_data[458]``      in    hold FF   +26.9      +33.5     -110.6    +60.0     +33.1
+``fab_out_ready``         in    hold FF   +27.1      +29.0     -115.0    +55.6     +28.5
+``d2d_rx_header[30]``     in    hold FF   +19.9      +21.6     -97.3     +50.9     +31.0
+``d2d_tx_credit``         in    hold FF   +42.7      +46.2     -74.5     +73.6     +30.9
+``fab_out_data[250]``     out   hold FF   +91.5      +91.5     +241.8    +71.2     -20.3
+``fab_in_ready``          out   hold FF   +78.9      +78.9     +228.4    +57.7     -21.2
+``d2d_tx_payload[308]``   out   hold FF   +92.1      +92.1     +219.5    +71.4     -20.7
+``d2d_rx_credit``         out   hold FF   +86.8      +86.8     +213.9    +65.8     -21.0
+========================  ====  ========  =========  ========  ========  ========  =========
+
+The pattern is views-1's, with wider gaps. Balanced inputs read 14 to 16 ps worse at SS, the distance between the
+view's latest sink and the block's mean register (265.1 against 251.0 ps on ``core_clk``), and outputs 34 to 37 ps
+better. At FF the inputs' hold reads 29 to 33 ps better and the outputs' 20 to 21 ps worse. A chip that clocks the
+block's pins at the same time as its neighbours misses setup on the outputs by up to 85.6 ps at SS
+(``fab_in_ready``) and hold on the inputs by up to 115.0 ps at FF (``fab_out_ready``); balanced to the view's
+insertion, every row passes, the least being ``fab_out_ready`` at +18.7 ps of setup at SS.
+
+The mode sessions read each hand-off SDC with the hand-off netlist and SPEF: func +18.5 ps setup and +19.0 ps hold
+at SS, +157.9 and +9.7 ps at FF; shift +2,918.0 and +22.6 ps at SS, +3,459.7 and +9.7 ps at FF; capture +18.5 and
++22.6 ps at SS, +157.9 and +9.7 ps at FF. These are the flow's parasitics; whole-9 read +23.1 ps setup and +9.6 ps
+hold. The committed SDCs were not read in a mode session this time, and the ring and scan ports were again left
+out.

@@ -188,6 +188,7 @@ that did not land, so they were not run again on flow-21's RTL.
 Not run
 -------
 
+The hand-off views were written from flow-21 and read back (views-4, ``handoff_views.rst``).
 ``signoff run --release`` has not run on release 2.0 (see ``runs.rst`` for any later run). ``make
 throughput-mixes`` ran on the RTL of e37e232 (mix-20), not on c594822's; the refusal touches no logic of the
-data paths. The hand-off views (``make handoff``) were not written from flow-21.
+data paths.

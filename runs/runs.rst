@@ -380,3 +380,4 @@ flow rebuilt flow-21 byte for byte: SIGNOFF OPEN with 26 checks passing and the 
 ``signoff/pending`` row, then the own checks and the equivalence proof passing, 93 minutes. Its figures are in
 ``signoff.csv``. crossings-held-21 is the crossing check on flow-21 with shift's scan enable held: 18 of 18. ci-20
 is ``.ci/run`` from a clean clone of c594822 with an empty HOME, beside whole-9: CI PASSED in 49 minutes.
+handoff-21 is ``make handoff`` on flow-21 (47 s), and views-4 its read-back (``handoff_views.rst``).

@@ -97,8 +97,9 @@ Open, or listed as weaknesses:
   as a fault of the command: with scan enable free in shift it holds `scan_clk` at 0 and stops
   (`runs/scan_enable_timing.rst`); the same check with shift's scan enable held passed 18 of 18
   (crossings-held-21). whole-9 ran in a clean clone outside the project's parent folder, so it compared no lock;
-  `signoff lock` in this checkout at c594822 passed. No `signoff run --release` has run on release 2.0, and the
-  hand-off views were not written from flow-21.
+  `signoff lock` in this checkout at c594822 passed. No `signoff run --release` has run on release 2.0. The
+  hand-off views of flow-21 were written and read back (views-4, `runs/handoff_views.rst`): a chip must balance
+  its tree to the view's insertion (265.1 ps on `core_clk` at SS), and then every port compared passes.
 - The layout has no spare cells, so a later fix changes every mask again.
 - Weaknesses of the mends, found by reasoning or listed by their runs and not covered by a test: a second link
   reset within a few cycles of the core's answer to the session's restart request (the sweep's margin over the
