@@ -185,10 +185,31 @@ It came after flow-19 and whole-8 had started. The refusal of c594822 mends both
 sweep now reaches the window (``ring_status_mends.rst``, bench-ring2). The review's own cases were on a branch
 that did not land, so they were not run again on flow-21's RTL.
 
+Release run
+-----------
+
+rel-4 is ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of 036b120 (the layout files of c594822, the
+figures of whole-9), in the project's parent folder so that the lock is compared, beside ci-21: 80 minutes in
+all. The flow rebuilt flow-21, and the run ended::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    ERROR crossings    2 of 3 items passed, 573 s
+            error run: mode shift: no clock of the SDC reaches a register [open: tool: ...]
+    PASS  clocks       18 of 18 items passed, 4210 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       30 of 30 items passed, 0 s
+    SIGNOFF FAIL poolet_rxe (not signed off): 28 passed; failed: crossings; not applicable: frozen, antenna, rebuilt, levels, faults
+    CHECKS PASSED
+    EQUIV PASS: .../flow/6_final.v equals the RTL (EQUIVALENT, 21 s, 2249 MB)
+
+A release run allows nothing open, so the crossing check's pending row, which turns the whole run's verdict to
+OPEN, fails the release. Every other check passed. ci-21 is ``.ci/run`` from a clean clone of 6220d73 with an
+empty HOME, beside rel-4: CI PASSED in 41 minutes.
+
 Not run
 -------
 
 The hand-off views were written from flow-21 and read back (views-4, ``handoff_views.rst``).
-``signoff run --release`` has not run on release 2.0 (see ``runs.rst`` for any later run). ``make
+``make
 throughput-mixes`` ran on the RTL of e37e232 (mix-20), not on c594822's; the refusal touches no logic of the
 data paths.

@@ -82,6 +82,7 @@ flow-19        e37e232       GDS               +26.0   0     +7.7      18,373 / 
 whole-8        c55dfee       sign-off, all     +31.0   0     +7.4      (flow-19)      pass       (flow-19)  release_2_0.rst
 flow-21        c594822       GDS               +18.0   0     +9.7      23,036 / 76    0          25,992     release_2_0.rst
 whole-9        c594822       sign-off, all     +23.1   0     +9.6      (flow-21)      pass       (flow-21)  release_2_0.rst
+rel-4          036b120       release run       +23.1   0     +9.6      (flow-21)      pass       (flow-21)  release_2_0.rst
 =============  ============  ================  ======  ====  ========  =============  =========  =========  ===========================
 
 flow-1 was run from the working tree at 18:44 on 2026-12-20, whose RTL equals commit 30b248b. flow-2 is the flow
@@ -380,4 +381,6 @@ flow rebuilt flow-21 byte for byte: SIGNOFF OPEN with 26 checks passing and the 
 ``signoff/pending`` row, then the own checks and the equivalence proof passing, 93 minutes. Its figures are in
 ``signoff.csv``. crossings-held-21 is the crossing check on flow-21 with shift's scan enable held: 18 of 18. ci-20
 is ``.ci/run`` from a clean clone of c594822 with an empty HOME, beside whole-9: CI PASSED in 49 minutes.
-handoff-21 is ``make handoff`` on flow-21 (47 s), and views-4 its read-back (``handoff_views.rst``).
+handoff-21 is ``make handoff`` on flow-21 (47 s), and views-4 its read-back (``handoff_views.rst``). rel-4 is ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of 036b120:
+SIGNOFF FAIL on the crossing item alone (a release allows nothing open), 28 checks passing, the lock and record among
+them. ci-21 is ``.ci/run`` from a clean clone of 6220d73 with an empty HOME, beside rel-4: CI PASSED in 41 minutes.

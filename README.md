@@ -97,7 +97,10 @@ Open, or listed as weaknesses:
   as a fault of the command: with scan enable free in shift it holds `scan_clk` at 0 and stops
   (`runs/scan_enable_timing.rst`); the same check with shift's scan enable held passed 18 of 18
   (crossings-held-21). whole-9 ran in a clean clone outside the project's parent folder, so it compared no lock;
-  `signoff lock` in this checkout at c594822 passed. No `signoff run --release` has run on release 2.0. The
+  `signoff lock` in this checkout at c594822 passed. The release run (rel-4, `make signoff SIGNOFF_FLAGS=--release`
+  in a clean clone of 036b120 inside the project's parent folder) ended SIGNOFF FAIL on the same crossing item
+  alone, since a release allows nothing open: 28 checks passed, the lock and the record (30 of 30 figures within
+  their bounds of whole-9's) among them, and the own checks and equivalence proof passed. The
   hand-off views of flow-21 were written and read back (views-4, `runs/handoff_views.rst`): a chip must balance
   its tree to the view's insertion (265.1 ps on `core_clk` at SS), and then every port compared passes.
 - The layout has no spare cells, so a later fix changes every mask again.
