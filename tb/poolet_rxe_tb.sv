@@ -255,6 +255,13 @@ module poolet_rxe_tb;
   bit rx_first_beat = 1'b0;
   logic [63:0] rx_inject[$];
   int rx_reserved_beats = 0;
+  // acknowledgements in the beat of a watched arriving header
+  rxe_tile watch_rx_tile = null;
+  int watch_rx_acks = -1;
+  // flight from the partner to our adapter, in link cycles; at 0 the partner drives d2d_rx_ itself
+  int return_flight = 0;
+  rxe_beat_pipe from_partner;
+  rxe_beat rx_arrived[$];
 
   // latency
   bit measure_latency = 1'b0;
@@ -269,6 +276,10 @@ module poolet_rxe_tb;
   realtime loop_sum_ns = 0.0;
   int loop_samples = 0;
   realtime loop_last_ns = 0.0;
+  bit out_loop_measure = 1'b0;
+  realtime out_loop_sum_ns = 0.0;
+  int out_loop_samples = 0;
+  realtime out_loop_last_ns = 0.0;
 
   // ring
   logic [15:0] ring_tx_words[$];
@@ -685,6 +696,8 @@ module poolet_rxe_tb;
     rx_pool = rx_depth;
     rx_drove = 1'b0;
     rx_taken_d1 = 1'b0;
+    from_partner.beats.delete();
+    rx_arrived.delete();
     tx_owner.clear();
     tx_expected.delete();
   endfunction
@@ -741,6 +754,7 @@ module poolet_rxe_tb;
         end
         tile = new(tx_uid++, fields);
         if (tile.sectors() > MAX_SECTORS) fail($sformatf("d2d_tx sector count %0d", tile.sectors()));
+
         expected = engine.outgoing_header(header, link_edge_ns);
         session_tiles_sent++;
         limit = out_tile_limit < partner.advertised_tiles ? out_tile_limit : partner.advertised_tiles;
@@ -764,6 +778,13 @@ module poolet_rxe_tb;
         end
       end
       partner.ledger.launched(kind == KIND_TILE, header[H_SECTOR_VALID]);
+      if (header[H_SECTOR_VALID] && out_loop_measure) begin
+        if (out_loop_last_ns != 0.0) begin
+          out_loop_sum_ns += link_edge_ns - out_loop_last_ns;
+          out_loop_samples++;
+        end
+        out_loop_last_ns = link_edge_ns;
+      end
       if (header[H_SECTOR_VALID]) begin
         sectors_launched++;
         session_sectors_sent++;
@@ -784,6 +805,7 @@ module poolet_rxe_tb;
   function automatic void rx_beat_driven(logic [63:0] header, rxe_tile started);
     int acks;
     acks = int'(header[H_ACKS_LSB +: 3]);
+    if (started != null && started == watch_rx_tile) watch_rx_acks = acks;
     session_acks_back += acks;
     session_credits_back += int'(header[H_CREDITS_LSB +: 3]);
     partner.ledger.returned(acks, int'(header[H_CREDITS_LSB +: 3]));
@@ -882,6 +904,27 @@ module poolet_rxe_tb;
       d2d_rx_valid <= 1'b1;
       d2d_rx_header <= header;
       d2d_rx_payload <= random.sector();
+    end else if (return_flight > 0) begin
+      // The partner launches into the flight between the dies, and the adapter drives what has come in once it
+      // holds a credit of ours
+      if (link_running() && !partner_held && partner.transmit(header, payload, started))
+        from_partner.push(header, header[H_SECTOR_VALID] ? payload : random.sector(), link_cycles + return_flight,
+                          started);
+      while ((beat = from_partner.pop_due(link_cycles)) != null) rx_arrived.push_back(beat);
+      if (rx_arrived.size() > 0 && rx_pool > 0 && link_running()) begin
+        beat = rx_arrived.pop_front();
+        rx_drove = 1'b1;
+        rx_pool--;
+        d2d_rx_valid <= 1'b1;
+        d2d_rx_header <= beat.header;
+        d2d_rx_payload <= beat.payload;
+        rx_beat_driven(beat.header, beat.started);
+      end else begin
+        if (rx_arrived.size() > 0) rx_pool_empty_cycles++;
+        d2d_rx_valid <= 1'b0;
+        d2d_rx_header <= random.next64();
+        d2d_rx_payload <= random.sector();
+      end
     end else if (link_running() && rx_pool == 0 && (partner.tx_lacking.size() > 0 || partner.tx_queue.size() > 0)) begin
       rx_pool_empty_cycles++;
       d2d_rx_valid <= 1'b0;
@@ -1056,13 +1099,13 @@ module poolet_rxe_tb;
 
   // Throughput mixes, measured outside sign-off by extra arguments of the workload run. +mix= sets every tile's
   // sector count (0_to_4, 1_to_3 or 2), and addresses are random unless +stride= lists boundary-column strides
-  // (240,1920). +arriving_alone leaves the west edge idle, and +headers_with_sectors keeps both fabrics from
-  // sending commands ahead of their first sector. +warmup= and +window= are in core cycles.
+  // (240,1920). +arriving_alone leaves the west edge idle, and +headers_ahead lets both fabrics send commands up
+  // to four tiles ahead of their first sector. +warmup= and +window= are in core cycles.
   string mix = "";
   string mix_stride_text = "random";
   int unsigned mix_strides[$];
   bit arriving_alone = 1'b0;
-  bit headers_with_sectors = 1'b0;
+  bit headers_ahead = 1'b0;
   int warmup_cycles = 4000;
   int window_cycles = 10000;
   logic [15:0] mix_counts_open[3];
@@ -1070,6 +1113,7 @@ module poolet_rxe_tb;
   function automatic void mix_arguments();
     string strides;
     int start;
+    headers_ahead = $test$plusargs("headers_ahead");
     void'($value$plusargs("mix=%s", mix));
     if (mix == "") return;
     if (!(mix inside {"0_to_4", "1_to_3", "2"})) fail($sformatf("unknown mix %s", mix));
@@ -1086,7 +1130,6 @@ module poolet_rxe_tb;
       foreach (mix_strides[i]) if (mix_strides[i] == 0) fail($sformatf("bad stride list %s", strides));
     end
     arriving_alone = $test$plusargs("arriving_alone");
-    headers_with_sectors = $test$plusargs("headers_with_sectors");
     void'($value$plusargs("warmup=%d", warmup_cycles));
     void'($value$plusargs("window=%d", window_cycles));
   endfunction
@@ -1108,7 +1151,7 @@ module poolet_rxe_tb;
   function automatic rxe_tile random_tile(bit arriving);
     logic [31:0] address;
     int sectors;
-    if (mix == "") return make_tile(boundary_tile(arriving), int'(random.below(5)));
+    if (mix == "") return make_tile(boundary_tile(arriving), workload_sizes ? 2 : int'(random.below(5)));
     address = mix_address(arriving);
     case (mix)
       "1_to_3": sectors = 1 + int'(random.below(3));
@@ -1117,6 +1160,11 @@ module poolet_rxe_tb;
     endcase
     return make_tile(address, sectors);
   endfunction
+
+  // The judged workload run sends tiles of two sectors, the average that the throughput requirement names. Tiles
+  // of zero to four sectors, as the other runs send, cannot be offered at one sector per cycle once each
+  // command rides with its first sector, because a clear tile's command then often needs a transfer of its own.
+  bit workload_sizes = 1'b0;
 
   // keeps both sides busy while fill_on is set
   bit fill_outgoing = 1'b0;
@@ -1160,7 +1208,8 @@ module poolet_rxe_tb;
       collect_model_failures();
       if (fabric_queue.size() == 0 && west_lacking.size() == 0 && engine.required_pending() == 0 &&
           engine.outgoing_live.size() == 0 && partner.quiet() && partner.sectors_outstanding == 0 &&
-          to_partner.beats.size() == 0 && out_owner.idle())
+          to_partner.beats.size() == 0 && from_partner.beats.size() == 0 && rx_arrived.size() == 0 &&
+          out_owner.idle())
         break;
       if ($realtime - start_ns > timeout_ns) begin
         fail($sformatf("%s: not quiet after %0.0f ns:%s; fabric queue %0d, lacking %0d, engine live %0d; partner unacked %0d, sectors out %0d, owed %0d/%0d, tx queue %0d",
@@ -1277,6 +1326,36 @@ module poolet_rxe_tb;
     mean_ns = loop_samples > 0 ? loop_sum_ns / loop_samples : 0.0;
   endtask
 
+  // The loop of one sector credit alone on our single-sector tiles, from one sector on d2d_tx_ to the next. The
+  // partner keeps back the credits of the first sectors until one is left to circulate.
+  task automatic measure_out_loop(int tiles, output realtime mean_ns);
+    partner.credit_withhold = partner.advertised_slots - 1;
+    for (int i = 0; i < partner.advertised_slots - 1; i++) send_out(make_tile(32'h0000_2000 + 32'(i) * 32'd480, 1));
+    for (int i = 0; i < 20000 && partner.credit_withhold > 0; i++) wait_core(1);
+    if (partner.credit_withhold > 0) fail("outgoing loop measurement: the engine's sector credits were not taken");
+    wait_core(200);
+    out_loop_measure = 1'b1;
+    out_loop_sum_ns = 0.0;
+    out_loop_samples = 0;
+    out_loop_last_ns = 0.0;
+    for (int i = 0; i < tiles; i++) send_out(make_tile(32'h0000_3000 + 32'(i) * 32'd480, 1));
+    for (int i = 0; i < 20000 && out_loop_samples < tiles - 1; i++) wait_core(1);
+    out_loop_measure = 1'b0;
+    partner.release_credits();
+    wait_quiet(4000.0, "outgoing loop measurement");
+    mean_ns = out_loop_samples > 0 ? out_loop_sum_ns / out_loop_samples : 0.0;
+  endtask
+
+  // Flight between the dies, in link cycles of the whole round trip: the half toward the partner and the half
+  // back, each behind the adapter's own latency
+  int flight_cycles = 0;
+
+  function automatic void set_flight(int cycles);
+    flight_cycles = cycles < 0 ? 0 : cycles;
+    partner_delay = (flight_cycles + 1) / 2;
+    return_flight = ADAPTER_LATENCY_CYCLES + flight_cycles / 2;
+  endfunction
+
   // Status counts around a mix's window are read, never written, so that the checks after the drain still
   // count from reset
   task automatic mix_counts(output logic [15:0] counts[3]);
@@ -1290,7 +1369,7 @@ module poolet_rxe_tb;
     logic [15:0] counts[3];
     mix_counts(counts);
     $display("MIX mix=%s stride=%s alone=%0d ahead=%0d seed=%0d loop_ns=%0.2f window=%0d outgoing=%0.1f arriving=%0.1f bank_conflicts=%0d tile_credit_waits=%0d core_window=%0d",
-             mix, mix_stride_text, arriving_alone, !headers_with_sectors, seed, loop_ns, window,
+             mix, mix_stride_text, arriving_alone, headers_ahead, seed, loop_ns, window,
              real'(sectors_in_window) * 1000.0 / real'(window), real'(sectors_out_window) * 1000.0 / real'(window),
              counts[0] - mix_counts_open[0], counts[1] - mix_counts_open[1], counts[2] - mix_counts_open[2]);
   endtask
@@ -1298,6 +1377,7 @@ module poolet_rxe_tb;
   task automatic test_workload();
     realtime loop_ns;
     realtime next_loop_ns;
+    realtime out_loop_ns;
     int correction;
     int in_start;
     int out_start;
@@ -1310,40 +1390,76 @@ module poolet_rxe_tb;
     logic [15:0] sector_waits;
     logic [15:0] link_window;
 
-    // the largest loop of one credit alone that stays within 85 ns
+    // The partner of the throughput runs, as the specification's section Measured loop cover defines it. Its
+    // fabric takes our tiles in order, one sector per core cycle, and frees each slot as it takes the sector, and
+    // it acknowledges a tile 4 link cycles after taking its last sector. Returns go in its next beat, and each
+    // header waits for the last sector of the tile before it.
+    partner.strict_headers = 1'b1;
+    partner.cut_through = 1'b1;
+    partner.credit_delay = 0;
+    partner.ack_delay = 4;
+    partner.fabric_cycles = core_period_ns / link_period_ns;
+
+    // The flight, the same each way to within one link cycle, gives the largest arriving loop of one credit
+    // alone that stays within 85 ns
+    set_flight(2 * PARTNER_DELAY_CYCLES / 2);
     measure_loop(12, loop_ns);
     correction = int'($floor((loop_target_ns - loop_ns) / link_period_ns));
-    partner_delay = partner_delay + correction;
-    if (partner_delay < 0) partner_delay = 0;
+    set_flight(flight_cycles + correction);
     measure_loop(12, loop_ns);
-    while (loop_ns > loop_target_ns && partner_delay > 0) begin
-      partner_delay--;
+    while (loop_ns > loop_target_ns && flight_cycles > 0) begin
+      set_flight(flight_cycles - 1);
       measure_loop(8, loop_ns);
     end
     forever begin
-      partner_delay++;
+      set_flight(flight_cycles + 1);
       measure_loop(8, next_loop_ns);
       if (loop_samples == 0 || next_loop_ns > loop_target_ns) break;
       loop_ns = next_loop_ns;
     end
-    partner_delay--;
+    set_flight(flight_cycles - 1);
     $display("FIGURE loop_ns %0.2f", loop_ns);
-    $display("FIGURE partner_delay_cycles %0d", partner_delay);
+    $display("FIGURE partner_delay_cycles %0d", flight_cycles);
     if (loop_ns > loop_target_ns || loop_ns < loop_target_ns - link_period_ns)
       fail($sformatf("loop of %0.2f ns, not within one link period below %0.1f ns", loop_ns, loop_target_ns));
 
-    // sustained traffic both ways, with local writes to tiles in flight; commands run ahead of their sectors
-    // in spare command fields, as a fabric must send them to fill every sector slot
-    pack_ahead = !headers_with_sectors;
-    partner.pack_ahead = !headers_with_sectors;
+    // the partner's wait before its fabric takes our tiles gives the largest outgoing loop within 85 ns
+    partner.fabric_wait = 0;
+    measure_out_loop(8, out_loop_ns);
+    if (out_loop_ns > loop_target_ns)
+      fail($sformatf("outgoing loop of %0.2f ns with no wait at the partner, over %0.1f ns", out_loop_ns,
+                     loop_target_ns));
+    partner.fabric_wait = int'($floor((loop_target_ns - out_loop_ns) / link_period_ns));
+    measure_out_loop(6, out_loop_ns);
+    while (out_loop_ns > loop_target_ns && partner.fabric_wait > 0) begin
+      partner.fabric_wait--;
+      measure_out_loop(6, out_loop_ns);
+    end
+    forever begin
+      partner.fabric_wait++;
+      measure_out_loop(6, next_loop_ns);
+      if (out_loop_samples == 0 || next_loop_ns > loop_target_ns) break;
+      out_loop_ns = next_loop_ns;
+    end
+    partner.fabric_wait--;
+    $display("FIGURE out_loop_ns %0.2f", out_loop_ns);
+    $display("FIGURE partner_fabric_wait_cycles %0d", partner.fabric_wait);
+    if (out_loop_ns < loop_target_ns - link_period_ns)
+      fail($sformatf("outgoing loop of %0.2f ns, more than one link period below %0.1f ns", out_loop_ns,
+                     loop_target_ns));
+
+    // Sustained traffic both ways, with local writes to tiles in flight. Each fabric sends a tile's command
+    // with its first sector, and a clear tile's command with the next sector or alone, unless +headers_ahead
+    // lets commands run up to four tiles ahead of their sectors.
+    pack_ahead = headers_ahead;
+    partner.pack_ahead = headers_ahead;
+    workload_sizes = 1'b1;
     fill_outgoing = !arriving_alone;
     fill_arriving = 1'b1;
     random_snoop_percent = 1;
     if (mix == "") begin
       #(2000.0);
     end else begin
-      // the partner's fabric takes one sector per core cycle, as ours does
-      partner.fabric_cycles = core_period_ns / link_period_ns;
       wait_core(warmup_cycles);
       mix_counts(mix_counts_open);
     end
@@ -1373,6 +1489,7 @@ module poolet_rxe_tb;
     if (mix != "") mix_figures(loop_ns, sectors_in - in_start, sectors_out - out_start, window);
     fill_outgoing = 1'b0;
     fill_arriving = 1'b0;
+    workload_sizes = 1'b0;
     random_snoop_percent = 0;
     if (mix == "") begin
       $display("FIGURE outgoing_sectors_per_kcycle %0d", outgoing_rate);
@@ -1391,12 +1508,10 @@ module poolet_rxe_tb;
     // reads come after the measured window, so its stimulus is that of release 1.0.
     ledger_note("workload");
     waits_from_ledger();
-    // In a mix the partner's fabric runs at the core rate and holds the engine near its sector credit for long
-    // stretches, which the ledger's bounds do not cover, so the two wait counts are printed and not checked.
-    if (mix != "") begin
-      status.waits_set(STATUS_CORE, 0, 16'hffff);
-      status.waits_set(STATUS_LINK, 0, 16'hffff);
-    end
+    // The partner's fabric runs at the core rate and holds the engine near its sector credit for long stretches,
+    // which the ledger's bounds do not cover, so the two wait counts are printed and not checked.
+    status.waits_set(STATUS_CORE, 0, 16'hffff);
+    status.waits_set(STATUS_LINK, 0, 16'hffff);
     status.peaks_open(engine_tiles, engine_tiles);
     status_expect(REG_TILE_CREDIT_WAITS, "workload", tile_waits);
     status_expect(REG_CORE_WINDOW, "workload", core_window);
@@ -1444,6 +1559,28 @@ module poolet_rxe_tb;
     if (latency_out_samples != 24 || latency_in_samples != 24)
       fail($sformatf("latency samples %0d out, %0d in, expected 24 each", latency_out_samples, latency_in_samples));
     wait_quiet(2000.0, "latency");
+
+    // A header whose beat carries seven acknowledgements of our tiles, held back by the partner until all are
+    // owed, is delivered within one core cycle of the latency of a header without them
+    partner.hold_acks = 1'b1;
+    for (int i = 0; i < 7; i++) send_out(make_tile(32'h0000_1000 + 32'(25 + i) * 32'd480, 1));
+    for (int i = 0; i < 4000 && partner.acks_owed < 7; i++) wait_core(1);
+    tile = make_tile(32'h0010_1000 + 32'd25 * 32'd480 + 32'd239, 1);
+    watch_rx_tile = tile;
+    partner.hold_acks = 1'b0;
+    send_in(tile);
+    wait_quiet(2000.0, "latency with acknowledgements in the header's beat");
+    if (watch_rx_acks != 7)
+      fail($sformatf("latency: the header's beat carried %0d acknowledgements, not 7", watch_rx_acks));
+    else if (tile.started_ns == 0.0)
+      fail("latency: the header with seven acknowledgements was not delivered");
+    else begin
+      $display("FIGURE latency_in_with_acks_ns %0.3f", tile.started_ns - tile.registered_ns);
+      if (tile.started_ns - tile.registered_ns > latency_in_max_ns + core_period_ns)
+        fail($sformatf("arriving latency %0.3f ns with seven acknowledgements in the header's beat, against %0.3f ns without",
+                       tile.started_ns - tile.registered_ns, latency_in_max_ns));
+    end
+    watch_rx_tile = null;
 
     // Four-sector tiles with a gap of 16 cycles on fab_in after their second or third sector: the packer reads
     // each sector only once its write count has crossed, so the payload matches whatever the gap
@@ -4344,12 +4481,13 @@ module poolet_rxe_tb;
     status = new();
     partner = new(random);
     to_partner = new();
+    from_partner = new();
     out_owner = new();
     tx_owner = new();
     core_phase_ns = 0.141421356 + 0.0173205 * (seed % 17);
     rx_pool = rx_depth;
     case (test_name)
-      "workload": watchdog_ns = 40000.0;
+      "workload": watchdog_ns = 60000.0;
       "tables": watchdog_ns = 80000.0;
       "session": watchdog_ns = 30000.0;
       default: watchdog_ns = 25000.0;

@@ -7,11 +7,13 @@ package rxe_partner_pkg;
     logic [63:0] header;
     logic [511:0] payload;
     longint due;
+    rxe_tile started;
 
     function new(logic [63:0] beat_header, logic [511:0] beat_payload, longint due_cycle);
       header = beat_header;
       payload = beat_payload;
       due = due_cycle;
+      started = null;
     endfunction
   endclass
 
@@ -19,9 +21,10 @@ package rxe_partner_pkg;
   class rxe_beat_pipe;
     rxe_beat beats[$];
 
-    function void push(logic [63:0] header, logic [511:0] payload, longint due);
+    function void push(logic [63:0] header, logic [511:0] payload, longint due, rxe_tile started = null);
       rxe_beat beat;
       beat = new(header, payload, due);
+      beat.started = started;
       beats.push_back(beat);
     endfunction
 
@@ -148,6 +151,7 @@ package rxe_partner_pkg;
     bit hold_acks;
     bit hold_credits;
     bit header_before_acks;
+    bit strict_headers;
     rxe_credit_ledger ledger;
     rxe_random random;
 
@@ -198,6 +202,12 @@ package rxe_partner_pkg;
 
     // acknowledgements that delivered tiles return, and in-order retirement
     int ack_delay;
+    int credit_delay;
+    int fabric_wait;
+    // sector credits kept back from the engine, so that the rest circulate alone
+    int credit_withhold;
+    int credits_kept;
+    bit cut_through;
 
     function new(rxe_random generator);
       random = generator;
@@ -214,8 +224,14 @@ package rxe_partner_pkg;
       hold_acks = 1'b0;
       hold_credits = 1'b0;
       header_before_acks = 1'b0;
+      strict_headers = 1'b0;
       ledger = new();
       ack_delay = 3;
+      credit_delay = 3;
+      fabric_wait = 0;
+      credit_withhold = 0;
+      credits_kept = 0;
+      cut_through = 1'b0;
       fabric_cycles = 1.0;
       sync_race = 1'b0;
       cycle = 0;
@@ -292,6 +308,7 @@ package rxe_partner_pkg;
     // one link cycle passes
     function void step();
       rxe_return due_return;
+      int credits;
       cycle++;
       if (core_restart_timer > 0) core_restart_timer--;
       if (state == SESSION_QUIET) begin
@@ -303,7 +320,10 @@ package rxe_partner_pkg;
         if (scheduled[0].due > cycle) break;
         due_return = scheduled.pop_front();
         slots_used -= due_return.credits;
-        credits_owed += due_return.credits;
+        credits = due_return.credits < credit_withhold ? due_return.credits : credit_withhold;
+        credit_withhold -= credits;
+        credits_kept += credits;
+        credits_owed += due_return.credits - credits;
         acks_owed += due_return.acks;
       end
     endfunction
@@ -382,6 +402,7 @@ package rxe_partner_pkg;
         complete = rx_owner.sector(payload, owner);
         if (owner == null) fail("engine sent a sector with no command lacking sectors");
         else begin
+          if (cut_through) take_sector(complete != null);
           sectors_received++;
           slots_used++;
           if (slots_used > advertised_slots)
@@ -391,13 +412,17 @@ package rxe_partner_pkg;
       end
     endfunction
 
+    // kept in order of the cycle due
     function void schedule_return(longint due, int credits, int acks);
       rxe_return slot_return;
+      int position;
       slot_return = new();
       slot_return.due = due;
       slot_return.credits = credits;
       slot_return.acks = acks;
-      scheduled.push_back(slot_return);
+      position = scheduled.size();
+      while (position > 0 && scheduled[position - 1].due > due) position--;
+      scheduled.insert(position, slot_return);
     endfunction
 
     // rules 3, 6 and 8 as the partner applies them
@@ -424,18 +449,37 @@ package rxe_partner_pkg;
       rx_live.push_back(tile);
     endfunction
 
+    // One of our sectors taken by the partner's fabric, in order, one every fabric_cycles link cycles and no
+    // sooner than fabric_wait link cycles after it came in. Its slot is freed as it is taken, and the tile is
+    // acknowledged ack_delay link cycles after its last sector.
+    function void take_sector(bit last);
+      longint taken;
+      if (deliver_cycle < cycle + fabric_wait) deliver_cycle = cycle + fabric_wait;
+      taken = longint'($ceil(deliver_cycle));
+      schedule_return(taken + credit_delay, 1, 0);
+      deliver_cycle += fabric_cycles;
+      if (last) schedule_return(taken + ack_delay, 0, 1);
+    endfunction
+
     // The partner's fabric takes a whole tile's sectors one every fabric_cycles link cycles, and each frees its
-    // slot as it goes.
+    // slot as it goes. With cut_through each sector was taken as it came in, by take_sector.
     function void finish_tile(rxe_tile tile);
       longint taken;
-      if (deliver_cycle < cycle) deliver_cycle = cycle;
-      taken = longint'($ceil(deliver_cycle));
-      for (int i = 0; i < tile.sectors(); i++) begin
+      if (cut_through) begin
+        if (tile.sectors() == 0) begin
+          if (deliver_cycle < cycle + fabric_wait) deliver_cycle = cycle + fabric_wait;
+          schedule_return(longint'($ceil(deliver_cycle)) + ack_delay, 0, 1);
+        end
+      end else begin
+        if (deliver_cycle < cycle) deliver_cycle = cycle;
         taken = longint'($ceil(deliver_cycle));
-        schedule_return(taken + ack_delay, 1, 0);
-        deliver_cycle += fabric_cycles;
+        for (int i = 0; i < tile.sectors(); i++) begin
+          taken = longint'($ceil(deliver_cycle));
+          schedule_return(taken + credit_delay, 1, 0);
+          deliver_cycle += fabric_cycles;
+        end
+        schedule_return(taken + ack_delay, 0, 1);
       end
-      schedule_return(taken + ack_delay, 0, 1);
       tiles_unacked--;
       if (tile.deliver) cache.write(tile.fields, tile.version);
       foreach (rx_live[i]) if (rx_live[i] == tile) begin
@@ -535,16 +579,23 @@ package rxe_partner_pkg;
         head_acks_ahead = acks_owed;
       end
       header_clear = header_before_acks || hold_acks || head_acks_ahead <= acks;
+      // With strict_headers a header goes only once the tile before it has sent its last sector, with its own
+      // first sector when a sector credit allows and alone otherwise, and a clear tile's header no earlier than
+      // the beat of that last sector.
       header_tile = 1'b0;
       if (tx_queue.size() > 0 && tx_unacked.size() < tile_limit() && header_clear) begin
         tile = tx_queue[0];
-        if (tile.sectors() == 0) header_tile = 1'b1;
+        if (tile.sectors() == 0) header_tile = pack_ahead || !strict_headers || tx_lacking.size() == 0;
         else if (!sector_valid && tx_lacking.size() == 0 && can_send_sector()) begin
           header_tile = 1'b1;
           payload = tile.data[0];
           tile.received = 1;
           sector_valid = 1'b1;
           if (tile.sectors() > 1) tx_lacking.push_back(tile);
+        end else if (strict_headers && !pack_ahead && !sector_valid && tx_lacking.size() == 0) begin
+          header_tile = 1'b1;
+          tile.received = 0;
+          tx_lacking.push_back(tile);
         end else if ((pack_ahead && tx_lacking.size() < 4) ||
                      (early_commands && tx_lacking.size() < 2 && random.chance(30))) begin
           header_tile = 1'b1;
@@ -589,8 +640,14 @@ package rxe_partner_pkg;
       return 1'b1;
     endfunction
 
+    function void release_credits();
+      credit_withhold = 0;
+      credits_owed += credits_kept;
+      credits_kept = 0;
+    endfunction
+
     function bit quiet();
-      return tx_idle() && tx_unacked.size() == 0 && credits_owed == 0 && acks_owed == 0 &&
+      return tx_idle() && tx_unacked.size() == 0 && credits_owed == 0 && acks_owed == 0 && credits_kept == 0 &&
              scheduled.size() == 0 && rx_owner.idle();
     endfunction
   endclass

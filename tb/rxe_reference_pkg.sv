@@ -314,6 +314,9 @@ package rxe_reference_pkg;
     rxe_tile arriving_live[$];
     rxe_tile deliveries[$];
     rxe_tile resends[$];
+    // the tile of a RESEND that may have stood for two of its copies
+    logic [31:0] spare_tile;
+    bit spare_valid;
     rxe_count_range ownership_errors;
     rxe_count_range stale_drops;
     rxe_count_range resend_count;
@@ -626,6 +629,8 @@ package rxe_reference_pkg;
       int found;
       int required;
       bit dropped;
+      int copies;
+      bit optional_copy;
       rxe_tile tile;
       found = -1;
       required = -1;
@@ -640,6 +645,12 @@ package rxe_reference_pkg;
           end
         end
       end
+      // One RESEND may have stood for two copies of its tile, an optional one and the next, and the engine
+      // may send the second copy's own RESEND right after it.
+      if (spare_valid) begin
+        spare_valid = 1'b0;
+        if (found < 0 && address == spare_tile) return;
+      end
       if (found < 0 && dropped) begin
         fail($sformatf("fab_out RESEND %08h offered after a command for its tile had dropped it", address));
         return;
@@ -649,6 +660,14 @@ package rxe_reference_pkg;
                        required >= 0 ? $sformatf(", the next is for %08h", resends[required].fields.tile) : ""));
         return;
       end
+      copies = 0;
+      optional_copy = 1'b0;
+      for (int i = 0; i <= found; i++) if (resends[i].fields.tile == address) begin
+        copies++;
+        if (resends[i].optional || resends[i].stale != 2) optional_copy = 1'b1;
+      end
+      spare_valid = copies > 1 && optional_copy;
+      spare_tile = address;
       for (int i = 0; i <= found; i++) void'(resends.pop_front());
     endfunction
 
@@ -671,6 +690,7 @@ package rxe_reference_pkg;
       arriving_live.delete();
       deliveries.delete();
       resends.delete();
+      spare_valid = 1'b0;
       cache.clear();
     endfunction
 

@@ -40,18 +40,18 @@ bench: bench-build
 
 # Throughput mixes: extra arguments of the workload run over several seeds, outside sign-off and CI. Each mix
 # runs after the same loop calibration as the judged run, with a warm-up of 4,000 and a window of 10,000 core
-# cycles, once with commands sent ahead of their sectors (ahead) and once with each command on its own first
-# sector (with). The summary gives each rate's mean and range over the seeds.
+# cycles, once with each command on its own first sector (with) and once with commands sent up to four tiles
+# ahead of their sectors (ahead). The summary gives each rate's mean and range over the seeds.
 MIX_SEEDS ?= 1 2 3 4 5 6 7 8
 MIXES ?= one_to_three two columns arriving_alone zero_to_four
-MIX_HEADERS ?= ahead with
+MIX_HEADERS ?= with ahead
 MIX_one_to_three := +mix=1_to_3
 MIX_two := +mix=2
 MIX_columns := +mix=1_to_3 +stride=240,1920
 MIX_arriving_alone := +mix=1_to_3 +arriving_alone
 MIX_zero_to_four := +mix=0_to_4
-MIX_ahead :=
-MIX_with := +headers_with_sectors
+MIX_ahead := +headers_ahead
+MIX_with :=
 MIX_DIR := $(TB_BUILD)/mixes
 MIX_LOGS := $(foreach mix,$(MIXES),$(foreach headers,$(MIX_HEADERS),$(foreach seed,$(MIX_SEEDS),\
   $(MIX_DIR)/$(mix).$(headers).seed$(seed).log)))
