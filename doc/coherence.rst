@@ -162,17 +162,16 @@ Edge A1 is the edge at which the head of the arriving header queue is popped.
        the command queue, SRAM read data
    * - A3
      - decision
-     - decision in the delivery skid and in the X3 register (drain,
-       reference version)
+     - decision in the delivery queue, or in the delivery skid when the skid
+       holds earlier headers or the queue has no room, and in the X3 register
+       (drain, reference version)
    * - A3 + 1
      - delivery
-     - ``deliver_push`` taken by the delivery queue, decision written into
-       the entry, status counters
+     - decision written into the entry, status counters
 
 A header issues at A1 when, in the cycle before it:
 
 * ``ahq_valid`` is high,
-* the acknowledgement stamp is satisfied (see `Acknowledgement-stamp hold`_),
 * the arriving table has a free entry,
 * the delivery skid has room for this header and for those in X1 and X2,
 * the write buffer is not almost full,
@@ -238,11 +237,20 @@ the selected entry is the one that X3 is about to write.
 Delivery skid
 ~~~~~~~~~~~~~
 
-The decision is written into a four-entry skid at A3. ``deliver_push`` is the
-skid's head valid ANDed with ``deliver_room``, so the delivery queue needs only
-one free entry per push, and a header issued when the skid has room for
+At A3 the decision goes straight into the delivery queue when the skid is
+empty and ``deliver_room`` is high, and into the four-entry skid otherwise.
+The skid's head moves into the queue whenever ``deliver_room`` is high, ahead
+of the decision of the cycle, so the order is kept. The queue therefore needs
+only one free entry per push, and a header issued when the skid has room for
 everything in flight can always be delivered. ``deliver_drain`` marks a tile
 that is read and dropped.
+
+The direct path matters when the partner sends a header in the beat of its
+first sector. That sector's slot is then held until the header is decided and
+``fab_out`` reads it, so each cycle on the header's path is a cycle of slot
+hold. A drained tile's ``deliver_done`` can now come at A3 + 2, and the
+arriving retirement reads the entry's decision at the edge after the pulse,
+A3 + 2 at the earliest, one edge after X3 has written it.
 
 Tracker tables
 --------------
@@ -381,9 +389,11 @@ compare of the crossed count started the metadata bank arbitration path, which
 then had -10.9 ps of slack at placement, and +31.8 ps with the register. It
 costs one core cycle on the return of our outgoing tile credits.
 
-Retirement also stops while the retired count equals the stamp of the header
-at the head of the arriving header queue, until that header issues (see
-`Acknowledgement-stamp hold`_).
+Retirement also runs up to the stamp of the header at the head of the
+arriving header queue before the crossed count shows those acknowledgements,
+because the stamp counts acknowledgements already received. It stops while the
+retired count equals that stamp, until the header issues (see
+`Acknowledgement stamp`_).
 
 .. list-table:: Outgoing retirement
    :header-rows: 1
@@ -451,29 +461,37 @@ core cycle sooner. The only local reader of the count is the rule 2 wait. It
 reads the registered count, and its replay issues at R1 + 2 at the earliest,
 after the write has entered the buffer.
 
-Acknowledgement-stamp hold
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+Acknowledgement stamp
+~~~~~~~~~~~~~~~~~~~~~
 
 Each arriving header comes with the cumulative count of acknowledgements
-received up to and including its beat. The header does not issue until the
-count of retired outgoing entries has reached its stamp, that is, while
-(stamp - retired) mod 256 lies in 1 to 127. The gap can never exceed the
-table size, so the serial comparison is exact. The header may issue at the
-very edge of the retirement that reaches its stamp, because the search it
-loads at that edge no longer sees the retired entry. A tile that the partner
-returns right after acknowledging ours is therefore searched only after our
-entry for it has retired, and is not taken for an ownership error.
+received up to and including its beat. Rule 6 counts our copy as owned unless
+the acknowledgements of the header's own or earlier beats cover it, so the
+owner search must leave out exactly the outgoing entries that those
+acknowledgements retire. The header does not wait for them to retire. In the
+cycle before A1, d = (stamp - retired) mod 256 is taken when it lies in 1 to
+127 (0 otherwise), limited to the live count, and at A1 the tracker registers
+a mask of the d outgoing slots from the table's head on. The owner compare at
+A2 leaves the masked slots out. Entries that retire at A1 are both masked and
+no longer valid, and an entry allocated at A1 is never in the mask, because d
+never exceeds the live count.
 
-The hold works the other way too. Once the retired count has reached the
-stamp of the header at the head of the queue, no outgoing entry retires until
-that header issues, because an acknowledgement of a later beat would otherwise
-take our copy out of the table before the search. Headers behind the head carry
-stamps at least as large. A header still crossing is safe as well: the
-acknowledgements of later beats step the acknowledgement crossing at least two
-link cycles after its own write count, and pass one more register (the
+For example, with the retired count at 40, out_head at slot 78 of 80 and a
+header stamped 43, the mask covers slots 78, 79 and 0. A tile that the partner
+returns in the same beat as its acknowledgement of our copy in slot 79 is then
+not taken for an ownership error, while our copy in slot 1, acknowledged in a
+later beat, still is.
+
+A retirement hold keeps the upper end exact. Once the retired count has reached
+the stamp of the header at the head of the queue, no outgoing entry retires
+until that header issues, because an acknowledgement of a later beat would
+otherwise take our copy out of the table before the search. Headers behind the
+head carry stamps at least as large. A header still crossing is safe as well:
+the acknowledgements of later beats step the acknowledgement crossing at least
+two link cycles after its own write count, and pass one more register (the
 registered ``acks_received``) before they can retire anything. The hold lasts
 while the head waits for the delivery skid, the arriving table or its bank, so
-a stalled ``fab_out_`` also holds back outgoing retirement.
+a stalled ``fab_out`` also holds back outgoing retirement.
 
 Snoops
 ------
@@ -602,8 +620,9 @@ Each bank takes at most one access per edge, chosen in this order:
 1. a sweep write, while the sweep runs,
 2. a write-buffer drain, when the buffer is almost full,
 3. the lookups: the outgoing and the arriving lookup, when they want
-   different banks, both go; when they want the same bank, the one that lost
-   the last such conflict goes,
+   different banks, both go; when they want the same bank, the arriving lookup
+   goes, unless the outgoing lookup has lost the last three such conflicts in a
+   row or the command queue holds more than six commands,
 4. a write-buffer drain, on any bank left idle.
 
 A lookup that is otherwise ready and does not get its bank waits and counts
@@ -686,9 +705,6 @@ Stalls
    * - bank conflict or write buffer almost full
      - issue (both directions)
      - the lookup waits a cycle, BANK_CONFLICTS counted
-   * - acknowledgement stamp not reached
-     - arriving issue
-     - header waits at the head of the arriving header queue
    * - arriving table full or delivery skid without room
      - arriving issue
      - header waits
@@ -801,13 +817,13 @@ the packer's, planned at five link cycles. Together that is about 6.5 ns
 against the 9.07 ns allowed.
 
 East to west, the arriving pointer reaches the core through two synchronizer
-flops (C1, C2), so the header can issue at C3 = A1. The decision is in the
-skid at A3 = C5 and in the delivery queue at C6, and the fabric output side
-needs two more edges for the sector read and its output register, which
-launches ``fab_out`` at C8. With three link cycles before the crossing that is
-about 7.3 ns against the 9.12 ns allowed. The latency run of the top-level
-testbench, with every unit in place, measured 6.51 ns west to east and
-6.71 ns east to west.
+flops (C1, C2), the head register of the arriving header queue loads at C3,
+and the header issues at C4 = A1. The decision is in the delivery queue at
+A3 = C6, and the fabric output side needs two more edges for the sector read
+and its output register, which launches ``fab_out`` at C8. With the link
+cycles before the crossing that is about 7.3 ns against the 9.12 ns allowed.
+The latency run of the top-level testbench, with every unit in place,
+measured 6.50 ns west to east and 6.02 ns east to west (bench-28).
 
 .. list-table:: Latency without contention
    :header-rows: 1
@@ -821,7 +837,7 @@ testbench, with every unit in place, measured 6.51 ns west to east and
      - 5 core + 5 link
      - 6 core + 8 link
    * - east to west, header visible to push into the delivery queue
-     - 4 (issue, X2, skid, push)
+     - 3 (issue, X2, decision)
      - 8 core + 3 link
      - 7 core + 7 link
 

@@ -59,8 +59,9 @@ Arriving path
    ``d2d_rx_credit`` one cycle later. A TILE header enters the arriving header queue with its acknowledgement
    stamp, and a sector is written into the arriving tile buffer. Returned credits and acknowledgements are
    taken from the header's count fields.
-2. On the core side the header waits until its stamp is met, is searched against both tracker tables, and
-   has its version checked (rules 3 and 6). It then allocates an arriving entry.
+2. On the core side the header is searched against both tracker tables, leaving out the outgoing entries that
+   its stamp acknowledges (rule 10), and has its version checked (rules 3 and 6). It then allocates an arriving
+   entry.
 3. ``rxe_fabric_out`` starts the tile on ``fab_out_`` only once all of its sectors are in the buffer, so a
    tile is never cut short on the west edge. A tile that is stale or in ownership error is drained, that is,
    its slots are read and dropped. Sectors are read one per cycle into the ``fab_out_`` register or a
@@ -141,11 +142,12 @@ The following rules complete them.
 9. Versions compare in serial-number arithmetic on 8 bits: a version is newer when (new - old) mod 256 lies in
    1 to 127. A ``fresh`` tile is always newer.
 10. The arriving header queue stores with each TILE header the cumulative count, modulo 256, of
-    acknowledgements received up to and including its beat. The core side does not search that header until
-    it has retired that many outgoing entries, and retires no more until the header has been searched, so a
-    header that waits behind ``fab_out_`` is not overtaken by the acknowledgements of later beats. Without
-    the first half, a tile that the partner took, updated and sent back could overtake its own
-    acknowledgement and be dropped as an ownership error. That also needs each sender to keep the
+    acknowledgements received up to and including its beat. The header's owner search leaves out the outgoing
+    entries that this count acknowledges and that have not retired yet, so the header need not wait for their
+    retirement. The core side retires no outgoing entry beyond the stamp of the header at the head of the
+    queue until that header has been searched, so a header that waits behind ``fab_out_`` is not overtaken by
+    the acknowledgements of later beats. Without the first half, a tile that the partner took, updated and
+    sent back could overtake its own acknowledgement and be dropped as an ownership error. That also needs each sender to keep the
     acknowledgement order given in *Poolet-RXE interface*, section Credits and acknowledgements. The packer
     keeps it by sending a header only in a beat that carries every acknowledgement owed when the header
     reached the head of the outgoing queue. An arrival retired before the command is among them, because its
@@ -507,9 +509,15 @@ our fabric accepts the sector whose slot frees the credit to the cycle it accept
 credit next. It therefore includes our own pipelines in both directions and the partner's. The requirement is
 one sector per core cycle for a loop of up to 85 ns, that is 85 / 0.6779 = 125.4 core cycles.
 
-The testbench's partner model adds its delay in whole link cycles, so the loop can only be set in steps of
-about one link period. The workload run takes the largest loop that does not exceed 85 ns, and it fails when
-the loop it measures is above 85 ns or more than one link period (0.625 ns) below it.
+The testbench's partner model adds the flight between the dies in whole link cycles, the same each way to
+within one cycle, so the loop can only be set in steps of about one link period. The workload run takes the
+largest arriving loop that does not exceed 85 ns, and it fails when the loop it measures is above 85 ns or more
+than one link period (0.625 ns) below it. The outgoing loop is measured the same way on our sectors, with the
+partner keeping back all but one of its sector credits, and is set to the largest value within 85 ns by the
+time the partner's fabric waits before it takes a sector. The workload run fails when that loop is more than
+one link period below 85 ns, or above it with no wait at all. The bench gives 62 link cycles of flight each way
+(adapter included), an arriving loop of 84.74 ns, a wait of 8 link cycles and an outgoing loop of 85.00 ns
+(bench-28).
 
 A sector credit circulates in exactly the loop. 128 sector slots therefore cover 128 cycles, or 86.8 ns,
 which leaves 2.6 cycles (1.8 ns) of margin over 85 ns. That margin is why no stage can be added to either
@@ -536,14 +544,17 @@ under load the floor is 80 (below), so ``TILES_IN_FLIGHT`` is 80.
 Measured loop cover
 ~~~~~~~~~~~~~~~~~~~
 
-The workload run of the testbench (``+test=workload``, seed 1) sets the partner's delay for a measured loop of
-85.48 ns and counts sectors over a steady window of 8,851 core cycles. At the plan's 68 entries it gave 977
-outgoing and 962 arriving sectors per 1,000 core cycles, against 1,000 in each direction. With the loop
-shortened to 75 ns it gave 996 and 994.
+The workload run of the testbench (``+test=workload``, seed 1) keeps both fabrics full and counts sectors over a
+steady window of 8,851 core cycles. Its partner sends a TILE header only once the tile before it has sent its
+last sector, in the beat of its own first sector when it holds a sector credit and alone otherwise, and returns
+credits and acknowledgements in its next beat. Its fabric takes our tiles in order, one sector per core cycle,
+and acknowledges a tile 4 link cycles after taking its last sector. Our fabric sends each command with its first
+sector. The judged run sends tiles of two sectors, at boundary-tile addresses with local writes in 1% of the
+cycles, and gives 1,001 outgoing and 1,000 arriving sectors per 1,000 core cycles (bench-28).
 
-The derivation above holds for one credit alone but not under load. We measured how long each credit is held
-at our own ports at 68 entries, from the registered header (or sector) to the beat that returns its
-acknowledgement (or sector credit):
+The derivation above holds for one credit alone but not under load. An earlier version of the bench, whose
+partner sent headers up to four tiles ahead of their sectors, measured the credits' hold at our own ports at 68
+entries, from the registered header (or sector) to the beat that returns its acknowledgement (or sector credit):
 
 ======  ================  ===============================
 Credit  One credit alone  Workload
@@ -552,14 +563,10 @@ tile    8.67 ns           14.83 ns (21.9 core cycles)
 sector  7.34 ns           8.93 ns
 ======  ================  ===============================
 
-Under load a tile credit is held about 11 core cycles longer than a sector credit, not the 4 of E. Headers
-go out up to four tiles ahead of their sectors, tiles of three and four sectors spread the hold, and sectors
-queue in the arriving buffer. A tile credit then comes back about every 137 core cycles, while 68 tiles of two
-sectors cover 136, so the floor of 66 is too low. Sector credits are held about 1.6 ns longer at our ports
-under load.
-
-The same run with other table sizes, at 85.48 ns, with the eight-entry command queue of that RTL (outgoing /
-arriving):
+Under load a tile credit is held about 11 core cycles longer than a sector credit, not the 4 of E. Headers go
+out ahead of their sectors, tiles of three and four sectors spread the hold, and sectors queue in the arriving
+buffer. A tile credit then comes back about every 137 core cycles, while 68 tiles of two sectors cover 136, so
+the floor of 66 is too low. The same bench with other table sizes, at a loop of 85.48 ns (outgoing / arriving):
 
 ===================  ==========  ==========  ==========
 ``TILES_IN_FLIGHT``  seed 1      seed 2      seed 3
@@ -570,64 +577,47 @@ arriving):
 80                   998 / 1000  998 / 999   996 / 998
 ===================  ==========  ==========  ==========
 
-From 76 entries up, the sector slots bind rather than the tile credits. Arriving reaches 998 to 1,000 only
-at 80, so the measured floor is 80 entries, the top of the parameter's range, and ``TILES_IN_FLIGHT`` is 80.
-The design is over 82,000 placed cells at that floor (section Cell count), so the planned size is corrected
-and the tables stay at 80.
+From 76 entries up, the sector slots bind rather than the tile credits, so the measured floor is 80 entries, the
+top of the parameter's range, and ``TILES_IN_FLIGHT`` is 80. The design is over 82,000 placed cells at that floor
+(section Cell count), so the planned size is corrected and the tables stay at 80. Metadata bank conflicts between
+the two lookups filled the command queue at 80, so it has 12 entries, with room still signalled at three free.
 
-At 80 entries outgoing still stayed at 996 to 998. Metadata bank conflicts between the outgoing and arriving
-lookups (404 cycles in the window) filled the command queue, and the west edge stalled for about 20 cycles.
-The command queue now has 12 entries, with room still signalled at three free. The design as built gives:
+With the partner of the workload run, the sector slots are what binds. The loop is set with one credit alone,
+and the partner then sends each header alone, ahead of its sector. Under load it more often holds a credit when
+a tile is done, and the header rides with its first sector, whose slot is then held along the header's path: the
+lookup, the decision and the delivery queue, two core cycles longer than the sector's own path to ``fab_out``.
+128 slots cover 128 core cycles against a loop of 125, so the header path must add no wait of its own. It has
+none without contention. The header does not wait for outgoing retirement to reach its stamp (rule 10), a
+decided header goes straight to the delivery queue when the skid is empty, and on a bank conflict the arriving
+lookup goes first unless the outgoing one has lost three conflicts in a row or the command queue is more than
+half full.
 
-==========  ==========  ==========  ==========
-seed 1      seed 2      seed 3      seed 4
-==========  ==========  ==========  ==========
-1000 / 998  1000 / 999  1001 / 997  1000 / 999
-==========  ==========  ==========  ==========
-
-Outgoing meets 1,000, and 16 command entries do no better. Arriving stays at 997 to 999, bound by the 128
-sector slots. In seed 1 the fabric takes a sector in 8,836 of the 8,851 cycles, so each slot comes back every
-128 x 8,851 / 8,836 = 128.2 core cycles (86.9 ns), against the 86.8 ns that 128 slots cover at one sector per
-cycle. Under load a slot is therefore held about 1.4 ns longer than the 85.48 ns loop of one credit alone.
-The rule that a tile starts on ``fab_out_`` only when all of its sectors are buffered is not the main cause.
-An experimental build that starts a tile with one sector buffered, which breaks that rule at a link reset,
-still gives 997 to 999 arriving, and one in which the arriving lookup always wins a bank conflict gives 998
-to 999. Where the extra hold comes from is open.
-
-These runs predate the loop rule above. The testbench then took the first loop at or above 85 ns, which is
-85.48 ns (118 link cycles of partner delay). Under the rule the loop is 84.74 ns (117 cycles), and seeds 1 to
-8 give 1,000 to 1,001 outgoing and 997 to 1,000 arriving, a mean of 998.5 arriving as at 85.48 ns. With the
-partner model returning sector credits per slot, as the engine does, the frozen RTL gives an arriving mean of
-999.0 and 1,000 in seed 1. The losses that remain follow the partner's tile credits rather than the slots, as
-the fourth round of the run record *Workload throughput* shows.
-
-With both directions offered at full rate, both fabrics filling every transfer and the partner's fabric taking
-one sector per core cycle, the figure depends on the mix and on whether the fabric sends a command ahead of its
-first sector (``make throughput-mixes``: the loop set as above, random tile addresses or the boundary-column
-strides, a 10,000-cycle window after 4,000 cycles, seeds 1 to 8). For release 2.0 (mix-20, on the RTL of e37e232;
-the later ring refusal touches no data path):
+With both directions offered at full rate, both fabrics filling every transfer, the figure depends on the mix
+and on whether the fabrics send a command with its first sector, as above, or up to four tiles ahead of it
+(``make throughput-mixes``: the loop set as above, random tile addresses or the boundary-column strides, a
+10,000-cycle window after 4,000 cycles, seeds 1 to 8, mix-28):
 
 =========================  =================  =====================  =====================
 tile sizes                 commands           outgoing, mean (low)   arriving, mean (low)
 =========================  =================  =====================  =====================
-one to three sectors       ahead of sectors   1,000.0 (1,000.0)      1,000.0 (1,000.0)
-one to three sectors       with sectors       1,000.0 (1,000.0)      999.3 (998.8)
+one to three sectors       with sectors       999.9 (999.5)          999.0 (998.1)
+one to three sectors       ahead of sectors   999.7 (999.1)          1,000.0 (1,000.0)
+two sectors                with sectors       1,000.0 (1,000.0)      999.6 (999.0)
 two sectors                ahead of sectors   1,000.0 (1,000.0)      1,000.0 (1,000.0)
-two sectors                with sectors       1,000.0 (1,000.0)      999.8 (999.5)
-boundary-column strides    ahead of sectors   1,000.0 (1,000.0)      1,000.0 (1,000.0)
-boundary-column strides    with sectors       1,000.0 (1,000.0)      999.2 (998.4)
-zero to four sectors       ahead of sectors   997.5 (994.8)          998.4 (997.1)
-zero to four sectors       with sectors       970.3 (967.8)          988.4 (985.8)
+boundary-column strides    with sectors       999.8 (999.4)          999.0 (997.9)
+boundary-column strides    ahead of sectors   999.8 (998.6)          1,000.0 (1,000.0)
+zero to four sectors       with sectors       969.3 (967.9)          988.3 (986.9)
+zero to four sectors       ahead of sectors   991.8 (986.6)          996.6 (995.5)
 arriving alone             either             \-                     1,000.0 (1,000.0)
 =========================  =================  =====================  =====================
 
-So the 1,000 figure holds in both directions for tiles of one to three sectors and of two sectors, including the
-boundary columns, when the fabric sends commands ahead of their sectors, and misses by up to 0.8 arriving when it
-sends each command with its first sector. Tiles of zero to four sectors, which also average two, miss in both
-directions. Release 1.1's RTL gives the same picture within the seed spread (mix-11: 999.0, 999.9, 999.5 and
-990.7 arriving with commands sent with their sectors). The likely cause, not isolated by a run of ours, is that every arriving header waits
-for its acknowledgement stamp, and the arriving lookup loses half of its bank conflicts to outgoing lookups. Each
-holds an arriving slot a few cycles longer than the 2.6 cycles of margin that 128 slots leave over 85 ns.
+So tiles of two sectors reach 1,000 in both directions on the judged run and within 1 of it in the mixes, and
+commands sent ahead of their sectors give 1,000 arriving for every mix but zero to four. With commands on their
+first sectors, tiles of one to three sectors fall 1 to 2 short arriving. The buffer then runs empty now and
+then, and a header that arrives with its first sector shows the two cycles of its path. Tiles of zero to four
+sectors fall short outgoing for a reason outside the engine: a clear tile's command that follows a tile of one
+sector or another clear tile has no sector to ride with, and the west fabric sends it in a transfer of its own.
+The run record *Throughput with headers sent with their first sector* gives the steps.
 
 Header bit budget
 -----------------
@@ -682,8 +672,10 @@ that launches it on ``fab_out_``. The first sector of a tile is measured, on sin
 contention. The tables below are the plan. The core cycles as built are given edge by edge in *Core coherence
 pipeline*, section Latency.
 
-The latency run of the testbench (``+test=latency``, seed 2) measured at most 6.51 ns west to east and
-6.71 ns east to west over 24 tiles each way, against 9.067 ns and 9.120 ns.
+The latency run of the testbench (``+test=latency``, seed 2) measured at most 6.50 ns west to east and
+6.02 ns east to west over 24 tiles each way, against 9.067 ns and 9.120 ns (bench-28). A header whose beat
+carries seven acknowledgements of our tiles took 6.40 ns, and the run fails if it takes more than one core cycle
+longer than the others.
 
 West to east:
 
@@ -713,7 +705,7 @@ Cycle     Clock   At the closing edge
 2         link    sector written into the buffer, header into the arriving queue
 3         link    write pointers stepped
 1 and 2   core    the two synchronizer flops
-3         core    header taken from the queue head, stamp met
+3         core    header taken from the queue head
 4         core    tracker match bits registered, metadata bank read
 5         core    SRAM read data registered
 6         core    version checked, tile queued for delivery, first slot read
@@ -932,6 +924,12 @@ ports is in *Poolet-RXE interface*.
   Outgoing entries stop retiring at the stamp of the arriving header at the head of its queue, so every header is
   judged against the acknowledgements of its own and earlier beats, whatever the backlog behind ``fab_out_``
   (rule 10 and decision D4). Both cases are in the protocol models.
+* Throughput when the partner sends each TILE header in the beat of its first sector. That sector's slot is then
+  held along the header's path, so the path was shortened in three places. The header no longer waits for
+  outgoing retirement to reach its stamp: its owner search leaves out the entries that the stamp acknowledges
+  (rule 10). A decided header enters the delivery queue at once when the skid is empty. On a metadata bank
+  conflict the arriving lookup goes first, unless the outgoing lookup has lost three conflicts in a row or the
+  command queue is more than half full. Section Measured loop cover gives the figures.
 * A ring access racing a reset of its domain. The request synchronizers reset to 1, and a target takes a request
   only after it has seen it low since its reset, so a request left raised across the reset is not carried out
   after it. The target refuses such a request once its synchronizer holds a real sample, two cycles after the

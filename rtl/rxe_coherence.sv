@@ -182,7 +182,8 @@ module rxe_coherence #(
   logic         arr_grant;
   logic [9:0]   arr_index;
   logic [7:0]   stamp_distance;
-  logic         stamp_reached;
+  logic [6:0]   arr_acked;
+  logic         out_behind;
   logic         x1_valid;
   tile_header_t x1_header;
   logic         x2_valid;
@@ -208,6 +209,9 @@ module rxe_coherence #(
   tile_fields_t    skid_fields [SKID];
   logic [SKID-1:0] skid_drain;
   logic [2:0]      skid_count;
+  logic            skid_push;
+  logic            skid_bypass;
+  logic            skid_take;
 
   // RESEND skid
   logic [1:0]   resend_valid;
@@ -382,8 +386,12 @@ module rxe_coherence #(
     end
   end
 
+  // Retirement may run ahead of the crossed count, up to an arriving header's
+  // stamp, so the count is compared serially.
   assign acks_waiting = acks_seen - out_retired;
-  assign retiring = (acks_waiting > 8'd3) ? 8'd3 : acks_waiting;
+  assign retiring = acks_waiting[7] ? 8'd0
+                  : (acks_waiting > 8'd3) ? 8'd3
+                  : acks_waiting;
 
   assign commit = l3_valid && !l3_rule_two && ohq_room && (8'(out_live) < tile_limit) && running;
   assign flush = l3_valid && !commit;
@@ -404,6 +412,7 @@ module rxe_coherence #(
       queue_stale <= '0;
       queue_count <= '0;
       out_cmd_room <= 1'b0;
+      out_behind <= 1'b0;
     end else begin
       for (int position = 0; position < QUEUE; position++) begin
         if (commit) begin
@@ -424,6 +433,7 @@ module rxe_coherence #(
       end
       queue_count <= queue_count_next;
       out_cmd_room <= queue_count_next <= QUEUE_BITS'(QUEUE - QUEUE_ROOM);
+      out_behind <= queue_count_next > QUEUE_BITS'(QUEUE / 2);
     end
   end
 
@@ -502,16 +512,16 @@ module rxe_coherence #(
   assign ohq_header = l3_header;
 
   // arriving issue
-  // The stamp may be reached by the retirement at this very edge, since the
-  // search that the header starts at that edge no longer sees the entry.
+  // A header issues without waiting for retirement to reach its stamp. The
+  // outgoing entries between the retired count and the stamp, which its own
+  // and earlier beats acknowledge, are taken out of its owner search instead.
   assign stamp_distance = ahq_ack_stamp - out_retired;
-  assign stamp_reached = (stamp_distance == 8'd0)
-                         || stamp_distance[7]
-                         || (retire_ready && stamp_distance == 8'd1);
+  assign arr_acked = stamp_distance[7] ? 7'd0
+                   : (stamp_distance[6:0] > out_live) ? out_live
+                   : stamp_distance[6:0];
   assign arr_index = fold(ahq_header.fields.tile);
   assign arr_request = running
                        && ahq_valid
-                       && stamp_reached
                        && (arr_live < 7'(TILES_IN_FLIGHT))
                        && (3'(skid_count) + 3'(x1_valid) + 3'(x2_valid) < 3'(SKID));
   assign ahq_pop = arr_grant;
@@ -571,45 +581,54 @@ module rxe_coherence #(
       skid_count <= '0;
     end else begin
       for (int position = 0; position < SKID; position++) begin
-        if (deliver_push) begin
+        if (skid_push) begin
           if (position < SKID - 1) begin
             skid_valid[position] <= skid_valid[position + 1];
           end else begin
             skid_valid[position] <= 1'b0;
           end
         end
-        if (x2_valid && 3'(position) == skid_count - 3'(deliver_push)) begin
+        if (skid_take && 3'(position) == skid_count - 3'(skid_push)) begin
           skid_valid[position] <= 1'b1;
         end
       end
-      skid_count <= skid_count + 3'(x2_valid) - 3'(deliver_push);
+      skid_count <= skid_count + 3'(skid_take) - 3'(skid_push);
     end
   end
 
   always_ff @(posedge clk) begin
     for (int position = 0; position < SKID; position++) begin
-      if (deliver_push && position < SKID - 1) begin
+      if (skid_push && position < SKID - 1) begin
         skid_fields[position] <= skid_fields[position + 1];
         skid_drain[position] <= skid_drain[position + 1];
       end
-      if (x2_valid && 3'(position) == skid_count - 3'(deliver_push)) begin
+      if (skid_take && 3'(position) == skid_count - 3'(skid_push)) begin
         skid_fields[position] <= x2_header.fields;
         skid_drain[position] <= drain_decided;
       end
     end
   end
 
-  assign deliver_push = skid_valid[0] && deliver_room;
-  assign deliver_fields = skid_fields[0];
-  assign deliver_drain = skid_drain[0];
+  // A decided header goes straight to the delivery queue when the skid is
+  // empty and the queue has room, because a header that rides with its first
+  // sector holds that sector's slot until fab_out takes it.
+  assign skid_push = skid_valid[0] && deliver_room;
+  assign skid_bypass = x2_valid && !skid_valid[0] && deliver_room;
+  assign skid_take = x2_valid && !skid_bypass;
+  assign deliver_push = skid_push || skid_bypass;
+  assign deliver_fields = skid_valid[0] ? skid_fields[0] : x2_header.fields;
+  assign deliver_drain = skid_valid[0] ? skid_drain[0] : drain_decided;
 
   // outgoing retirement and RESEND
   // Retirement stops at the stamp of the arriving header at the head of the
   // queue until that header is searched, however long fab_out holds it back,
   // so the search sees our copies as the acknowledgements of its own and
   // earlier beats leave them. Headers behind it carry larger stamps, and the
-  // acknowledgements of later beats cross after the header itself.
-  assign retire_ready = (acks_seen != out_retired)
+  // acknowledgements of later beats cross after the header itself. The stamp
+  // counts acknowledgements already received, so retirement runs up to it
+  // before their own crossing shows them.
+  assign retire_ready = (((acks_waiting != 8'd0) && !acks_waiting[7])
+                         || (ahq_valid && (stamp_distance != 8'd0) && !stamp_distance[7]))
                         && (out_live != 7'd0)
                         && (2'(resend_valid[0]) + 2'(resend_valid[1]) + 2'(tracker_out_retired_valid) < 2'd2);
   assign retire_hold = ahq_valid && (stamp_distance == 8'd0);
@@ -716,6 +735,7 @@ module rxe_coherence #(
     .out_live(out_live),
     .arr_allocate(arr_grant),
     .arr_header(ahq_header),
+    .arr_acked(arr_acked),
     .arr_owner_hit(tracker_owner_hit),
     .arr_found(tracker_found),
     .arr_reference_valid(tracker_reference_valid),
@@ -753,6 +773,7 @@ module rxe_coherence #(
     .out_tile(candidate_fields.tile),
     .out_grant(out_grant),
     .arr_request(arr_request),
+    .out_behind(out_behind),
     .arr_index(arr_index),
     .arr_tile(ahq_header.fields.tile),
     .arr_grant(arr_grant),

@@ -20,6 +20,7 @@ module rxe_meta_cache #(
   input  logic [31:0]           out_tile,
   output logic                  out_grant,
   input  logic                  arr_request,
+  input  logic                  out_behind,
   input  logic [9:0]            arr_index,
   input  logic [31:0]           arr_tile,
   output logic                  arr_grant,
@@ -71,7 +72,8 @@ module rxe_meta_cache #(
   logic [7:0]            sweep_row;
 
   // arbitration
-  logic                  arr_first;
+  logic [1:0]            out_losses;
+  logic                  out_first;
   logic                  same_bank;
 
   // drains
@@ -115,8 +117,8 @@ module rxe_meta_cache #(
     arr_grant = 1'b0;
     if (!sweeping && !almost_full) begin
       if (out_request && arr_request && same_bank) begin
-        arr_grant = arr_first;
-        out_grant = !arr_first;
+        arr_grant = !out_first;
+        out_grant = out_first;
       end else begin
         out_grant = out_request;
         arr_grant = arr_request;
@@ -126,16 +128,20 @@ module rxe_meta_cache #(
 
   assign bank_wait = (out_request && !out_grant) || (arr_request && !arr_grant);
 
-  // the loser of a conflict wins the next one
+  // The arriving lookup wins a conflict, because its header may hold a
+  // sector slot, unless the outgoing lookup has lost the last three in a row
+  // or the command queue is more than half full.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      arr_first <= 1'b0;
-    end else if (out_grant && arr_request && !arr_grant) begin
-      arr_first <= 1'b1;
-    end else if (arr_grant && out_request && !out_grant) begin
-      arr_first <= 1'b0;
+      out_losses <= '0;
+    end else if (out_grant) begin
+      out_losses <= '0;
+    end else if (out_request && arr_grant && same_bank && out_losses != 2'd3) begin
+      out_losses <= out_losses + 2'd1;
     end
   end
+
+  assign out_first = out_behind || (out_losses == 2'd3);
 
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin

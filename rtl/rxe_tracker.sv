@@ -24,6 +24,7 @@ module rxe_tracker #(
   // arriving key against both tables, with allocation at the same edge
   input  logic                      arr_allocate,
   input  rxe_pkg::tile_header_t     arr_header,
+  input  logic [6:0]                arr_acked,
   output logic                      arr_owner_hit,
   output logic                      arr_found,
   output logic                      arr_reference_valid,
@@ -129,6 +130,8 @@ module rxe_tracker #(
   // match bits, one per entry
   logic [ENTRIES-1:0] out_match;
   logic [ENTRIES-1:0] arr_owner_match;
+  logic [ENTRIES-1:0] arr_acked_mask;
+  slot_t              head_offset [ENTRIES];
   logic [ENTRIES-1:0] arr_select;
   logic [ENTRIES-1:0] snoop_out_match;
   logic [ENTRIES-1:0] accept_match;
@@ -174,6 +177,22 @@ module rxe_tracker #(
     end
   end
 
+  // Outgoing entries acknowledged by the arriving header's own and earlier
+  // beats and not yet retired, counted from the head. The mask loads with the
+  // key copies and keeps them out of the owner compare.
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      head_offset[entry] = slot_t'((entry >= int'(out_head)) ? entry - int'(out_head)
+                                                             : entry + ENTRIES - int'(out_head));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      arr_acked_mask[entry] <= 7'(head_offset[entry]) < arr_acked;
+    end
+  end
+
   // compares
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
@@ -191,6 +210,7 @@ module rxe_tracker #(
                           && (arr_fields[entry].tile == out_key_copy[entry / GROUP_SIZE]);
       arr_owner_match[entry] <= arr_active_copy[entry / GROUP_SIZE]
                                 && out_valid[entry]
+                                && !arr_acked_mask[entry]
                                 && (out_tile[entry] == arr_key_copy_outgoing[entry / GROUP_SIZE]);
       arr_select[entry] <= arr_same_tile[entry] && arr_youngest[entry];
       accept_match[entry] <= accept_active_copy[entry / GROUP_SIZE]

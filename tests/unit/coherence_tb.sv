@@ -651,19 +651,31 @@ module coherence_tb;
     acknowledge_all();
   endtask
 
-  task automatic stamp_hold();
-    int waited;
+  task automatic stamp_mask();
     push_command(32'h0000_8000);
     expect_header(32'h0000_8000, 1'b1, 8'd0);
-    // the partner acknowledged our tile in the beat that returns it
+    // The partner acknowledged our tile in the beat that returns it. The header is searched before that
+    // acknowledgement has crossed, with our copy left out of its owner search, so the tile is delivered.
     arrive(32'h0000_8000, 8'd9, 1'b0, int'(8'(header_total)));
-    tick(40);
-    if (arrivals.size() != 1) begin
-      fail("arriving header searched before its acknowledgement");
-    end
-    acknowledge_all();
     expect_delivery(32'h0000_8000, 1'b0);
     wait_deliveries_done();
+    acknowledge_all();
+  endtask
+
+  task automatic stamp_ahead();
+    // Two of our tiles are live and the partner acknowledges the first in the beat of a header, whose stamp
+    // the crossed count has not reached. Retirement follows the stamp that far and no further.
+    push_command(32'h0000_8100);
+    push_command(32'h0000_8110);
+    expect_header(32'h0000_8100, 1'b1, 8'd0);
+    expect_header(32'h0000_8110, 1'b1, 8'd0);
+    arrive(32'h0000_8200, 8'd0, 1'b1, int'(8'(header_total - 1)));
+    expect_delivery(32'h0000_8200, 1'b0);
+    wait_deliveries_done();
+    tick(20);
+    check_register(REG_OUT_LIVE, 16'd1);
+    acknowledge_all();
+    check_register(REG_OUT_LIVE, 16'd0);
   endtask
 
   task automatic snoop_on_arriving();
@@ -887,7 +899,8 @@ module coherence_tb;
     superseded_resend();
     stale_version();
     two_arriving_copies();
-    stamp_hold();
+    stamp_mask();
+    stamp_ahead();
     back_to_back_copies();
     for (int offset = -2; offset <= 2; offset++) begin
       snoop_against_arrival(offset, 32'h0000_e000 + 32'(offset + 2) * 32'h10);
