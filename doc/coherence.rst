@@ -383,8 +383,11 @@ Retirement
 
 An outgoing entry retires for each acknowledgement. ``acks_received`` is
 registered once more in the core domain and then compared with the count of
-retired outgoing entries, and while they differ, one entry retires per cycle,
-as long as the RESEND skid has room. Without that register the Gray decode and
+retired outgoing entries, and while it is ahead of it, (acks - retired) mod 256
+in 1 to 127, one entry retires per cycle, as long as the RESEND skid has room.
+The compare is serial because the retired count can run ahead of the crossed
+one, up to an arriving header's stamp (below); a plain inequality would then
+retire entries that the partner has not acknowledged. Without that register the Gray decode and
 compare of the crossed count started the metadata bank arbitration path, which
 then had -10.9 ps of slack at placement, and +31.8 ps with the register. It
 costs one core cycle on the return of our outgoing tile credits.

@@ -11,7 +11,7 @@ come from the workload run of the built design. Both are closed, T1 on the judge
 Tests are testbench runs named by their ``+test=`` argument. The models are those of *Protocol models*, and
 a fix-off run is the model run with that one fix switched off, which must report the fault. The status gives
 the last result of each. In the last runs every bench run passes, the workload run gives 1,001 outgoing and
-1,000 arriving sectors per 1,000 core cycles at the 84.74 ns loop, and ``make model`` passes all 17 of its runs, each fix-off run with its counterexample. The unit
+1,000 arriving sectors per 1,000 core cycles at the 84.74 ns loop, and ``make model`` passes all 22 of its runs, each fix-off run with its counterexample. The unit
 benches pass, among them those of the coherence pipeline, ``rxe_fabric_out``, the clock controller, the ring
 node and the count crossing. The layout figures come from the routed runs of the run records, and are not
 sign-off figures unless a sign-off run is named.
@@ -25,6 +25,11 @@ not in this table.
 M1 and M2 come from a review of the release 2.0 mends (*Poolet-RXE specification*, section Release 2.0), which
 worked reset and restart phases, acknowledgement counts and ring accesses at reset edges through the mended RTL
 in simulation. Both are fixed in release 2.0's final RTL, by the refusal of a request raised across a reset.
+
+H1 to H3 come from the mend of release 2.0's arriving throughput with a partner that sends each TILE header in
+the beat of its first sector (*Poolet-RXE specification*, section Measured loop cover). H1 is the failing case
+as the workload run shows it, and H2 and H3 were found in the mend before its layout, H2 by the pipeline model
+and H3 by the reference model in the backpressure run.
 
 P1 to P7 come from a review of the release 1.2 plan (*Poolet-RXE specification*, section Release 1.2), which
 worked concrete cases through the project's own checks, the release 1.1 layout and the run records. The fixes are
@@ -259,3 +264,34 @@ that cover them are in the run records.
      - The refusal of M1 answers such a request as soon as the target is out of reset.
      - the same sweep, with every write answered within 48 ring cycles
      - Fix in the RTL. The results are in the run records.
+   * - H1
+     - With the partner sending each TILE header with its first sector when it holds a sector credit, and
+       returning acknowledgements in its next beat, tiles of one to three sectors gave 1,000 outgoing and 987
+       arriving (seed 1), and the judged run 986 arriving. The header waited for outgoing retirement to reach
+       its stamp, lost half of its bank conflicts, and passed an empty delivery skid, while its first sector
+       held a slot.
+     - serious
+     - The owner search masks the outgoing entries that the stamp acknowledges, so the header does not wait.
+       A decided header bypasses the empty skid. The arriving lookup wins a bank conflict unless the outgoing
+       one lost the last three or the command queue holds more than six commands.
+     - workload (two-sector tiles, judged), ``make throughput-mixes``, latency (seven acknowledgements in the
+       header's beat), ``coherence_tb`` (``stamp_mask``), pipeline model (``pipeline_no_acked_mask``)
+     - Fix in the RTL. The judged run gives 1,001 and 1,000; tiles of one to three sectors stay 1 to 2 short
+       arriving (run record *Throughput with headers sent with their first sector*).
+   * - H2
+     - Retirement that runs up to the head header's stamp leaves the retired count ahead of the crossed
+       acknowledgement count. With the old compare (crossed count not equal to the retired count) the next
+       edge then retired an entry that the partner had not acknowledged.
+     - serious
+     - The crossed count is compared serially: retirement from it only while it is 1 to 127 ahead, and no
+       look-ahead for the issue check while the retired count is ahead.
+     - pipeline model with the crossed count (``pipeline_no_serial_retire``), ``coherence_tb`` (``stamp_ahead``)
+     - Fix in the RTL before its layout; the results are in the run record.
+   * - H3
+     - A snoop hit two live copies of one tile, one of which the reference model had seen acknowledged. The
+       model kept an optional and a required RESEND and took the engine's first RESEND as both, so the
+       second RESEND failed the backpressure run.
+     - minor (testbench)
+     - The next RESEND for the same tile may stand for the second copy.
+     - backpressure (seed 7)
+     - Fix in the reference model; passes.

@@ -112,11 +112,14 @@ registers are computed from their values before the edge. It contains the fabric
 command queue with its issue count and L1 to L3, both tracker tables as circular buffers with their
 youngest, stale, drain and reference fields, the arriving header queue with stamps, X1 and X2, the snoop
 key and the registered match bits, the T1 and R1 retirement registers, the rule 2 wait with its retirement
-count, and the metadata bank with its write buffer, last-write register and the arbiter's last-loser bit.
-Outgoing retirement waits while the oldest queued header has reached its stamp, so an acknowledgement of a
-later beat retires nothing before that header has been taken.
-The inputs at each edge are a command, a snoop, an arriving header, a ``deliver_done`` pulse and an
-acknowledgement, each present or not.
+count, the metadata bank with its write buffer, last-write register and the arbiter's count of outgoing
+losses, and the crossed acknowledgement count, which steps by one toward the received count or stalls at any
+edge. An arriving header issues without waiting for retirement, and its owner search leaves out the outgoing
+entries that its stamp acknowledges. Outgoing retirement runs from the crossed count while that count is ahead
+of the retired one (a serial compare), or up to the stamp of the header at the head of the queue, and waits
+while the retired count has reached that stamp, so an acknowledgement of a later beat retires nothing before
+the header has been taken. The inputs at each edge are a command, a snoop, an arriving header, a
+``deliver_done`` pulse, up to two acknowledgements and a step of the crossed count, each present or not.
 
 .. list-table:: Pipeline model sizes
    :header-rows: 1
@@ -166,6 +169,8 @@ also marks a queued header when an outgoing entry of its tile retires beyond the
    * - ownership as of the header's own beat
      - at A3 the ownership check matches the command queue and the outgoing table at the pop edge, with a
        copy that an acknowledgement of a later beat retired before the header was taken counted as live
+   * - no early retirement
+     - an outgoing entry retires only once the partner has acknowledged it
    * - no overflow
      - queue, table, write buffer and header queue never overflow, and no lookup is granted while the buffer
        is almost full
@@ -203,13 +208,28 @@ their first error is always the same one.
      - 54
      - no error
    * - pipeline
-     - 2,423,822
-     - 6,784,716
-     - 35
+     - 2,337,116
+     - 8,111,766
+     - 80
+     - no error
+   * - pipeline, outgoing first after one loss
+     - 2,339,526
+     - 8,124,165
+     - 81
+     - no error
+   * - pipeline, three headers, no snoop
+     - 2,703,526
+     - 9,372,387
+     - 89
+     - no error
+   * - pipeline, three commands, no snoop
+     - 1,594,603
+     - 5,756,419
+     - 52
      - no error
 
-The times include the liveness pass of the message model. ``make model`` takes about 9 minutes in all,
-mostly compiling the seventeen checkers and running the counterexamples on one thread.
+The times include the liveness pass of the message model. ``make model`` takes about 22 minutes in all,
+mostly compiling the twenty-two checkers and running the counterexamples on one thread (model-28).
 
 What the models leave out
 -------------------------
@@ -221,7 +241,14 @@ stops after four local writes and one reset. Sector credits are not capped per b
 decides nothing. It checks an arriving header in one step, so the late search that the stamp hold prevents is
 covered by the pipeline model alone.
 
-The pipeline model has one bank, so it covers conflicts on a bank but not two tiles folding to one index. It
+The pipeline model has one bank, so it covers conflicts on a bank but not two tiles folding to one index. Its
+arbiter lets the outgoing lookup win after three losses in a row, or after one in the run that sets the limit
+to one, and leaves out the RTL's second term, the outgoing lookup winning while the command queue is more than
+half full. The arriving header crosses at once, so a header always arrives at least one edge ahead of the
+acknowledgements of later beats, which is the direction the retirement hold relies on. The stamp hold is
+reached only by a third header held behind a full arriving table, and the issue look-ahead only by a third
+command, so those runs and the hold's fix-off run leave out the snoop to stay within five minutes. No run
+reaches the flush at the tile limit after the look-ahead has issued a command. It
 always has ``ohq_room``, ``deliver_room`` and ``resend_room``, and the restart sequencer stays in RUN, so
 restarts and the sweep are left to the message model. Arriving headers are for one tile only. The write
 buffer cannot reach overflow with two rows, so only its almost-full stall is covered. The pipeline follows
@@ -276,6 +303,13 @@ column.
    * - outgoing retirement waits while the oldest queued header has reached its stamp
      - see below
      - ownership check disagrees
+   * - the owner search leaves out the entries that the stamp acknowledges
+     - the header issues before our acknowledged copy has retired and drains the partner's update as an
+       ownership error
+     - ownership check disagrees
+   * - retirement from the crossed count compares serially
+     - see below
+     - outgoing entry retired before its acknowledgement
 
 Two faults were found in the rules as they stood and are fixed in the models.
 
@@ -310,7 +344,17 @@ comes in a later beat. The first header is taken at once and drained as an owner
 one edge, since one header is taken per edge, the acknowledgement retires our copy at that edge, and the
 second header is delivered although it too is an ownership error by its own beat. A full arriving table
 holds a header in the same way for as long as ``fab_out_`` is stalled. The rule is: outgoing retirement waits
-while the oldest queued header has reached its stamp, and goes on once that header has been taken.
+while the oldest queued header has reached its stamp, and goes on once that header has been taken. With the
+crossed count in the model, an acknowledgement of a later beat needs two edges (its crossing and the
+retirement), so the case now needs a third header that waits behind a full arriving table.
+
+*Retirement can pass the acknowledgements received.* Our engine has two live copies of tile 0, and a header
+arrives stamped with the acknowledgement of the first. Retirement runs up to the stamp at the next edge, before
+the crossed count shows the acknowledgement, and the header is taken. The retired count is then one ahead of
+the crossed count, and a compare for inequality retires the second copy at the following edge, although the
+partner never acknowledged it. The rule is: the crossed count retires entries only while it is ahead of the
+retired count, (crossed - retired) mod 256 in 1 to 127. The model found this in the RTL's first version of the
+change, before its layout.
 
 Decisions
 ~~~~~~~~~
@@ -329,5 +373,6 @@ Decisions
   its arriving entries retire, so a count taken at acceptance would let the header leave with one
   acknowledgement and fail the same way.
 * An arriving header's ownership is judged as of its own beat, whatever the backlog in front of it. The
-  pipeline model gets this by holding outgoing retirement rather than by keeping retired entries in the
-  search. The hold delays our tile credits only while a header that has reached its stamp waits.
+  pipeline model gets the lower end by masking the entries that the stamp acknowledges and the upper end by
+  holding outgoing retirement, rather than by keeping retired entries in the search. The hold delays our tile
+  credits only while a header that has reached its stamp waits.

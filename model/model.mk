@@ -9,11 +9,17 @@ MODEL_CFLAGS := -std=c11 -O2 -mcx16
 # constants are NAME=VALUE pairs joined by commas, or - for none.
 # expected is pass, or the text (with _ for spaces) of the error the checker must report,
 # which shows that the check catches the fault that the switched-off fix removes.
+# The stamp hold is reached only while a header waits behind a full arriving table, and the
+# issue look-ahead only with a third command, so those runs leave out the snoop to stay
+# within the time limit.
 MODEL_RUNS := \
   messages:messages:-:pass \
   messages_conflict:messages:WRITES=3,CONFLICT_WRITES=1:pass \
   messages_two_tiles:messages:TILES=2,WRITES=3:pass \
   pipeline:pipeline:-:pass \
+  pipeline_one_loss:pipeline:LOSS_LIMIT=1:pass \
+  pipeline_three_headers:pipeline:HEADER_BUDGET=3,SNOOP_BUDGET=0:pass \
+  pipeline_three_commands:pipeline:COMMAND_BUDGET=3,SNOOP_BUDGET=0:pass \
   messages_no_replay:messages:FIX_REPLAY=false:version_reused_for_other_data \
   messages_no_drain:messages:WRITES=3,CONFLICT_WRITES=1,FIX_DRAIN=false:metadata_and_sectors_delivered_apart \
   messages_no_ack_order:messages:FIX_ACK_ORDER=false:ownership_error_without_a_conflicting_write \
@@ -26,7 +32,9 @@ MODEL_RUNS := \
   pipeline_no_replay:pipeline:FIX_REPLAY=false:version_repeated \
   pipeline_no_queue_snoop:pipeline:FIX_QUEUE_SNOOP=false:snoop_lost \
   pipeline_no_youngest:pipeline:FIX_YOUNGEST=false:reference_differs_from_the_youngest_live_entry \
-  pipeline_no_stamp_hold:pipeline:FIX_STAMP_HOLD=false:ownership_check_disagrees
+  pipeline_no_stamp_hold:pipeline:FIX_STAMP_HOLD=false,HEADER_BUDGET=3,SNOOP_BUDGET=0:ownership_check_disagrees \
+  pipeline_no_acked_mask:pipeline:FIX_ACKED_MASK=false:ownership_check_disagrees \
+  pipeline_no_serial_retire:pipeline:FIX_SERIAL_RETIRE=false:outgoing_entry_retired_before_its_acknowledgement
 
 .PHONY: model
 model: model/messages.m model/pipeline.m

@@ -14,7 +14,9 @@ const
   COMMAND_BUDGET: 2;
   SNOOP_BUDGET: 1;
   HEADER_BUDGET: 2;
+  ACKS_PER_EDGE: 2;
   DRAIN_EDGES: 32;
+  LOSS_LIMIT: 3;
 
   -- fixes, each switched off by make to show its counterexample
   FIX_BYPASS: true;
@@ -22,6 +24,8 @@ const
   FIX_QUEUE_SNOOP: true;
   FIX_YOUNGEST: true;
   FIX_STAMP_HOLD: true;
+  FIX_ACKED_MASK: true;
+  FIX_SERIAL_RETIRE: true;
 
 type
   tile_t: 0..TILES-1;
@@ -34,6 +38,8 @@ type
   buffer_slot_t: 0..BUFFER-1;
   -- arriving header for tile 0: none, or fresh, same, +1, +2 against the cached version
   offer_t: 0..4;
+  -- acknowledgements returned in one beat
+  ack_t: 0..ACKS_PER_EDGE;
 
   meta_t: record
     valid: boolean;
@@ -102,6 +108,8 @@ type
     slot: slot_t;
     header: header_t;
     read: meta_t;
+    -- outgoing slots that the stamp acknowledges, left out of the owner search
+    acked: array[slot_t] of boolean;
   end;
 
   x2_t: record
@@ -169,6 +177,7 @@ type
 
     -- retirement
     acks_received: count_t;
+    acks_seen: count_t;
     retired: count_t;
     arrivals_retired: count_t;
     done_pending: slot_count_t;
@@ -180,7 +189,7 @@ type
     bank: array[tile_t] of meta_t;
     last_write: buffered_t;
     buffer: array[buffer_slot_t] of buffered_t;
-    arriving_lost_last: boolean;
+    out_losses: 0..LOSS_LIMIT;
 
     -- checking only: the cache as an atomic store
     atomic: array[tile_t] of meta_t;
@@ -213,6 +222,14 @@ end;
 function caught_up(retired: count_t; stamp: count_t): boolean;
 begin
   return (retired + COUNTS - stamp) % COUNTS < COUNTS / 2;
+end;
+
+-- count ahead of retired, serially
+function ahead(count: count_t; retired: count_t): boolean;
+var distance: count_t;
+begin
+  distance := (count + COUNTS - retired) % COUNTS;
+  return distance >= 1 & distance < COUNTS / 2;
 end;
 
 function buffer_count(b: state_t): 0..BUFFER;
@@ -276,9 +293,17 @@ begin
   return exists i: position_t do i < b.queue_count & b.queue[i].tile = t endexists;
 end;
 
-function outgoing_has(b: state_t; t: tile_t): boolean;
+-- checking only: a live copy of the tile beyond the stamp, counted from the head
+function unacked_has(b: state_t; t: tile_t; stamp: count_t): boolean;
 begin
-  return exists i: slot_t do b.outgoing[i].valid & b.outgoing[i].tile = t endexists;
+  return exists i: slot_t do b.outgoing[i].valid & b.outgoing[i].tile = t
+    & caught_up((b.retired + (i + ENTRIES - b.outgoing_head) % ENTRIES) % COUNTS, stamp) endexists;
+end;
+
+-- live outgoing entries not yet acknowledged
+function acks_owed(): 0..ENTRIES;
+begin
+  return s.outgoing_count - (s.acks_received + COUNTS - s.retired) % COUNTS;
 end;
 
 function idle(): boolean;
@@ -289,7 +314,7 @@ begin
     & buffer_count(s) = 0;
 end;
 
-procedure clock(push: tile_input_t; snoop: tile_input_t; offer: offer_t; done: boolean; ack: boolean);
+procedure clock(push: tile_input_t; snoop: tile_input_t; offer: offer_t; done: boolean; ack: ack_t; cross: boolean);
 var n: state_t;
 var out_ready: boolean;
 var arr_ready: boolean;
@@ -313,6 +338,9 @@ var ok: boolean;
 var hit0: boolean;
 var retiring: boolean;
 var retiring_tile: tile_t;
+var acked: 0..COUNTS-1;
+var retire_ready: boolean;
+var crossed: 0..COUNTS-1;
 begin
   n := s;
 
@@ -329,8 +357,10 @@ begin
   end;
 
   -- arriving headers and acknowledgements from the link side
-  if ack then
-    n.acks_received := (s.acks_received + 1) % COUNTS;
+  n.acks_received := (s.acks_received + ack) % COUNTS;
+  -- crossed count, one step an edge at most, and it can stall
+  if cross then
+    n.acks_seen := (s.acks_seen + 1) % COUNTS;
   end;
   if done then
     n.done_pending := s.done_pending + 1;
@@ -339,16 +369,22 @@ begin
 
   -- bank arbitration
   live := s.outgoing_count + s.issued;
-  out_ready := s.issued < s.queue_count & !s.queue[0].wait & live < ENTRIES
+  -- crossed acknowledgements free their entries before a command issued now commits
+  crossed := 0;
+  if ahead(s.acks_seen, s.retired) then
+    crossed := (s.acks_seen + COUNTS - s.retired) % COUNTS;
+  end;
+  out_ready := s.issued < s.queue_count & !s.queue[0].wait & live < ENTRIES + crossed
     & buffer_count(s) < ALMOST_FULL
     & !(s.l3.valid & (s.l3.hit | s.outgoing_count = ENTRIES));
-  arr_ready := s.header_count > 0
-    & caught_up(s.retired, s.header_queue[0].stamp)
-    & s.arriving_count < ENTRIES & buffer_count(s) < ALMOST_FULL;
-  out_grant := out_ready & (!arr_ready | s.arriving_lost_last = false);
+  arr_ready := s.header_count > 0 & s.arriving_count < ENTRIES & buffer_count(s) < ALMOST_FULL;
+  -- arriving wins a conflict unless the outgoing lookup lost the last LOSS_LIMIT
+  out_grant := out_ready & (!arr_ready | s.out_losses = LOSS_LIMIT);
   arr_grant := arr_ready & !out_grant;
-  if out_ready & arr_ready then
-    n.arriving_lost_last := !arr_grant;
+  if out_grant then
+    n.out_losses := 0;
+  elsif out_ready & arr_grant & s.out_losses < LOSS_LIMIT then
+    n.out_losses := s.out_losses + 1;
   end;
   draining := false;
   drained := 0;
@@ -381,10 +417,20 @@ begin
     assert ok | !s.t1.snooped "snoop lost: no RESEND for a tile written after its command";
     assert !ok | s.t1.snooped "RESEND without a snoop on the tile";
   end;
+  -- The stamp term can take retirement past the crossed count, so that count is compared
+  -- serially. A plain != compare would then retire entries not yet acknowledged.
+  if FIX_SERIAL_RETIRE then
+    retire_ready := ahead(s.acks_seen, s.retired);
+  else
+    retire_ready := s.acks_seen != s.retired;
+  end;
+  if s.header_count > 0 & ahead(s.header_queue[0].stamp, s.retired) then
+    retire_ready := true;
+  end;
   -- an acknowledgement of a later beat waits until the header at its stamp has been taken
-  if s.retired != s.acks_received
+  if retire_ready & s.outgoing_count > 0
      & (!FIX_STAMP_HOLD | s.header_count = 0 | !caught_up(s.retired, s.header_queue[0].stamp)) then
-    assert s.outgoing_count > 0 "acknowledgement with no live outgoing entry";
+    assert ahead(s.acks_received, s.retired) "outgoing entry retired before its acknowledgement";
     slot := s.outgoing_head;
     retiring := true;
     retiring_tile := s.outgoing[slot].tile;
@@ -623,7 +669,8 @@ begin
     n.x2.slot := s.x1.slot;
     n.x2.header := s.x1.header;
     n.x2.read := s.x1.read;
-    n.x2.owner_hit := queue_has(s, s.x1.header.tile) | outgoing_has(s, s.x1.header.tile);
+    n.x2.owner_hit := queue_has(s, s.x1.header.tile)
+      | exists i: slot_t do s.outgoing[i].valid & !s.x1.acked[i] & s.outgoing[i].tile = s.x1.header.tile endexists;
     n.x2.selected := false;
     for i: slot_t do
       if i != s.x1.slot & s.arriving[i].valid & s.arriving[i].tile = s.x1.header.tile then
@@ -676,8 +723,20 @@ begin
     n.x1.header := h;
     n.x1.read := s.bank[h.tile];
 
+    -- acknowledged mask: stamp ahead of retirement, clamped to the live entries
+    acked := (s.header_queue[0].stamp + COUNTS - s.retired) % COUNTS;
+    if !FIX_ACKED_MASK | acked >= COUNTS / 2 then
+      acked := 0;
+    elsif acked > s.outgoing_count then
+      acked := s.outgoing_count;
+    end;
+    for i: slot_t do
+      n.x1.acked[i] := (i + ENTRIES - s.outgoing_head) % ENTRIES < acked;
+    end;
+
     -- checking: ownership and the youngest live entry as the pop edge leaves them
-    n.arriving[slot].owned := queue_has(n, h.tile) | outgoing_has(n, h.tile) | s.header_queue[0].overtaken
+    n.arriving[slot].owned := queue_has(n, h.tile) | unacked_has(n, h.tile, s.header_queue[0].stamp)
+      | s.header_queue[0].overtaken
       | (retiring & retiring_tile = h.tile & caught_up(s.retired, s.header_queue[0].stamp));
     found := false;
     youngest_slot := 0;
@@ -778,6 +837,7 @@ begin
   s.x2.valid := false;
   s.snoop_key.valid := false;
   s.acks_received := 0;
+  s.acks_seen := 0;
   s.retired := 0;
   s.arrivals_retired := 0;
   s.done_pending := 0;
@@ -792,20 +852,21 @@ begin
   for i: buffer_slot_t do
     s.buffer[i].valid := false;
   end;
-  s.arriving_lost_last := false;
+  s.out_losses := 0;
   commands_left := COMMAND_BUDGET;
   snoops_left := SNOOP_BUDGET;
   headers_left := HEADER_BUDGET;
   quiet_edges := 0;
 end;
 
-ruleset push: tile_input_t; snoop: tile_input_t; offer: offer_t; done: boolean; ack: boolean do
+ruleset push: tile_input_t; snoop: tile_input_t; offer: offer_t; done: boolean; ack: ack_t; cross: boolean do
   rule "clock edge"
     (push = TILES | (commands_left > 0 & s.queue_count + (s.command_in.valid ? 1 : 0) < QUEUE))
     & (snoop = TILES | snoops_left > 0)
     & (offer = 0 | (headers_left > 0 & s.header_count < HEADER_QUEUE))
     & (!done | s.done_owed > 0)
-    & (!ack | (s.acks_received + COUNTS - s.retired) % COUNTS < s.outgoing_count)
+    & ack <= acks_owed()
+    & (!cross | s.acks_seen != s.acks_received)
   ==>
   begin
     if push < TILES then
@@ -819,14 +880,15 @@ ruleset push: tile_input_t; snoop: tile_input_t; offer: offer_t; done: boolean; 
     end;
     -- count edges with no new work and a partner that answers at once
     if push = TILES & snoop = TILES & offer = 0 & done = (s.done_owed > 0)
-       & ack = ((s.acks_received + COUNTS - s.retired) % COUNTS < s.outgoing_count) then
+       & ack = (acks_owed() < ACKS_PER_EDGE ? acks_owed() : ACKS_PER_EDGE)
+       & cross = (s.acks_seen != s.acks_received) then
       if quiet_edges < DRAIN_EDGES then
         quiet_edges := quiet_edges + 1;
       end;
     else
       quiet_edges := 0;
     end;
-    clock(push, snoop, offer, done, ack);
+    clock(push, snoop, offer, done, ack, cross);
   end;
 end;
 
