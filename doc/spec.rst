@@ -675,7 +675,8 @@ pipeline*, section Latency.
 The latency run of the testbench (``+test=latency``, seed 2) measured at most 6.50 ns west to east and
 6.02 ns east to west over 24 tiles each way, against 9.067 ns and 9.120 ns (bench-28). A header whose beat
 carries seven acknowledgements of our tiles took 6.40 ns, and the run fails if it takes more than one core cycle
-longer than the others.
+longer than the others, or if any east-to-west figure exceeds one link and eight core cycles (6.05 ns), the
+pipeline as built.
 
 West to east:
 

@@ -1558,6 +1558,10 @@ module poolet_rxe_tb;
     $display("FIGURE latency_in_ns %0.3f", latency_in_max_ns);
     if (latency_out_samples != 24 || latency_in_samples != 24)
       fail($sformatf("latency samples %0d out, %0d in, expected 24 each", latency_out_samples, latency_in_samples));
+    // east to west as built: the beat register, the crossing's phase and seven core edges to fab_out
+    if (latency_in_max_ns > link_period_ns + 8.0 * core_period_ns)
+      fail($sformatf("arriving latency %0.3f ns, over one link and eight core cycles (%0.3f ns)", latency_in_max_ns,
+                     link_period_ns + 8.0 * core_period_ns));
     wait_quiet(2000.0, "latency");
 
     // A header whose beat carries seven acknowledgements of our tiles, held back by the partner until all are
@@ -1892,6 +1896,31 @@ module poolet_rxe_tb;
       fail($sformatf("bench: the returned tile's beat was %016h", watch_header));
     if (theirs.started_ns == 0.0) fail("returned tile with its acknowledgement in the same beat was not delivered");
     ring_expect(REG_OWNERSHIP_ERRORS, 16'd1, "OWNERSHIP_ERRORS");
+
+    // The same with the six acknowledged copies across the end of the outgoing table, which takes its entries
+    // in order from the last clear: our returned copy is the first, third or fifth entry after the wrap
+    for (int target = 75; target <= 79; target += 2) begin
+      count_before = (target - session_tiles_sent % engine_tiles + engine_tiles) % engine_tiles;
+      for (int i = 0; i < count_before; i++) send_out(make_tile(32'h0000_4600 + 32'(i) * 32'd1920, 1));
+      wait_quiet(3000.0, "acknowledgements across the table's end: fillers");
+      address = 32'h0000_4340 + 32'(target);
+      partner.tx_stall = 1'b1;
+      for (int i = 0; i < 5; i++) send_out(make_tile(32'h0000_4800 + 32'(i) * 32'd1920, 1));
+      send_out(make_tile(address, 1));
+      for (int i = 0; i < 4000 && partner.acks_owed < 6; i++) wait_link(1);
+      theirs = make_tile(address, 1);
+      send_in(theirs);
+      watch_armed = 1'b1;
+      partner.tx_stall = 1'b0;
+      wait_quiet(3000.0, "acknowledgements across the table's end");
+      if (watch_header[H_KIND_LSB +: 2] != KIND_TILE || watch_header[31:0] != address ||
+          watch_header[H_ACKS_LSB +: 3] != 3'd6)
+        fail($sformatf("bench: the returned tile's beat was %016h", watch_header));
+      if (theirs.started_ns == 0.0)
+        fail($sformatf("returned tile acknowledged in its own beat across the table's end (from entry %0d) was not delivered",
+                       target));
+    end
+    ring_expect(REG_OWNERSHIP_ERRORS, 16'd1, "OWNERSHIP_ERRORS after the table's end");
 
     // after six acknowledgements in one header nothing is left live, and a late snoop sends nothing
     ring_expect(REG_OUT_LIVE, 16'd0, "OUT_LIVE");
