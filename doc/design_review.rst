@@ -26,10 +26,12 @@ M1 and M2 come from a review of the release 2.0 mends (*Poolet-RXE specification
 worked reset and restart phases, acknowledgement counts and ring accesses at reset edges through the mended RTL
 in simulation. Both are fixed in release 2.0's final RTL, by the refusal of a request raised across a reset.
 
-H1 to H3 come from the mend of release 2.0's arriving throughput with a partner that sends each TILE header in
+H1 to H4 come from the mend of release 2.0's arriving throughput with a partner that sends each TILE header in
 the beat of its first sector (*Poolet-RXE specification*, section Measured loop cover). H1 is the failing case
-as the workload run shows it, and H2 and H3 were found in the mend before its layout, H2 by the pipeline model
-and H3 by the reference model in the backpressure run.
+as the workload run shows it. H2 was found in the first version of the mend before its layout, by the pipeline
+model and, in a directed case, by a review of that version that worked cases through the RTL; H3 by the
+reference model in the backpressure run. H4 comes from the same review's trial synthesis of the coherence
+unit.
 
 P1 to P7 come from a review of the release 1.2 plan (*Poolet-RXE specification*, section Release 1.2), which
 worked concrete cases through the project's own checks, the release 1.1 layout and the run records. The fixes are
@@ -286,7 +288,8 @@ that cover them are in the run records.
      - The crossed count is compared serially: retirement from it only while it is 1 to 127 ahead, and no
        look-ahead for the issue check while the retired count is ahead.
      - pipeline model with the crossed count (``pipeline_no_serial_retire``), ``coherence_tb`` (``stamp_ahead``)
-     - Fix in the RTL before its layout; the results are in the run record.
+     - Fix in the RTL before its layout; the results are in the run record. The review's directed case (three
+       live tiles, a stamp ahead of the crossed count) passes on the mended RTL.
    * - H3
      - A snoop hit two live copies of one tile, one of which the reference model had seen acknowledged. The
        model kept an optional and a required RESEND and took the engine's first RESEND as both, so the
@@ -295,3 +298,14 @@ that cover them are in the run records.
      - The next RESEND for the same tile may stand for the second copy.
      - backpressure (seed 7)
      - Fix in the reference model; passes.
+   * - H4
+     - Timing of the mend: the mask decode fans the retired count and the outgoing head out to 80 compares, and
+       the bypass sends the combinational drain decision into the delivery queue. A trial synthesis of the
+       coherence unit alone, with assumed port budgets, missed 678 ps by 79 ps at ``deliver_drain``.
+     - minor (timing risk)
+     - None in the RTL. The flat layout closes with the unit's paths in place; the review's alternatives (an
+       acknowledgement number per outgoing entry, only registered signals into ``rxe_fabric_out``) stand if it
+       should not.
+     - flow-22 and whole-10
+     - Flow setup +9.5 ps on the core clock (the retired count through the issue check to a bank), sign-off
+       slack 60 of 60.

@@ -4,14 +4,85 @@ Release 2.0
 Release 2.0 is a new layout of every mask. Its RTL is release 1.1's (the former ``eco/`` patches applied to
 ``rtl/`` and ``tb/`` at 03e964e) with the mends of seven defects, merged at e37e232, and the refusal of a ring
 request raised across a reset of its domain (c594822), which mends the faults M1 and M2 that a review found in
-the first layout's ring mend. Its shift constraints time ``dft_scan_en``. The outline, floorplan scripts and flow
-settings are release 1.0's.
+the first layout's ring mend, and the mend of the arriving header path (113134c), which brings arriving
+throughput to 1,000 for tiles of two sectors with a partner that sends each header with its first sector
+(``header_path_throughput.rst``). Its shift constraints time ``dft_scan_en``. The outline, floorplan scripts and
+flow settings are release 1.0's.
 
-The layout of release 2.0 is flow-21 at c594822. The first layout, flow-19 at e37e232, and its sign-off run
-whole-8 are kept below as the record of that step.
+The layout of release 2.0 is flow-22 at 113134c. The earlier layouts, flow-21 at c594822 and flow-19 at e37e232,
+with their sign-off runs whole-9 and whole-8, are kept below as the record of those steps.
 
-Layout run
-----------
+Layout with the header-path mend: flow-22
+-----------------------------------------
+
+flow-22 is ``make final FLOW_THREADS=8`` at 113134c, from synthesis to GDS in 5 minutes 50 s. Its final report::
+
+    cells 128099
+    registers 21898
+    Design area 25841 um^2 64% utilization.
+    SLVT 11622 cells (9.1%)
+    slow setup core_clk slack 9.5 ps from u_coherence.out_retired[2]$_DFFE_PP_/QN to u_coherence.u_meta_cache.g_bank[0].u_bank.u_macro/wd_in[31], 22 levels
+    slow setup link_clk slack 56.3 ps from u_flit_unpack.beat_valid$_DFF_P_/QN to u_arriving_buffer.u_write_count_crossing.source_binary[5]$_DFFE_PP_/D, 13 levels
+    slow setup ring_clk slack 198.2 ps from u_link_regs.reg_rdata[1]$_DFFE_PP_/QN to u_reg_ring.response_data[1]$_DFFE_PP_/D, 3 levels
+    fast hold core_clk slack 10.4 ps
+    fast hold link_clk slack 10.8 ps
+    fast hold ring_clk slack 11.3 ps
+    shift_fast hold scan_clk slack 10.4 ps
+    shift_slow setup scan_clk slack 4468.7 ps from dft_scan_en to u_coherence.queue_fields[8][11]$_DFFE_PP_/SE, 22 levels
+    shift_fast hold scan_clk slack 27.7 ps from dft_scan_en to u_arriving_headers.entries[61][49]$_DFFE_PP_/SE, 4 levels
+
+Global routing ends with 34 tracks over the adjusted capacity after the repairs (13,535 at the first routes), on
+edges that all have free tracks, and detailed routing with no violation. The same ``make final`` in the sign-off
+and CI clones wrote the same final DEF and netlist (sha256 bfb98aae... and c33579ab...).
+
+============================  ======================  ======================
+figure                        flow-21                 flow-22
+============================  ======================  ======================
+RTL                           with the ring refusal   with the header-path mend
+setup core / link / ring, ps  +19.7 / +18.0 / +120.7  +9.5 / +56.3 / +198.2
+hold at FF, worst, ps         +9.7                    +10.4
+routed cells                  127,344                 128,099
+registers                     21,816                  21,898
+area, um2                     25,992                  25,841
+overflow after repairs        76                      34
+============================  ======================  ======================
+
+The mend adds 82 registers: the 80 flops of the owner-search mask, the outgoing-loss count and the queue-fill
+flag. The worst core path still runs from the retired count through the issue check and the bank arbitration to
+a bank's pins, as in flow-19 and flow-21; the serial compare adds a gate to it. flow-22a, the same flow from the
+working tree before the serial compare was added, gave +14.4 ps on the same kind of path.
+
+whole-10 is ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of 113134c inside the project's parent
+folder, beside ci-22::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    OPEN  crossings    2 of 3 items passed, 613 s
+            error run: mode shift: no clock of the SDC reaches a register [open: tool: ...]
+    PASS  bench        18 of 18 items passed, 732 s
+    PASS  coverage     5 of 5 items passed, 1091 s
+    PASS  slack        60 of 60 items passed, 1352 s
+    PASS  electrical   28 of 28 items passed, 1343 s
+    PASS  gatesim      24 of 24 items passed, 1666 s
+    PASS  mutants      2 of 2 items passed, 2436 s
+    PASS  clocks       18 of 18 items passed, 4358 s
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF OPEN poolet_rxe (not signed off): 27 passed; open: crossings; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    CHECKS PASSED
+    EQUIV PASS: .../flow/6_final.v equals the RTL (EQUIVALENT, 20 s, 2371 MB)
+
+Setup +15.2 ps and hold +10.3 ps at worst over every mode and corner, power 318.2 mW, IR drop 2.47% (VDD) and
+2.39% (VSS), 86 minutes in all. Coverage: lines 1,290 of 1,290, branches 561 of 564; the three left are the
+two-deep hold of the RESEND queue (``rtl/rxe_coherence.sv`` lines 676 to 679). Mutants 29 of 30 and 18 of 20
+caught, with three survivors in the new logic (``header_path_throughput.rst``, section Mutants). The figures are
+in ``signoff.csv``. The crossing row was tried again and its fault is unchanged; the stand-in with shift's scan
+enable held (crossings-held-21) was not run again on flow-22. The clone lies in the project's parent folder, so
+the lock was compared and passed.
+
+ci-22 is ``.ci/run`` from a clean clone of 113134c with an empty HOME, beside whole-10: CI PASSED in 46 minutes,
+the function strand done at 14 minutes. Its flow wrote flow-22's final DEF and netlist byte for byte.
+
+Layout of c594822: flow-21
+--------------------------
 
 flow-21 is ``make final FLOW_THREADS=8`` at c594822, from synthesis to GDS in 7 minutes 29 s. Its final report::
 

@@ -83,6 +83,9 @@ whole-8        c55dfee       sign-off, all     +31.0   0     +7.4      (flow-19)
 flow-21        c594822       GDS               +18.0   0     +9.7      23,036 / 76    0          25,992     release_2_0.rst
 whole-9        c594822       sign-off, all     +23.1   0     +9.6      (flow-21)      pass       (flow-21)  release_2_0.rst
 rel-4          036b120       release run       +23.1   0     +9.6      (flow-21)      pass       (flow-21)  release_2_0.rst
+flow-22a       working tree  GDS               +14.4   0     +9.7      14,565 / 27    0          25,804     release_2_0.rst
+flow-22        113134c       GDS               +9.5    0     +10.4     13,535 / 34    0          25,841     release_2_0.rst
+whole-10       113134c       sign-off, all     +15.2   0     +10.3     (flow-22)      pass       (flow-22)  release_2_0.rst
 =============  ============  ================  ======  ====  ========  =============  =========  =========  ===========================
 
 flow-1 was run from the working tree at 18:44 on 2026-12-20, whose RTL equals commit 30b248b. flow-2 is the flow
@@ -384,3 +387,16 @@ is ``.ci/run`` from a clean clone of c594822 with an empty HOME, beside whole-9:
 handoff-21 is ``make handoff`` on flow-21 (47 s), and views-4 its read-back (``handoff_views.rst``). rel-4 is ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of 036b120:
 SIGNOFF FAIL on the crossing item alone (a release allows nothing open), 28 checks passing, the lock and record among
 them. ci-21 is ``.ci/run`` from a clean clone of 6220d73 with an empty HOME, beside rel-4: CI PASSED in 41 minutes.
+
+hp-0 to hp-6 are the top-level bench of e6fd338 on the RTL of cffa841 and on build copies with the trial changes
+of the throughput mend, and bench-28 the bench's 13 runs on the RTL of 113134c, all built with C++ optimization
+off (``header_path_throughput.rst``). mix-28 is ``make throughput-mixes`` on that RTL, and model-28 ``make model``
+on db26651's models, 22 runs as expected. flow-22 is ``make final`` at 113134c, the layout of release 2.0 with
+the header-path mend, 5 minutes 50 s; its overflow is at the first routes and after the repairs. whole-10 is
+``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of 113134c inside the project's parent folder, whose flow
+rebuilt flow-22 byte for byte: SIGNOFF OPEN with 27 checks passing (the lock among them) and the crossing check open on
+its ``signoff/pending`` row, then the own checks and the equivalence proof passing, 86 minutes. Its figures are in
+``signoff.csv``. ci-22 is ``.ci/run`` from a clean clone of 113134c with an empty HOME,
+beside whole-10: CI PASSED in 46 minutes, its flow again byte for byte. handoff-22 is ``make handoff`` on flow-22
+(1 minute), and views-5 the read-back script on its views (16 minutes), whose reports were not
+read into a record.

@@ -1,32 +1,35 @@
 name,figure,value
 poolet_rxe,bench_arriving_sectors_per_kcycle,1000
 poolet_rxe,bench_capture_trigger_to_pulse_link_cycles,4
-poolet_rxe,bench_core_window_cycles,17394
-poolet_rxe,bench_latency_in_ns,6.696
-poolet_rxe,bench_latency_out_ns,6.513
-poolet_rxe,bench_link_window_cycles,18994
-poolet_rxe,bench_loop_ns,84.8
+poolet_rxe,bench_core_window_cycles,22705
+poolet_rxe,bench_latency_in_ns,6.023
+poolet_rxe,bench_latency_in_with_acks_ns,6.399
+poolet_rxe,bench_latency_out_ns,6.504
+poolet_rxe,bench_link_window_cycles,24754
+poolet_rxe,bench_loop_ns,84.74
+poolet_rxe,bench_out_loop_ns,85
 poolet_rxe,bench_outgoing_sectors_per_kcycle,1001
-poolet_rxe,bench_partner_delay_cycles,117
-poolet_rxe,bench_sector_credit_waits,0
+poolet_rxe,bench_partner_delay_cycles,116
+poolet_rxe,bench_partner_fabric_wait_cycles,8
+poolet_rxe,bench_sector_credit_waits,3654
 poolet_rxe,bench_shift_core_output_changes,1
 poolet_rxe,bench_shift_link_output_changes,808
 poolet_rxe,bench_shift_output_changes,809
-poolet_rxe,bench_tile_credit_waits,8
+poolet_rxe,bench_tile_credit_waits,220
 poolet_rxe,bench_window_core_cycles,8851
-poolet_rxe,cell_area_um2,18483.9
+poolet_rxe,cell_area_um2,18332.5
 poolet_rxe,core_area_um2,40165.9
 poolet_rxe,die_area_um2,41054.6
-poolet_rxe,excepted_endpoints,22646
+poolet_rxe,excepted_endpoints,22650
 poolet_rxe,exceptions,63
-poolet_rxe,hold_slack_ns,0.009642
+poolet_rxe,hold_slack_ns,0.010339
 poolet_rxe,max_delays_ns,4.5
 poolet_rxe,period_ns,0.6779
-poolet_rxe,power_mw,322.462
-poolet_rxe,setup_slack_ns,0.023066
-poolet_rxe,synth_cells,101855
-poolet_rxe,timed_endpoints,160689
-poolet_rxe,wire_length_um,1.03378e+06
+poolet_rxe,power_mw,318.225
+poolet_rxe,setup_slack_ns,0.015186
+poolet_rxe,synth_cells,103118
+poolet_rxe,timed_endpoints,161262
+poolet_rxe,wire_length_um,966934
 poolet_rxe-eco1,bench_arriving_sectors_per_kcycle,1000
 poolet_rxe-eco1,bench_capture_trigger_to_pulse_link_cycles,4
 poolet_rxe-eco1,bench_core_window_cycles,17141

@@ -12,20 +12,24 @@ registers and mends of seven defects of the delivered design: a restart that nev
 mid-tile, a link reset during the core's restart that delivered a stale tile or stalled the arriving path,
 acknowledgements that a TILE header overtook (an update dropped as an ownership error), ring accesses racing a
 reset of their domain, a wrong `TILE_CREDIT_WAITS` count, and `dft_scan_en` untimed in every mode. Ring targets
-refuse a request raised across their own reset, which closes the last window of the ring mend. The
-specification's section Release 2.0 (`doc/spec.rst`) lists what each mend does.
+refuse a request raised across their own reset, which closes the last window of the ring mend. An arriving
+header that rides with its first sector no longer holds that sector's slot for waits of its own, which brings
+the arriving direction to 1,000 sectors per 1,000 core cycles for tiles of two sectors with a partner that sends
+each header with its first sector. The specification's section Release 2.0 (`doc/spec.rst`) lists what each mend
+does.
 
 <img src="doc/images/layout.png" width="240" alt="routed poolet_rxe, release 2.0">
 
-The routed layout of release 2.0 (`make flow-layout-image`, flow-21): metadata banks and tracker on the left and
+The routed layout of release 2.0 (`make flow-layout-image`, flow-22): metadata banks and tracker on the left and
 centre, the buffer column of sixteen SRAMs on the right, 165.456 x 248.130 um.
 
 **Release 2.0 is not signed off.** Its whole sign-off, `make signoff SIGNOFF_FLAGS=--record` in a clean clone
-of commit c594822 (whole-9; its RTL, constraints and flow are this commit's), ended **SIGNOFF OPEN**: 26 checks
+of commit 113134c (whole-10; its RTL, constraints and flow are this commit's), ended **SIGNOFF OPEN**: 27 checks
 pass in func, shift and capture at SS, TT and FF, the five goals among them, and the only item left is the
 crossing check, which stops on the shift mode now that `dft_scan_en` is timed there. That is a fault of the
 command, listed in `signoff/pending` with the check that stands in for it (18 of 18 with shift's scan enable
-held). The own checks and the equivalence proof of the routed netlist passed in the same run.
+held, on release 2.0's earlier layout). The own checks and the equivalence proof of the routed netlist passed in
+the same run.
 
 Earlier releases: **1.1 is commit 54c3e35** and is signed off (a functional ECO on the 1.0 layout); **1.0 is
 commit 3450a33**, signed off. Release 1.2 (spare cells on the 1.1 layout) passed its record run but was never
@@ -35,28 +39,29 @@ run at commit 5df932b. Release 2.0 has no spare cells.
 
 ## Targets and results
 
-Figures from flow-21 (`make final` at commit c594822, whose RTL, constraints and flow are those of this commit),
-whole-9 (sign-off in a clean clone of c594822) and ci-20 (`.ci/run` from a clean clone of c594822). Timing marked
-"flow" is the layout tool's own extracted timing, not sign-off. Figures that pass through the SRAMs rest on their
-typical-only views and are estimates, and so does the IR drop. `runs/runs.rst` lists every run, and
-`runs/release_2_0.rst` records this one.
+Figures from flow-22 (`make final` at commit 113134c, whose RTL, constraints and flow are those of this commit),
+whole-10 (sign-off in a clean clone of 113134c), ci-22 (`.ci/run` from a clean clone of 113134c), bench-28 and
+mix-28 (the top-level bench on the RTL of 113134c). Timing marked "flow" is the layout tool's own extracted
+timing, not sign-off. Figures that pass through the SRAMs rest on their typical-only views and are estimates, and
+so does the IR drop. `runs/runs.rst` lists every run, `runs/release_2_0.rst` records the layout and sign-off, and
+`runs/header_path_throughput.rst` the throughput mend.
 
 | target (specification) | release 2.0 | run | release 1.1 |
 | --- | --- | --- | --- |
-| sign-off setup and hold, every mode and corner | +23.1 ps setup, +9.6 ps hold; slack 60 of 60, electrical 28 of 28, clocks 18 of 18 | whole-9 | +31.9, +10.1 |
-| power (workload run, TT), IR drop, DRC, LVS | 322.5 mW; IR 2.98%, passes; DRC (85 of 425 windows) and LVS pass | whole-9 | 320.9 mW |
-| crossings | **open**: the check stops on the shift mode (listed as a tool fault); 18 of 18 with shift's scan enable held | whole-9; crossings-held-21 | pass |
-| setup at SS, flow | core +19.7 ps, link +18.0 ps, ring +120.7 ps | flow-21 | +28.3, +30.4, +275.1 |
-| hold at FF, flow | +9.7 ps worst (link), core +9.9, ring +10.8, shift +9.7 | flow-21 | +10.5 |
-| `dft_scan_en` timed in shift with the south budget (0 to 4 ns) | setup +4,212 ps at SS, hold +103.6 ps at FF, at every SE pin and both scan-side clock gates | flow-21 | not timed |
-| router violations, global-route overflow | 0; 76 tracks after the repairs, no edge short of tracks | flow-21 | 0; 7 |
-| cells, utilization, SLVT | 127,344 routed, 21,816 registers; 65%; 9.0% | flow-21 | 125,768; 63.9%; 9.0% |
-| throughput, 1,000 sectors per 1,000 core cycles each way | outgoing 1,001, arriving 1,000 on the judged workload run | whole-9 bench | 1,001 and 1,000 |
-| latency west to east at most 9.0674 ns, east to west at most 9.1203 ns | 6.513 ns and 6.696 ns | whole-9 bench | 6.509, 6.706 |
-| bench, coverage, mutants | 12 runs pass on the RTL and both netlists (the defects' cases among them); lines 1,274 of 1,274, branches 549 of 552; mutants 30 of 30 and 20 of 20 | whole-9 | pass |
-| each defect's test fails before its mend and passes after | 10 cases: see `runs/restart_mends.rst`, `runs/acknowledgement_order.rst`, `runs/ring_status_mends.rst` | bench-restart, bench-acks, bench-ring, bench-ring2 | \- |
-| throughput with both directions at full rate (mixes averaging two sectors) | **missed** for some mixes: 1,000 both ways with commands ahead of sectors for tiles of 1 to 3 or 2 sectors; arriving 999.2 to 999.8 with commands sent with sectors; 970.3 / 988.4 for tiles of 0 to 4 | mix-20 (RTL of e37e232) | mix-11: the same within the seed spread |
-| protocol models with the per-beat acknowledgement cap | 17 runs as expected; the sending rule and the retirement hold each fail when switched off | model-18 (`doc/protocol_models.rst`) | 15 runs |
+| sign-off setup and hold, every mode and corner | +15.2 ps setup, +10.3 ps hold; slack 60 of 60, electrical 28 of 28, clocks 18 of 18 | whole-10 | +31.9, +10.1 |
+| power (workload run, TT), IR drop, DRC, LVS | 318.2 mW; IR 2.47%, passes; DRC (85 of 425 windows) and LVS pass | whole-10 | 320.9 mW |
+| crossings | **open**: the check stops on the shift mode (listed as a tool fault); 18 of 18 with shift's scan enable held on flow-21 | whole-10; crossings-held-21 | pass |
+| setup at SS, flow | core +9.5 ps, link +56.3 ps, ring +198.2 ps | flow-22 | +28.3, +30.4, +275.1 |
+| hold at FF, flow | +10.4 ps worst (core and shift), link +10.8, ring +11.3 | flow-22 | +10.5 |
+| `dft_scan_en` timed in shift with the south budget (0 to 4 ns) | setup +4,468.7 ps at SS, hold +27.7 ps at FF, at every SE pin and both scan-side clock gates | flow-22 | not timed |
+| router violations, global-route overflow | 0; 34 tracks after the repairs, no edge short of tracks | flow-22 | 0; 7 |
+| cells, utilization, SLVT | 128,099 routed, 21,898 registers; 64%; 9.1% | flow-22 | 125,768; 63.9%; 9.0% |
+| throughput, 1,000 sectors per 1,000 core cycles each way (judged workload run: tiles of two sectors, each command with its first sector, a partner that sends each header with its first sector) | outgoing 1,001, arriving 1,000 (986 arriving on the RTL before the mend, hp-0) | whole-10 bench | 1,001 and 1,000 with the earlier partner |
+| throughput of other mixes averaging two sectors, both directions at full rate | **missed** for some: two sectors 1,000.0 / 999.6 (low 999.0); one to three sectors 999.9 / 999.0 (low 998.1); boundary columns 999.8 / 999.0; zero to four 969.3 / 988.3, outgoing bounded by the west fabric; 1,000 arriving for every mix but zero to four when commands go ahead of sectors | mix-28 | not run with this partner; 987.3 arriving for one to three sectors on release 2.0's RTL before the mend (hp-0, seed 1) |
+| latency west to east at most 9.0674 ns, east to west at most 9.1203 ns | 6.504 ns and 6.023 ns; 6.399 ns with seven acknowledgements in the header's beat | whole-10 bench | 6.513, 6.696 |
+| bench, coverage, mutants | 12 runs pass on the RTL and both netlists; lines 1,290 of 1,290, branches 561 of 564; mutants 29 of 30 and 18 of 20 (three survivors in the new logic; two have new cases, see the run record) | whole-10 | pass |
+| each defect's test fails before its mend and passes after | 13 cases: see `runs/restart_mends.rst`, `runs/acknowledgement_order.rst`, `runs/ring_status_mends.rst`, `runs/header_path_throughput.rst` | bench-restart, bench-acks, bench-ring, bench-ring2, bench-28 | \- |
+| protocol models | 22 runs as expected; the owner-search mask, the serial retirement compare and the stamp hold each fail when switched off | model-28 (`doc/protocol_models.rst`) | 15 runs |
 
 ## What is closed and open
 
@@ -76,6 +81,14 @@ Closed in release 2.0:
   (`ring_reset_writes`, 180 writes, M1 and M2 of the design review); a link read racing a link reset returns its
   value (`ring_reset_reads`); the read-data crossing's reason holds.
 - `TILE_CREDIT_WAITS` leaves out a head in a rule 2 wait (`rule_two_waits`).
+- Arriving throughput with a partner that sends each TILE header with its first sector: the header no longer
+  waits for outgoing retirement to reach its stamp (its owner search masks the entries the stamp acknowledges),
+  a decided header bypasses the empty delivery skid, and the arriving lookup goes first on a bank conflict. The
+  judged workload run, which now uses that partner and a west fabric that sends each command with its first
+  sector, gives 1,001 / 1,000 (986 arriving before), and the latency case with seven acknowledgements in the
+  header's beat passes (`runs/header_path_throughput.rst`). The pipeline model found a fault in the first version
+  of the change, retirement passing the acknowledgements received, which the serial compare mends (H2 of the
+  design review).
 - `dft_scan_en` is timed in shift with the south budget, its tree repaired by the flow (`runs/scan_enable_timing.rst`).
 - The two crossing reasons of the clock muxes' `scan_on` and the header queue follow the RTL, in the sign-off
   configuration and in *Poolet-RXE timing exceptions* (E6, E19).
@@ -84,25 +97,22 @@ Closed in release 2.0:
 
 Open, or listed as weaknesses:
 
-- **Throughput with both directions at full rate is missed for some mixes.** With both fabrics filling every
-  transfer and the partner's fabric taking one sector per core cycle (`make throughput-mixes`, mix-20, seeds 1 to
-  8), tiles of one to three or of two sectors give 1,000 both ways when the fabric sends commands ahead of their
-  sectors, but 998.4 to 1,000 arriving when it sends each command with its first sector; tiles of zero to four
-  sectors give 970.3 outgoing and 988.4 arriving (mean). Release 1.1's RTL gives the same within the seed spread
-  (mix-11). The likely cause, not isolated by a run here: every arriving header waits for its acknowledgement stamp, and the
-  arriving lookup loses half of its bank conflicts to outgoing lookups. No mend was made in this release; the
-  specification (section Measured loop cover) gives the figure for each mix. The judged workload run gives 1,001
-  and 1,000.
-- Sign-off of release 2.0: whole-9 ended SIGNOFF OPEN on the crossing check alone, listed in `signoff/pending`
+- **Throughput of some mixes averaging two sectors is missed** (mix-28, seeds 1 to 8, both fabrics full, each
+  command with its first sector): tiles of one to three sectors give 999.9 outgoing and 999.0 arriving (low
+  998.1), the boundary columns 999.8 and 999.0, tiles of two sectors 1,000.0 and 999.6. A header that rides with
+  its first sector still holds that slot along its path, two core cycles longer than the sector's own, and the
+  loop leaves three cycles of margin, so the figure falls short when the buffer has run empty. Starting a tile's
+  first read before its decision would remove one of the two cycles and was not tried. Tiles of zero to four
+  sectors give 969.3 outgoing, bounded by the west fabric (a clear tile's command that has no sector to ride
+  with takes a transfer of its own), and 988.3 arriving. The specification's section Measured loop cover gives
+  each mix. The judged workload run sends tiles of two sectors, the requirement's average, and meets the goal.
+- Sign-off of release 2.0: whole-10 ended SIGNOFF OPEN on the crossing check alone, listed in `signoff/pending`
   as a fault of the command: with scan enable free in shift it holds `scan_clk` at 0 and stops
-  (`runs/scan_enable_timing.rst`); the same check with shift's scan enable held passed 18 of 18
-  (crossings-held-21). whole-9 ran in a clean clone outside the project's parent folder, so it compared no lock;
-  `signoff lock` in this checkout at c594822 passed. The release run (rel-4, `make signoff SIGNOFF_FLAGS=--release`
-  in a clean clone of 036b120 inside the project's parent folder) ended SIGNOFF FAIL on the same crossing item
-  alone, since a release allows nothing open: 28 checks passed, the lock and the record (30 of 30 figures within
-  their bounds of whole-9's) among them, and the own checks and equivalence proof passed. The
-  hand-off views of flow-21 were written and read back (views-4, `runs/handoff_views.rst`): a chip must balance
-  its tree to the view's insertion (265.1 ps on `core_clk` at SS), and then every port compared passes.
+  (`runs/scan_enable_timing.rst`). The row was tried again in whole-10 and the fault is unchanged. The same check
+  with shift's scan enable held passed 18 of 18 on flow-21 (crossings-held-21) and was not run again on flow-22.
+  whole-10 ran in a clean clone inside the project's parent folder, so it compared the lock. No release run was
+  made of flow-22, since a release allows nothing open. The hand-off views of flow-22 were written (handoff-22)
+   and read back by the views script (views-5, 16 minutes); its reports were not compared into a record, so the hand-off views of flow-22 are unchecked beyond the write.
 - The layout has no spare cells, so a later fix changes every mask again.
 - Weaknesses of the mends, found by reasoning or listed by their runs and not covered by a test: a second link
   reset within a few cycles of the core's answer to the session's restart request (the sweep's margin over the
@@ -111,15 +121,27 @@ Open, or listed as weaknesses:
   together while an access waits; the review's own cases of the first mends were not run again on c594822; after a time-out against a stopped clock, a late acknowledge could be taken for the next access to
   that domain; the retirement hold of rule 10 stops outgoing retirement while an arriving header waits at the
   head of its queue, which couples the two directions.
+- Weaknesses of the throughput mend: the independent review of the change reported after the layout had
+  started, on the first version of the change; it found the retirement fault (H2) that the pipeline model also
+  found, and a timing risk from trial synthesis of the unit (H4), which the flat layout meets with a thin margin
+  (+9.5 ps in the flow on the core clock); the pipeline model leaves out
+  the arbiter's queue-fill term and never reaches the flush at the tile limit after the look-ahead; the workload
+  run no longer bounds `TILE_CREDIT_WAITS` and `SECTOR_CREDIT_WAITS` against the partner's ledger, since the
+  partner's fabric now runs at the core rate in the judged run as in the mixes (the directed status cases still
+  check them exactly); on a bank whose lookups both directions share, the outgoing lookup can lose three conflicts
+  in a row.
 - `dft_scan_en`'s path into each controller's functional-side synchronizer is bounded in no mode; functional `D`
   paths are timed on `scan_clk` in shift, which is pessimistic.
 - At `TILES_IN_FLIGHT` 16 (outside sign-off) the timing and status runs fail, because they expect more than 16
   tiles held; the defects' cases pass there.
-- Global-route overflow: 76 tracks after the repairs (flow-21), all with free tracks; detailed routing is clean.
+- Global-route overflow: 34 tracks after the repairs (flow-22), all with free tracks; detailed routing is clean.
 - The size is 1.5 times the planned 82,000 placed cells; LVS on ASAP7 traces metal to pins only (no LVS deck), and
   DRC draws 85 of the 425 windows a run.
-- Three branch points of the RESEND queue's two-deep hold (`rtl/rxe_coherence.sv` lines 657 to 660) are not
-  reached by the bench; the coverage bar is met (549 of 552).
+- Three branch points of the RESEND queue's two-deep hold (`rtl/rxe_coherence.sv` lines 676 to 679) are not
+  reached by the bench; the coverage bar is met (561 of 564, whole-10).
+- The mutant that lets the outgoing lookup win a bank conflict after two losses instead of three survives: no
+  case of the bench tells the two apart. The mutant check was not run again with the two new cases; each was
+  seen to fail on a build with its mutant.
 - Mutant survivors that no port shows are argued from the RTL in `runs/bench_release.rst`, not proved. The top
   bench's snoop window (10 ns) cannot tell whether a snoop in the same cycle as an arriving tile's last transfer
   applies.
@@ -154,8 +176,8 @@ bench, coverage and mutant checks on the RTL and bench (5 threads). The flow str
 flow from synthesis to GDS (`make final`) with the floorplan and scan check on the placed design (`make flow-ci`),
 the slack check of the routed design against `signoff/pending`, the equivalence proof of the routed netlist
 against the RTL, the own checks of the layout (`make checks`) and the unit benches. Sign-off's early constraint
-checks on the placed design (2 threads) start once placement is written. ci-20 is its run on release 2.0
-(`runs/runs.rst`), 49 minutes beside a whole sign-off run.
+checks on the placed design (2 threads) start once placement is written. ci-22 is its run on release 2.0
+(`runs/runs.rst`), 46 minutes beside a whole sign-off run.
 
 Other targets: `make unit` (unit benches), `make bench` (the top-level bench in Verilator; its optimized build
 takes about half an hour, `TB_MAKEFLAGS='-MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"'` about two
