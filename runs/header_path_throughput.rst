@@ -166,7 +166,13 @@ fail on a build copy with the mutant and to pass on 113134c:
 
 The third, which lets the outgoing lookup win after two lost conflicts instead of three, changes only which
 lookup waits a cycle, and no case of the bench sets up conflicts cycle by cycle to tell the two apart; it has no
-test. The mutant check was not run again with the new cases.
+test.
+
+ci-23's mutant check, on the bench with both cases (24cdde4), caught 29 of 30 and 19 of 20: the bypass mutant is
+now caught, and the other two survive. The mask mutant sits in one entry's offset, not in all 80 as in the build
+copy above, and the new case puts our returned copy only on the first entries after the wrap. An entry far from
+the head is wrongly masked only with more than 64 tiles live and the head in a window of 16 slots, which no case
+sets up, so it stays a survivor without a test that reaches it.
 
 Not done
 --------

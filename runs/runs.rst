@@ -399,4 +399,6 @@ its ``signoff/pending`` row, then the own checks and the equivalence proof passi
 ``signoff.csv``. ci-22 is ``.ci/run`` from a clean clone of 113134c with an empty HOME,
 beside whole-10: CI PASSED in 46 minutes, its flow again byte for byte. handoff-22 is ``make handoff`` on flow-22
 (1 minute), and views-5 the read-back script on its views (16 minutes), whose reports were not
-read into a record.
+read into a record. ci-23 is ``.ci/run`` from a clean clone of 24cdde4
+with an empty HOME: CI PASSED in 43 minutes, with sign-off's mutant check at 29 of 30 and 19 of 20
+(``header_path_throughput.rst``, section Mutants).

@@ -40,8 +40,9 @@ run at commit 5df932b. Release 2.0 has no spare cells.
 ## Targets and results
 
 Figures from flow-22 (`make final` at commit 113134c, whose RTL, constraints and flow are those of this commit),
-whole-10 (sign-off in a clean clone of 113134c), ci-22 (`.ci/run` from a clean clone of 113134c), bench-28 and
-mix-28 (the top-level bench on the RTL of 113134c). Timing marked "flow" is the layout tool's own extracted
+whole-10 (sign-off in a clean clone of 113134c), ci-22 (`.ci/run` from a clean clone of 113134c), ci-23 (`.ci/run`
+from a clean clone of 24cdde4, the bench with the mutant cases; later commits change documents and records
+only), bench-28 and mix-28 (the top-level bench on the RTL of 113134c). Timing marked "flow" is the layout tool's own extracted
 timing, not sign-off. Figures that pass through the SRAMs rest on their typical-only views and are estimates, and
 so does the IR drop. `runs/runs.rst` lists every run, `runs/release_2_0.rst` records the layout and sign-off, and
 `runs/header_path_throughput.rst` the throughput mend.
@@ -139,9 +140,10 @@ Open, or listed as weaknesses:
   DRC draws 85 of the 425 windows a run.
 - Three branch points of the RESEND queue's two-deep hold (`rtl/rxe_coherence.sv` lines 676 to 679) are not
   reached by the bench; the coverage bar is met (561 of 564, whole-10).
-- The mutant that lets the outgoing lookup win a bank conflict after two losses instead of three survives: no
-  case of the bench tells the two apart. The mutant check was not run again with the two new cases; each was
-  seen to fail on a build with its mutant.
+- Two mutants of the throughput mend survive ci-23's mutant check (29 of 30 and 19 of 20, above the bars): the
+  outgoing lookup winning a bank conflict after two losses instead of three, which no case of the bench tells
+  apart, and one entry's wrapped offset in the owner-search mask, which the new case across the table's end
+  reaches only for the first entries after the wrap. The skid-bypass mutant is caught by the new latency bound.
 - Mutant survivors that no port shows are argued from the RTL in `runs/bench_release.rst`, not proved. The top
   bench's snoop window (10 ns) cannot tell whether a snoop in the same cycle as an arriving tile's last transfer
   applies.
@@ -176,8 +178,8 @@ bench, coverage and mutant checks on the RTL and bench (5 threads). The flow str
 flow from synthesis to GDS (`make final`) with the floorplan and scan check on the placed design (`make flow-ci`),
 the slack check of the routed design against `signoff/pending`, the equivalence proof of the routed netlist
 against the RTL, the own checks of the layout (`make checks`) and the unit benches. Sign-off's early constraint
-checks on the placed design (2 threads) start once placement is written. ci-22 is its run on release 2.0
-(`runs/runs.rst`), 46 minutes beside a whole sign-off run.
+checks on the placed design (2 threads) start once placement is written. ci-23 is its latest run
+(`runs/runs.rst`), 43 minutes on its own; ci-22 took 46 minutes beside a whole sign-off run.
 
 Other targets: `make unit` (unit benches), `make bench` (the top-level bench in Verilator; its optimized build
 takes about half an hour, `TB_MAKEFLAGS='-MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"'` about two
