@@ -166,6 +166,9 @@ module poolet_rxe_tb;
   bit west_hold = 1'b0;
   bit early_fabric = 1'b0;
   bit pack_ahead = 1'b0;
+  // a clear tile's command rides with a later sector of another tile: with nothing lacking a sector, the next
+  // tile with sectors goes first
+  bit fill_clear = 1'b0;
   int stray_sectors = 0;
   bit snoop_accepted = 1'b0;
   bit snoop_sent = 1'b0;
@@ -430,7 +433,7 @@ module poolet_rxe_tb;
   endfunction
 
   // the next transfer on fab_in: a sector of the oldest command still lacking one, and a command that
-  // rides with its first sector, or alone when it has none
+  // rides with its first sector, or alone when it has none (with fill_clear, on a later sector of another tile)
   task automatic build_offer();
     rxe_tile tile;
     rxe_tile owner;
@@ -476,6 +479,13 @@ module poolet_rxe_tb;
         pause = 1'b1;
       end
     end
+    if (tile != null && !pause && fill_clear && tile.sectors() == 0 && !sector) begin
+      foreach (fabric_queue[i])
+        if (fabric_queue[i].sectors() > 0) begin
+          if (fabric_queue[i].gap == 0 && fabric_queue[i] != snoop_before_command) tile = fabric_queue[i];
+          break;
+        end
+    end
     if (tile != null && !pause) begin
       if (tile.sectors() == 0) command = 1'b1;
       else if (!sector) begin
@@ -501,8 +511,14 @@ module poolet_rxe_tb;
     rxe_tile tile;
     rxe_tile owner;
     if (offer_command != null) begin
-      tile = fabric_queue.pop_front();
-      if (tile != offer_command) fail("bench: fabric queue out of step");
+      tile = null;
+      foreach (fabric_queue[i])
+        if (fabric_queue[i] == offer_command && (i == 0 || fill_clear)) begin
+          tile = fabric_queue[i];
+          fabric_queue.delete(i);
+          break;
+        end
+      if (tile == null) fail("bench: fabric queue out of step");
       tile.received = 0;
       // a RESEND on fab_out from this edge on counts as offered by this edge
       engine.outgoing_command(tile, core_edge_ns,
@@ -1100,12 +1116,14 @@ module poolet_rxe_tb;
   // Throughput mixes, measured outside sign-off by extra arguments of the workload run. +mix= sets every tile's
   // sector count (0_to_4, 1_to_3 or 2), and addresses are random unless +stride= lists boundary-column strides
   // (240,1920). +arriving_alone leaves the west edge idle, and +headers_ahead lets both fabrics send commands up
-  // to four tiles ahead of their first sector. +warmup= and +window= are in core cycles.
+  // to four tiles ahead of their first sector. +fill_clear lets both put a clear tile's command on a later sector
+  // of another tile, so that our fabric fills every transfer. +warmup= and +window= are in core cycles.
   string mix = "";
   string mix_stride_text = "random";
   int unsigned mix_strides[$];
   bit arriving_alone = 1'b0;
   bit headers_ahead = 1'b0;
+  bit clear_filled = 1'b0;
   int warmup_cycles = 4000;
   int window_cycles = 10000;
   logic [15:0] mix_counts_open[3];
@@ -1114,6 +1132,7 @@ module poolet_rxe_tb;
     string strides;
     int start;
     headers_ahead = $test$plusargs("headers_ahead");
+    clear_filled = $test$plusargs("fill_clear");
     void'($value$plusargs("mix=%s", mix));
     if (mix == "") return;
     if (!(mix inside {"0_to_4", "1_to_3", "2"})) fail($sformatf("unknown mix %s", mix));
@@ -1368,10 +1387,11 @@ module poolet_rxe_tb;
   task automatic mix_figures(realtime loop_ns, int sectors_in_window, int sectors_out_window, longint window);
     logic [15:0] counts[3];
     mix_counts(counts);
-    $display("MIX mix=%s stride=%s alone=%0d ahead=%0d seed=%0d loop_ns=%0.2f window=%0d outgoing=%0.1f arriving=%0.1f bank_conflicts=%0d tile_credit_waits=%0d core_window=%0d",
-             mix, mix_stride_text, arriving_alone, headers_ahead, seed, loop_ns, window,
+    $display("MIX mix=%s stride=%s alone=%0d ahead=%0d filled=%0d seed=%0d loop_ns=%0.2f window=%0d outgoing=%0.1f arriving=%0.1f bank_conflicts=%0d tile_credit_waits=%0d core_window=%0d in_not_ready=%0d out_no_sector=%0d partner_tile_waits=%0d",
+             mix, mix_stride_text, arriving_alone, headers_ahead, clear_filled, seed, loop_ns, window,
              real'(sectors_in_window) * 1000.0 / real'(window), real'(sectors_out_window) * 1000.0 / real'(window),
-             counts[0] - mix_counts_open[0], counts[1] - mix_counts_open[1], counts[2] - mix_counts_open[2]);
+             counts[0] - mix_counts_open[0], counts[1] - mix_counts_open[1], counts[2] - mix_counts_open[2],
+             in_stall_cycles, out_empty_cycles, partner.blocked_tile_credit);
   endtask
 
   task automatic test_workload();
@@ -1450,9 +1470,11 @@ module poolet_rxe_tb;
 
     // Sustained traffic both ways, with local writes to tiles in flight. Each fabric sends a tile's command
     // with its first sector, and a clear tile's command with the next sector or alone, unless +headers_ahead
-    // lets commands run up to four tiles ahead of their sectors.
+    // lets commands run up to four tiles ahead of their sectors or +fill_clear puts it on another tile's sector.
     pack_ahead = headers_ahead;
     partner.pack_ahead = headers_ahead;
+    fill_clear = clear_filled;
+    partner.fill_clear = clear_filled;
     workload_sizes = 1'b1;
     fill_outgoing = !arriving_alone;
     fill_arriving = 1'b1;

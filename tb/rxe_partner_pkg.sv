@@ -148,6 +148,8 @@ package rxe_partner_pkg;
     int send_percent;
     bit early_commands;
     bit pack_ahead;
+    // a clear tile's header may ride with a later sector of the tile before it
+    bit fill_clear;
     bit hold_acks;
     bit hold_credits;
     bit header_before_acks;
@@ -221,6 +223,7 @@ package rxe_partner_pkg;
       send_percent = 100;
       early_commands = 1'b0;
       pack_ahead = 1'b0;
+      fill_clear = 1'b0;
       hold_acks = 1'b0;
       hold_credits = 1'b0;
       header_before_acks = 1'b0;
@@ -581,11 +584,12 @@ package rxe_partner_pkg;
       header_clear = header_before_acks || hold_acks || head_acks_ahead <= acks;
       // With strict_headers a header goes only once the tile before it has sent its last sector, with its own
       // first sector when a sector credit allows and alone otherwise, and a clear tile's header no earlier than
-      // the beat of that last sector.
+      // the beat of that last sector, or with fill_clear with any later sector of the tile before it.
       header_tile = 1'b0;
       if (tx_queue.size() > 0 && tx_unacked.size() < tile_limit() && header_clear) begin
         tile = tx_queue[0];
-        if (tile.sectors() == 0) header_tile = pack_ahead || !strict_headers || tx_lacking.size() == 0;
+        if (tile.sectors() == 0)
+          header_tile = pack_ahead || !strict_headers || tx_lacking.size() == 0 || (fill_clear && sector_valid);
         else if (!sector_valid && tx_lacking.size() == 0 && can_send_sector()) begin
           header_tile = 1'b1;
           payload = tile.data[0];

@@ -41,7 +41,10 @@ bench: bench-build
 # Throughput mixes: extra arguments of the workload run over several seeds, outside sign-off and CI. Each mix
 # runs after the same loop calibration as the judged run, with a warm-up of 4,000 and a window of 10,000 core
 # cycles, once with each command on its own first sector (with) and once with commands sent up to four tiles
-# ahead of their sectors (ahead). The summary gives each rate's mean and range over the seeds.
+# ahead of their sectors (ahead). MIX_HEADERS=filled, outside the default list, sends each command with its first
+# sector and a clear tile's command with a later sector of another tile. The summary gives each rate's mean and
+# range over the seeds, and per window the bank conflicts, TILE_CREDIT_WAITS, the cycles in which fab_in_ready
+# was low under an offer, the fab_out transfers without a sector, and the partner's link cycles at our tile count.
 MIX_SEEDS ?= 1 2 3 4 5 6 7 8
 MIXES ?= one_to_three two columns arriving_alone zero_to_four
 MIX_HEADERS ?= with ahead
@@ -52,6 +55,7 @@ MIX_arriving_alone := +mix=1_to_3 +arriving_alone
 MIX_zero_to_four := +mix=0_to_4
 MIX_ahead := +headers_ahead
 MIX_with :=
+MIX_filled := +fill_clear
 MIX_DIR := $(TB_BUILD)/mixes
 MIX_LOGS := $(foreach mix,$(MIXES),$(foreach headers,$(MIX_HEADERS),$(foreach seed,$(MIX_SEEDS),\
   $(MIX_DIR)/$(mix).$(headers).seed$(seed).log)))
@@ -75,18 +79,20 @@ throughput-mix-runs: $(MIX_LOGS)
 throughput-mixes: bench-build
 	@rm -rf $(MIX_DIR)
 	@$(MAKE) --no-print-directory -j $(TB_THREADS) throughput-mix-runs
-	@printf '%-16s %-7s %5s  %-26s %-26s %9s %10s\n' mix headers seeds "outgoing mean (range)" \
-	  "arriving mean (range)" conflicts "tile waits"
+	@printf '%-16s %-7s %5s  %-26s %-26s %9s %10s %9s %9s %9s\n' mix headers seeds "outgoing mean (range)" \
+	  "arriving mean (range)" conflicts "tile waits" "not ready" "no sector" "at tiles"
 	@for mix in $(MIXES); do for headers in $(MIX_HEADERS); do \
 	  cat $(foreach seed,$(MIX_SEEDS),$(MIX_DIR)/$$mix.$$headers.seed$(seed).log) | grep '^MIX ' | \
 	  awk -v name=$$mix -v headers=$$headers '{ for (i = 2; i <= NF; i++) { split($$i, pair, "="); \
 	    value[pair[1]] = pair[2] } \
 	    n++; out += value["outgoing"]; arr += value["arriving"]; bank += value["bank_conflicts"]; \
-	    waits += value["tile_credit_waits"]; \
+	    waits += value["tile_credit_waits"]; stall += value["in_not_ready"]; \
+	    empty += value["out_no_sector"]; limit += value["partner_tile_waits"]; \
 	    if (n == 1 || value["outgoing"] < out_low) out_low = value["outgoing"]; \
 	    if (n == 1 || value["outgoing"] > out_high) out_high = value["outgoing"]; \
 	    if (n == 1 || value["arriving"] < arr_low) arr_low = value["arriving"]; \
 	    if (n == 1 || value["arriving"] > arr_high) arr_high = value["arriving"] } \
-	    END { printf "%-16s %-7s %5d  %6.1f (%6.1f to %6.1f)  %6.1f (%6.1f to %6.1f) %9.0f %10.0f\n", \
-	      name, headers, n, out / n, out_low, out_high, arr / n, arr_low, arr_high, bank / n, waits / n }'; \
+	    END { printf "%-16s %-7s %5d  %6.1f (%6.1f to %6.1f)  %6.1f (%6.1f to %6.1f) %9.0f %10.0f %9.0f %9.0f %9.0f\n", \
+	      name, headers, n, out / n, out_low, out_high, arr / n, arr_low, arr_high, bank / n, waits / n, \
+	      stall / n, empty / n, limit / n }'; \
 	done; done
