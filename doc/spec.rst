@@ -592,10 +592,13 @@ decided header goes straight to the delivery queue when the skid is empty, and o
 lookup goes first unless the outgoing one has lost three conflicts in a row or the command queue is more than
 half full.
 
-With both directions offered at full rate, both fabrics filling every transfer, the figure depends on the mix
-and on whether the fabrics send a command with its first sector, as above, or up to four tiles ahead of it
-(``make throughput-mixes``: the loop set as above, random tile addresses or the boundary-column strides, a
-10,000-cycle window after 4,000 cycles, seeds 1 to 8, mix-28):
+With both directions offered at full rate, the figure depends on the mix and on whether the fabrics send a
+command with its first sector, as above, or up to four tiles ahead of it. With its first sector, a clear tile's
+command goes with the next sector or alone (with sectors), or with a later sector of another tile, the next tile
+with sectors going first at a tile boundary (clear filled); the partner's fabric takes a clear tile's command
+at its next transfer and spends no transfer on it. Every row but zero to four with sectors has the west fabric
+fill every transfer (``make throughput-mixes``: the loop set as above, random tile addresses or the
+boundary-column strides, a 10,000-cycle window after 4,000 cycles, seeds 1 to 8, mix-29):
 
 =========================  =================  =====================  =====================
 tile sizes                 commands           outgoing, mean (low)   arriving, mean (low)
@@ -607,6 +610,7 @@ two sectors                ahead of sectors   1,000.0 (1,000.0)      1,000.0 (1,
 boundary-column strides    with sectors       999.8 (999.4)          999.0 (997.9)
 boundary-column strides    ahead of sectors   999.8 (998.6)          1,000.0 (1,000.0)
 zero to four sectors       with sectors       969.3 (967.9)          988.3 (986.9)
+zero to four sectors       clear filled       992.6 (989.1)          988.6 (987.4)
 zero to four sectors       ahead of sectors   991.8 (986.6)          996.6 (995.5)
 arriving alone             either             \-                     1,000.0 (1,000.0)
 =========================  =================  =====================  =====================
@@ -615,9 +619,16 @@ So tiles of two sectors reach 1,000 in both directions on the judged run and wit
 commands sent ahead of their sectors give 1,000 arriving for every mix but zero to four. With commands on their
 first sectors, tiles of one to three sectors fall 1 to 2 short arriving. The buffer then runs empty now and
 then, and a header that arrives with its first sector shows the two cycles of its path. Tiles of zero to four
-sectors fall short outgoing for a reason outside the engine: a clear tile's command that follows a tile of one
-sector or another clear tile has no sector to ride with, and the west fabric sends it in a transfer of its own.
-The run record *Throughput with headers sent with their first sector* gives the steps.
+sectors give 992.6 outgoing and 988.6 arriving with a west fabric that fills every transfer (clear filled).
+Outgoing, the engine is held at its tile limit: 80 tiles in flight cover the loop of 125 core cycles at one
+sector a cycle only while tiles average 1.56 sectors or more, and stretches of clear and one-sector tiles fall
+below that. ``TILE_CREDIT_WAITS`` counts 93 cycles a window, and ``fab_in_ready`` is low under an offer in 78;
+commands sent ahead of their sectors are held the same way (991.8). Arriving loses the ``fab_out`` transfers
+that carry a clear tile's command alone, when no arriving tile is in progress for it to ride with (66 a
+window), and the waits of the partner at the advertised tile count (25 link cycles a window). The 969.3
+outgoing of the row with sectors is the figure of a west fabric that sends such a command in a transfer of its
+own, not the engine's bound. The run record *Throughput with headers sent with their first sector* gives the
+steps.
 
 Header bit budget
 -----------------

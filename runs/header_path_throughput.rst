@@ -1,7 +1,7 @@
 Throughput with headers sent with their first sector
 =====================================================
 
-Runs ``hp-0`` to ``hp-6`` and ``mix-28``: the top-level bench built in Verilator with C++ optimization off. hp-0
+Runs ``hp-0`` to ``hp-6``, ``mix-28`` and ``mix-29``: the top-level bench built in Verilator with C++ optimization off. hp-0
 is the RTL of cffa841 (release 2.0 as laid out in flow-21) with the bench below, and hp-1 to hp-6 are build copies
 of that RTL with the trial changes, each measured on the workload run's mixes (``+mix=``, seed 1, a 10,000-cycle
 window after 4,000 cycles of warm-up). A debug copy of the bench counted pipeline events in the window; it was
@@ -124,6 +124,38 @@ Tiles of zero to four sectors stay below 1,000 outgoing for a reason outside the
 own first sector, a clear tile's command that follows a tile of one sector or another clear tile has no sector
 to ride with, and the west fabric sends it alone (about 290 transfers without a sector in a 10,000-cycle
 window).
+
+That cause does not hold. The interface lets a command without a sector of its own ride in any later transfer,
+so a west fabric can send the next tile with sectors first and put the clear tile's command on one of that
+tile's later sectors. mix-29 is ``make throughput-mixes MIX_HEADERS="with ahead filled"`` with the bench of
+99b5de6 on the RTL of 113134c (seeds 1 to 8, C++ optimization off, 64 s on 12 threads). Its rows with and
+ahead equal mix-28's, and the filled rows equal the rows with sectors for every mix without clear tiles. For
+zero to four, per 10,000-cycle window (mean over the seeds):
+
+=================  ==================  ==================  ===========  =========  ==========  ==========
+commands           outgoing            arriving            tile waits   not ready  no sector   at tiles
+=================  ==================  ==================  ===========  =========  ==========  ==========
+with               969.3 (967.9)       988.3 (986.9)       4            1          71          14
+filled             992.6 (989.1)       988.6 (987.4)       93           78         66          25
+ahead              991.8 (986.6)       996.6 (995.5)       98           83         23          21
+=================  ==================  ==================  ===========  =========  ==========  ==========
+
+Tile waits is ``TILE_CREDIT_WAITS`` over the window, not ready the cycles with ``fab_in_ready`` low under an
+offer, no sector the ``fab_out`` transfers without a sector, and at tiles the partner's link cycles with a
+sector credit and nothing to send but a header held at our advertised tile count. On seed 1 the filled west
+fabric offered a sector in every transfer of the window (0 transfers without one, against 319 with sectors).
+With every transfer filled, the engine's outgoing direction is held at its tile limit, as it is with commands
+ahead of their sectors: 80 tiles in flight cover the loop of 125 core cycles at one sector a cycle only while
+tiles average 1.56 sectors or more. The arriving direction loses the transfers that carry a clear tile's
+command alone, when no arriving tile is in progress for it to ride with, and the partner's waits at the
+advertised tile count. mix-29b, the same filled fabric with a 40,000-cycle window and seeds 1 to 12
+(``MIX_filled="+fill_clear +window=40000"``), gave 993.9 (992.7 to 996.0) outgoing and 989.2 (988.1 to 989.9)
+arriving.
+
+The partner's fabric of this bench takes a clear tile's command at its next transfer and spends no transfer on
+it. mix-29c, a build copy whose partner fabric spends a transfer on each clear tile's command (build folder
+only, seeds 1 to 12, 40,000-cycle window), gave 909.4 outgoing and 987.6 arriving, bounded by that fabric. A partner fabric that takes
+such a command only on a later sector of another tile lies between the two; it was not built.
 
 The judged workload run now sends tiles of two sectors, boundary-tile addresses and 1% local writes (+test=workload,
 seed 1): 1,001 outgoing and 1,000 arriving; seeds 2 to 4 gave 1,001 / 1,000, 1,001 / 1,000 and 1,001 / 999.

@@ -402,3 +402,11 @@ beside whole-10: CI PASSED in 46 minutes, its flow again byte for byte. handoff-
 read into a record. ci-23 is ``.ci/run`` from a clean clone of 24cdde4
 with an empty HOME: CI PASSED in 43 minutes, with sign-off's mutant check at 29 of 30 and 19 of 20
 (``header_path_throughput.rst``, section Mutants).
+
+mix-29 is ``make throughput-mixes MIX_HEADERS="with ahead filled"`` with the bench of 99b5de6 on the RTL of
+113134c, and mix-29b and mix-29c the filled fabric for tiles of zero to four sectors over a longer window, the
+second on a build copy whose partner fabric spends a transfer on each clear tile's command
+(``header_path_throughput.rst``, section Figures). bench-29 is the bench's 13 runs of 99b5de6 with C++
+optimization off: all pass, the judged figures those of bench-28. cross-29 is ``signoff run
+signoff/poolet_rxe.toml --only crossings`` on flow-22 with signoff 1.6d: OPEN in 135 s, 2 of 3 items passing and
+the shift mode stopping as its ``signoff/pending`` row describes.

@@ -41,9 +41,10 @@ run at commit 5df932b. Release 2.0 has no spare cells.
 
 Figures from flow-22 (`make final` at commit 113134c, whose RTL, constraints and flow are those of this commit),
 whole-10 (sign-off in a clean clone of 113134c), ci-22 (`.ci/run` from a clean clone of 113134c), ci-23 (`.ci/run`
-from a clean clone of 24cdde4, the bench with the mutant cases; later commits change documents and records
-only), bench-28 and mix-28 (the top-level bench on the RTL of 113134c). Timing marked "flow" is the layout tool's own extracted
-timing, not sign-off. Figures that pass through the SRAMs rest on their typical-only views and are estimates, and
+from a clean clone of 24cdde4, the bench with the mutant cases; of later commits, 99b5de6 adds a mix option to
+the bench, whose 13 runs then gave bench-28's figures, bench-29, and the rest change documents and records),
+bench-28 (the top-level bench on the RTL of 113134c) and mix-29 (its throughput mixes with the bench of 99b5de6
+on that RTL). Timing marked "flow" is the layout tool's own extracted timing, not sign-off. Figures that pass through the SRAMs rest on their typical-only views and are estimates, and
 so does the IR drop. `runs/runs.rst` lists every run, `runs/release_2_0.rst` records the layout and sign-off, and
 `runs/header_path_throughput.rst` the throughput mend.
 
@@ -58,7 +59,7 @@ so does the IR drop. `runs/runs.rst` lists every run, `runs/release_2_0.rst` rec
 | router violations, global-route overflow | 0; 34 tracks after the repairs, no edge short of tracks | flow-22 | 0; 7 |
 | cells, utilization, SLVT | 128,099 routed, 21,898 registers; 64%; 9.1% | flow-22 | 125,768; 63.9%; 9.0% |
 | throughput, 1,000 sectors per 1,000 core cycles each way (judged workload run: tiles of two sectors, each command with its first sector, a partner that sends each header with its first sector) | outgoing 1,001, arriving 1,000 (986 arriving on the RTL before the mend, hp-0) | whole-10 bench | 1,001 and 1,000 with the earlier partner |
-| throughput of other mixes averaging two sectors, both directions at full rate | **missed** for some: two sectors 1,000.0 / 999.6 (low 999.0); one to three sectors 999.9 / 999.0 (low 998.1); boundary columns 999.8 / 999.0; zero to four 969.3 / 988.3, outgoing bounded by the west fabric; 1,000 arriving for every mix but zero to four when commands go ahead of sectors | mix-28 | not run with this partner; 987.3 arriving for one to three sectors on release 2.0's RTL before the mend (hp-0, seed 1) |
+| throughput of other mixes averaging two sectors, both directions at full rate | **missed** for some: two sectors 1,000.0 / 999.6 (low 999.0); one to three sectors 999.9 / 999.0 (low 998.1); boundary columns 999.8 / 999.0; zero to four 992.6 / 988.6 with a west fabric that fills every transfer (outgoing held at the tile limit; arriving loses the transfers that carry a clear tile's command alone and the waits at the advertised tile count), 969.3 outgoing with a west fabric that sends such a command alone; 1,000 arriving for every mix but zero to four when commands go ahead of sectors | mix-29 | not run with this partner; 987.3 arriving for one to three sectors on release 2.0's RTL before the mend (hp-0, seed 1) |
 | latency west to east at most 9.0674 ns, east to west at most 9.1203 ns | 6.504 ns and 6.023 ns; 6.399 ns with seven acknowledgements in the header's beat | whole-10 bench | 6.513, 6.696 |
 | bench, coverage, mutants | 12 runs pass on the RTL and both netlists; lines 1,290 of 1,290, branches 561 of 564; mutants 29 of 30 and 18 of 20 (three survivors in the new logic; two have new cases, see the run record) | whole-10 | pass |
 | each defect's test fails before its mend and passes after | 13 cases: see `runs/restart_mends.rst`, `runs/acknowledgement_order.rst`, `runs/ring_status_mends.rst`, `runs/header_path_throughput.rst` | bench-restart, bench-acks, bench-ring, bench-ring2, bench-28 | \- |
@@ -98,19 +99,23 @@ Closed in release 2.0:
 
 Open, or listed as weaknesses:
 
-- **Throughput of some mixes averaging two sectors is missed** (mix-28, seeds 1 to 8, both fabrics full, each
+- **Throughput of some mixes averaging two sectors is missed** (mix-29, seeds 1 to 8, both fabrics full, each
   command with its first sector): tiles of one to three sectors give 999.9 outgoing and 999.0 arriving (low
   998.1), the boundary columns 999.8 and 999.0, tiles of two sectors 1,000.0 and 999.6. A header that rides with
   its first sector still holds that slot along its path, two core cycles longer than the sector's own, and the
   loop leaves three cycles of margin, so the figure falls short when the buffer has run empty. Starting a tile's
   first read before its decision would remove one of the two cycles and was not tried. Tiles of zero to four
-  sectors give 969.3 outgoing, bounded by the west fabric (a clear tile's command that has no sector to ride
-  with takes a transfer of its own), and 988.3 arriving. The specification's section Measured loop cover gives
-  each mix. The judged workload run sends tiles of two sectors, the requirement's average, and meets the goal.
+  sectors give 992.6 outgoing and 988.6 arriving with a west fabric that fills every transfer. Outgoing, the
+  engine is held at its tile limit (`TILE_CREDIT_WAITS` 93 cycles a window); arriving loses the `fab_out`
+  transfers that carry a clear tile's command alone, with no arriving tile in progress to ride with (66 a
+  window), and the partner's waits at the advertised tile count. A west fabric that sends such a command in a
+  transfer of its own gives 969.3 outgoing. The specification's section Measured loop cover gives each mix. The
+  judged workload run sends tiles of two sectors, the requirement's average, and meets the goal.
 - Sign-off of release 2.0: whole-10 ended SIGNOFF OPEN on the crossing check alone, listed in `signoff/pending`
   as a fault of the command: with scan enable free in shift it holds `scan_clk` at 0 and stops
-  (`runs/scan_enable_timing.rst`). The row was tried again in whole-10 and the fault is unchanged. The same check
-  with shift's scan enable held passed 18 of 18 on flow-21 (crossings-held-21) and was not run again on flow-22.
+  (`runs/scan_enable_timing.rst`). The row was tried again in whole-10 and in cross-29 (the check alone on
+  flow-22, signoff 1.6d), and the fault is unchanged. The same check with shift's scan enable held passed 18 of
+  18 on flow-21 (crossings-held-21) and was not run again on flow-22.
   whole-10 ran in a clean clone inside the project's parent folder, so it compared the lock. No release run was
   made of flow-22, since a release allows nothing open. The hand-off views of flow-22 were written (handoff-22)
    and read back by the views script (views-5, 16 minutes); its reports were not compared into a record, so the hand-off views of flow-22 are unchecked beyond the write.
