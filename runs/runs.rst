@@ -410,3 +410,5 @@ second on a build copy whose partner fabric spends a transfer on each clear tile
 optimization off: all pass, the judged figures those of bench-28. cross-29 is ``signoff run
 signoff/poolet_rxe.toml --only crossings`` on flow-22 with signoff 1.6d: OPEN in 135 s, 2 of 3 items passing and
 the shift mode stopping as its ``signoff/pending`` row describes.
+ci-24 is ``.ci/run`` from a clean clone of adea726 with an empty HOME: CI PASSED in 40 minutes, its flow's final
+DEF byte for byte flow-22's and sign-off's mutant check at 29 of 30 and 19 of 20, the same two survivors.

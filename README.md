@@ -41,8 +41,9 @@ run at commit 5df932b. Release 2.0 has no spare cells.
 
 Figures from flow-22 (`make final` at commit 113134c, whose RTL, constraints and flow are those of this commit),
 whole-10 (sign-off in a clean clone of 113134c), ci-22 (`.ci/run` from a clean clone of 113134c), ci-23 (`.ci/run`
-from a clean clone of 24cdde4, the bench with the mutant cases; of later commits, 99b5de6 adds a mix option to
-the bench, whose 13 runs then gave bench-28's figures, bench-29, and the rest change documents and records),
+from a clean clone of 24cdde4, the bench with the mutant cases), ci-24 (`.ci/run` from a clean clone of
+adea726, after 99b5de6 added a mix option to the bench, whose 13 runs then gave bench-28's figures, bench-29;
+later commits change records only),
 bench-28 (the top-level bench on the RTL of 113134c) and mix-29 (its throughput mixes with the bench of 99b5de6
 on that RTL). Timing marked "flow" is the layout tool's own extracted timing, not sign-off. Figures that pass through the SRAMs rest on their typical-only views and are estimates, and
 so does the IR drop. `runs/runs.rst` lists every run, `runs/release_2_0.rst` records the layout and sign-off, and
@@ -145,7 +146,7 @@ Open, or listed as weaknesses:
   DRC draws 85 of the 425 windows a run.
 - Three branch points of the RESEND queue's two-deep hold (`rtl/rxe_coherence.sv` lines 676 to 679) are not
   reached by the bench; the coverage bar is met (561 of 564, whole-10).
-- Two mutants of the throughput mend survive ci-23's mutant check (29 of 30 and 19 of 20, above the bars): the
+- Two mutants of the throughput mend survive ci-23's and ci-24's mutant check (29 of 30 and 19 of 20, above the bars): the
   outgoing lookup winning a bank conflict after two losses instead of three, which no case of the bench tells
   apart, and one entry's wrapped offset in the owner-search mask, which the new case across the table's end
   reaches only for the first entries after the wrap. The skid-bypass mutant is caught by the new latency bound.
@@ -183,8 +184,8 @@ bench, coverage and mutant checks on the RTL and bench (5 threads). The flow str
 flow from synthesis to GDS (`make final`) with the floorplan and scan check on the placed design (`make flow-ci`),
 the slack check of the routed design against `signoff/pending`, the equivalence proof of the routed netlist
 against the RTL, the own checks of the layout (`make checks`) and the unit benches. Sign-off's early constraint
-checks on the placed design (2 threads) start once placement is written. ci-23 is its latest run
-(`runs/runs.rst`), 43 minutes on its own; ci-22 took 46 minutes beside a whole sign-off run.
+checks on the placed design (2 threads) start once placement is written. ci-24 is its latest run
+(`runs/runs.rst`), 40 minutes on its own; ci-22 took 46 minutes beside a whole sign-off run.
 
 Other targets: `make unit` (unit benches), `make bench` (the top-level bench in Verilator; its optimized build
 takes about half an hour, `TB_MAKEFLAGS='-MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"'` about two
