@@ -146,9 +146,9 @@ Open, or listed as weaknesses:
   DRC draws 85 of the 425 windows a run.
 - Three branch points of the RESEND queue's two-deep hold (`rtl/rxe_coherence.sv` lines 676 to 679) are not
   reached by the bench; the coverage bar is met (561 of 564, whole-10).
-- Two mutants of the throughput mend survive ci-23's and ci-24's mutant check (29 of 30 and 19 of 20, above the bars): the
-  outgoing lookup winning a bank conflict after two losses instead of three, which no case of the bench tells
-  apart, and one entry's wrapped offset in the owner-search mask, which the new case across the table's end
+- Two mutants of the throughput mend survive ci-23's and ci-24's mutant check (29 of 30 and 19 of 20, above
+  the bars): the outgoing lookup winning a bank conflict after two losses instead of three, which no case of the
+  bench tells apart, and one entry's wrapped offset in the owner-search mask, which the new case across the table's end
   reaches only for the first entries after the wrap. The skid-bypass mutant is caught by the new latency bound.
 - Mutant survivors that no port shows are argued from the RTL in `runs/bench_release.rst`, not proved. The top
   bench's snoop window (10 ns) cannot tell whether a snoop in the same cycle as an arriving tile's last transfer
